@@ -1,0 +1,763 @@
+Regent-SFE specification
+========================
+
+Regent-SFE is the spectral fitting engine of an X-ray fluorescence mapping
+detector. For every scan position it receives one 256-bin spectrum of 16-bit
+counts and fits it by nonnegative least squares to up to 16 reference
+components (element line families, escape peaks and background). The fit is a
+projected-gradient iteration against a Gram matrix that the host computes and
+loads. The block is a flat hard macro in IHP SG13G2 with about 32,000 standard
+cells and 14 SRAM macros, closed at 120 MHz at the slow corner, with full scan,
+an IEEE 1149.1 TAP and March C- memory BIST.
+
+The top module and the sign-off level are both named ``regent_sfe``. There is
+one level and no hardened partition. Port-level behaviour is given in
+doc/interface.rst, and the review findings with their tests in
+doc/design_review.rst.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingest
+     - ``sfe_ingest``
+     - Input stream slave, header decode, writes into spectrum buffers,
+       reference banks, Gram sets and parameter registers
+   * - Lane array
+     - ``sfe_lane`` x 8
+     - One reference bank and one 16x16 unsigned multiplier with two 40-bit
+       accumulators per lane, and one hop of the lane chain
+   * - Update
+     - ``sfe_update``
+     - Storage of b, x and the steps; gradient step, clamp at zero, stop test
+   * - Reconstruction
+     - ``sfe_recon``
+     - Model spectrum, residual and sum of squared residuals
+   * - Packer
+     - ``sfe_packer``
+     - Result packet onto the output stream
+   * - Sequencer
+     - ``sfe_sequencer``
+     - Pixel phases, spectrum buffer ownership, Gram set selection, memory
+       read addresses
+   * - Event bus
+     - ``sfe_event_bus``
+     - Three registered stages of the 72-bit pass-through bus
+   * - Test
+     - ``sfe_tap``, ``sfe_bist_ctrl``, ``sfe_bist_march``, ``sfe_bist_collar``
+     - TAP and its data registers, BIST control, one March C- sequencer per
+       macro geometry, a registered collar per macro
+   * - Wrappers
+     - ``sfe_sram_512x16``, ``sfe_sram_64x64``, ``sfe_sram_256x16``,
+       ``sfe_clock_gate``, ``sfe_clock_mux``, ``sfe_reset_sync``, ``sfe_sync``
+     - Every macro, clock cell and synchronizer sits behind one
+
+LANES is 8. The lane count was left open between 6 and 10 until the trial
+synthesis. Any other count changes the memory list (at 6 lanes a bank holds
+768 words, and at 10 a Gram set still delivers only 8 entries a cycle), so we
+leave 8 only if the trial synthesis is far from 32,000 cells. The trial count
+and the decision are recorded in runs/.
+
+Number formats
+--------------
+
+Every quantity is an unsigned or two's complement integer. The reference model
+(model/) implements exactly the operations below, and the RTL matches it bit
+for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Meaning
+     - Format
+   * - y\ :sub:`i`
+     - spectrum bin, i = 0 to 255
+     - u16
+   * - A\ :sub:`k,i`
+     - reference component k = 0 to 15, bin i
+     - u16
+   * - G\ :sub:`k,j`
+     - Gram entry
+     - u16
+   * - mu\ :sub:`k`
+     - step of component k
+     - u16
+   * - cap
+     - iteration cap
+     - u8, 0 is taken as 1
+   * - T
+     - stop threshold
+     - u16
+   * - b_shift
+     - right shift of the correlation
+     - u6, 40 and above give zero
+   * - step_shift
+     - right shift of the step product
+     - u5
+   * - m_shift
+     - right shift of the model spectrum
+     - u5
+   * - b\ :sub:`k`
+     - correlation
+     - u40
+   * - x\ :sub:`k`
+     - coefficient
+     - u16
+   * - SSR
+     - sum of squared residuals
+     - u40
+
+All references, spectra and Gram entries are nonnegative and the
+coefficients are clamped at zero, so every multiplier in the lanes is
+unsigned. 256 products of two 16-bit values fit 40 bits exactly.
+
+Fitting arithmetic
+------------------
+
+Correlation. For k = 0 to 15:
+
+* b\ :sub:`k` = sum over i of A\ :sub:`k,i` y\ :sub:`i` (exact, u40)
+* b'\ :sub:`k` = b\ :sub:`k` >> b_shift (logical shift, u40)
+
+Iteration. The start is x\ :sup:`(0)` = 0. Iteration n = 1, 2, ... forms,
+for every k, from the previous coefficients only (Jacobi order):
+
+* s\ :sub:`k` = sum over j of G\ :sub:`k,j` x\ :sub:`j`\ :sup:`(n-1)` (exact, u36)
+* d\ :sub:`k` = s\ :sub:`k` - b'\ :sub:`k` (signed, 41 bits)
+* e\ :sub:`k` = d\ :sub:`k` saturated to the signed 24-bit range
+  [-2\ :sup:`23`, 2\ :sup:`23` - 1]
+* p\ :sub:`k` = mu\ :sub:`k` e\ :sub:`k` (signed, 40 bits)
+* delta\ :sub:`k` = (p\ :sub:`k` + 2\ :sup:`step_shift-1`) >> step_shift,
+  an arithmetic shift, so the step is rounded to nearest with ties toward
+  plus infinity; with step_shift = 0, delta\ :sub:`k` = p\ :sub:`k`
+* x\ :sub:`k`\ :sup:`(n)` = x\ :sub:`k`\ :sup:`(n-1)` - delta\ :sub:`k`,
+  clamped to [0, 65535]
+* c\ :sub:`k` = \|x\ :sub:`k`\ :sup:`(n)` - x\ :sub:`k`\ :sup:`(n-1)`\|, and
+  C\ :sup:`(n)` is the largest c\ :sub:`k`
+
+Stop rule. After iteration n the fit stops if C\ :sup:`(n)` < T or n = cap.
+The reported coefficients are x\ :sup:`(n)` and the reported iteration count
+is n. The comparison is strict, so T = 0 never stops early and every pixel
+then runs to the cap. The converged status bit is set when the fit stopped
+on the threshold, including the case where that happens at n = cap.
+
+Reconstruction. For i = 0 to 255:
+
+* m\ :sub:`i` = sum over k of A\ :sub:`k,i` x\ :sub:`k` (exact, u36)
+* r\ :sub:`i` = y\ :sub:`i` - (m\ :sub:`i` >> m_shift), saturated to
+  [-65535, 65535]
+* SSR = sum over i of r\ :sub:`i`\ :sup:`2` (u40; the saturation keeps it
+  from overflowing)
+
+The residual-saturated status bit is set when any r\ :sub:`i` was saturated.
+
+Scaling is the host's. For references scaled so that y is about
+(A x) >> m_shift, the host loads G = (A\ :sup:`T` A) >> (m_shift + b_shift),
+rounded and saturated to u16, and mu\ :sub:`k` about
+omega 2\ :sup:`step_shift` / G\ :sub:`k,k` with omega below 1. The model's
+generator shows one such choice. The engine takes the loaded values as they
+are.
+
+Packets
+-------
+
+Both streams are 32-bit AXI4-Stream with tvalid, tready, tdata and tlast. A
+packet is a header beat followed by data beats, and tlast marks its last
+beat. The header's bits [31:24] give the type, [15:0] the tag of a spectrum,
+and the remaining bits are ignored. The type codes are spread over the byte
+so that count data is unlikely to look like a header.
+
+.. list-table:: Input packets
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Data beats
+     - Content of data beat m
+   * - 0x00
+     - NULL
+     - 0
+     - none; tlast is on the header
+   * - 0x51
+     - SPECTRUM
+     - 128
+     - [15:0] y\ :sub:`2m`, [31:16] y\ :sub:`2m+1`
+   * - 0xC1
+     - REFERENCE
+     - 2048
+     - with p = m >> 8 and i = m & 255: [15:0] A\ :sub:`2p,i`,
+       [31:16] A\ :sub:`2p+1,i`
+   * - 0xC2
+     - GRAM
+     - 128
+     - with j = m >> 3 and q = m & 7: [15:0] G\ :sub:`2q,j`,
+       [31:16] G\ :sub:`2q+1,j` (column order, which equals row order for a
+       symmetric matrix)
+   * - 0xC3
+     - PARAMS
+     - 10
+     - m = 0 to 7: [15:0] mu\ :sub:`2m`, [31:16] mu\ :sub:`2m+1`;
+       m = 8: [7:0] cap, [31:16] T;
+       m = 9: [5:0] b_shift, [12:8] step_shift, [20:16] m_shift
+
+A packet whose tlast comes on any other beat than the last one of its type is
+malformed. Ingest then drops the rest through tlast. A malformed spectrum
+still gives exactly one result packet, marked with the packet-error status
+bit and without a fit. A malformed REFERENCE, GRAM or PARAMS packet leaves
+its item invalid. A header of any other type is dropped through tlast and
+changes nothing.
+
+.. list-table:: Result packet (11 beats, tlast on beat 10)
+   :header-rows: 1
+
+   * - Beat
+     - Content
+   * - 0
+     - [31:24] 0xA1, [23:16] status, [15:0] tag of the spectrum
+   * - 1 to 8
+     - beat 1 + m: [15:0] x\ :sub:`2m`, [31:16] x\ :sub:`2m+1`
+   * - 9
+     - SSR[31:0]
+   * - 10
+     - [23:16] SSR[39:32], [7:0] iteration count, other bits 0
+
+.. list-table:: Result status bits
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 0
+     - converged: the fit stopped on the threshold
+   * - 1
+     - configuration invalid: references, parameters or the Gram set of this
+       spectrum were not valid, no fit was made
+   * - 2
+     - Gram set used (0 for set A, 1 for set B)
+   * - 3
+     - residual saturated
+   * - 4
+     - packet error: the spectrum packet was malformed, no fit was made
+   * - 7:5
+     - 0
+
+When no fit is made, the coefficients, SSR and iteration count are 0.
+
+Pixel processing
+----------------
+
+Spectrum buffers. Two 256x16 macros form a ping-pong. Each buffer is empty,
+filling, full or busy. Ingest fills the buffers alternately, starting with
+buffer 0 after reset or BIST, and takes a SPECTRUM header only when the next
+buffer is empty. It writes one bin a cycle, so a spectrum takes 256 cycles
+and tready is high on every other cycle. At the spectrum's tlast the buffer
+becomes full and keeps the tag, the Gram set in effect, the packet-error bit
+and the configuration-valid bit. The sequencer takes full buffers in the same
+alternating order, marks the buffer busy for the whole pixel, and frees it
+after reconstruction.
+
+Schedule of one pixel (core clock cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+     - Work
+   * - correlation
+     - 512 + pipeline
+     - b\ :sub:`k` in the lanes; then b'\ :sub:`k` into the update unit over
+       the lane chain
+   * - iterations
+     - 44 per iteration, at most 255 x 44
+     - projected-gradient iterations
+   * - reconstruction
+     - 512 + pipeline
+     - m\ :sub:`i`, r\ :sub:`i` and SSR
+   * - result
+     - 1
+     - the result is copied into the packer's buffer
+
+The total at the 96-iteration cap is 512 + 4,224 + 512 plus pipeline fill,
+about 5,300 cycles, below the 6,000 cycles of a 50 us dwell. The packer sends
+the 11 beats while the next pixel runs. If its buffer still holds the
+previous result when a pixel ends, the sequencer waits.
+
+Correlation and reconstruction read the banks in the same order. In cycle t
+(0 to 511) of the phase, lane l reads bank word 256 (t & 1) + (t >> 1), that
+is component l + 8 (t & 1) at bin t >> 1, and the spectrum buffer supplies
+bin t >> 1. During correlation, lane l accumulates component l in one
+accumulator and component l + 8 in the other. During reconstruction, lane l
+forms A\ :sub:`l,i` x\ :sub:`l` + A\ :sub:`l+8,i` x\ :sub:`l+8`, and the lane
+chain sums these partials from lane 7 to lane 0 into m\ :sub:`i`. No unit
+gathers a 40-bit word from all lanes at once.
+
+Iteration loop
+--------------
+
+One iteration is 32 issue cycles. In issue cycle c = 2j + h (c = 0 to 31) the
+sequencer presents Gram address c to both macros of the pixel's set, and the
+update unit broadcasts x\ :sub:`j`. Macro 0 of a set returns
+G\ :sub:`8h+l,j` for lanes l = 0 to 3 and macro 1 for lanes 4 to 7, so lane l
+adds G\ :sub:`8h+l,j` x\ :sub:`j` to its accumulator h. The stages after an
+issue cycle are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - macro read, DOUT register at the macro
+   * - 2
+     - operand register at the lane (Gram entry and broadcast x\ :sub:`j`)
+   * - 3, 4
+     - multiply, two stages
+   * - 5
+     - accumulate
+   * - 6
+     - chain hop into the update unit
+   * - 7
+     - subtract b'
+   * - 8, 9
+     - step multiply, two stages
+   * - 10
+     - round, clamp and write x
+   * - 11
+     - broadcast register of x
+
+Lane 0 is the chain's last hop before the update unit. After the last issue
+of accumulator h the lanes load their results into the chain, which shifts
+one hop a cycle, so component 0 reaches the update unit first and components
+0 to 15 are updated one a cycle. With the first issue cycle of iteration n at
+cycle 0, component k is written at cycle 40 + k and x\ :sub:`k` is next read
+at issue cycle 2k of iteration n + 1, at cycle 44 + 2k. Every read of an
+iteration comes before its first write (cycle 31 against cycle 40), so the
+order is Jacobi. The iteration period is 44 cycles.
+
+The largest change C\ :sup:`(n)` is known when component 15 is written, at
+cycle 55, after iteration n + 1 has started to issue. The next write of x
+comes at cycle 84, so the sequencer stops iteration n + 1 before it writes
+anything, and x\ :sup:`(n)` is reported.
+
+Gram memory layout. Set A is macros ``u_gram_a0`` and ``u_gram_a1``, set B
+``u_gram_b0`` and ``u_gram_b1``. Word c = 2j + h of macro s of a set holds
+G\ :sub:`8h+4s+e,j` in bits [16e+15:16e] for e = 0 to 3. Words 32 to 63 are
+not used by the function. A GRAM beat holds rows 2q and 2q+1 of one column,
+which lie in one word, so each beat is one write with a 32-bit half mask.
+
+Reference bank layout. Bank l (``u_ref<l>``) holds component l in words 0 to
+255 and component l + 8 in words 256 to 511, at the word of the bin. A
+REFERENCE beat holds components 2p and 2p+1, which lie in two different banks
+at the same address, so each beat is written in one cycle.
+
+Configuration and ordering
+--------------------------
+
+Packets take effect in stream order. Every spectrum is fitted with the
+configuration that the packets ahead of it in the stream left.
+
+* REFERENCE and PARAMS packets are not double-buffered. Ingest takes the
+  header and then holds tready low until every spectrum ahead of the packet
+  has been reconstructed. A reference reload therefore costs about 2,048
+  cycles plus the wait for the pixels ahead, and is made between scan lines.
+  The interval after a reload is exempt from the dwell target.
+* Gram sets are double-buffered. A GRAM packet loads the set that spectra
+  accepted so far do not use, and at its tlast that set becomes the one for
+  the spectra that follow. If a spectrum ahead of the packet still uses that
+  set (two GRAM packets within one pixel), ingest holds tready low after the
+  header until that spectrum has been reconstructed.
+* References, parameters and each Gram set carry a valid bit. A complete
+  packet sets it, a malformed packet clears it, and reset and every BIST run
+  clear all of them. A spectrum fitted with any of its three bits clear gives
+  a result with the configuration-invalid status and no fit.
+
+BIST access
+-----------
+
+A BIST run is requested through the TAP (BIST_CTRL) and granted only at a
+pixel boundary, so that no accepted data is lost and no packet is cut.
+
+1. A rising request, seen after a low, sets the hold. Ingest completes the
+   packet in progress through its tlast, including any wait for resources,
+   and then takes no new header.
+2. The sequencer fits every accepted spectrum and hands each result to the
+   packer. The packer uses no macro and goes on sending during the run.
+3. With ingest held at a packet boundary, both buffers empty and the
+   sequencer idle, the controller takes the macros. Functional A_MEN is low
+   from then on.
+4. A_BIST_EN rises after one idle cycle. A_MEN and A_BIST_MEN are low in the
+   cycle before, the cycle of and the cycle after every change of A_BIST_EN,
+   at entry, at the end and at an abort.
+5. March C- runs on all 14 macros, one sequencer per geometry in parallel.
+6. After A_BIST_EN has fallen and the quiet cycle has passed, the macros
+   return to the function, the spectrum buffers are empty, and references,
+   parameters and both Gram sets are invalid. Only packets that begin after
+   the run can make them valid again.
+
+A request that falls before the grant cancels the hold and changes nothing.
+A request that falls during the run aborts it at the next cycle, with the
+same quiet window, and the macros count as overwritten.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty (setup, hold)
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.333 ns
+     - 0.25 ns, 0.05 ns
+     - engine, all 14 macros, BIST
+   * - ``bus_clk``
+     - ``bus_clk``
+     - 10.0 ns
+     - 0.30 ns, 0.05 ns
+     - the three event-bus stages
+   * - ``tck``
+     - ``tck``
+     - 40.0 ns
+     - 1.20 ns, 0.05 ns
+     - TAP and its data registers; scan shift for every domain
+
+The three clocks are mutually asynchronous. The core and bus clocks each pass
+a ``sfe_clock_mux`` (``u_core_clock_mux``, ``u_bus_clock_mux``) that selects
+``tck`` when test mode and ``scan_en`` are both 1. Register groups with a
+common enable sit behind ``sfe_clock_gate`` (sg13g2_slgcp_1), whose test
+enable is ``scan_en``. The tester holds every clock low while ``scan_en``
+changes, so the muxes cannot glitch. TDO changes on the falling edge of TCK.
+
+The only crossings are between ``tck`` and ``core_clk``:
+
+* BIST request, a level from BIST_CTRL, through a two-stage ``sfe_sync`` into
+  the core. Both stages and the previous-value register reset to 1 on a core
+  reset, so that only a real low from BIST_CTRL can arm a start.
+* BIST done, a level, through a two-stage ``sfe_sync`` into the TCK domain.
+  The status words are held stable while done is 1, so they are captured by
+  the TAP as data qualified by the synchronized done.
+* Test mode, from a TCK-domain register, static while it is used.
+
+The event bus shares nothing with the core.
+
+Resets
+------
+
+Each domain has its own active-low reset port. The core and bus resets pass a
+``sfe_reset_sync`` that synchronizes both assertion and release. Its first
+two stages follow the port. The port-facing registers (stream handshakes and
+the event bus) take the second stage as a synchronous reset, and the rest of
+the domain takes a third stage as its asynchronous reset. The ports therefore
+close at the clock edge after the second stage falls, and the logic behind
+them is reset one cycle later, so no port accepts a transfer that the logic
+behind it drops. On release, the logic leaves reset one cycle before the
+ports open.
+
+``trst_n`` resets the TAP controller, the instruction register and the
+test-mode register directly, asserting and releasing asynchronously, so that
+the controller follows TMS from the first TCK edge after TRST rises (TMS is
+high at that point). In functional mode the other TCK-domain registers take
+``trst_n`` as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it does alone
+   * - ``core_rst_n``
+     - 4 core_clk cycles
+     - Closes spec_tready and res_tvalid, then resets the engine, ingest,
+       packer and BIST controller. All valid bits clear and both spectrum
+       buffers are empty. A packet being received or sent is cut. A BIST run
+       is aborted and cannot restart while the request stays high.
+   * - ``bus_rst_n``
+     - 4 bus_clk cycles
+     - The three bus stages clear and evt_out is 0 from the clock edge after
+       the synchronizer's second stage falls until after release.
+   * - ``trst_n``
+     - 40 ns
+     - The TAP goes to Test-Logic-Reset with IDCODE selected, test mode
+       clears, and the BIST request falls (a run in progress aborts).
+
+The core and bus minimums are one cycle for the synchronizer to sample the
+low level, one for a first stage that went metastable, one for the second
+stage and one for the third, after which every register of the domain is
+reset; no pipeline needs more, because every register resets at once. The
+TRST minimum covers the asynchronous clear of every TCK-domain register; the
+request it clears reaches the core within three core cycles, whatever the
+length of the pulse.
+
+After a core reset, ingest drops beats through the first tlast, because the
+sender may still hold a beat of a packet that the reset cut. The sender must
+begin recovery with a NULL packet, which is dropped as the packet after the
+reset, or ignored if no packet was cut. The first beat accepted after release
+is the first beat offered at or after the cycle in which spec_tready rises.
+After a bus reset, the first word passed is the one at evt_in at the first
+bus edge after release.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Test mode
+     - scan_en
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - all three at speed
+   * - ``shift``
+     - 1
+     - 1
+     - every scanned register on ``tck`` at 25 MHz through the clock muxes
+   * - ``capture``
+     - 1
+     - 0
+     - each domain on its own clock at its own frequency
+   * - ``bist``
+     - 0
+     - 0
+     - all three at speed, macros in BIST access, bus at full traffic
+
+In test mode the reset synchronizers are bypassed so that the reset ports
+control every scanned register. The scanned TCK-domain registers then take
+``core_rst_n``, because ``trst_n`` would also clear test mode.
+
+TAP
+---
+
+The instruction register is 4 bits wide and captures 0101. Unused codes
+select BYPASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0010
+     - IDCODE (after reset)
+     - 32 bits, 0x15FE0001
+   * - 1000
+     - SCAN_CTRL
+     - 1 bit: test mode
+   * - 1001
+     - BIST_CTRL
+     - 1 bit: BIST request level
+   * - 1010
+     - BIST_STATUS
+     - 141 bits, read only
+   * - 1111
+     - BYPASS
+     - 1 bit
+
+BIST_STATUS, bit 0 first out of TDO: bit 0 done; bits 1 to 14 fail of macro
+0 to 13; then for macro m = 0 to 13 the first failing address in bits
+15 + 9m to 23 + 9m (unused upper bits 0). Macros are numbered ``u_ref0`` to
+``u_ref7`` (0 to 7), ``u_gram_a0``, ``u_gram_a1``, ``u_gram_b0``,
+``u_gram_b1`` (8 to 11), ``u_spec0`` and ``u_spec1`` (12, 13). Done is 1
+from the end of a completed run while the request stays high. The fail bits
+and addresses are cleared when a run starts and are otherwise held.
+
+Memory BIST
+-----------
+
+March C- is run with each data background D in turn:
+{up or down (w D); up (r D, w ~D); up (r ~D, w D); down (r D, w ~D);
+down (r ~D, w D); up or down (r D)}, with every write at full bit mask.
+These elements detect cell stuck-at, transition, and inversion, idempotent
+and state coupling faults between words, and address-decoder faults, as the
+fault-model reference ("Fault models and ATPG basics", memory fault models)
+describes them. Coupling between bits of one word needs more backgrounds, so
+each memory runs log2(w) + 1 of them: all zeros and the alternating patterns
+0101..., 0011..., 00001111... up to halves of the word (5 backgrounds for the
+16-bit macros, 7 for the 64-bit macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Geometry
+     - Words
+     - Backgrounds
+     - Cycles (10 operations a word)
+   * - 512x16
+     - 512
+     - 5
+     - 25,600
+   * - 64x64
+     - 64
+     - 7
+     - 4,480
+   * - 256x16
+     - 256
+     - 5
+     - 12,800
+
+The three sequencers run in parallel, so a run takes about 25,700 core
+cycles. A read is compared in the DOUT register, which the function shares.
+The first mismatch of a macro sets its fail bit and stores its address.
+Loading BIST_CTRL, the run and reading BIST_STATUS fit within 50,000 core
+cycles (about 2,000 core cycles of TAP traffic at 25 MHz).
+
+Scan
+----
+
+Eight chains, stitched in placement order after global placement, with
+lengths within one register of each other. Every register is scanned except
+the TAP controller, the instruction register and the test-mode register. A
+lockup latch (sg13g2_dllrq_1, RESET_B tied high) sits wherever a chain passes
+between clock domains, and no chain ends on a synchronizer's first stage.
+Protocol: load SCAN_CTRL with 1 through the TAP, then hold ``trst_n`` high
+and TMS low; hold all clocks low while ``scan_en`` changes; shift on
+``tck`` with ``scan_en`` 1; capture with ``scan_en`` 0 by one pulse of the
+domain's own clock. The chain definition is part of the hand-off.
+
+Memories and their budgets
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_ref0`` to ``u_ref7``
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 236.8 x 191.34
+     - reference bank of lane 0 to 7
+   * - ``u_gram_a0``, ``u_gram_a1``, ``u_gram_b0``, ``u_gram_b1``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - Gram sets A and B
+   * - ``u_spec0``, ``u_spec1``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.8 x 118.78
+     - spectrum ping-pong
+
+The macro area is 620,700 um2. A_DLY is tied to 1 as the datasheet requires.
+
+Read budget. The slow-corner clock to DOUT is 6.25 to 6.39 ns (512x16),
+5.15 to 5.29 ns (64x64) and 4.99 to 5.13 ns (256x16). For a bank, 8.333 ns
+less 0.25 ns of uncertainty, 6.39 ns with a 5% late derate (6.71 ns) and
+about 0.3 ns of scan-flop setup leaves about 1.0 ns for clock skew and the
+wire to the DOUT register. Every DOUT therefore enters a register at the
+macro's pins with no logic ahead of it, and functional and BIST access are
+selected inside the macro by A_BIST_EN.
+
+Hold budget. A_ADDR needs 0.89 ns of hold at the slow corner and 0.36 ns at
+the fast one, and A_DIN of the 64x64 macro up to 1.03 ns, while their setup
+is negative. A scan flop's clock to Q is about 0.33 ns slow and 0.16 ns
+fast, so about 0.6 ns must be added on each of about 1,800 macro inputs.
+The input registers stand back from the pins, and the flow repairs hold with
+delay cells at both corners (budgeted at about 2,500 cells). A later clock
+leaf for each macro and its DOUT register is the fallback, and each macro's
+A_CLK and A_BIST_CLK share one leaf because Liberty times DOUT from A_CLK
+only.
+
+Floorplan
+---------
+
+The die is a rectangle of aspect 1.8:1, long east-west, with the core 30 um
+inside it. Its size is set so that the standard cells, every register counted
+as the scan register sg13g2_sdfrbpq_1 (63.5 um2) that it becomes, and the
+macros fill 52% of the core at the start of placement. For the planned
+2,180 x 1,212 um die the core is 2,120 x 1,152 um (2.44 mm2), which leaves
+about 650,000 um2 for standard cells. The floorplan script derives the figure
+from the synthesized netlist, and runs/ records it.
+
+::
+
+   north  REF0  REF1  SPEC0 [pins] SPEC1  REF2  REF3
+          ---- north band: lanes 0-3, ingest under the pin channel ----
+          [ GRAM_A0 ]          centre gap          [ GRAM_B0 ]
+   west ==== corridor: bus entry .. mid stage .. recon, packer, exit ==== east
+          [ GRAM_A1 ]          centre gap          [ GRAM_B1 ]
+          ---- south band: lanes 4-7, update unit, BIST, TAP ----
+   south  REF4  REF5       [TAP and scan pins]       REF6  REF7
+
+* Reference and spectrum macros stand flush with the north and south core
+  edges with their pins toward the bands, and REF(l+4) lies under REF(l).
+* The Gram macros stand back to back across the 120 um corridor with their
+  pin edges toward the bands.
+* The corridor holds the event bus with its mid stage at the die's x centre,
+  and the reconstruction and packer toward the east.
+* The update unit, about 170,000 um2 with its scanned storage, sits in the
+  south band between REF5 and REF6, beside the TAP and the BIST logic.
+* The centre gap holds only the bus mid stage and repeaters, and carries the
+  north-south signals.
+* Pins by edge: spectrum stream, core clock and core reset on the north;
+  result stream and evt_out on the east; evt_in, bus clock and bus reset on
+  the west; TAP and scan on the south.
+
+Power
+-----
+
+Metal1 followpins, Metal5 straps over every SRAM crossing its Metal4 VDD!,
+VDDARRAY! and VSS! (VDDARRAY! joins VDD), TopMetal1 vertical and TopMetal2
+horizontal straps. Supply enters at five taps per rail on TopMetal2 along the
+north and south edges, three on one edge and two on the other, alternating
+VDD and VSS; these are sign-off's sources. TopMetal2 lines keep 5 um apart
+where one is wider than 5 um and they run side by side for over 50 um.
+
+IR budget. The limit is 2% of the supply per rail at 1.25 times the peak
+draw, which is 1.6% at the workload's own power (19.2 mV at 1.2 V). The peak
+is the larger of the fitting workload and all-macro BIST with the event bus
+at full traffic. By the macro datasheets BIST draws about 57 mW of macro
+power against about 16 mW when fitting, so the BIST run is sign-off's power
+workload (mode ``bist``), and a project script holds the fitting run to the
+same limit. Supply current density stays within 70% of the technology LEF's
+limits.
+
+Throughput figures
+------------------
+
+The workload testbench run prints two figures:
+
+* ``FIGURE pixel_cycles N``: the longest interval, in core cycles, between
+  the first beats of consecutive result packets, with the 96-iteration cap,
+  threshold 0 and the input never starved. The interval that contains a
+  reference reload is left out. Goal: 6,000.
+* ``FIGURE iteration_cycles N``: the difference of the steady pixel
+  intervals at two caps, divided by the difference of the caps, measured at
+  the ports. Goal: 44.
+
+Module boundaries
+-----------------
+
+The units meet at these interfaces. Every signal is in the core domain
+unless it is named otherwise.
+
+* Ingest to memories: write requests for the spectrum buffers (one 16-bit
+  word a cycle), the reference banks (two banks a cycle at one address) and
+  the Gram macros (one 32-bit half a cycle with its mask). The sequencer owns
+  the macros' functional pins and merges these writes, which the ordering
+  rules keep apart from its own reads.
+* Ingest to sequencer: per buffer a full flag, tag, Gram set,
+  packet-error bit and configuration-valid bit; the sequencer returns a
+  release pulse per buffer and an idle flag.
+* Ingest to update unit: parameter writes (steps, cap, threshold, shifts),
+  made only while the engine is idle.
+* Sequencer to packer: one parallel load of the result, and a busy flag back.
+* BIST controller to ingest and sequencer: a hold level (finish the packet,
+  accept no header), a quiet flag back (ingest at a packet boundary, buffers
+  empty, sequencer idle), an active level during which functional A_MEN must
+  be 0, and a one-cycle clear pulse at the end of a run that empties the
+  buffers and clears the valid bits.
+* Each SRAM wrapper passes the functional and BIST pins straight to the
+  macro and holds the DOUT register, whose output both the function and the
+  collar read.
