@@ -11,9 +11,9 @@ cells and 14 SRAM macros, closed at 120 MHz at the slow corner, with full scan,
 an IEEE 1149.1 TAP and March C- memory BIST.
 
 The top module and the sign-off level are both named ``regent_sfe``. There is
-one level and no hardened partition. Port-level behaviour is given in
-doc/interface.rst, and the review findings with their tests in
-doc/design_review.rst.
+one level and no hardened partition. Port-level behaviour is given in the
+interface description, and the review findings with their tests in the
+design review table.
 
 Units
 -----
@@ -67,7 +67,7 @@ Number formats
 --------------
 
 Every quantity is an unsigned or two's complement integer. The reference model
-(model/) implements exactly the operations below, and the RTL matches it bit
+implements exactly the operations below, and the RTL matches it bit
 for bit.
 
 .. list-table::
@@ -253,8 +253,8 @@ Pixel processing
 
 Spectrum buffers. Two 256x16 macros form a ping-pong. Each buffer is empty,
 filling, full or busy. Ingest fills the buffers alternately, starting with
-buffer 0 after reset or BIST, and takes a SPECTRUM header only when the next
-buffer is empty. It writes one bin a cycle, so a spectrum takes 256 cycles
+buffer 0 after reset or BIST. After a SPECTRUM header it holds tready low
+until the next buffer is empty. It writes one bin a cycle, so a spectrum takes 256 cycles
 and tready is high on every other cycle. At the spectrum's tlast the buffer
 becomes full and keeps the tag, the Gram set in effect, the packet-error bit
 and the configuration-valid bit. The sequencer takes full buffers in the same
@@ -367,9 +367,10 @@ configuration that the packets ahead of it in the stream left.
   has been reconstructed. A reference reload therefore costs about 2,048
   cycles plus the wait for the pixels ahead, and is made between scan lines.
   The interval after a reload is exempt from the dwell target.
-* Gram sets are double-buffered. A GRAM packet loads the set that spectra
-  accepted so far do not use, and at its tlast that set becomes the one for
-  the spectra that follow. If a spectrum ahead of the packet still uses that
+* Gram sets are double-buffered. After reset and after BIST, set A is in
+  effect and invalid. A GRAM packet loads the other set, and at its tlast
+  that set becomes the one in effect for the spectra that follow, whether
+  the packet was complete (valid) or malformed (invalid). If a spectrum ahead of the packet still uses that
   set (two GRAM packets within one pixel), ingest holds tready low after the
   header until that spectrum has been reconstructed.
 * References, parameters and each Gram set carry a valid bit. A complete
@@ -402,7 +403,11 @@ pixel boundary, so that no accepted data is lost and no packet is cut.
 
 A request that falls before the grant cancels the hold and changes nothing.
 A request that falls during the run aborts it at the next cycle, with the
-same quiet window, and the macros count as overwritten.
+same quiet window, and the run ends as in step 6.
+
+The grant waits for the sender to complete the packet in progress, and for
+the packer to take the last result, which needs res_tready. The diagnosis
+time below assumes that both streams keep moving.
 
 Clocks
 ------
@@ -503,6 +508,9 @@ sender may still hold a beat of a packet that the reset cut. The sender must
 begin recovery with a NULL packet, which is dropped as the packet after the
 reset, or ignored if no packet was cut. The first beat accepted after release
 is the first beat offered at or after the cycle in which spec_tready rises.
+A result packet cut by a core reset has no tlast. Its receiver is reset
+with the block by the system and drops the partial packet, and the next
+result packet starts with its header.
 After a bus reset, the first word passed is the one at evt_in at the first
 bus edge after release.
 
@@ -569,9 +577,13 @@ BIST_STATUS, bit 0 first out of TDO: bit 0 done; bits 1 to 14 fail of macro
 0 to 13; then for macro m = 0 to 13 the first failing address in bits
 15 + 9m to 23 + 9m (unused upper bits 0). Macros are numbered ``u_ref0`` to
 ``u_ref7`` (0 to 7), ``u_gram_a0``, ``u_gram_a1``, ``u_gram_b0``,
-``u_gram_b1`` (8 to 11), ``u_spec0`` and ``u_spec1`` (12, 13). Done is 1
-from the end of a completed run while the request stays high. The fail bits
-and addresses are cleared when a run starts and are otherwise held.
+``u_gram_b1`` (8 to 11), ``u_spec0`` and ``u_spec1`` (12, 13). Address bit a of macro m is bit 15 + 9m + a. Done is 1 from the end of a
+completed run while the request stays high. The fail bits and addresses are
+0 for a macro without a mismatch, are cleared when a run starts and by a
+core reset, and are otherwise held. SCAN_CTRL and BIST_CTRL capture their
+current value. tdo_en is high in Shift-IR and Shift-DR, and tdo and tdo_en
+are 0 after reset. The IDCODE manufacturer field (bits 11 to 1) is 0 in the
+block and is assigned at chip integration.
 
 Memory BIST
 -----------
