@@ -301,11 +301,12 @@ class Engine:
         self.words = []
 
     def bist(self):
-        """A BIST run at a packet boundary: every valid bit clears."""
+        """A BIST run at a packet boundary: valid bits clear, set A in effect."""
         assert self.packet_type is None and not self.dropping
         self.references_valid = False
         self.params_valid = False
         self.gram_valid = [False, False]
+        self.gram_set = 0
 
     def beat(self, tlast, data):
         """Take one beat; return the list of results that it completes."""

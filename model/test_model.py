@@ -223,7 +223,11 @@ def test_malformed_configuration_invalidates():
     engine.run(base)
     engine.bist()
     result = engine.run(sfe.encode_spectrum(0, spectrum))[0]
-    assert result.status == sfe.STATUS_GRAM_SET_B | sfe.STATUS_CONFIG_INVALID
+    assert result.status == sfe.STATUS_CONFIG_INVALID
+
+    results = engine.run(sfe.encode_params(params) + sfe.encode_reference(references)
+                         + sfe.encode_gram(gram) + sfe.encode_spectrum(1, spectrum))
+    assert results[0].status == sfe.STATUS_GRAM_SET_B | sfe.STATUS_CONVERGED
 
 
 # CASE FILES AND COMPARISON
