@@ -246,7 +246,10 @@ changes nothing.
    * - 7:5
      - 0
 
-When no fit is made, the coefficients, SSR and iteration count are 0.
+When no fit is made, the coefficients, SSR and iteration count are 0. Bits 1
+and 4 can be set together, and bit 2 always gives the set in effect for the
+spectrum. The residual-saturated bit is set only by a residual outside
+[-65535, 65535] before saturation.
 
 Pixel processing
 ----------------
