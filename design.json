@@ -37,9 +37,19 @@
     "top": "regent_sfe_tb",
     "files": ["tb/regent_sfe_tb.sv"],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload", "+test=config", "+test=backpressure", "+test=event_bus", "+test=tap", "+test=bist", "+test=bist_power", "+test=resets"]
+    "data": ["tests/cases"],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=config +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=event_bus +seed=4",
+      "+test=tap +seed=5",
+      "+test=bist +seed=6",
+      "+test=resets +seed=7",
+      "+test=bist_power +seed=8"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/",

@@ -1,0 +1,1355 @@
+`timescale 1ns/1ps
+
+module regent_sfe_tb;
+
+  localparam real BUS_PERIOD = 10.0;
+  localparam real TCK_PERIOD = 40.0;
+
+  localparam int CASE_BEATS = 40960;
+  localparam int CASE_RESULT_BEATS = 2048;
+  localparam int RESULT_BEATS = 11;
+
+  // Codes that the sender carries with a header beat
+  localparam int NO_RESULT = -1;
+  localparam int NO_FIT = 32'h4000_0000;   // OR'ed with the expected status
+
+  localparam logic [7:0] TYPE_NULL = 8'h00;
+  localparam logic [7:0] TYPE_SPECTRUM = 8'h51;
+  localparam logic [7:0] TYPE_REFERENCE = 8'hC1;
+  localparam logic [7:0] TYPE_GRAM = 8'hC2;
+  localparam logic [7:0] TYPE_PARAMS = 8'hC3;
+
+  localparam logic [7:0] STATUS_INVALID = 8'h02;
+  localparam logic [7:0] STATUS_SET_B = 8'h04;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0010;
+  localparam logic [3:0] IR_SCAN_CTRL = 4'b1000;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b1001;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1010;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE = 32'h15FE_0001;
+  localparam int STATUS_BITS = 141;
+
+  // PORTS
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic [31:0] spec_tdata = '0;
+  logic spec_tvalid = 1'b0;
+  logic spec_tlast = 1'b0;
+  wire spec_tready;
+  wire [31:0] res_tdata;
+  wire res_tvalid;
+  wire res_tlast;
+  logic res_tready = 1'b0;
+  logic bus_clk = 1'b0;
+  logic bus_rst_n = 1'b0;
+  logic [71:0] evt_in = '0;
+  wire [71:0] evt_out;
+  logic tck = 1'b0;
+  logic trst_n = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  wire tdo;
+  wire tdo_en;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  regent_sfe dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .spec_tdata(spec_tdata),
+    .spec_tvalid(spec_tvalid),
+    .spec_tlast(spec_tlast),
+    .spec_tready(spec_tready),
+    .res_tdata(res_tdata),
+    .res_tvalid(res_tvalid),
+    .res_tlast(res_tlast),
+    .res_tready(res_tready),
+    .bus_clk(bus_clk),
+    .bus_rst_n(bus_rst_n),
+    .evt_in(evt_in),
+    .evt_out(evt_out),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .tdo_en(tdo_en),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN CONTROL
+  string test_name;
+  int seed;
+  real core_period;
+  longint core_cycle = 0;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s (test %s, %0t, core cycle %0d)", message, test_name, $realtime, core_cycle);
+    $finish;
+  endtask
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'($urandom_range(0, high - low));
+  endfunction
+
+  // CLOCKS
+  real core_high;
+  real core_low;
+  real bus_phase;
+  real tck_phase;
+
+  // OUTPUT TIMING
+  // Every port output must change only at the clock edge that launches it.
+  // The bench drives every input at the opposite edge, so a path from an
+  // input or an asynchronous reset to an output shows up here as well.
+  realtime core_edge_time = -1.0;
+  realtime bus_edge_time = -1.0;
+  realtime tck_rise_time = -1.0;
+  realtime tck_fall_time = -1.0;
+  realtime trst_fall_time = -1.0;
+  bit edge_checks = 1'b0;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+  always @(posedge bus_clk) bus_edge_time = $realtime;
+  always @(posedge tck) tck_rise_time = $realtime;
+  always @(negedge tck) tck_fall_time = $realtime;
+  always @(negedge trst_n) trst_fall_time = $realtime;
+
+  always @(spec_tready or res_tvalid or res_tlast or res_tdata)
+    if (edge_checks && $realtime != core_edge_time)
+      fail("a core_clk output changed away from a core_clk edge");
+
+  always @(evt_out)
+    if (edge_checks && $realtime != bus_edge_time)
+      fail("evt_out changed away from a bus_clk edge");
+
+  always @(tdo or tdo_en)
+    if (edge_checks && $realtime != tck_fall_time && $realtime != trst_fall_time)
+      fail("tdo or tdo_en changed away from a falling tck edge");
+
+  always @(scan_out)
+    if (edge_checks && $realtime != core_edge_time && $realtime != bus_edge_time
+        && $realtime != tck_rise_time && $realtime != tck_fall_time && $realtime != trst_fall_time)
+      fail("scan_out changed away from a clock edge");
+
+  // CORE RESET AT THE PORTS
+  int core_low_edges = 0;       // edges since core_rst_n fell, a1 is 1
+  int core_high_edges = 1000;   // edges since core_rst_n rose, r1 is 1
+  bit core_in_reset = 1'b1;
+  bit monitor_on = 1'b0;
+
+  // EXPECTED RESULTS
+  logic [32:0] expect_queue[$];
+  longint result_start_cycles[$];
+  int result_beat = 0;
+  longint results_seen = 0;
+  bit result_held = 1'b0;
+  logic [32:0] result_held_beat;
+
+  // CASE DATA
+  logic [32:0] case_in [0:CASE_BEATS-1];
+  logic [32:0] case_out [0:CASE_RESULT_BEATS-1];
+  logic [31:0] case_meta [0:4];
+  string case_name;
+  int case_beats = 0;
+  int case_results = 0;
+  int case_cap = 0;
+  int case_exempt = -1;
+  int packet_first[$];
+  int packet_result[$];
+
+  task automatic expect_result(input int code, input logic [31:0] header);
+    logic [7:0] status;
+    if (code == NO_RESULT) return;
+    if (code >= NO_FIT) begin
+      status = code[7:0];
+      expect_queue.push_back({1'b0, 8'hA1, status, header[15:0]});
+      for (int beat = 1; beat < RESULT_BEATS - 1; beat++) expect_queue.push_back(33'h0);
+      expect_queue.push_back({1'b1, 32'h0});
+    end else begin
+      for (int beat = 0; beat < RESULT_BEATS; beat++)
+        expect_queue.push_back(case_out[code * RESULT_BEATS + beat]);
+    end
+  endtask
+
+  // SPECTRUM STREAM SENDER
+  logic [32:0] send_beats[$];
+  int send_codes[$];
+  bit sender_stop = 1'b0;       // present no new header
+  int gap_percent = 0;
+  int gap_burst = 0;
+  bit presenting = 1'b0;
+  bit presented_first = 1'b0;
+  bit next_first = 1'b1;
+  logic [32:0] presented_beat;
+  int presented_code = NO_RESULT;
+  longint beats_taken = 0;
+  longint headers_taken = 0;
+  longint last_tlast_cycle = 0;
+  int current_code = NO_RESULT;
+  logic [7:0] current_type = TYPE_NULL;
+  int current_beats = 0;
+  int finished_result = -1;
+
+  always @(posedge core_clk)
+    if (spec_tvalid && spec_tready) begin
+      beats_taken++;
+      if (presented_first) begin
+        headers_taken++;
+        expect_result(presented_code, presented_beat[31:0]);
+        current_code = presented_code;
+        current_type = presented_beat[31:24];
+        current_beats = 0;
+      end
+      current_beats++;
+      if (presented_beat[32]) begin
+        last_tlast_cycle = core_cycle;
+        if (current_code >= 0 && current_code < NO_FIT) finished_result = current_code;
+      end
+      next_first = presented_beat[32];
+      presenting = 1'b0;
+    end
+
+  always @(negedge core_clk)
+    if (!presenting) begin
+      if (gap_burst > 0) gap_burst--;
+      else if (gap_percent > 0 && random_range(0, 99) < gap_percent) gap_burst = random_range(0, 3);
+      if (send_beats.size() > 0 && !(next_first && sender_stop) && gap_burst == 0) begin
+        presented_beat = send_beats.pop_front();
+        presented_code = send_codes.pop_front();
+        presented_first = next_first;
+        presenting = 1'b1;
+        spec_tvalid = 1'b1;
+        spec_tdata = presented_beat[31:0];
+        spec_tlast = presented_beat[32];
+      end else begin
+        spec_tvalid = 1'b0;
+        spec_tdata = $urandom();
+        spec_tlast = 1'($urandom_range(0, 1));
+      end
+    end
+
+  function automatic bit sender_idle();
+    return send_beats.size() == 0 && !presenting;
+  endfunction
+
+  // Keep only the rest of the packet in progress
+  task automatic sender_cut(input bit keep_rest);
+    bit in_packet;
+    int keep;
+    in_packet = presenting ? !presented_beat[32] : !next_first;
+    keep = 0;
+    if (in_packet && keep_rest) begin
+      while (keep < send_beats.size() && !send_beats[keep][32]) keep++;
+      if (keep < send_beats.size()) keep++;
+    end
+    while (send_beats.size() > keep) begin
+      void'(send_beats.pop_back());
+      void'(send_codes.pop_back());
+    end
+    for (int index = 0; index < send_codes.size(); index++) send_codes[index] = NO_RESULT;
+  endtask
+
+  // Stop before the next header and wait until no header is on offer
+  task automatic sender_hold();
+    sender_stop = 1'b1;
+    while (presenting && presented_first) @(posedge core_clk);
+  endtask
+
+  // CASES
+  task automatic load_case(input string name);
+    int beat;
+    int results;
+    logic [7:0] kind;
+    case_name = name;
+    for (int index = 0; index < 5; index++) case_meta[index] = 'x;
+    $readmemh({"tests/cases/", name, ".meta.hex"}, case_meta);
+    $readmemh({"tests/cases/", name, ".in.hex"}, case_in);
+    $readmemh({"tests/cases/", name, ".out.hex"}, case_out);
+    if ($isunknown(case_meta[0]) || $isunknown(case_meta[4])) fail({"cannot read the case ", name});
+    case_beats = int'(case_meta[0]);
+    case_results = int'(case_meta[2]);
+    case_cap = int'(case_meta[3]);
+    case_exempt = case_meta[4] == 32'hFFFF_FFFF ? -1 : int'(case_meta[4]);
+    if (case_beats > CASE_BEATS || int'(case_meta[1]) > CASE_RESULT_BEATS
+        || int'(case_meta[1]) != case_results * RESULT_BEATS)
+      fail({"case ", name, " does not fit the bench"});
+    packet_first.delete();
+    packet_result.delete();
+    beat = 0;
+    results = 0;
+    while (beat < case_beats) begin
+      packet_first.push_back(beat);
+      kind = case_in[beat][31:24];
+      if (kind == TYPE_SPECTRUM && packet_first.size() > 1) begin
+        packet_result.push_back(results);
+        results++;
+      end else begin
+        packet_result.push_back(NO_RESULT);
+      end
+      while (beat < case_beats && !case_in[beat][32]) beat++;
+      beat++;
+    end
+    if (results != case_results) fail({"case ", name, ": spectra and results disagree"});
+  endtask
+
+  function automatic int packet_count();
+    return packet_first.size();
+  endfunction
+
+  function automatic int packet_length(input int packet);
+    return packet + 1 < packet_first.size() ? packet_first[packet + 1] - packet_first[packet]
+                                            : case_beats - packet_first[packet];
+  endfunction
+
+  function automatic logic [7:0] packet_type(input int packet);
+    return case_in[packet_first[packet]][31:24];
+  endfunction
+
+  function automatic int find_packet(input logic [7:0] kind, input int nth);
+    int seen;
+    seen = 0;
+    for (int packet = 1; packet < packet_first.size(); packet++)
+      if (packet_type(packet) == kind) begin
+        if (seen == nth) return packet;
+        seen++;
+      end
+    return -1;
+  endfunction
+
+  // Packet whose result has the given index
+  function automatic int result_packet(input int result);
+    for (int packet = 0; packet < packet_result.size(); packet++)
+      if (packet_result[packet] == result) return packet;
+    return -1;
+  endfunction
+
+  task automatic queue_packet(input int packet);
+    int first;
+    first = packet_first[packet];
+    for (int beat = 0; beat < packet_length(packet); beat++) begin
+      send_beats.push_back(case_in[first + beat]);
+      send_codes.push_back(beat == 0 ? packet_result[packet] : NO_RESULT);
+    end
+  endtask
+
+  task automatic queue_packets(input int first, input int last);
+    for (int packet = first; packet <= last; packet++) queue_packet(packet);
+  endtask
+
+  task automatic queue_null();
+    send_beats.push_back({1'b1, TYPE_NULL, 24'h0});
+    send_codes.push_back(NO_RESULT);
+  endtask
+
+  // A spectrum of the case under a new tag, whose result carries no fit
+  task automatic queue_spectrum_no_fit(input logic [15:0] tag, input logic [7:0] status);
+    int packet;
+    packet = find_packet(TYPE_SPECTRUM, 0);
+    queue_packet(packet);
+    send_beats[send_beats.size() - packet_length(packet)][15:0] = tag;
+    send_codes[send_codes.size() - packet_length(packet)] = NO_FIT | int'(status);
+  endtask
+
+  // RESULT MONITOR
+  // The result stream is sampled at the rising edge, before the block's
+  // registers update.
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (!core_rst_n) core_low_edges++;
+    else core_high_edges++;
+
+    if ((!core_rst_n && core_low_edges >= 4) || (core_rst_n && core_high_edges <= 3)) begin
+      if (spec_tready !== 1'b0) fail("spec_tready is open while the core is in reset");
+      if (res_tvalid !== 1'b0 || res_tlast !== 1'b0 || res_tdata !== 32'h0)
+        fail("the result stream is not 0 while the core is in reset");
+    end
+
+    if (monitor_on && !core_in_reset) begin
+      if (result_held && (res_tvalid !== 1'b1 || {res_tlast, res_tdata} !== result_held_beat))
+        fail($sformatf("res_* changed while stalled: held %09h, now valid %b beat %09h",
+                       result_held_beat, res_tvalid, {res_tlast, res_tdata}));
+      if ($isunknown(res_tvalid)) fail("res_tvalid is unknown");
+      result_held = res_tvalid && !res_tready;
+      result_held_beat = {res_tlast, res_tdata};
+      if (res_tvalid && res_tready) begin
+        if (result_beat == 0) result_start_cycles.push_back(core_cycle);
+        if (expect_queue.size() == 0)
+          fail($sformatf("unexpected result beat %09h", {res_tlast, res_tdata}));
+        else if ({res_tlast, res_tdata} !== expect_queue[0])
+          fail($sformatf("result %0d beat %0d: expected %09h, got %09h", results_seen, result_beat,
+                         expect_queue[0], {res_tlast, res_tdata}));
+        void'(expect_queue.pop_front());
+        if (res_tlast) begin
+          result_beat = 0;
+          results_seen++;
+        end else begin
+          result_beat++;
+        end
+      end
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    core_low_edges = 0;
+    core_in_reset = 1'b1;
+    result_held = 1'b0;
+  end
+
+  // Results not sent are lost with the reset, and a cut packet ends without tlast
+  always @(posedge core_rst_n) begin
+    core_high_edges = 0;
+    core_in_reset = 1'b0;
+    expect_queue.delete();
+    result_beat = 0;
+    result_held = 1'b0;
+    monitor_on = 1'b1;
+  end
+
+  // RESULT BACKPRESSURE
+  int ready_percent = 100;
+  int ready_stall = 0;
+
+  always @(negedge core_clk) begin
+    if (ready_stall > 0) begin
+      ready_stall--;
+      res_tready = 1'b0;
+    end else if (ready_percent >= 100) begin
+      res_tready = 1'b1;
+    end else begin
+      if (random_range(0, 999) < 3) ready_stall = random_range(20, 400);
+      res_tready = random_range(0, 99) < ready_percent;
+    end
+  end
+
+  // EVENT BUS
+  // A word at evt_in at edge n is taken by the east neighbour at edge n + 3.
+  // A reset drops the words at edges a1 to r2 and drives zero in their place.
+  bit bus_traffic = 1'b1;
+  longint bus_edge = 0;
+  longint bus_words_checked = 0;
+  longint drop_first [0:1] = '{1, 64'h7FFF_FFFF_FFFF_FFFF};
+  longint drop_last [0:1] = '{64'h7FFF_FFFF_FFFF_FFFF, 0};
+  logic [71:0] bus_history [0:7];
+
+  function automatic bit word_dropped(input longint edge_index);
+    for (int episode = 0; episode < 2; episode++)
+      if (edge_index >= drop_first[episode] && edge_index <= drop_last[episode]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge bus_clk) begin
+    logic [71:0] expected;
+    bus_edge++;
+    if (bus_edge >= 4) begin
+      expected = word_dropped(bus_edge - 3) ? 72'h0 : bus_history[(bus_edge - 3) % 8];
+      if (evt_out !== expected)
+        fail($sformatf("evt_out at bus edge %0d: expected %018h, got %018h", bus_edge, expected, evt_out));
+      bus_words_checked++;
+    end
+    bus_history[bus_edge % 8] = evt_in;
+  end
+
+  always @(negedge bus_rst_n) begin
+    drop_first[1] = drop_first[0];
+    drop_last[1] = drop_last[0];
+    drop_first[0] = bus_edge + 1;
+    drop_last[0] = 64'h7FFF_FFFF_FFFF_FFFF;
+  end
+
+  always @(posedge bus_rst_n) drop_last[0] = bus_edge + 2;
+
+  always @(negedge bus_clk)
+    if (bus_traffic) evt_in = {8'($urandom()), $urandom(), $urandom()};
+
+  // TAP
+  typedef enum int {
+    TLR, RTI, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TLR;
+  bit expected_tdo_en = 1'b0;
+  bit tap_checks = 1'b0;
+  logic [3:0] current_ir = IR_IDCODE;
+  bit request_level = 1'b0;
+  longint update_cycle = 0;
+  event update_event;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input bit mode);
+    case (state)
+      TLR: return mode ? TLR : RTI;
+      RTI: return mode ? SELECT_DR : RTI;
+      SELECT_DR: return mode ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return mode ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return mode ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return mode ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: return mode ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return mode ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return mode ? SELECT_DR : RTI;
+      SELECT_IR: return mode ? TLR : CAPTURE_IR;
+      CAPTURE_IR: return mode ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return mode ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return mode ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: return mode ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return mode ? UPDATE_IR : SHIFT_IR;
+      default: return mode ? SELECT_DR : RTI;
+    endcase
+  endfunction
+
+  always @(posedge tck or negedge trst_n)
+    if (!trst_n) tap_state <= TLR;
+    else tap_state <= tap_next(tap_state, tms);
+
+  always @(negedge tck or negedge trst_n)
+    if (!trst_n) expected_tdo_en <= 1'b0;
+    else expected_tdo_en <= tap_state == SHIFT_DR || tap_state == SHIFT_IR;
+
+  always @(posedge tck)
+    if (tap_checks && trst_n && tdo_en !== expected_tdo_en)
+      fail($sformatf("tdo_en is %b in TAP state %s", tdo_en, tap_state.name()));
+
+  always @(negedge tck) scan_in = 8'($urandom());
+
+  task automatic tap_step(input bit mode, input bit data, output bit out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    out = tdo;
+  endtask
+
+  task automatic tap_idle(input int count);
+    bit out;
+    for (int index = 0; index < count; index++) tap_step(1'b0, 1'b0, out);
+  endtask
+
+  // From Run-Test/Idle to Run-Test/Idle
+  task automatic tap_ir(input logic [3:0] code);
+    bit out;
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int index = 0; index < 4; index++) begin
+      tap_step(index == 3, code[index], out);
+      captured[index] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured !== 4'b0101) fail($sformatf("instruction register captured %b, not 0101", captured));
+    current_ir = code;
+  endtask
+
+  task automatic tap_dr(input int length, input logic [191:0] data, output logic [191:0] captured);
+    bit out;
+    captured = '0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int index = 0; index < length; index++) begin
+      tap_step(index == length - 1, data[index], out);
+      captured[index] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    @(negedge tck);
+    update_cycle = core_cycle;
+    -> update_event;
+    tms = 1'b0;
+    tdi = 1'b0;
+    @(posedge tck);
+  endtask
+
+  task automatic tap_select(input logic [3:0] code);
+    if (current_ir !== code) tap_ir(code);
+  endtask
+
+  task automatic check_idcode(input string when);
+    logic [191:0] captured;
+    tap_dr(32, '0, captured);
+    if (captured[31:0] !== IDCODE) fail($sformatf("IDCODE %08h %s", captured[31:0], when));
+  endtask
+
+  // TRST with TMS high, then back to Run-Test/Idle
+  task automatic trst_pulse(input real length);
+    tms = 1'b1;
+    trst_n = 1'b0;
+    #0.5;
+    if (tdo !== 1'b0 || tdo_en !== 1'b0) fail("tdo or tdo_en is not 0 in TAP reset");
+    #(length - 0.5);
+    trst_n = 1'b1;
+    current_ir = IR_IDCODE;
+    request_level = 1'b0;
+  endtask
+
+  // IDCODE read from the first tck edge after trst_n rises, released at
+  // an offset after a rising tck edge
+  task automatic trst_then_idcode(input real release_after_rise);
+    bit out;
+    logic [31:0] captured;
+    @(posedge tck);
+    tms = 1'b1;
+    trst_n = 1'b0;
+    #0.5;
+    if (tdo !== 1'b0 || tdo_en !== 1'b0) fail("tdo or tdo_en is not 0 in TAP reset");
+    @(posedge tck);
+    #(release_after_rise);
+    trst_n = 1'b1;
+    current_ir = IR_IDCODE;
+    request_level = 1'b0;
+    #1.0;
+    tms = 1'b0;
+    @(posedge tck);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int index = 0; index < 32; index++) begin
+      tap_step(index == 31, 1'b0, out);
+      captured[index] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured !== IDCODE)
+      fail($sformatf("IDCODE %08h from the first tck edge after trst_n (released %.1f ns after tck rose)",
+                     captured, release_after_rise));
+  endtask
+
+  // BIST THROUGH THE TAP
+  task automatic bist_write(input bit level);
+    logic [191:0] captured;
+    tap_select(IR_BIST_CTRL);
+    tap_dr(1, {191'b0, level}, captured);
+    if (captured[0] !== request_level)
+      fail($sformatf("BIST_CTRL captured %b, the request level is %b", captured[0], request_level));
+    request_level = level;
+  endtask
+
+  task automatic bist_status(output logic [STATUS_BITS-1:0] status);
+    logic [191:0] captured;
+    tap_select(IR_BIST_STATUS);
+    tap_dr(STATUS_BITS, '0, captured);
+    status = captured[STATUS_BITS-1:0];
+  endtask
+
+  task automatic bist_wait_done(input longint limit, output logic [STATUS_BITS-1:0] status);
+    logic [191:0] captured;
+    longint start;
+    start = core_cycle;
+    tap_select(IR_BIST_STATUS);
+    do begin
+      if (core_cycle - start > limit) fail("BIST did not report done");
+      tap_dr(1, '0, captured);
+    end while (captured[0] !== 1'b1);
+    bist_status(status);
+  endtask
+
+  task automatic check_bist_pass(input logic [STATUS_BITS-1:0] status);
+    if (status[0] !== 1'b1) fail("BIST_STATUS done is not 1");
+    for (int macro = 0; macro < 14; macro++) begin
+      if (status[1 + macro] !== 1'b0) fail($sformatf("BIST reports macro %0d failed on clean models", macro));
+      if (status[15 + 9 * macro +: 9] !== 9'h0)
+        fail($sformatf("BIST reports address %0h for macro %0d without a failure", status[15 + 9 * macro +: 9],
+                       macro));
+    end
+  endtask
+
+  task automatic check_not_done(input string when);
+    logic [STATUS_BITS-1:0] status;
+    bist_status(status);
+    if (status[0] !== 1'b0) fail({"BIST_STATUS done is 1 ", when});
+  endtask
+
+  // WAITS
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_drained(input longint limit, input string what);
+    longint start;
+    start = core_cycle;
+    while (!(sender_idle() && expect_queue.size() == 0)) begin
+      if (core_cycle - start > limit)
+        fail($sformatf("%s: %0d beats unsent, %0d result beats missing, %0d headers and %0d results so far", what,
+                       send_beats.size() + (presenting ? 1 : 0), expect_queue.size(), headers_taken, results_seen));
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_results(input longint count, input longint limit, input string what);
+    longint start;
+    start = core_cycle;
+    while (results_seen < count) begin
+      if (core_cycle - start > limit) fail({what, ": results did not arrive"});
+      @(posedge core_clk);
+    end
+  endtask
+
+  // RESETS
+  task automatic core_reset_cut(input bit keep_rest);
+    sender_cut(keep_rest);
+    presented_code = NO_RESULT;
+  endtask
+
+  // Core reset of the given length, asserted at a fraction of a cycle
+  // after a rising edge. The sender either finishes the cut packet or
+  // stops after the beat on offer, then restarts with a NULL packet in the
+  // first cycle after release.
+  task automatic core_reset(input real fraction, input int cycles, input bit keep_rest);
+    @(posedge core_clk);
+    #(fraction * core_period);
+    core_rst_n = 1'b0;
+    core_reset_cut(keep_rest);
+    #(cycles * core_period);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic check_ingest_opens(input string what);
+    longint start;
+    longint taken;
+    start = core_cycle;
+    taken = beats_taken;
+    while (beats_taken == taken) begin
+      if (core_cycle - start > 16) fail({what, ": spec_tready did not open after the core reset"});
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic bus_reset(input real fraction, input int cycles);
+    @(posedge bus_clk);
+    #(fraction * BUS_PERIOD);
+    bus_rst_n = 1'b0;
+    #(cycles * BUS_PERIOD);
+    bus_rst_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    bus_rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    fork
+      begin
+        repeat (6) @(posedge core_clk);
+        #(0.3 * core_period);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (6) @(posedge bus_clk);
+        #(0.4 * BUS_PERIOD);
+        bus_rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge tck);
+        #(0.3 * TCK_PERIOD);
+        trst_n = 1'b1;
+      end
+    join
+    tap_idle(1);
+    edge_checks = 1'b1;
+    tap_checks = 1'b1;
+  endtask
+
+  // TESTS
+  function automatic longint watchdog_ns(input string name);
+    case (name)
+      "workload": return 2_000_000;
+      "config": return 1_000_000;
+      "backpressure": return 2_500_000;
+      "event_bus": return 300_000;
+      "tap": return 300_000;
+      "bist": return 2_500_000;
+      "resets": return 5_000_000;
+      "bist_power": return 600_000;
+      default: return 1_000;
+    endcase
+  endfunction
+
+  task automatic run_case(input string name, input longint limit);
+    load_case(name);
+    queue_packets(0, packet_count() - 1);
+    wait_drained(limit, name);
+  endtask
+
+  task automatic wait_spectrum_received(input int result, input longint limit);
+    longint start;
+    start = core_cycle;
+    while (finished_result < result) begin
+      if (core_cycle - start > limit) fail($sformatf("spectrum %0d of %s was not taken", result, case_name));
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Core reset with the sender idle, so that a case can start from the reset state
+  task automatic core_reset_idle();
+    wait_drained(400000, "before a core reset");
+    core_reset(0.5, 6, 1'b0);
+  endtask
+
+  // WORKLOAD
+  // Pixel intervals are counted between the first beats of consecutive
+  // result packets. The result stream never stalls and the input never
+  // starves.
+  task automatic test_workload();
+    longint pixel_cycles;
+    longint interval;
+    longint steady[0:1];
+    int caps[0:1];
+    int last_result;
+    longint difference;
+    longint iteration_cycles;
+
+    gap_percent = 0;
+    ready_percent = 100;
+    pixel_cycles = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass > 0) core_reset_idle();
+      load_case(pass == 0 ? "workload_cap96" : "workload_cap64");
+      caps[pass] = case_cap;
+      last_result = pass == 0 ? case_results - 1 : 4;
+      if (case_cap == 0 || (pass == 0 && case_exempt <= 1)) fail({"case ", case_name, " is not a workload case"});
+      result_start_cycles.delete();
+      queue_packets(0, result_packet(last_result));
+      wait_drained(200000, case_name);
+      for (int result = 1; result <= last_result; result++) begin
+        interval = result_start_cycles[result] - result_start_cycles[result - 1];
+        $display("cap %0d, result %0d, interval %0d core cycles%s", case_cap, result, interval,
+                 result == case_exempt ? " (reference reload)" : "");
+        if (pass == 0 && result != case_exempt && interval > pixel_cycles) pixel_cycles = interval;
+      end
+      steady[pass] = result_start_cycles[last_result] - result_start_cycles[last_result - 1];
+    end
+
+    difference = steady[0] - steady[1];
+    iteration_cycles = (difference + (caps[0] - caps[1]) - 1) / (caps[0] - caps[1]);
+    $display("steady intervals %0d at cap %0d and %0d at cap %0d", steady[0], caps[0], steady[1], caps[1]);
+    $display("FIGURE pixel_cycles %0d", pixel_cycles);
+    $display("FIGURE iteration_cycles %0d", iteration_cycles);
+    if (difference % (caps[0] - caps[1]) != 0)
+      $display("note: interval difference %0d is not a multiple of %0d, iteration_cycles rounded up", difference,
+               caps[0] - caps[1]);
+    if (pixel_cycles > 6000) fail($sformatf("pixel_cycles %0d is over 6000", pixel_cycles));
+    if (iteration_cycles > 44) fail($sformatf("iteration_cycles %0d is over 44", iteration_cycles));
+  endtask
+
+  // CONFIGURATION
+  task automatic test_config();
+    run_case("gram_swap", 150000);
+    core_reset_idle();
+    run_case("malformed", 150000);
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    gap_percent = 30;
+    ready_percent = 55;
+    run_case("early_stop", 300000);
+    core_reset_idle();
+    gap_percent = 10;
+    ready_percent = 80;
+    run_case("arithmetic", 300000);
+  endtask
+
+  // EVENT BUS
+  task automatic test_event_bus();
+    real fractions[0:4] = '{0.05, 0.3, 0.5, 0.75, 0.95};
+    load_case("gram_swap");
+    queue_packets(0, result_packet(2));
+    for (int episode = 0; episode < 10; episode++) begin
+      repeat (random_range(4, 120)) @(posedge bus_clk);
+      bus_reset(fractions[episode % 5], episode < 5 ? 4 : random_range(4, 40));
+      // first words after release
+      repeat (random_range(0, 8)) @(posedge bus_clk);
+    end
+    bus_traffic = 1'b0;
+    repeat (20) @(posedge bus_clk);
+    bus_traffic = 1'b1;
+    wait_drained(100000, "core traffic beside bus resets");
+    if (bus_words_checked < 1000) fail("too few bus words were checked");
+  endtask
+
+  // TAP
+  task automatic check_bypass(input string what);
+    logic [191:0] pattern;
+    logic [191:0] captured;
+    pattern = {$urandom(), $urandom()};
+    tap_dr(48, pattern, captured);
+    if (captured[0] !== 1'b0 || captured[47:1] !== pattern[46:0])
+      fail($sformatf("%s: no one-bit bypass, sent %012h, got %012h", what, pattern[47:0], captured[47:0]));
+  endtask
+
+  task automatic check_length(input logic [3:0] code, input int length);
+    logic [191:0] pattern;
+    logic [191:0] captured;
+    tap_select(code);
+    pattern = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    pattern[16 +: 32] = '0;
+    tap_dr(length + 16, pattern, captured);
+    if (captured[length +: 16] !== pattern[15:0])
+      fail($sformatf("instruction %b does not select a %0d-bit register", code, length));
+  endtask
+
+  task automatic test_tap();
+    logic [191:0] captured;
+    bit out;
+    real offsets[0:5] = '{2.0, 9.0, 18.0, 22.0, 30.0, 36.5};
+
+    check_idcode("after power-up");
+    foreach (offsets[index]) trst_then_idcode(offsets[index]);
+
+    tap_ir(IR_BYPASS);
+    check_bypass("BYPASS");
+    for (int code = 0; code < 16; code++)
+      if (!(code inside {4'b0010, 4'b1000, 4'b1001, 4'b1010})) begin
+        tap_ir(4'(code));
+        check_bypass($sformatf("unused code %b", 4'(code)));
+      end
+    tap_ir(IR_IDCODE);
+    check_idcode("selected by its code");
+    check_length(IR_IDCODE, 32);
+    check_length(IR_BIST_STATUS, STATUS_BITS);
+    check_length(IR_SCAN_CTRL, 1);
+    check_length(IR_BIST_CTRL, 1);
+    request_level = 1'b0;
+
+    // Pause-DR in mid-shift
+    tap_select(IR_IDCODE);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int index = 0; index < 32; index++) begin
+      tap_step(index == 31 || index == 11, 1'b0, out);
+      captured[index] = out;
+      if (index == 11) begin
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+      end
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured[31:0] !== IDCODE) fail("IDCODE through Pause-DR");
+
+    // Test-Logic-Reset by TMS alone selects IDCODE
+    tap_ir(IR_BYPASS);
+    for (int index = 0; index < 5; index++) tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    current_ir = IR_IDCODE;
+    check_idcode("after five TMS ones");
+
+    // SCAN_CTRL and BIST_CTRL capture their value, trst_n clears both
+    tap_ir(IR_SCAN_CTRL);
+    tap_dr(1, 192'h1, captured);
+    if (captured[0] !== 1'b0) fail("test mode is not 0 after reset");
+    tap_dr(1, 192'h1, captured);
+    if (captured[0] !== 1'b1) fail("SCAN_CTRL does not capture test mode");
+    trst_pulse(TCK_PERIOD);
+    tap_idle(1);
+    tap_ir(IR_SCAN_CTRL);
+    tap_dr(1, 192'h0, captured);
+    if (captured[0] !== 1'b0) fail("trst_n does not clear test mode");
+
+    bist_write(1'b1);
+    check_not_done("while a run is in progress");
+    bist_write(1'b1);
+    trst_pulse(TCK_PERIOD);
+    tap_idle(1);
+    bist_write(1'b0);
+    check_not_done("after trst_n");
+
+    // A core reset leaves the TAP alone
+    tap_ir(IR_BYPASS);
+    core_reset(0.6, 4, 1'b0);
+    check_bypass("BYPASS across a core reset");
+    bus_reset(0.2, 4);
+    check_bypass("BYPASS across a bus reset");
+    tap_ir(IR_IDCODE);
+    check_idcode("at the end");
+  endtask
+
+  // BIST
+  // Stop before the next header, request a run, finish the packet in
+  // progress, and queue what the sender offers after the run. The request
+  // is seen by the core within a few cycles of the update.
+  task automatic request_bist(input int variant, input int last_result, input logic [15:0] tag);
+    sender_hold();
+    bist_write(1'b1);
+    wait_cycles(8);
+    sender_cut(1'b1);
+    queue_after_bist(variant, last_result, tag);
+    sender_stop = 1'b0;
+  endtask
+
+  // After BIST every item is invalid. Each variant leaves one item out
+  // until a spectrum has shown the configuration invalid.
+  task automatic queue_after_bist(input int variant, input int last_result, input logic [15:0] tag);
+    int params;
+    int reference;
+    int gram;
+    params = find_packet(TYPE_PARAMS, 0);
+    reference = find_packet(TYPE_REFERENCE, 0);
+    gram = find_packet(TYPE_GRAM, 0);
+    queue_spectrum_no_fit(tag, STATUS_INVALID);
+    queue_packet(0);
+    case (variant % 3)
+      0: begin
+        queue_packet(params);
+        queue_packet(gram);
+        queue_spectrum_no_fit(tag + 1, STATUS_INVALID | STATUS_SET_B);
+        queue_packet(reference);
+      end
+      1: begin
+        queue_packet(reference);
+        queue_packet(gram);
+        queue_spectrum_no_fit(tag + 1, STATUS_INVALID | STATUS_SET_B);
+        queue_packet(params);
+      end
+      default: begin
+        queue_packet(params);
+        queue_packet(reference);
+        queue_spectrum_no_fit(tag + 1, STATUS_INVALID);
+        queue_packet(gram);
+      end
+    endcase
+    queue_packets(result_packet(0), result_packet(last_result));
+  endtask
+
+  task automatic test_bist();
+    logic [STATUS_BITS-1:0] status;
+    longint start;
+
+    load_case("early_stop");
+    if (find_packet(TYPE_PARAMS, 0) != 1 || find_packet(TYPE_REFERENCE, 0) != 2
+        || find_packet(TYPE_GRAM, 0) != 3 || result_packet(0) != 4)
+      fail("early_stop does not start with PARAMS, REFERENCE, GRAM and a spectrum");
+
+    // Request in the correlation of a pixel, one spectrum waiting, run completes
+    finished_result = -1;
+    queue_packets(0, result_packet(3));
+    wait_spectrum_received(0, 20000);
+    wait_cycles(random_range(60, 300));
+    request_bist(0, 2, 16'hB000);
+    bist_wait_done(80000, status);
+    check_bist_pass(status);
+    bist_write(1'b0);
+
+    // Request with one spectrum in flight and one waiting, cancelled before the grant
+    finished_result = -1;
+    wait_spectrum_received(1, 60000);
+    wait_cycles(10);
+    sender_hold();
+    bist_write(1'b1);
+    bist_write(1'b0);
+    sender_stop = 1'b0;
+    wait_drained(80000, "after a cancelled request");
+    queue_packets(result_packet(3), result_packet(4));
+
+    // Request in the iterations, aborted by BIST_CTRL mid-run
+    finished_result = -1;
+    wait_spectrum_received(4, 20000);
+    wait_cycles(random_range(600, 1300));
+    request_bist(1, 1, 16'hB010);
+    wait_cycles(6000 + random_range(0, 12000));
+    check_not_done("during a run");
+    bist_write(1'b0);
+    check_not_done("after an abort");
+    wait_drained(80000, "after an aborted run");
+
+    // Request in the reconstruction, aborted by trst_n mid-run
+    finished_result = -1;
+    queue_packets(result_packet(4), result_packet(4));
+    wait_spectrum_received(4, 20000);
+    wait_cycles(random_range(1500, 1900));
+    request_bist(2, 1, 16'hB020);
+    wait_cycles(5000 + random_range(0, 12000));
+    trst_pulse(TCK_PERIOD + 10.0 * random_range(0, 8));
+    tap_idle(1);
+    check_not_done("after trst_n in a run");
+    wait_drained(80000, "after trst_n in a run");
+
+    // Request in mid-reference-load, then a core reset alone in the run:
+    // the run aborts and does not restart while the request stays high
+    core_reset_idle();
+    queue_packets(0, result_packet(1));
+    start = core_cycle;
+    while (!(current_type == TYPE_REFERENCE && current_beats >= 1000)) begin
+      if (core_cycle - start > 20000) fail("the reference packet was not taken");
+      @(posedge core_clk);
+    end
+    request_bist(0, 1, 16'hB030);
+    wait_cycles(4000 + random_range(0, 15000));
+    core_reset(0.1 * random_range(1, 9), 4, 1'($urandom_range(0, 1)));
+    queue_packets(0, result_packet(1));
+    wait_drained(60000, "after a core reset in a run");
+    check_not_done("after a core reset in a run");
+    bist_write(1'b0);
+    start = core_cycle;
+    bist_write(1'b1);
+    bist_wait_done(50000, status);
+    check_bist_pass(status);
+    $display("diagnosis took %0d core cycles", core_cycle - start);
+    bist_write(1'b0);
+    sender_cut(1'b0);
+    queue_after_bist(2, 0, 16'hB040);
+    wait_drained(60000, "after the last run");
+  endtask
+
+  // PEAK POWER: all-macro BIST with the bus at full random traffic
+  task automatic test_bist_power();
+    logic [STATUS_BITS-1:0] status;
+    longint start;
+    load_case("early_stop");
+    start = core_cycle;
+    bist_write(1'b1);
+    bist_wait_done(50000, status);
+    check_bist_pass(status);
+    $display("FIGURE diagnosis_cycles %0d", core_cycle - start);
+    if (core_cycle - start > 50000) fail("the diagnosis took over 50,000 core cycles");
+    bist_write(1'b0);
+    queue_after_bist(0, 0, 16'hB100);
+    wait_drained(40000, "after BIST");
+  endtask
+
+  // RESETS
+  task automatic test_resets();
+    real fractions[0:4] = '{0.03, 0.3, 0.55, 0.8, 0.97};
+    logic [191:0] captured;
+    logic [STATUS_BITS-1:0] status;
+    int last_packet;
+    bit out;
+    int kind;
+    longint done_after;
+    longint start;
+
+    load_case("arithmetic");
+    last_packet = result_packet(2);
+
+    // Core reset alone, mid-packet, at several offsets and lengths
+    for (int episode = 0; episode < 5; episode++) begin
+      queue_packets(0, last_packet);
+      wait_cycles(random_range(200, 3500));
+      core_reset(fractions[episode], episode < 3 ? 4 : random_range(4, 12), 1'(episode % 2));
+      queue_packets(0, last_packet);
+      check_ingest_opens("core reset mid-traffic");
+      wait_drained(40000, "after a core reset mid-traffic");
+    end
+
+    // Core reset between packets, sender idle
+    core_reset(0.5, 4, 1'b0);
+    queue_packets(0, last_packet);
+    check_ingest_opens("core reset between packets");
+    wait_drained(40000, "after a core reset between packets");
+
+    // Bus reset alone mid-traffic
+    core_reset_idle();
+    queue_packets(0, last_packet);
+    for (int episode = 0; episode < 5; episode++) begin
+      wait_cycles(random_range(50, 600));
+      bus_reset(fractions[episode], episode < 3 ? 4 : random_range(4, 30));
+    end
+    wait_drained(40000, "beside bus resets");
+
+    // trst_n alone mid-traffic, cutting a scan
+    core_reset_idle();
+    queue_packets(0, last_packet);
+    for (int episode = 0; episode < 3; episode++) begin
+      wait_cycles(random_range(100, 900));
+      tap_select(IR_IDCODE);
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      repeat (random_range(1, 20)) tap_step(1'b0, 1'b0, out);
+      trst_then_idcode(fractions[episode] * TCK_PERIOD);
+    end
+    wait_drained(40000, "beside trst_n");
+
+    // All three at their minimum length, from a random start
+    for (int episode = 0; episode < 3; episode++) begin
+      core_reset_idle();
+      queue_packets(0, last_packet);
+      wait_cycles(random_range(100, 3000));
+      #(0.1 * random_range(0, 80));
+      fork
+        core_reset(0.1 * random_range(0, 9), 4, 1'($urandom_range(0, 1)));
+        begin
+          #(0.1 * random_range(0, 80));
+          bus_rst_n = 1'b0;
+          #(4 * BUS_PERIOD);
+          bus_rst_n = 1'b1;
+        end
+        begin
+          #(0.1 * random_range(0, 80));
+          trst_pulse(TCK_PERIOD);
+        end
+      join
+      queue_packets(0, last_packet);
+      check_ingest_opens("all resets together");
+      tap_idle(1);
+      check_idcode("after all resets together");
+      wait_drained(40000, "after all resets together");
+    end
+
+    // Resets in each core cycle of the BIST request handshake
+    core_reset_idle();
+    tap_select(IR_BIST_CTRL);
+    for (int offset = 0; offset < 15; offset++) begin
+      kind = offset % 3;
+      tap_select(IR_BIST_CTRL);
+      fork
+        bist_write(1'b1);
+        begin
+          @(update_event);
+          repeat (offset) @(posedge core_clk);
+          #(0.1 * random_range(1, 9) * core_period);
+          reset_kind(kind);
+        end
+      join
+      if (kind != 0) begin
+        tap_idle(1);
+        current_ir = IR_IDCODE;
+        request_level = 1'b0;
+      end
+      queue_null();
+      queue_spectrum_no_fit(16'hC000 + 16'(offset), STATUS_INVALID);
+      wait_drained(2000, $sformatf("a reset %0d cycles into the BIST request", offset));
+      check_not_done("after a reset in the request handshake");
+      if (kind == 0) bist_write(1'b0);
+    end
+
+    // Resets around the end of a run and the done handshake
+    start = core_cycle;
+    bist_write(1'b1);
+    start = update_cycle;
+    bist_wait_done(50000, status);
+    check_bist_pass(status);
+    done_after = core_cycle - start;
+    bist_write(1'b0);
+    // The status is polled every six tck cycles and done crosses in two,
+    // so done rises in the core 10 to 45 core cycles before it is seen.
+    for (int episode = 0; episode < 5; episode++) begin
+      kind = episode % 3;
+      bist_write(1'b1);
+      start = update_cycle;
+      while (core_cycle < start + done_after - 60 + 11 * episode) @(posedge core_clk);
+      #(0.1 * random_range(1, 9) * core_period);
+      reset_kind(kind);
+      if (kind != 0) begin
+        tap_idle(1);
+        current_ir = IR_IDCODE;
+        request_level = 1'b0;
+      end
+      queue_null();
+      queue_spectrum_no_fit(16'hC100 + 16'(episode), STATUS_INVALID);
+      wait_drained(2000, "a reset at the end of a run");
+      check_not_done("after a reset at the end of a run");
+      if (kind == 0) bist_write(1'b0);
+    end
+    bist_write(1'b1);
+    bist_wait_done(50000, status);
+    check_bist_pass(status);
+    bist_write(1'b0);
+  endtask
+
+  // 0: core alone, 1: trst_n alone, 2: all three, each at its minimum length
+  task automatic reset_kind(input int kind);
+    case (kind)
+      0: begin
+        core_rst_n = 1'b0;
+        core_reset_cut(1'b0);
+        #(4 * core_period);
+        core_rst_n = 1'b1;
+      end
+      1: trst_pulse(TCK_PERIOD);
+      default: fork
+        begin
+          core_rst_n = 1'b0;
+          core_reset_cut(1'b0);
+          #(4 * core_period);
+          core_rst_n = 1'b1;
+        end
+        begin
+          bus_rst_n = 1'b0;
+          #(4 * BUS_PERIOD);
+          bus_rst_n = 1'b1;
+        end
+        trst_pulse(TCK_PERIOD);
+      join
+    endcase
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "config": test_config();
+      "backpressure": test_backpressure();
+      "event_bus": test_event_bus();
+      "tap": test_tap();
+      "bist": test_bist();
+      "bist_power": test_bist_power();
+      "resets": test_resets();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
+  // MAIN
+  initial begin
+    longint limit_ns;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.333;
+    void'($urandom(seed));
+    $display("test %s, seed %0d, core_clk period %.3f ns", test_name, seed, core_period);
+
+    core_high = $floor(core_period * 500.0) / 1000.0;
+    core_low = core_period - core_high;
+    bus_phase = 0.1 * random_range(1, 99);
+    tck_phase = 0.1 * random_range(1, 399);
+    fork
+      forever begin
+        core_clk = 1'b1;
+        #(core_high);
+        core_clk = 1'b0;
+        #(core_low);
+      end
+      begin
+        #(bus_phase);
+        forever begin
+          bus_clk = 1'b1;
+          #(BUS_PERIOD / 2);
+          bus_clk = 1'b0;
+          #(BUS_PERIOD / 2);
+        end
+      end
+      begin
+        #(tck_phase);
+        forever begin
+          tck = 1'b1;
+          #(TCK_PERIOD / 2);
+          tck = 1'b0;
+          #(TCK_PERIOD / 2);
+        end
+      end
+    join_none
+
+    limit_ns = watchdog_ns(test_name);
+    fork
+      begin
+        #(limit_ns * 1.0ns);
+        fail($sformatf("watchdog after %0d ns", limit_ns));
+      end
+    join_none
+
+    power_up();
+    run_test(test_name);
+    if (expect_queue.size() != 0) fail("results still expected at the end");
+    $display("results %0d, bus words %0d", results_seen, bus_words_checked);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
