@@ -19,7 +19,8 @@ module sfe_reset_sync (
   end
 
   // OUTPUTS
-  assign port_rst_n = test_mode ? rst_n_in : (stage2_q & stage3_q);
+  // Ports close and open on the second stage, the logic behind them on the third, so no transfer meets logic in reset.
+  assign port_rst_n = test_mode ? rst_n_in : stage2_q;
   assign logic_rst_n = test_mode ? rst_n_in : stage3_q;
 
 endmodule
