@@ -74,7 +74,6 @@ module sfe_tap (
       PAUSE_IR:         state_d = tms ? EXIT2_IR : PAUSE_IR;
       EXIT2_IR:         state_d = tms ? UPDATE_IR : SHIFT_IR;
       UPDATE_IR:        state_d = tms ? SELECT_DR : RUN_TEST_IDLE;
-      default:          state_d = TEST_LOGIC_RESET;
     endcase
   end
 
