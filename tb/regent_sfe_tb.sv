@@ -847,6 +847,13 @@ module regent_sfe_tb;
   task automatic test_backpressure();
     gap_percent = 30;
     ready_percent = 55;
+    fork
+      begin
+        // A long stall fills both spectrum buffers and stops ingest
+        wait_cycles(3000);
+        ready_stall = 20000;
+      end
+    join_none
     run_case("early_stop", 300000);
     core_reset_idle();
     gap_percent = 10;
@@ -1034,6 +1041,8 @@ module regent_sfe_tb;
     wait_spectrum_received(0, 20000);
     wait_cycles(random_range(60, 300));
     request_bist(0, 2, 16'hB000);
+    wait_cycles(random_range(100, 4000));
+    bist_write(1'b1);
     bist_wait_done(80000, status);
     check_bist_pass(status);
     bist_write(1'b0);
@@ -1104,6 +1113,8 @@ module regent_sfe_tb;
     logic [STATUS_BITS-1:0] status;
     longint start;
     load_case("early_stop");
+    queue_null();
+    wait_drained(100, "the NULL packet after power-up");
     start = core_cycle;
     bist_write(1'b1);
     bist_wait_done(50000, status);
@@ -1128,6 +1139,14 @@ module regent_sfe_tb;
 
     load_case("arithmetic");
     last_packet = result_packet(2);
+
+    // A completed run first, so that every reset below follows one
+    bist_write(1'b1);
+    start = update_cycle;
+    bist_wait_done(50000, status);
+    check_bist_pass(status);
+    done_after = core_cycle - start;
+    bist_write(1'b0);
 
     // Core reset alone, mid-packet, at several offsets and lengths
     for (int episode = 0; episode < 5; episode++) begin
@@ -1222,13 +1241,6 @@ module regent_sfe_tb;
     end
 
     // Resets around the end of a run and the done handshake
-    start = core_cycle;
-    bist_write(1'b1);
-    start = update_cycle;
-    bist_wait_done(50000, status);
-    check_bist_pass(status);
-    done_after = core_cycle - start;
-    bist_write(1'b0);
     // The status is polled every six tck cycles and done crosses in two,
     // so done rises in the core 10 to 45 core cycles before it is seen.
     for (int episode = 0; episode < 5; episode++) begin
