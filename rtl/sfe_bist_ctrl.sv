@@ -123,7 +123,11 @@ module sfe_bist_ctrl (
         end
       end
       CLEAR: begin
-        state_d = (completed_q && request_sync) ? DONE : IDLE;
+        if (completed_q && request_sync) begin
+          state_d = DONE;
+        end else begin
+          state_d = IDLE;
+        end
       end
       DONE: begin
         if (!request_sync) begin

@@ -23,27 +23,26 @@ module sfe_tap (
   localparam logic [31:0] IDCODE = 32'h15FE0001;
   localparam int STATUS_BITS = 141;
 
-  typedef enum logic [3:0] {
-    TEST_LOGIC_RESET = 4'hF,
-    RUN_TEST_IDLE    = 4'hC,
-    SELECT_DR        = 4'h7,
-    CAPTURE_DR       = 4'h6,
-    SHIFT_DR         = 4'h2,
-    EXIT1_DR         = 4'h1,
-    PAUSE_DR         = 4'h3,
-    EXIT2_DR         = 4'h0,
-    UPDATE_DR        = 4'h5,
-    SELECT_IR        = 4'h4,
-    CAPTURE_IR       = 4'hE,
-    SHIFT_IR         = 4'hA,
-    EXIT1_IR         = 4'h9,
-    PAUSE_IR         = 4'hB,
-    EXIT2_IR         = 4'h8,
-    UPDATE_IR        = 4'hD
-  } state_t;
+  // CONTROLLER STATES
+  localparam logic [3:0] TEST_LOGIC_RESET = 4'hF;
+  localparam logic [3:0] RUN_TEST_IDLE = 4'hC;
+  localparam logic [3:0] SELECT_DR = 4'h7;
+  localparam logic [3:0] CAPTURE_DR = 4'h6;
+  localparam logic [3:0] SHIFT_DR = 4'h2;
+  localparam logic [3:0] EXIT1_DR = 4'h1;
+  localparam logic [3:0] PAUSE_DR = 4'h3;
+  localparam logic [3:0] EXIT2_DR = 4'h0;
+  localparam logic [3:0] UPDATE_DR = 4'h5;
+  localparam logic [3:0] SELECT_IR = 4'h4;
+  localparam logic [3:0] CAPTURE_IR = 4'hE;
+  localparam logic [3:0] SHIFT_IR = 4'hA;
+  localparam logic [3:0] EXIT1_IR = 4'h9;
+  localparam logic [3:0] PAUSE_IR = 4'hB;
+  localparam logic [3:0] EXIT2_IR = 4'h8;
+  localparam logic [3:0] UPDATE_IR = 4'hD;
 
-  state_t                   state_q;
-  state_t                   state_d;
+  logic [3:0]               state_q;
+  logic [3:0]               state_d;
   logic [3:0]               ir_shift_q;
   logic [3:0]               ir_q;
   logic                     test_mode_q;
