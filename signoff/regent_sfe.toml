@@ -11,3 +11,66 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# MODES
+# One SDC serves every mode and takes its case analysis from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/regent_sfe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/regent_sfe.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/regent_sfe.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/constraints/regent_sfe.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["*bist_request*"]
+reason = "BIST request, a level from BIST_CTRL, enters the core through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*bist_done*"]
+reason = "BIST done, a level, enters the TCK domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_collar_*.fail*"]
+reason = "fail bits and first-fail addresses are held while done is high, and the TAP captures them only while the synchronized done is high"
+
+[[crossing]]
+scheme = "static"
+from = ["*test_mode*"]
+reason = "test mode is written through SCAN_CTRL before a scan session and does not change while it is used"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "bus_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset port enters its domain only through the first stage of its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "bus_rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers so that the tester drives every scanned register's reset, and the tester changes the resets only with the clocks stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TRST resets the TAP asynchronously as IEEE 1149.1 requires and is released with TMS high, so the controller stays in Test-Logic-Reset and no other TCK register changes at the release edge"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces the registers by scan registers and stitches the chains after global placement"

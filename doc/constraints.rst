@@ -1,0 +1,313 @@
+Regent-SFE timing constraints
+=============================
+
+Regent-SFE has three mutually asynchronous clocks, each defined on its own
+port. The core and bus clocks each pass a clock mux (``u_core_clock_mux``,
+``u_bus_clock_mux``, both sg13g2_mux2_2) that selects ``tck`` when test mode
+and ``scan_en`` are both 1, so in scan shift every scanned register runs on
+``tck``. The TAP registers sit on the bare ``tck`` tree in every mode.
+
+One SDC serves the flow and all four sign-off modes. The flow reads it with
+no mode set and so leaves ``scan_en`` and test mode free. Both clocks then
+reach the registers behind the muxes, and one run repairs functional and
+shift paths together. Sign-off reads the same file once for each mode and
+corner, with ``SIGNOFF_MODE`` naming the mode, and holds ``scan_en`` and
+test mode by case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (flow/constraints/)
+     - Content
+   * - ``regent_sfe.sdc``
+     - the file that the flow and sign-off read; it sources the four below
+       in order
+   * - ``clocks.sdc``
+     - mode selection, clocks and uncertainty, driving cell and load,
+       derates
+   * - ``modes.sdc``
+     - case analysis of each mode
+   * - ``ports.sdc``
+     - port budgets by interface, from the mean clock arrival
+   * - ``crossings.sdc``
+     - bounds on the crossings between ``tck`` and ``core_clk`` and on the
+       reset ports
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Hold uncertainty (ns)
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.333
+     - 0.25
+     - 0.05
+   * - ``bus_clk``
+     - ``bus_clk``
+     - 10.0
+     - 0.30
+     - 0.05
+   * - ``tck``
+     - ``tck``
+     - 40.0
+     - 1.20
+     - 0.05
+
+Setup uncertainty is 3% of each period. Every input, the clock ports
+included, is driven by sg13g2_buf_4, every output carries 20 fF, and cells
+and nets are derated by 5% early and late. Clocks are propagated once
+``::clock_tree_built`` is set.
+
+Modes
+-----
+
+The test-mode register (``test_mode_q`` in ``u_tap``) is not scanned.
+Synthesis names it after its output net ``test_mode`` and puts the cell type
+into the instance name, so ``modes.sdc`` finds the register as the driver of
+that net and stops with an error if there is not exactly one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Test mode
+     - Clock of the core and bus registers
+     - Data ports timed against
+   * - ``func``
+     - 0
+     - 0
+     - own clock
+     - own clock
+   * - ``shift``
+     - 1
+     - 1
+     - ``tck`` through the muxes
+     - ``tck``
+   * - ``capture``
+     - 0
+     - 1
+     - own clock
+     - own clock
+   * - ``bist``
+     - 0
+     - 0
+     - own clock
+     - own clock
+
+The ``bist`` mode has the same constraints as ``func``. BIST access is a
+state of the collars and of A_BIST_EN, not of a pin that can be held, and
+the functional and BIST pins of every macro are timed in both modes. The
+mode exists for the power workload. In ``capture`` the reset synchronizers
+are bypassed, so the reset ports reach the registers' reset pins directly.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers. ``ports.sdc``
+sources the sign-off tool's ``sdc.tcl`` and takes each clock's reference
+from ``at_mean_arrival``, which gives ``-clock`` alone before the tree and
+adds a ``-reference_pin`` after it. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget (ns)
+     - In ``shift``
+   * - spectrum stream
+     - ``spec_tdata``, ``spec_tvalid``, ``spec_tlast``, ``spec_tready``
+     - ``core_clk``
+     - 3.3
+     - ``tck``, 16
+   * - result stream
+     - ``res_tdata``, ``res_tvalid``, ``res_tlast``, ``res_tready``
+     - ``core_clk``
+     - 4.2
+     - ``tck``, 16
+   * - event bus
+     - ``evt_in``, ``evt_out``
+     - ``bus_clk``
+     - 5.0
+     - ``tck``, 16
+   * - TAP
+     - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - ``tck``
+     - 16
+     - ``tck``, 16
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``tck``
+     - 16
+     - ``tck``, 16
+   * - resets
+     - ``core_rst_n``, ``bus_rst_n``, ``trst_n``
+     - asynchronous
+     - bound, see below
+     - same
+
+``tdo`` and ``tdo_en`` are launched on the falling edge of ``tck`` and
+sampled by the tester on the rising edge, so they have 20 ns less the 16 ns
+budget and 1.2 ns of uncertainty, that is 2.8 ns, for clock to output, the
+port buffer and the skew against the mean arrival.
+
+Exceptions
+----------
+
+There is no false or multicycle path inside a clock. Every exception lies
+between clocks or starts at an asynchronous port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Reason
+   * - ``set_max_delay 40 -ignore_clock_latency`` between ``tck`` and
+       ``core_clk``, both directions, with ``set_false_path -hold``
+     - The BIST request and done are levels through two-stage
+       synchronizers. The status words are captured only while the
+       synchronized done is high, and one TCK period of bound keeps them
+       ahead of done, which needs two. The bound also covers the scan ports
+       in the modes where the chains do not shift.
+   * - ``set_max_delay 8.333`` from ``core_rst_n`` and ``10.0`` from
+       ``bus_rst_n``, with ``set_false_path -hold``
+     - In ``func`` and ``bist`` each port reaches only the first stage of
+       its reset synchronizer. In test mode it reaches the reset pins
+       directly, and the tester changes it only with the clocks stopped.
+   * - ``set_max_delay 40`` from ``trst_n``, with ``set_false_path -hold``
+     - TRST clears the TAP asynchronously and is released with TMS high,
+       so no register changes at the release edge.
+   * - case analysis on ``scan_en`` and the test-mode register
+     - as in the modes table
+
+Sign-off's crossing entries list the BIST request and done synchronizers,
+the status words as qualified by the synchronized done, test mode as
+static, the core and bus resets as reset synchronizers in ``func`` and
+``bist`` and as direct resets in the test modes, and TRST.
+
+Use in the flow
+---------------
+
+* ``design.json`` names ``flow/constraints/regent_sfe.sdc`` as the flow SDC.
+  A stage that depends on the SDC must also depend on the four files that
+  it sources.
+* After clock tree synthesis the flow sets ``::clock_tree_built`` to 1 and
+  reads the SDC once more, before timing repair, so that the port budgets
+  take their reference pins. OpenSTA cannot replace an input delay that has
+  a reference pin, so the SDC is read at most once after the tree in one
+  session.
+* The chains are stitched after global placement. Once a chain passes
+  between a bus register and a core or TAP register, those hops are paths
+  between ``bus_clk`` and the other clocks in every mode but ``shift``, and
+  ``crossings.sdc`` must bound them like the crossings between ``tck`` and
+  ``core_clk``. They are not in the file yet, because sign-off fails an
+  exception that matches no path.
+
+SRAM input hold
+---------------
+
+The macros' address, data and enable inputs need a long hold and have a
+negative setup, so their registers stand back from the pins and the flow
+repairs hold with delay cells at both corners. The figures below are table
+entries of the kit's Liberty at a clock transition of 0.107 ns and a data
+transition of 0.062 ns, for rising data (falling data needs less).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+   * - A_ADDR, A_BIST_ADDR (every geometry)
+     - 0.892
+     - 0.364
+   * - A_DIN, A_BM, A_BIST_DIN of the 64x64
+     - 1.032
+     - 0.395
+   * - A_DIN, A_BIST_DIN of the 512x16 and 256x16
+     - 0.720
+     - 0.280
+   * - A_MEN, A_WEN, A_REN and their BIST twins
+     - 0.415 to 0.454
+     - 0.204 to 0.212
+
+The setup of the same address pins is -0.776 ns at the slow corner. We read
+the scan register's clock to Q and the delay cells' minimum delays with
+OpenSTA on single-cell netlists, at a clock or input transition of 0.1 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Slow (ns)
+     - Fast (ns)
+   * - sg13g2_sdfrbpq_1, clock to Q into 6 to 16 fF
+     - 0.29 to 0.35
+     - 0.12 to 0.15
+   * - sg13g2_dlygate4sd1_1 into 8 fF
+     - 0.26
+     - 0.12
+   * - sg13g2_dlygate4sd2_1 into 8 fF
+     - 0.34
+     - 0.16
+   * - sg13g2_dlygate4sd3_1 into 8 fF
+     - 0.63
+     - 0.29
+
+With the clock ideal at the register and the macro, a pin is short by its
+hold plus 0.05 ns of uncertainty less 95% of the clock to Q. An address pin
+is 0.67 ns short at slow and 0.30 ns at fast, which one sd3 and one sd1
+cover with the 5% early derate (0.84 and 0.39 ns). A 64-bit data or mask
+pin is 0.81 and 0.33 ns short and takes the same pair. A 16-bit data pin is
+0.49 and 0.22 ns short and takes one sd3, and an enable is 0.23 and 0.15 ns
+short and takes one sd2. Wire from the standing-back register helps, and
+clock skew between the register and the macro adds to or takes from every
+figure.
+
+The synthesized netlist of the current RTL (flow/synth.tcl, 85,584 cells
+with 6,246 registers) has 1,406 macro inputs driven by registers, on 357
+distinct nets, because synthesis merges the equal BIST pin registers of the
+collars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin class
+     - Pins
+     - Delay cells a pin
+     - Cells
+   * - addresses
+     - 220
+     - 2
+     - 440
+   * - 64-bit data and mask
+     - 768
+     - 2
+     - 1,536
+   * - 16-bit data
+     - 320
+     - 1
+     - 320
+   * - enables
+     - 84
+     - 1
+     - 84
+   * - A_BIST_EN (no timing arc)
+     - 14
+     - 0
+     - 0
+
+Repaired pin by pin, this comes to about 2,400 delay cells and 37,000 um2,
+within the specification's budget of about 2,500 cells. Repaired at the
+shared driver nets it falls to about 600. These are estimates from the
+Liberty and the synthesized netlist. The measured count comes from the
+flow's hold repair after the clock tree, at both corners.
