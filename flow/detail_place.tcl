@@ -1,0 +1,19 @@
+source flow/open.tcl
+
+load_stage $build/3_global_place.odb
+set_dont_use $common(dont_use)
+estimate_parasitics -placement
+
+# REPAIR
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+
+# LEGALIZATION
+set_placement_padding -global -left $place(pad_detail) -right $place(pad_detail)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+write_stage $build/4_place.odb
+report_stage 4_place

@@ -1,0 +1,107 @@
+source flow/setup.tcl
+source flow/design.tcl
+
+set build $::env(BUILD)
+set design [read_design $::env(DESIGN_JSON)]
+set top [dict get $design top]
+set_thread_count $common(threads)
+
+proc load_libraries {} {
+  global common
+  define_corners {*}$common(corners)
+  foreach corner $common(corners) {
+    foreach lib $common(lib,$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_lef $common(tech_lef)
+  read_lef $common(cell_lef)
+  foreach lef $common(macro_lefs) {
+    read_lef $lef
+  }
+}
+
+# The flow SDC comes from design.json. Until it names one, a placeholder in
+# the build folder defines the three clocks on their ports.
+proc flow_sdc {} {
+  global common design build
+  set files [design_sdc $design]
+  if {[llength $files] > 0} {
+    return $files
+  }
+  set path $build/placeholder.sdc
+  set channel [open $path w]
+  foreach {clock period} $common(placeholder_clocks) {
+    puts $channel "create_clock -name $clock -period $period \[get_ports $clock\]"
+  }
+  puts $channel "set_clock_groups -asynchronous -group core_clk -group bus_clk -group tck"
+  close $channel
+  return [list $path]
+}
+
+proc load_constraints {} {
+  global common
+  foreach sdc [flow_sdc] {
+    read_sdc $sdc
+  }
+  set_timing_derate -early $common(derate_early)
+  set_timing_derate -late $common(derate_late)
+  source $common(platform)/setRC.tcl
+}
+
+# Needs the routing tracks, so it follows the floorplan
+proc set_routing {} {
+  global route
+  set_routing_layers -signal $route(min_layer)-$route(max_layer) \
+    -clock $route(min_layer)-$route(max_layer)
+  foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+proc load_stage {odb} {
+  load_libraries
+  read_db $odb
+  load_constraints
+  set_routing
+}
+
+proc write_stage {odb} {
+  write_db $odb.tmp
+  file rename -force $odb.tmp $odb
+}
+
+# Worst and total negative slack per clock: setup at slow, hold at fast
+proc report_clocks {stage} {
+  global build
+  set lines {}
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    foreach {check corner} {max slow min fast} {
+      set paths [find_timing_paths -path_group $clock -path_delay $check -corner $corner \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+      set tns 0.0
+      foreach path $paths {
+        set tns [expr {$tns + [get_property $path slack]}]
+      }
+      set worst [find_timing_paths -path_group $clock -path_delay $check -corner $corner]
+      set wns [expr {[llength $worst] ? [format %.3f [get_property [lindex $worst 0] slack]] : "none"}]
+      set name [expr {$check eq "max" ? "setup" : "hold"}]
+      lappend lines [format "%-10s %-6s %-5s wns %8s ns  tns %10.3f ns  failing %d" \
+        $clock $name $corner $wns $tns [llength $paths]]
+    }
+  }
+  set channel [open $build/reports/${stage}_clocks.txt w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+}
+
+proc report_stage {stage} {
+  global build
+  report_clocks $stage
+  sta::redirect_file_begin $build/reports/${stage}_paths.txt
+  report_checks -corner slow -path_delay max -group_path_count 3 \
+    -fields {slew cap input_pins fanout} -format full_clock_expanded
+  report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded
+  sta::redirect_file_end
+}

@@ -1,0 +1,121 @@
+# A setting can be overridden from make or the environment by its upper-case
+# name, for example PLACE_DENSITY=0.6 for place(density).
+proc setting {name default} {
+  set key [string toupper [string map {( _ ) ""} $name]]
+  if {[info exists ::env($key)] && $::env($key) ne ""} {
+    return $::env($key)
+  }
+  return $default
+}
+
+# PLATFORM
+set common(design) regent_sfe
+set common(kit) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set common(platform) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set common(tech_lef) $common(kit)/sg13g2_stdcell/lef/sg13g2_tech.lef
+set common(cell_lef) $common(kit)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set common(site) CoreSite
+set common(macros) {
+  RM_IHPSG13_1P_512x16_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x16_c2_bm_bist
+}
+set common(macro_lefs) [lmap macro $common(macros) {
+  string cat $common(kit)/sg13g2_sram/lef/$macro.lef
+}]
+
+# Liberty by corner. The SRAM fast view is characterized at -55 C, the
+# cells' at -40 C; both are the kit's fastest.
+set common(corners) {slow fast}
+set common(lib,slow) [list $common(kit)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set common(lib,fast) [list $common(kit)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach macro $common(macros) {
+  lappend common(lib,slow) $common(kit)/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  lappend common(lib,fast) $common(kit)/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# Timing derates, early and late, on cells and nets
+set common(derate_early) 0.95
+set common(derate_late) 1.05
+
+# Cells that neither synthesis nor repair may use. Clock gates come only from
+# the RTL wrapper, and sg13g2_dfrbp_2 is left out as in the flow's platform.
+set common(dont_use) {
+  sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_sighold
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1
+}
+
+# Placeholder clocks, used only while design.json names no flow SDC
+set common(placeholder_clocks) {core_clk 8.333 bus_clk 10.0 tck 40.0}
+
+# SYNTHESIS
+set synth(abc_script) [setting synth(abc_script) flow/abc.script]
+set synth(keep_registers) [setting synth(keep_registers) 1]
+set synth(abc_driver) sg13g2_buf_4
+set synth(abc_load_ff) 6.0
+set synth(tie_hi) {sg13g2_tiehi L_HI}
+set synth(tie_lo) {sg13g2_tielo L_LO}
+# Delay cells are for hold repair, and scan flops come in at the floorplan.
+set synth(dont_use) [concat $common(dont_use) sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
+  sg13g2_dlygate4sd3_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2]
+
+# FLOORPLAN
+set floorplan(utilization) [setting floorplan(utilization) 0.52]
+set floorplan(aspect) 1.8
+# 30.24 um is the 30 um margin rounded up to both the site width (0.48)
+# and the row height (3.78), so rows and tracks start on the die's grid.
+set floorplan(core_margin) 30.24
+set floorplan(scan_flop) sg13g2_sdfrbpq_1
+set floorplan(remove_abc_buffers) 1
+set floorplan(tie_separation) 0
+set floorplan(tie_fanout) 8
+set floorplan(track_pitch_x) 0.48
+set floorplan(track_pitch_y) 0.42
+
+# Macro arrangement in core coordinates
+set floorplan(macro_halo) [setting floorplan(macro_halo) 20.0]
+set floorplan(macro_edge) 90.0
+set floorplan(macro_channel) [setting floorplan(macro_channel) 80.0]
+set floorplan(pin_channel) [setting floorplan(pin_channel) 200.0]
+set floorplan(corridor) 120.0
+set floorplan(centre_gap) 375.0
+
+# Pins: edge, layer, pitch in tracks, and the ports in order
+set floorplan(pin_groups) {
+  north Metal4 4 {spec_tdata[0:15] spec_tvalid spec_tlast core_clk core_rst_n spec_tready spec_tdata[16:31]}
+  east Metal3 3 {evt_out[0:71] res_tdata[0:31] res_tvalid res_tlast res_tready}
+  west Metal3 3 {evt_in[0:35] bus_rst_n bus_clk evt_in[36:71]}
+  south Metal4 4 {tck tms tdi trst_n tdo tdo_en scan_en scan_in[7:0] scan_out[7:0]}
+}
+
+# POWER GRID
+set pdn(followpin_width) 0.44
+set pdn(sram_strap_width) 3.0
+set pdn(sram_strap_pitch) 24.0
+set pdn(tm1_width) 6.0
+set pdn(tm1_spacing) 6.0
+set pdn(tm1_pitch) 100.0
+# TopMetal2 straps wider than 5 um keep 5 um to any parallel line (TM2.bR);
+# the pair spacing below holds that for every strap.
+set pdn(tm2_width) 8.0
+set pdn(tm2_spacing) 8.0
+set pdn(tm2_pitch) 100.0
+set pdn(taps_per_edge) 5
+set pdn(tap_size) 8.0
+
+# PLACEMENT
+set place(density) [setting place(density) 0.60]
+set place(timing_driven) [setting place(timing_driven) 0]
+set place(routability_driven) [setting place(routability_driven) 1]
+set place(pad_global) 0
+set place(pad_detail) 0
+set place(slew_margin) 20
+set place(cap_margin) 20
+set place(port_buffer) sg13g2_buf_4
+
+# ROUTING LAYERS
+set route(min_layer) Metal2
+set route(max_layer) Metal5
+set route(adjustment) {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
+
+set common(threads) [setting threads 8]

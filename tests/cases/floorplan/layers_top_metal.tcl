@@ -1,0 +1,2 @@
+# Signal routing allowed up to TopMetal1
+set route(max_layer) TopMetal1
