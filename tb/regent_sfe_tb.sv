@@ -696,7 +696,8 @@ module regent_sfe_tb;
   endtask
 
   // Core reset of the given length, asserted at a fraction of a cycle
-  // after a rising edge. The sender either finishes the cut packet or
+  // after a rising edge. A reset that changes on a clock edge may be taken
+  // at that edge or the next, so every reset here keeps clear of the edges. The sender either finishes the cut packet or
   // stops after the beat on offer, then restarts with a NULL packet in the
   // first cycle after release.
   task automatic core_reset(input real fraction, input int cycles, input bit keep_rest);
@@ -761,7 +762,7 @@ module regent_sfe_tb;
       "config": return 1_000_000;
       "backpressure": return 2_500_000;
       "event_bus": return 300_000;
-      "tap": return 300_000;
+      "tap": return 500_000;
       "bist": return 2_500_000;
       "resets": return 5_000_000;
       "bist_power": return 600_000;
@@ -960,6 +961,14 @@ module regent_sfe_tb;
     tap_ir(IR_SCAN_CTRL);
     tap_dr(1, 192'h0, captured);
     if (captured[0] !== 1'b0) fail("trst_n does not clear test mode");
+
+    // With scan_en at 0 test mode leaves every clock on its own port, as in a capture
+    tap_dr(1, 192'h1, captured);
+    load_case("arithmetic");
+    queue_packets(0, result_packet(2));
+    wait_drained(40000, "traffic in test mode");
+    tap_dr(1, 192'h0, captured);
+    if (captured[0] !== 1'b1) fail("test mode did not hold through the traffic");
 
     bist_write(1'b1);
     check_not_done("while a run is in progress");
@@ -1194,13 +1203,8 @@ module regent_sfe_tb;
       wait_cycles(random_range(100, 3000));
       #(0.1 * random_range(0, 80));
       fork
-        core_reset(0.1 * random_range(0, 9), 4, 1'($urandom_range(0, 1)));
-        begin
-          #(0.1 * random_range(0, 80));
-          bus_rst_n = 1'b0;
-          #(4 * BUS_PERIOD);
-          bus_rst_n = 1'b1;
-        end
+        core_reset(0.1 * random_range(1, 9), 4, 1'($urandom_range(0, 1)));
+        bus_reset(0.1 * random_range(1, 9), 4);
         begin
           #(0.1 * random_range(0, 80));
           trst_pulse(TCK_PERIOD);
@@ -1284,11 +1288,7 @@ module regent_sfe_tb;
           #(4 * core_period);
           core_rst_n = 1'b1;
         end
-        begin
-          bus_rst_n = 1'b0;
-          #(4 * BUS_PERIOD);
-          bus_rst_n = 1'b1;
-        end
+        bus_reset(0.1 * random_range(1, 9), 4);
         trst_pulse(TCK_PERIOD);
       join
     endcase
