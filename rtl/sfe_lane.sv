@@ -339,18 +339,16 @@ module sfe_lane #(
   end
 
   // STAGE 6: CHAIN HOP
-  // One adder serves all three uses: load an accumulator, pass the lane above, or add the
-  // reconstruction partial of this lane to the running sum from the lane above.
+  // Loads and shifts bypass the adder, which only the reconstruction uses: lane partials and
+  // their running sum stay below 2^36.
   logic        chain_load_q;
   logic        chain_select_q;
   logic        chain_shift_q;
   logic [39:0] chain_q;
   logic        chain_sum_valid_q;
   logic        recon_sum;
-  logic        take_accumulator;
-  logic        take_chain;
-  logic [39:0] chain_accumulator;
-  logic [39:0] chain_upstream;
+  logic [35:0] chain_sum;
+  logic [39:0] chain_d;
   logic        chain_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -366,14 +364,21 @@ module sfe_lane #(
   end
 
   assign recon_sum = stage6_valid_q && stage6_sum_q;
-  assign take_accumulator = chain_load_q || recon_sum;
-  assign take_chain = chain_shift_q || recon_sum;
-  assign chain_accumulator = !take_accumulator ? 40'd0 : (chain_load_q && chain_select_q) ? accumulator1_q : accumulator0_q;
-  assign chain_upstream = take_chain ? chain_in : 40'd0;
+  assign chain_sum = accumulator0_q[35:0] + chain_in[35:0];
+
+  always_comb begin
+    if (recon_sum) begin
+      chain_d = 40'(chain_sum);
+    end else if (chain_load_q) begin
+      chain_d = chain_select_q ? accumulator1_q : accumulator0_q;
+    end else begin
+      chain_d = chain_in;
+    end
+  end
 
   sfe_clock_gate u_chain_gate (
     .clk         (clk),
-    .enable      (take_accumulator || take_chain),
+    .enable      (recon_sum || chain_load_q || chain_shift_q),
     .test_enable (test_enable),
     .gated_clk   (chain_clock)
   );
@@ -382,7 +387,7 @@ module sfe_lane #(
     if (!rst_n) begin
       chain_q <= '0;
     end else begin
-      chain_q <= chain_accumulator + chain_upstream;
+      chain_q <= chain_d;
     end
   end
 

@@ -55,12 +55,12 @@ module sfe_sequencer (
   localparam logic [5:0] FRAME_LAST = 6'd43;
   localparam logic [5:0] ISSUE_LAST = 6'd31;
   localparam logic [5:0] TAIL_START = 6'd35;
-  // Reconstruction counts of the first and last spectrum read, and of the last SSR update.
-  // Bin i is read at count 2i + 14 and 2i + 15.
+  // Reconstruction counts of the first and last spectrum read (bin i at 2i + 14 and 2i + 15),
+  // and the last count, whose result load comes in the cycle in which the SSR takes bin 255.
   localparam logic [9:0] RECON_Y_FIRST = 10'd14;
   localparam logic [7:0] RECON_Y_OFFSET = 8'd7;
   localparam logic [9:0] RECON_Y_LAST = 10'd525;
-  localparam logic [9:0] RECON_LAST = 10'd532;
+  localparam logic [9:0] RECON_LAST = 10'd529;
 
   typedef enum logic [2:0] {
     IDLE,
