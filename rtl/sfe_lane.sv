@@ -277,19 +277,26 @@ module sfe_lane #(
   end
 
   // STAGES 3 AND 4: MULTIPLY
-  logic [23:0] product_low_q;
-  logic [23:0] product_high_q;
+  // Four 8x8 byte products, then their sum.
+  logic [15:0] product_ll_q;
+  logic [15:0] product_lh_q;
+  logic [15:0] product_hl_q;
+  logic [15:0] product_hh_q;
   logic [31:0] product_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_low_q <= '0;
-      product_high_q <= '0;
+      product_ll_q <= '0;
+      product_lh_q <= '0;
+      product_hl_q <= '0;
+      product_hh_q <= '0;
       product_q <= '0;
     end else begin
-      product_low_q <= operand_a_q * operand_b_q[7:0];
-      product_high_q <= operand_a_q * operand_b_q[15:8];
-      product_q <= 32'(product_low_q) + {product_high_q, 8'd0};
+      product_ll_q <= operand_a_q[7:0] * operand_b_q[7:0];
+      product_lh_q <= operand_a_q[7:0] * operand_b_q[15:8];
+      product_hl_q <= operand_a_q[15:8] * operand_b_q[7:0];
+      product_hh_q <= operand_a_q[15:8] * operand_b_q[15:8];
+      product_q <= 32'(product_ll_q) + {7'd0, 17'(product_lh_q) + 17'(product_hl_q), 8'd0} + {product_hh_q, 16'd0};
     end
   end
 
