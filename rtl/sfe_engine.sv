@@ -143,7 +143,9 @@ module sfe_engine (
   assign spectrum_bin = pixel_buffer ? spec_dout[31:16] : spec_dout[15:0];
 
   for (genvar l = 0; l < 8; l++) begin : g_entry
-    assign gram_entry[l] = pixel_set ? gram_dout[128 + 64*(l/4) + 16*(l%4) +: 16] : gram_dout[64*(l/4) + 16*(l%4) +: 16];
+    localparam int BIT = 64*(l/4) + 16*(l%4);
+
+    assign gram_entry[l] = pixel_set ? gram_dout[128 + BIT +: 16] : gram_dout[BIT +: 16];
   end
 
   // LANES

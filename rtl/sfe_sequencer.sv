@@ -185,10 +185,8 @@ module sfe_sequencer (
   assign sequencer_idle = phase_q == IDLE;
 
   // FRAMES
-  // A frame is one 44-cycle iteration slot. Frame 0 carries the correlation sums into the
-  // update unit, and frame n > 0 is iteration n. The stop test of iteration n arrives during
-  // frame n + 1, which then issues to its end (so that the lanes capture x(n)) but never
-  // starts its chain tail, and reconstruction follows.
+  // Frame 0 carries the correlation sums, frame n > 0 is iteration n. A stop found during
+  // frame n + 1 squashes its chain tail, but its issue runs on so that the lanes copy x(n).
   logic frame_iterate_q;
   logic frame_start;
   logic frame_end;
