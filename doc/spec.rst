@@ -327,26 +327,38 @@ issue cycle are:
      - chain hop into the update unit
    * - 7
      - subtract b'
-   * - 8, 9
+   * - 8
+     - saturate to 24 bits
+   * - 9, 10
      - step multiply, two stages
-   * - 10
-     - round, clamp and write x
    * - 11
+     - round, clamp and write x
+   * - 12
      - broadcast register of x
 
-Lane 0 is the chain's last hop before the update unit. After the last issue
-of accumulator h the lanes load their results into the chain, which shifts
-one hop a cycle, so component 0 reaches the update unit first and components
-0 to 15 are updated one a cycle. With the first issue cycle of iteration n at
-cycle 0, component k is written at cycle 40 + k and x\ :sub:`k` is next read
-at issue cycle 2k of iteration n + 1, at cycle 44 + 2k. Every read of an
-iteration comes before its first write (cycle 31 against cycle 40), so the
-order is Jacobi. The iteration period is 44 cycles.
+Twelve stages is the most that the 44-cycle period allows. Lane 0 is the
+chain's last hop before the update unit. After the last issue of accumulator
+h the lanes load their results into the chain, which shifts one hop a cycle,
+so component 0 reaches the update unit first and components 0 to 15 are
+updated one a cycle. With the first issue cycle of iteration n at cycle 0,
+component k is written at cycle 41 + k and x\ :sub:`k` is next read at issue
+cycle 2k of iteration n + 1, at cycle 44 + 2k. Every read of an iteration
+comes before its first write (cycle 31 against cycle 41), so the order is
+Jacobi. The iteration period is 44 cycles.
 
-The largest change C\ :sup:`(n)` is known when component 15 is written, at
-cycle 55, after iteration n + 1 has started to issue. The next write of x
-comes at cycle 84, so the sequencer stops iteration n + 1 before it writes
-anything, and x\ :sup:`(n)` is reported.
+The largest change C\ :sup:`(n)` is known after component 15 is written, at
+cycle 58, when iteration n + 1 is issuing. Iteration n + 1 issues all 32
+cycles, but its chain results and x writes (from cycle 85) are suppressed,
+so x\ :sup:`(n)` is reported. While issuing, each lane keeps its own
+x\ :sub:`l` and x\ :sub:`l+8` from the broadcast for the reconstruction,
+which starts at cycle 32 of that last, suppressed iteration.
+
+The b' values leave the lanes on the same chain schedule as an iteration
+result, from correlation cycle 480, and iteration 1 starts at cycle 524. A
+pixel therefore takes 1,089 + 44 cap cycles from one result to the next
+when the input keeps up (5,313 cycles at cap 96). In reconstruction, lane l
+reads the word of phase cycle t at cycle t + 7 - l, so that the chain adds
+the partials hop by hop.
 
 Gram memory layout. Set A is macros ``u_gram_a0`` and ``u_gram_a1``, set B
 ``u_gram_b0`` and ``u_gram_b1``. Word c = 2j + h of macro s of a set holds
