@@ -838,8 +838,30 @@ module regent_sfe_tb;
   endtask
 
   // CONFIGURATION
+  // Configuration headers that carry tlast leave their item invalid, and a
+  // GRAM header alone still hands over its set.
+  task automatic queue_cut_headers(input logic [15:0] tag);
+    logic [7:0] set_bit;
+    set_bit = case_out[(case_results - 1) * RESULT_BEATS][23:16] & STATUS_SET_B;
+    send_beats.push_back({1'b1, TYPE_GRAM, 24'h0});
+    send_codes.push_back(NO_RESULT);
+    set_bit ^= STATUS_SET_B;
+    queue_spectrum_no_fit(tag, STATUS_INVALID | set_bit);
+    queue_packet(find_packet(TYPE_GRAM, 0));
+    set_bit ^= STATUS_SET_B;
+    send_beats.push_back({1'b1, TYPE_PARAMS, 24'h0});
+    send_codes.push_back(NO_RESULT);
+    queue_spectrum_no_fit(tag + 1, STATUS_INVALID | set_bit);
+    queue_packet(find_packet(TYPE_PARAMS, 0));
+    send_beats.push_back({1'b1, TYPE_REFERENCE, 24'h0});
+    send_codes.push_back(NO_RESULT);
+    queue_spectrum_no_fit(tag + 2, STATUS_INVALID | set_bit);
+  endtask
+
   task automatic test_config();
     run_case("gram_swap", 150000);
+    queue_cut_headers(16'hD000);
+    wait_drained(20000, "configuration headers with tlast");
     core_reset_idle();
     run_case("malformed", 150000);
   endtask
@@ -943,6 +965,39 @@ module regent_sfe_tb;
     tap_step(1'b0, 1'b0, out);
     if (captured[31:0] !== IDCODE) fail("IDCODE through Pause-DR");
 
+    // Pause-IR in mid-shift, loading BYPASS
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b1, out);
+    captured[0] = out;
+    tap_step(1'b1, 1'b1, out);
+    captured[1] = out;
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b1, out);
+    captured[2] = out;
+    tap_step(1'b1, 1'b1, out);
+    captured[3] = out;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured[3:0] !== 4'b0101) fail("instruction register through Pause-IR");
+    current_ir = IR_BYPASS;
+    check_bypass("BYPASS loaded through Pause-IR");
+
+    // Capture-IR straight to Update-IR loads the captured 0101, an unused code
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    current_ir = 4'b0101;
+    check_bypass("the captured code 0101");
+
     // Test-Logic-Reset by TMS alone selects IDCODE
     tap_ir(IR_BYPASS);
     for (int index = 0; index < 5; index++) tap_step(1'b1, 1'b0, out);
@@ -970,7 +1025,20 @@ module regent_sfe_tb;
     tap_dr(1, 192'h0, captured);
     if (captured[0] !== 1'b1) fail("test mode did not hold through the traffic");
 
+    // Capture-DR straight to Update-DR keeps the request level
+    tap_select(IR_BIST_CTRL);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
     bist_write(1'b1);
+    tap_select(IR_BIST_CTRL);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
     check_not_done("while a run is in progress");
     bist_write(1'b1);
     trst_pulse(TCK_PERIOD);
