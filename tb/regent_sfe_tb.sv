@@ -803,6 +803,7 @@ module regent_sfe_tb;
     int last_result;
     longint difference;
     longint iteration_cycles;
+    int case_exempt_high;
 
     gap_percent = 0;
     ready_percent = 100;
@@ -818,16 +819,19 @@ module regent_sfe_tb;
       wait_drained(200000, case_name);
       for (int result = 1; result <= last_result; result++) begin
         interval = result_start_cycles[result] - result_start_cycles[result - 1];
-        $display("cap %0d, result %0d, interval %0d core cycles%s", case_cap, result, interval,
-                 result == case_exempt ? " (reference reload)" : "");
+        $display("cap %0d, result %0d, interval %0d core cycles", case_cap, result, interval);
         if (pass == 0 && result != case_exempt && interval > pixel_cycles) pixel_cycles = interval;
+        if (result != case_exempt && interval != 1089 + 44 * case_cap)
+          fail($sformatf("pixel interval %0d at cap %0d, not 1089 + 44 cap", interval, case_cap));
       end
       steady[pass] = result_start_cycles[last_result] - result_start_cycles[last_result - 1];
+      if (pass == 0) case_exempt_high = case_exempt;
     end
 
     difference = steady[0] - steady[1];
     iteration_cycles = (difference + (caps[0] - caps[1]) - 1) / (caps[0] - caps[1]);
-    $display("steady intervals %0d at cap %0d and %0d at cap %0d", steady[0], caps[0], steady[1], caps[1]);
+    $display("steady intervals %0d at cap %0d and %0d at cap %0d, reference reload before result %0d of cap %0d",
+             steady[0], caps[0], steady[1], caps[1], case_exempt_high, caps[0]);
     $display("FIGURE pixel_cycles %0d", pixel_cycles);
     $display("FIGURE iteration_cycles %0d", iteration_cycles);
     if (difference % (caps[0] - caps[1]) != 0)
