@@ -59,8 +59,11 @@ $(eval $(call stage,2_floorplan,floorplan,$(BUILD)/1_synth.v,common synth floorp
 $(eval $(call stage,3_global_place,global_place,$(BUILD)/2_floorplan.odb,common place route))
 $(eval $(call stage,4_place,detail_place,$(BUILD)/3_global_place.odb,common place route))
 
+# Layout pictures with a 64-colour palette, small enough to keep with a run record
 $(BUILD)/reports/%.png: $(BUILD)/%.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_PNG=$@ $(OPENROAD) flow/image.tcl > $(LOGS)/$*_image.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_PNG=$@.full.png $(OPENROAD) flow/image.tcl > $(LOGS)/$*_image.log 2>&1
+	convert $@.full.png -colors 64 PNG8:$@
+	rm $@.full.png
 
 # CHECKS
 ci-place: $(BUILD)/4_place.odb

@@ -26,15 +26,51 @@ foreach line [split $messages \n] {
 }
 
 # ENDPOINTS
+# Scan inputs of flops stay unconnected until the chains are stitched after
+# global placement; only those may be listed as unconstrained.
+set open_scan_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {SCD SCE} && [$iterm getNet] eq "NULL"} {
+      incr open_scan_pins
+    }
+  }
+}
+# An asynchronous input keeps a setup bound (set_max_delay) while its hold
+# check is removed, which check_setup lists as unconstrained too.
+proc setup_bound {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0
+  }
+  set paths [find_timing_paths -to $pin -path_delay max]
+  return [expr {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] < 1e29}]
+}
+
 sta::redirect_string_begin
 check_setup -verbose
 set messages [sta::redirect_string_end]
-puts $messages
+set listed_scan_pins 0
+set section ""
 foreach line [split $messages \n] {
-  if {[regexp {There (is|are) \d+ (unconstrained endpoints?|unclocked register/latch pins?)} $line]} {
-    fail endpoints $line
+  if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb what]} {
+    set section $what
+    puts $line
+    if {[string match unclocked* $what]} {
+      fail endpoints $line
+    }
+  } elseif {[string match "unconstrained endpoint*" $section] && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[regexp {/(SCD|SCE)$} $pin]} {
+      incr listed_scan_pins
+    } elseif {![setup_bound $pin]} {
+      fail endpoints "unconstrained endpoint $pin"
+    }
   }
 }
+if {$listed_scan_pins > $open_scan_pins} {
+  fail endpoints "$listed_scan_pins scan pins unconstrained, $open_scan_pins of them unstitched"
+}
+puts "unstitched scan inputs: $open_scan_pins"
 
 # MACROS
 set core [$block getCoreArea]

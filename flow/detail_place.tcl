@@ -15,5 +15,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_design_area
+# New buffers join the supply nets.
+global_connect
 write_stage $build/4_place.odb
 report_stage 4_place

@@ -48,10 +48,22 @@ set core_needed [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
 set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_needed}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set rows [expr {round(($die_height - 2.0 * $margin) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_needed / $core_height / $floorplan(track_pitch_x))}]
-set core_width [expr {$sites * $floorplan(track_pitch_x)}]
+
+# Whole rows and sites: of the row counts on either side, the one whose core
+# comes closer to the utilization is taken, with the width set by the aspect.
+set best ""
+set estimate [expr {($die_height - 2.0 * $margin) / $row_height}]
+foreach rows [list [expr {int(floor($estimate))}] [expr {int(ceil($estimate))}]] {
+  set core_height [expr {$rows * $row_height}]
+  set die_height [expr {$core_height + 2.0 * $margin}]
+  set sites [expr {round(($aspect * $die_height - 2.0 * $margin) / $floorplan(track_pitch_x))}]
+  set core_width [expr {$sites * $floorplan(track_pitch_x)}]
+  set error [expr {abs($core_width * $core_height - $core_needed)}]
+  if {$best eq "" || $error < [lindex $best 0]} {
+    set best [list $error $rows $sites $core_height $core_width]
+  }
+}
+lassign $best error rows sites core_height core_width
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set core_area [expr {$core_width * $core_height}]
@@ -199,15 +211,40 @@ foreach {edge layer tracks names} $floorplan(pin_groups) {
 }
 
 # TIE CELLS
-foreach {cell pin} [concat $synth(tie_lo) $synth(tie_hi)] {
-  set lib [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
-  repair_tie_fanout -separation $floorplan(tie_separation) -max_fanout $floorplan(tie_fanout) $lib/$cell/$pin
-}
-# The new ties stand on their loads' pins, some of them over macros, until
-# global placement moves them.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus NONE
+# Synthesis leaves one tie cell of each kind. The tied pins are grouped by
+# the register or macro that they belong to, and each group gets one tie for
+# every eight pins. Flops without a reset in the RTL have their reset pin
+# tied, so a register bus shares a few ties instead of one per bit.
+foreach {cell port} [concat $synth(tie_lo) $synth(tie_hi)] {
+  set master [[ord::get_db] findMaster $cell]
+  foreach tie [$block getInsts] {
+    if {[$tie getMaster] ne $master} {
+      continue
+    }
+    set net [[$tie findITerm $port] getNet]
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $tie} {
+        regsub -all {\\\[\d+\\\]|\$_.*$} [[$iterm getInst] getName] {} owner
+        dict lappend groups $owner $iterm
+      }
+    }
+    foreach {owner loads} $groups {
+      for {set first 0} {$first < [llength $loads]} {incr first $floorplan(tie_fanout)} {
+        set new_tie [odb::dbInst_create $block $master [$block makeNewInstName NULL tie]]
+        set new_net [odb::dbNet_create $block [$block makeNewNetName NULL tie]]
+        [$new_tie findITerm $port] connect $new_net
+        foreach iterm [lrange $loads $first [expr {$first + $floorplan(tie_fanout) - 1}]] {
+          $iterm disconnect
+          $iterm connect $new_net
+        }
+      }
+    }
+    # A tied output port keeps the original cell.
+    if {[llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
   }
 }
 

@@ -16,5 +16,7 @@ if {$place(timing_driven)} {
 global_placement {*}$arguments
 
 estimate_parasitics -placement
+# New buffers join the supply nets.
+global_connect
 write_stage $build/3_global_place.odb
 report_stage 3_global_place

@@ -35,9 +35,14 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID
 # Metal5 straps cross the macros' Metal4 supply pins and rise to TopMetal1.
-define_pdn_grid -macro -name sram -cells $common(macros) -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width $pdn(sram_strap_width) -pitch $pdn(sram_strap_pitch) \
-  -offset [expr {$pdn(sram_strap_pitch) / 4.0}]
+# The VDD pins are split into a periphery band and an array band, and the
+# array band of the 64x64 macro is only 19 um tall. Straps count from the
+# macro's edge, and a VDD strap 8 um from it, with a 24 um pitch, crosses both
+# bands of every macro in either orientation.
+define_pdn_grid -macro -name sram -cells $common(macros) -voltage_domains CORE \
+  -starts_with POWER -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $pdn(sram_strap_width) \
+  -pitch $pdn(sram_strap_pitch) -offset $pdn(sram_strap_start)
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

@@ -67,7 +67,6 @@ set floorplan(aspect) 1.8
 set floorplan(core_margin) 30.24
 set floorplan(scan_flop) sg13g2_sdfrbpq_1
 set floorplan(remove_abc_buffers) 1
-set floorplan(tie_separation) 0
 set floorplan(tie_fanout) 8
 set floorplan(track_pitch_x) 0.48
 set floorplan(track_pitch_y) 0.42
@@ -92,9 +91,12 @@ set floorplan(pin_groups) {
 set pdn(followpin_width) 0.44
 set pdn(sram_strap_width) 3.0
 set pdn(sram_strap_pitch) 24.0
-set pdn(tm1_width) 6.0
-set pdn(tm1_spacing) 6.0
-set pdn(tm1_pitch) 100.0
+set pdn(sram_strap_start) 8.0
+# Rows between macros are about 48 um long; a TopMetal1 pair must cross each
+# of them, so the pitch stays under 40 um.
+set pdn(tm1_width) 3.0
+set pdn(tm1_spacing) 3.0
+set pdn(tm1_pitch) 36.0
 # TopMetal2 straps wider than 5 um keep 5 um to any parallel line (TM2.bR);
 # the pair spacing below holds that for every strap.
 set pdn(tm2_width) 8.0
@@ -105,7 +107,7 @@ set pdn(tap_size) 8.0
 
 # PLACEMENT
 set place(density) [setting place(density) 0.60]
-set place(timing_driven) [setting place(timing_driven) 0]
+set place(timing_driven) [setting place(timing_driven) 1]
 set place(routability_driven) [setting place(routability_driven) 1]
 set place(pad_global) 0
 set place(pad_detail) 0
