@@ -139,7 +139,6 @@ module regent_sfe_tb;
   // CORE RESET AT THE PORTS
   int core_low_edges = 0;       // edges since core_rst_n fell, a1 is 1
   int core_high_edges = 1000;   // edges since core_rst_n rose, r1 is 1
-  bit core_in_reset = 1'b1;
   bit monitor_on = 1'b0;
 
   // EXPECTED RESULTS
@@ -369,7 +368,10 @@ module regent_sfe_tb;
         fail("the result stream is not 0 while the core is in reset");
     end
 
-    if (monitor_on && !core_in_reset) begin
+    // Beats at edges a1 to a3 still belong to the packet that the reset cuts
+    if (!monitor_on || (!core_rst_n && core_low_edges > 3)) begin
+      result_held = 1'b0;
+    end else begin
       if (result_held && (res_tvalid !== 1'b1 || {res_tlast, res_tdata} !== result_held_beat))
         fail($sformatf("res_* changed while stalled: held %09h, now valid %b beat %09h",
                        result_held_beat, res_tvalid, {res_tlast, res_tdata}));
@@ -394,16 +396,11 @@ module regent_sfe_tb;
     end
   end
 
-  always @(negedge core_rst_n) begin
-    core_low_edges = 0;
-    core_in_reset = 1'b1;
-    result_held = 1'b0;
-  end
+  always @(negedge core_rst_n) core_low_edges = 0;
 
   // Results not sent are lost with the reset, and a cut packet ends without tlast
   always @(posedge core_rst_n) begin
     core_high_edges = 0;
-    core_in_reset = 1'b0;
     expect_queue.delete();
     result_beat = 0;
     result_held = 1'b0;
