@@ -1,0 +1,8 @@
+run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,core area um2,cells,note
+r01_flat,2026-12-24,f7a7f77+engine working tree,4_place,-5.345,-1046.585,-0.224,,,2611348,41005,trial synthesis flat with ABC mapped to the period; lane registers merged across lanes
+r01_kept,2026-12-24,f7a7f77+engine working tree,4_place,-2.830,-737.731,-0.308,,,2690212,41735,registers kept apart per instance; ABC mapped to the period
+r01_delay,2026-12-24,f7a7f77+engine working tree,4_place,-1.372,-233.638,-0.309,,,2787694,47679,registers kept apart; ABC delay mapping; chosen
+r02_timing_driven,2026-12-24,f7a7f77+engine working tree,4_place,0.266,0.000,-0.300,,,2787694,47679,timing-driven global placement with scan flops swapped in; chosen
+r03_first,2026-12-24,3159528,ci checks failed,-1.372,-233.638,-0.309,,,2787694,47679,14 CI failures: supplies of added buffers unconnected and rows between banks without a TopMetal1 strap
+r03_second,2026-12-24,3159528+fixes,ci checks failed,0.785,0.000,-0.304,,,2793018,47589,3 CI failures: VDDARRAY of two Gram macros missed by the SRAM straps and two reset inputs listed by check_setup
+r03_third,2026-12-24,1ae32bd,4_place,0.370,0.000,-0.256,,,2742134,44958,CI checks clean; ties shared; utilization 52.18% at the start of placement
