@@ -59,6 +59,9 @@ $(eval $(call stage,2_floorplan,floorplan,$(BUILD)/1_synth.v,common synth floorp
 $(eval $(call stage,3_global_place,global_place,$(BUILD)/2_floorplan.odb,common place route))
 $(eval $(call stage,4_place,detail_place,$(BUILD)/3_global_place.odb,common place route))
 
+# Clock tree, routing, fill, final and ECO stages attach with the same macro,
+# each with its script in flow/ and its settings group in flow/setup.tcl.
+
 # Layout pictures with a 64-colour palette, small enough to keep with a run record
 $(BUILD)/reports/%.png: $(BUILD)/%.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_PNG=$@.full.png $(OPENROAD) flow/image.tcl > $(LOGS)/$*_image.log 2>&1
@@ -74,6 +77,7 @@ ci-early: $(BUILD)/4_place.odb
 
 check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory check-floorplan-cases
 
 # Each case edits the placed design or the settings in memory, and the check
 # must fail on the item that the case's name begins with.
