@@ -15,7 +15,7 @@ SDC := $(shell tclsh flow/design.tcl $(DESIGN_JSON) sdc)
 OPENROAD := openroad -no_init -exit
 LOGS := $(BUILD)/logs
 
-.PHONY: synth floorplan place ci-place ci-early check-floorplan check-floorplan-cases clean-flow FORCE
+.PHONY: test synth floorplan place ci-place ci-early check-floorplan check-floorplan-cases clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -69,6 +69,9 @@ $(BUILD)/reports/%.png: $(BUILD)/%.odb flow/image.tcl
 	rm $@.full.png
 
 # CHECKS
+test:
+	signoff run signoff/regent_sfe.toml --only lock,design,bench,mutants --out build/signoff_test
+
 ci-place: $(BUILD)/4_place.odb
 	$(call run,ci_checks,$(OPENROAD) flow/ci_checks.tcl)
 
