@@ -12,14 +12,19 @@ export TMPDIR := /tmp
 
 RTL := $(shell tclsh flow/design.tcl $(DESIGN_JSON) files)
 SDC := $(shell tclsh flow/design.tcl $(DESIGN_JSON) sdc)
+TOP := $(shell tclsh flow/design.tcl $(DESIGN_JSON) top)
 OPENROAD := openroad -no_init -exit
 LOGS := $(BUILD)/logs
+SDC_PARTS := $(wildcard flow/constraints/*.sdc)
 
-.PHONY: test synth floorplan place ci-place ci-early check-floorplan check-floorplan-cases clean-flow FORCE
+.PHONY: test synth floorplan place cts route final timing-place ci-place ci-early check-floorplan check-floorplan-cases clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/4_place.odb $(BUILD)/reports/4_place.png
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/8_final.odb $(BUILD)/8_final.gds $(BUILD)/reports/8_final.png
 
 # STAMPS
 # A stage reruns when its stamp changes. The stamp holds the stage's settings
@@ -57,16 +62,47 @@ endef
 
 $(eval $(call stage,2_floorplan,floorplan,$(BUILD)/1_synth.v,common synth floorplan pdn route,flow/pdn.tcl))
 $(eval $(call stage,3_global_place,global_place,$(BUILD)/2_floorplan.odb,common place route))
-$(eval $(call stage,4_place,detail_place,$(BUILD)/3_global_place.odb,common place route))
+$(eval $(call stage,4_place,detail_place,$(BUILD)/3_global_place.odb,common place route scan synth floorplan,flow/scan.tcl))
 
-# Clock tree, routing, fill, final and ECO stages attach with the same macro,
-# each with its script in flow/ and its settings group in flow/setup.tcl.
+$(eval $(call stage,5_cts,cts,$(BUILD)/4_place.odb,common place cts route,$(SDC_PARTS)))
+$(eval $(call stage,6_global_route,global_route,$(BUILD)/5_cts.odb,common route global_route,$(SDC_PARTS)))
+$(eval $(call stage,7_route,detail_route,$(BUILD)/6_global_route.odb,common route,$(SDC_PARTS)))
+$(eval $(call stage,8_final,final,$(BUILD)/7_route.odb,common route final,$(SDC_PARTS)))
+
+# GDS
+# Streamed from the final DEF with the kit's cell and macro layouts, LEF
+# paths given in full.
+$(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/stream.py
+	$(call run,8_stream,klayout -zz -rd def=$(BUILD)/8_final.def -rd gds=$@.tmp -rd top=$(TOP) \
+	  -rd map="$$(tclsh flow/setting.tcl 'final(layer_map)')" \
+	  -rd lefs="$$(tclsh flow/setting.tcl 'common(tech_lef)' 'common(cell_lef)' 'common(macro_lefs)')" \
+	  -rd cells="$$(tclsh flow/setting.tcl 'final(cell_gds)')" -r flow/stream.py)
+	mv $@.tmp $@
 
 # Layout pictures with a 64-colour palette, small enough to keep with a run record
 $(BUILD)/reports/%.png: $(BUILD)/%.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_PNG=$@.full.png $(OPENROAD) flow/image.tcl > $(LOGS)/$*_image.log 2>&1
 	convert $@.full.png -colors 64 PNG8:$@
 	rm $@.full.png
+
+# TIMING BY MODE
+# One session a mode, at 2 threads each, so that make -j4 runs all four.
+# $(1) stage, $(2) settings for flow/report_modes.tcl
+MODES := func shift capture bist
+define mode_timing
+$(BUILD)/reports/$(1)_%_targets.txt: $(BUILD)/$(1).odb $(SDC_PARTS) flow/report_modes.tcl flow/open.tcl
+	@echo "$(1) timing in mode $$*: $(LOGS)/$(1)_timing_$$*.log"
+	@TIMING_STAGE=$(1) SIGNOFF_MODE=$$* THREADS=2 $(2) $(OPENROAD) flow/report_modes.tcl \
+	  > $(LOGS)/$(1)_timing_$$*.log 2>&1 || { tail -n 20 $(LOGS)/$(1)_timing_$$*.log; exit 1; }
+
+timing-$(1): $(foreach mode,$(MODES),$(BUILD)/reports/$(1)_$(mode)_targets.txt)
+	@cat $$^
+endef
+
+$(eval $(call mode_timing,4_place,))
+$(eval $(call mode_timing,5_cts,TIMING_CLOCK_TREE_BUILT=1))
+$(eval $(call mode_timing,8_final,TIMING_CLOCK_TREE_BUILT=1 TIMING_SPEF=$(BUILD)/8_final.spef))
+timing-place: timing-4_place
 
 # CHECKS
 test:

@@ -2,6 +2,9 @@ source flow/open.tcl
 
 load_stage $build/3_global_place.odb
 set_dont_use $common(dont_use)
+
+# SCAN CHAINS
+source flow/scan.tcl
 estimate_parasitics -placement
 
 # REPAIR

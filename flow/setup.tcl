@@ -115,9 +115,43 @@ set place(slew_margin) 20
 set place(cap_margin) 20
 set place(port_buffer) sg13g2_buf_4
 
+# SCAN
+set scan(chains) 8
+set scan(lockup) sg13g2_dllrq_1
+set scan(strip) 100.0
+set scan(unscanned) {u_tap.state_q* u_tap.ir_shift_q* u_tap.ir_q* test_mode*}
+set scan(first_stage) *_sync.stage1_q*
+set scan(clock_muxes) {u_core_clock_mux.u_cell core u_bus_clock_mux.u_cell bus}
+
+# CLOCK TREE
+set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts(root_buffer) sg13g2_buf_16
+set cts(cluster_size) 8
+set cts(cluster_diameter) 60
+set cts(macro_cluster_size) 2
+set cts(macro_cluster_diameter) 10
+set cts(buffer_distance) 100
+set cts(setup_margin) 0.0
+set cts(hold_margin) 0.05
+set cts(hold_buffer_percent) 20
+
 # ROUTING LAYERS
 set route(min_layer) Metal2
 set route(max_layer) Metal5
 set route(adjustment) {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
+
+# GLOBAL ROUTE AND ANTENNAS
+set global_route(congestion_iterations) 50
+set global_route(diode) sg13g2_antennanp
+set global_route(antenna_iterations) 5
+set global_route(antenna_margin) 30
+
+# FINAL
+set final(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set final(layer_map) $common(platform)/sg13g2.map
+set final(cell_gds) [list $common(kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+foreach macro $common(macros) {
+  lappend final(cell_gds) $common(kit)/sg13g2_sram/gds/$macro.gds
+}
 
 set common(threads) [setting threads 8]

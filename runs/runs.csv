@@ -6,3 +6,4 @@ r02_timing_driven,2026-12-24,f7a7f77+engine working tree,4_place,0.266,0.000,-0.
 r03_first,2026-12-24,3159528,ci checks failed,-1.372,-233.638,-0.309,,,2787694,47679,14 CI failures: supplies of added buffers unconnected and rows between banks without a TopMetal1 strap
 r03_second,2026-12-24,3159528+fixes,ci checks failed,0.785,0.000,-0.304,,,2793018,47589,3 CI failures: VDDARRAY of two Gram macros missed by the SRAM straps and two reset inputs listed by check_setup
 r03_third,2026-12-24,1ae32bd,4_place,0.370,0.000,-0.256,,,2742134,44958,CI checks clean; ties shared; utilization 52.18% at the start of placement
+r04_scan_place,2026-12-24,304c703+flow,4_place,0.552,0.000,-0.270,,,2724466,,scan stitched in placement order: 8 chains of 876-877 and 2 lockup latches; every mode meets setup at placement

@@ -1,5 +1,24 @@
 include = "signoff/regent_sfe.limits.toml"
 design = "design.json"
+patience = 4
+
+# LAYOUT
+# Built by make final in the flow's build folder
+[files]
+synth = "build/regent_sfe/1_synth.v"
+odb = "build/regent_sfe/8_final.odb"
+gds = "build/regent_sfe/8_final.gds"
+
+# POWER
+# Peak draw is all-macro BIST with the event bus at full traffic. The sources
+# are the supply taps that flow/pdn.tcl places and writes to
+# build/regent_sfe/power_sources.toml: five per rail on TopMetal2 along the
+# north and south edges.
+[power]
+workload = "test=bist_power,seed=8"
+mode = "bist"
+sources.VDD = [["TopMetal2", 254.160, 1227.400], ["TopMetal2", 1149.840, 1227.400], ["TopMetal2", 2045.520, 1227.400], ["TopMetal2", 702.000, 34.240], ["TopMetal2", 1597.680, 34.240]]
+sources.VSS = [["TopMetal2", 702.000, 1243.400], ["TopMetal2", 1597.680, 1243.400], ["TopMetal2", 254.160, 50.240], ["TopMetal2", 1149.840, 50.240], ["TopMetal2", 2045.520, 50.240]]
 
 # MACROS
 # The kit's SRAM models serve the bench, gate simulation and mutants
@@ -69,6 +88,11 @@ from = ["trst_n"]
 reason = "TRST resets the TAP asynchronously as IEEE 1149.1 requires and is released with TMS high, so the controller stays in Test-Logic-Reset and no other TCK register changes at the release edge"
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the bare tck tree and the trees behind the core and bus clock muxes; they are open while the launching clock is low and carry data only in shift"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

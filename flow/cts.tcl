@@ -1,0 +1,84 @@
+source flow/open.tcl
+
+load_stage $build/4_place.odb
+set_dont_use $common(dont_use)
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# CLOCK TREES
+# One tree per clock net behind the muxes and gates. Liberty's fanout limit
+# of 8 holds on clock nets too, so leaves take at most eight sinks. Each
+# macro's A_CLK and A_BIST_CLK stand 2 um apart on one net and are clustered
+# as a pair, so both hang on one leaf.
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
+  -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
+  -sink_clustering_max_diameter $cts(cluster_diameter) \
+  -macro_clustering_size $cts(macro_cluster_size) \
+  -macro_clustering_max_diameter $cts(macro_cluster_diameter) \
+  -distance_between_buffers $cts(buffer_distance) -balance_levels \
+  -apply_ndr none -repair_clock_nets
+global_connect
+
+# A macro whose two clock pins landed on different leaves fails the stage.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock [[$inst findITerm A_CLK] getNet]
+  set bist_clock [[$inst findITerm A_BIST_CLK] getNet]
+  if {$clock ne $bist_clock} {
+    error "cts: [$inst getName] has A_CLK on [$clock getName] and A_BIST_CLK on [$bist_clock getName]"
+  }
+}
+
+# PORT BUDGETS AND PROPAGATED CLOCKS
+# The SDC is read once more with the tree built: clocks become propagated
+# and the port delays take the mean arrival at their registers.
+set ::clock_tree_built 1
+foreach sdc [flow_sdc] {
+  read_sdc $sdc
+}
+estimate_parasitics -placement
+report_stage 5_cts_before_repair
+
+# TIMING REPAIR
+# Both corners at once: setup binds at slow, and the macro inputs need about
+# 0.6 ns of hold at slow, which delay cells supply.
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_design_area
+write_stage $build/5_cts.odb
+report_stage 5_cts
+report_clock_skew -setup -corner slow > $build/reports/5_cts_skew.txt
+
+# HOLD AT SLOW AND DELAY CELLS
+set lines {}
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  set worst [find_timing_paths -path_group $clock -path_delay min -corner slow]
+  if {[llength $worst] > 0} {
+    lappend lines [format "%-10s hold slow wns %8.3f ns" $clock [get_property [lindex $worst 0] slack]]
+  }
+}
+set delay_cells 0
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    incr delay_cells
+  } elseif {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+lappend lines "delay cells $delay_cells, other hold buffers $hold_buffers"
+set channel [open $build/reports/5_cts_hold.txt w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]

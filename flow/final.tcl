@@ -1,0 +1,25 @@
+source flow/open.tcl
+
+set ::clock_tree_built 1
+load_stage $build/7_route.odb
+
+# FILL
+# Plain fill only: the kit's decap cells break M1.b.
+filler_placement $final(fill_cells)
+global_connect
+check_placement -verbose
+
+write_stage $build/8_final.odb
+write_def $build/8_final.def
+write_verilog $build/8_final.v
+
+# PARASITICS
+# The platform's extraction rules, one set for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $common(platform)/IHP_rcx_patterns.rules
+write_spef $build/8_final.spef
+foreach corner $common(corners) {
+  read_spef -corner $corner $build/8_final.spef
+}
+report_design_area
+report_stage 8_final
