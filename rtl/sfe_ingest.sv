@@ -147,12 +147,17 @@ module sfe_ingest (
       IDLE: begin
         if (handshake) begin
           case (header_type)
-            TYPE_SPECTRUM: state_d = spec_tlast ? SPECTRUM_END : SPECTRUM_LOW;
-            TYPE_REFERENCE: state_d = spec_tlast ? IDLE : REFERENCE_WAIT;
-            TYPE_GRAM: state_d = spec_tlast ? IDLE : GRAM_WAIT;
-            TYPE_PARAMS: state_d = spec_tlast ? IDLE : PARAMS_WAIT;
-            default: state_d = spec_tlast ? IDLE : DROP;
+            TYPE_SPECTRUM: state_d = SPECTRUM_LOW;
+            TYPE_REFERENCE: state_d = REFERENCE_WAIT;
+            TYPE_GRAM: state_d = GRAM_WAIT;
+            TYPE_PARAMS: state_d = PARAMS_WAIT;
+            default: state_d = DROP;
           endcase
+          if (spec_tlast && header_type == TYPE_SPECTRUM) begin
+            state_d = SPECTRUM_END;
+          end else if (spec_tlast) begin
+            state_d = IDLE;
+          end
         end
       end
       SPECTRUM_LOW: begin
@@ -160,8 +165,20 @@ module sfe_ingest (
           state_d = SPECTRUM_HIGH;
         end
       end
-      SPECTRUM_HIGH: state_d = spectrum_end_q ? SPECTRUM_END : SPECTRUM_LOW;
-      SPECTRUM_END: state_d = spectrum_long_q ? DROP : IDLE;
+      SPECTRUM_HIGH: begin
+        if (spectrum_end_q) begin
+          state_d = SPECTRUM_END;
+        end else begin
+          state_d = SPECTRUM_LOW;
+        end
+      end
+      SPECTRUM_END: begin
+        if (spectrum_long_q) begin
+          state_d = DROP;
+        end else begin
+          state_d = IDLE;
+        end
+      end
       REFERENCE_WAIT: begin
         if (buffers_empty) begin
           state_d = REFERENCE_DATA;
@@ -180,8 +197,10 @@ module sfe_ingest (
       REFERENCE_DATA,
       GRAM_DATA,
       PARAMS_DATA: begin
-        if (packet_end) begin
-          state_d = spec_tlast ? IDLE : DROP;
+        if (packet_end && spec_tlast) begin
+          state_d = IDLE;
+        end else if (packet_end) begin
+          state_d = DROP;
         end
       end
       default: state_d = DROP;
@@ -276,7 +295,11 @@ module sfe_ingest (
         end
       end
       if (spectrum_header_q) begin
-        tag_q[16*fill_q +: 16] <= data_q[15:0];
+        if (fill_q) begin
+          tag_q[31:16] <= data_q[15:0];
+        end else begin
+          tag_q[15:0] <= data_q[15:0];
+        end
         set_q[fill_q] <= active_set;
         config_valid_q[fill_q] <= reference_valid_q && params_valid_q && gram_valid_q[active_set];
       end
