@@ -65,15 +65,15 @@ $(eval $(call stage,3_global_place,global_place,$(BUILD)/2_floorplan.odb,common 
 $(eval $(call stage,4_place,detail_place,$(BUILD)/3_global_place.odb,common place route scan synth floorplan,flow/scan.tcl))
 
 $(eval $(call stage,5_cts,cts,$(BUILD)/4_place.odb,common place cts route,$(SDC_PARTS)))
-$(eval $(call stage,6_global_route,global_route,$(BUILD)/5_cts.odb,common route global_route,$(SDC_PARTS)))
-$(eval $(call stage,7_route,detail_route,$(BUILD)/6_global_route.odb,common route,$(SDC_PARTS)))
+$(eval $(call stage,6_global_route,global_route,$(BUILD)/5_cts.odb,common route global_route cts,$(SDC_PARTS)))
+$(eval $(call stage,7_route,detail_route,$(BUILD)/6_global_route.odb,common route detail_route,$(SDC_PARTS)))
 $(eval $(call stage,8_final,final,$(BUILD)/7_route.odb,common route final,$(SDC_PARTS)))
 
 # GDS
 # Streamed from the final DEF with the kit's cell and macro layouts, LEF
 # paths given in full.
 $(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/stream.py
-	$(call run,8_stream,klayout -zz -rd def=$(BUILD)/8_final.def -rd gds=$@.tmp -rd top=$(TOP) \
+	$(call run,8_stream,klayout -zz -rd in_def=$(BUILD)/8_final.def -rd out_gds=$@.tmp -rd top=$(TOP) \
 	  -rd map="$$(tclsh flow/setting.tcl 'final(layer_map)')" \
 	  -rd lefs="$$(tclsh flow/setting.tcl 'common(tech_lef)' 'common(cell_lef)' 'common(macro_lefs)')" \
 	  -rd cells="$$(tclsh flow/setting.tcl 'final(cell_gds)')" -r flow/stream.py)

@@ -209,8 +209,10 @@ Use in the flow
   between a bus register and a core or TAP register, those hops are paths
   between ``bus_clk`` and the other clocks in every mode but ``shift``, and
   ``crossings.sdc`` must bound them like the crossings between ``tck`` and
-  ``core_clk``. They are not in the file yet, because sign-off fails an
-  exception that matches no path.
+  ``core_clk``. Chain 0 makes two such hops, from ``scan_in[0]`` into the
+  bus registers and from the bus lockup latch into a core register, and
+  ``crossings.sdc`` bounds ``tck`` to ``bus_clk`` by 40 ns and ``bus_clk``
+  to ``core_clk`` by 8.333 ns, with no hold check.
 
 SRAM input hold
 ---------------

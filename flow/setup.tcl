@@ -146,6 +146,11 @@ set global_route(diode) sg13g2_antennanp
 set global_route(antenna_iterations) 5
 set global_route(antenna_margin) 30
 
+# DETAILED ROUTE
+# Iterations are capped so that a route that does not converge stops with
+# its violations reported instead of running all 64.
+set detail_route(end_iteration) 30
+
 # FINAL
 set final(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set final(layer_map) $common(platform)/sg13g2.map

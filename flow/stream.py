@@ -1,4 +1,6 @@
-# Run as: klayout -zz -rd def=DEF -rd gds=OUT -rd lefs="..." -rd cells="..." -rd map=MAP -rd top=TOP -r flow/stream.py
+# Run as: klayout -zz -rd in_def=DEF -rd out_gds=OUT -rd lefs="..." -rd cells="..." -rd map=MAP -rd top=TOP -r flow/stream.py
+import sys
+
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -9,24 +11,27 @@ config.read_lef_with_def = False
 config.produce_lef_pins = True
 
 layout = pya.Layout()
-layout.read(def, options)
+layout.read(in_def, options)
 top_cell = layout.cell(top)
 
 # CELL LAYOUTS
 # The DEF brings empty cells for the kit's standard cells and macros; their
-# layouts come from the kit's GDS.
+# layouts come from the kit's GDS. Some SRAM subcells are empty there too.
+wanted = set(cell.name for cell in layout.each_cell()
+             if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA"))
+found = set()
 for path in cells.split():
+    library = pya.Layout()
+    library.read(path)
+    found.update(cell.name for cell in library.each_cell())
     layout.read(path)
 
-missing = []
-for cell in layout.each_cell():
-    if cell.cell_index() != top_cell.cell_index() and cell.is_empty() and not cell.name.startswith("VIA"):
-        missing.append(cell.name)
+missing = sorted(wanted - found)
 if missing:
-    raise SystemExit("stream: no layout for " + " ".join(sorted(missing)[:20]))
+    print("stream: no layout for " + " ".join(missing[:20]))
+    sys.exit(1)
 
-# PINS
-# Pin shapes are written on datatype 2; the kit's DRC also reads the pin
-# purpose of the port labels' layers on datatype 20... copied for the deck.
-layout.write(gds)
-print("stream: wrote " + gds)
+# The layer map puts pin shapes on the drawing datatype and on datatype 2,
+# the kit's pin purpose, which its DRC and LVS decks read.
+layout.write(out_gds)
+print("stream: wrote " + out_gds)
