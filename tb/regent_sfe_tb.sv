@@ -139,6 +139,7 @@ module regent_sfe_tb;
   // CORE RESET AT THE PORTS
   int core_low_edges = 0;       // edges since core_rst_n fell, a1 is 1
   int core_high_edges = 1000;   // edges since core_rst_n rose, r1 is 1
+  bit reset_checks = 1'b1;      // off for a reset in test mode, which bypasses the synchronizers
   bit monitor_on = 1'b0;
 
   // EXPECTED RESULTS
@@ -362,7 +363,7 @@ module regent_sfe_tb;
     if (!core_rst_n) core_low_edges++;
     else core_high_edges++;
 
-    if ((!core_rst_n && core_low_edges >= 4) || (core_rst_n && core_high_edges <= 3)) begin
+    if (reset_checks && ((!core_rst_n && core_low_edges >= 4) || (core_rst_n && core_high_edges <= 3))) begin
       if (spec_tready !== 1'b0) fail("spec_tready is open while the core is in reset");
       if (res_tvalid !== 1'b0 || res_tlast !== 1'b0 || res_tdata !== 32'h0)
         fail("the result stream is not 0 while the core is in reset");
@@ -562,6 +563,29 @@ module regent_sfe_tb;
     @(posedge tck);
   endtask
 
+  // DR scan through Exit1-DR, Pause-DR and Exit2-DR after bit pause_at,
+  // with the given number of extra edges in Pause-DR
+  task automatic tap_dr_paused(input int length, input int pause_at, input int pause_edges,
+                               output logic [191:0] captured);
+    bit out;
+    captured = '0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int index = 0; index < length; index++) begin
+      tap_step(index == length - 1 || index == pause_at, 1'b0, out);
+      captured[index] = out;
+      if (index == pause_at && index != length - 1) begin
+        tap_step(1'b0, 1'b0, out);
+        repeat (pause_edges) tap_step(1'b0, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+      end
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
   task automatic tap_select(input logic [3:0] code);
     if (current_ir !== code) tap_ir(code);
   endtask
@@ -633,6 +657,8 @@ module regent_sfe_tb;
     status = captured[STATUS_BITS-1:0];
   endtask
 
+  longint status_read_cycle = 0;
+
   task automatic bist_wait_done(input longint limit, output logic [STATUS_BITS-1:0] status);
     logic [191:0] captured;
     longint start;
@@ -643,6 +669,14 @@ module regent_sfe_tb;
       tap_dr(1, '0, captured);
     end while (captured[0] !== 1'b1);
     bist_status(status);
+    status_read_cycle = core_cycle;
+    // The same status again, paused once for an odd and once for an even
+    // number of edges outside Shift-DR
+    for (int pause_edges = 0; pause_edges < 2; pause_edges++) begin
+      tap_dr_paused(STATUS_BITS, random_range(0, STATUS_BITS - 2), pause_edges, captured);
+      if (captured[STATUS_BITS-1:0] !== status)
+        fail($sformatf("BIST_STATUS read through Pause-DR (%0d extra edges) differs", pause_edges));
+    end
   endtask
 
   task automatic check_bist_pass(input logic [STATUS_BITS-1:0] status);
@@ -904,6 +938,15 @@ module regent_sfe_tb;
   endtask
 
   // TAP
+  task automatic test_mode_core_reset();
+    reset_checks = 1'b0;
+    edge_checks = 1'b0;
+    core_reset(0.5, 4, 1'b0);
+    wait_cycles(4);
+    edge_checks = 1'b1;
+    reset_checks = 1'b1;
+  endtask
+
   task automatic check_bypass(input string what);
     logic [191:0] pattern;
     logic [191:0] captured;
@@ -949,22 +992,10 @@ module regent_sfe_tb;
 
     // Pause-DR in mid-shift
     tap_select(IR_IDCODE);
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    for (int index = 0; index < 32; index++) begin
-      tap_step(index == 31 || index == 11, 1'b0, out);
-      captured[index] = out;
-      if (index == 11) begin
-        tap_step(1'b0, 1'b0, out);
-        tap_step(1'b0, 1'b0, out);
-        tap_step(1'b1, 1'b0, out);
-        tap_step(1'b0, 1'b0, out);
-      end
+    for (int pause_edges = 0; pause_edges < 3; pause_edges++) begin
+      tap_dr_paused(32, random_range(0, 30), pause_edges, captured);
+      if (captured[31:0] !== IDCODE) fail("IDCODE through Pause-DR");
     end
-    tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
-    if (captured[31:0] !== IDCODE) fail("IDCODE through Pause-DR");
 
     // Pause-IR in mid-shift, loading BYPASS
     tap_step(1'b1, 1'b0, out);
@@ -1023,8 +1054,23 @@ module regent_sfe_tb;
     load_case("arithmetic");
     queue_packets(0, result_packet(2));
     wait_drained(40000, "traffic in test mode");
+
+    // In test mode core_rst_n reaches every scanned register at once, the
+    // engine's valid bits and the BIST request among them
+    test_mode_core_reset();
+    queue_null();
+    queue_spectrum_no_fit(16'hE000, STATUS_INVALID);
+    wait_drained(4000, "a core reset in test mode");
+    bist_write(1'b1);
+    test_mode_core_reset();
     tap_dr(1, 192'h0, captured);
-    if (captured[0] !== 1'b1) fail("test mode did not hold through the traffic");
+    if (captured[0] !== 1'b0) fail("a core reset in test mode left the BIST request at 1");
+    request_level = 1'b0;
+    tap_ir(IR_SCAN_CTRL);
+    tap_dr(1, 192'h0, captured);
+    if (captured[0] !== 1'b1) fail("test mode did not hold through traffic and core resets");
+    core_reset(0.3, 4, 1'b0);
+    bus_reset(0.4, 4);
 
     // Capture-DR straight to Update-DR keeps the request level
     tap_select(IR_BIST_CTRL);
@@ -1179,7 +1225,7 @@ module regent_sfe_tb;
     bist_write(1'b1);
     bist_wait_done(50000, status);
     check_bist_pass(status);
-    $display("diagnosis took %0d core cycles", core_cycle - start);
+    $display("diagnosis took %0d core cycles", status_read_cycle - start);
     bist_write(1'b0);
     sender_cut(1'b0);
     queue_after_bist(2, 0, 16'hB040);
@@ -1197,8 +1243,8 @@ module regent_sfe_tb;
     bist_write(1'b1);
     bist_wait_done(50000, status);
     check_bist_pass(status);
-    $display("FIGURE diagnosis_cycles %0d", core_cycle - start);
-    if (core_cycle - start > 50000) fail("the diagnosis took over 50,000 core cycles");
+    $display("FIGURE diagnosis_cycles %0d", status_read_cycle - start);
+    if (status_read_cycle - start > 50000) fail("the diagnosis took over 50,000 core cycles");
     bist_write(1'b0);
     queue_after_bist(0, 0, 16'hB100);
     wait_drained(40000, "after BIST");
