@@ -28,7 +28,7 @@ in the same way and its findings are added here.
        after a low, and a fall aborts it.
      - bench run resets (each reset alone after a completed run, in
        mid-traffic), bench run bist (TRST during a run)
-     - open
+     - passed on RTL (bench runs resets and bist, commit 7cc965f)
    * - DR-2
      - TRST released through a synchronizer keeps the controller in
        Test-Logic-Reset for two more edges. A host that clocks TMS 0, 1, 0, 0
@@ -39,7 +39,7 @@ in the same way and its findings are added here.
        synchronizer.
      - bench run tap (IDCODE from the first TCK edge after TRST), on RTL and
        on the final netlist
-     - open
+     - passed on RTL (bench run tap, commit 7cc965f); netlist open
    * - DR-3
      - A request during correlation raises A_BIST_EN right after a
        functional read, against the macro's quiet-cycle rule, and the lanes
@@ -54,7 +54,7 @@ in the same way and its findings are added here.
      - bench run bist (request in correlation, in the iterations and in
        reconstruction, abort inside an element), with the assertion on the
        quiet window
-     - open
+     - passed on RTL (bench run bist, commit 7cc965f)
    * - DR-4
      - ``core_rst_n`` falling late in a cycle drops ``spec_tready`` inside
        the sender's setup window, so the sender counts a beat that ingest
@@ -67,7 +67,7 @@ in the same way and its findings are added here.
      - bench run resets (each reset at several offsets within a cycle, in
        mid-packet and in mid-bus-traffic), with the assertion that port
        outputs change only just after clock edges
-     - open
+     - passed on RTL (bench run resets, commit 7cc965f)
    * - DR-5
      - A scan capture that pulses ``trst_n`` to test the TCK-domain resets
        also clears test mode. The clock muxes leave TCK and the next shift
@@ -79,7 +79,7 @@ in the same way and its findings are added here.
        and TMS low.
      - netlist scan simulation (``core_rst_n`` pulsed in a capture, then a
        full shift)
-     - open
+     - open (no netlist scan simulation yet)
    * - DR-6
      - A reference packet arrives while pixel n computes and n+1 waits.
        Written at once it corrupts both fits, and held in order it stretches
@@ -91,7 +91,7 @@ in the same way and its findings are added here.
        the Gram sets stay double-buffered.
      - bench run workload (one reference reload, pixels checked on both
        sides)
-     - open
+     - passed on RTL (bench run workload, commit 7cc965f)
    * - DR-7
      - Trial synthesis moves LANES to 6. A bank then needs 768 words, the
        512x16 banks no longer fit and the Gram word layout changes.
@@ -100,7 +100,7 @@ in the same way and its findings are added here.
        and any other count comes with a new memory list in the
        specification.
      - trial synthesis run record (cell count and the choice of LANES)
-     - open
+     - recorded in run r01; LANES kept at 8, see that record
    * - DR-8
      - The update unit with its scanned storage needs about 166,000 um2,
        while the centre gap has about 93,000 um2 and must also carry every
@@ -109,7 +109,7 @@ in the same way and its findings are added here.
      - The update unit sits in the south band between REF5 and REF6. The
        centre gap keeps only the bus mid stage and its repeaters.
      - first placement run record (layout picture and density map)
-     - open
+     - open (placement picture of r03 committed; the update unit is not fenced, its position is not checked)
    * - DR-9
      - A scan flop at the macro pins gives about 0.33 ns (slow) and 0.16 ns
        (fast) of hold against 0.89 ns and 0.36 ns needed on A_ADDR, which is
@@ -120,7 +120,7 @@ in the same way and its findings are added here.
        with a later clock leaf per macro as the fallback.
      - hold at both corners after clock tree synthesis, with the hold-cell
        count, in the run table
-     - open
+     - open (hold met at both corners after the tree in run r05; sign-off not run)
    * - DR-10
      - A core sized to 52% from the plain netlist reads about 55% once the
        flops are swapped for scan flops.
@@ -128,7 +128,7 @@ in the same way and its findings are added here.
      - The outline is sized with every register counted as the scan flop
        that it becomes.
      - utilization script at the start of placement
-     - open
+     - passed (52.18% at the start of placement, run r03)
    * - DR-11
      - All-macro BIST draws about 57 mW of macro power against about 16 mW
        when fitting. A grid that meets the drop limit on the fitting run
@@ -139,7 +139,7 @@ in the same way and its findings are added here.
        to the same limit.
      - sign-off IR drop on the BIST workload, and the project's drop script
        on the fitting workload, per rail
-     - open
+     - open (no power or drop run yet)
    * - DR-12
      - The plan counted 13 loop stages against a cap of 12, and with lane 0
        anywhere but last on the chain, component 0 does not reach the update
@@ -148,7 +148,7 @@ in the same way and its findings are added here.
      - The loop has 11 stages after the issue cycle, and lane 0 is the
        chain's last hop.
      - bench run workload (iteration_cycles figure)
-     - open
+     - passed on RTL (iteration_cycles 44, bench run workload, commit 7cc965f)
    * - DR-13
      - A BIST grant at a pixel boundary can still destroy accepted data. A
        request at beat 1,000 of a 2,048-beat reference load with no pixel in
@@ -162,7 +162,7 @@ in the same way and its findings are added here.
        after the run can make the configuration valid.
      - bench run bist (request in mid-reference-load, request with one
        spectrum in flight and one waiting)
-     - open
+     - passed on RTL (bench run bist, commit 7cc965f)
    * - DR-14
      - A reset asserted asynchronously but used as a synchronous reset at
        the ports can change inside a port register's setup window, which
@@ -175,7 +175,7 @@ in the same way and its findings are added here.
        behind them is reset one cycle later.
      - bench run resets (reset at every offset within a cycle, with the
        port assertions), sign-off clock-domain crossing check
-     - open
+     - passed on RTL (bench run resets, commit 7cc965f); crossings check open
    * - DR-15
      - After a core reset in mid-packet the sender still holds a data beat,
        which ingest would decode as a header. That gives an extra result,
@@ -186,7 +186,7 @@ in the same way and its findings are added here.
        and the sender begins recovery with a NULL packet.
      - bench run resets (core reset in mid-packet, between packets and at
        power-up, each followed by a NULL packet)
-     - open
+     - passed on RTL (bench run resets, commit 7cc965f)
    * - DR-16
      - A core reset alone, with the BIST request still high, starts a run,
        because a request synchronizer that resets to 0 shows a rising edge
@@ -195,4 +195,4 @@ in the same way and its findings are added here.
      - Both synchronizer stages and the previous-value register reset to 1.
      - bench run bist (core reset alone during a run with the request held
        high, no restart)
-     - open
+     - passed on RTL (bench run bist, commit 7cc965f); a mutant that removes the second stage's reset survives, so the test does not tell that stage's reset value apart
