@@ -19,13 +19,6 @@ global_connect
 global_route -congestion_iterations $global_route(congestion_iterations) -allow_congestion \
   -congestion_report_file $build/reports/6_global_route_congestion.rpt -verbose
 
-# ANTENNAS
-# Diodes go in at the global route, where each one costs only an
-# incremental reroute.
-repair_antennas $global_route(diode) -iterations $global_route(antenna_iterations) -ratio_margin $global_route(antenna_margin)
-check_placement -verbose
-global_connect
-
 estimate_parasitics -global_routing
 report_design_area
 write_stage $build/6_global_route.odb

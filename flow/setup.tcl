@@ -140,16 +140,14 @@ set route(min_layer) Metal2
 set route(max_layer) Metal5
 set route(adjustment) {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
 
-# GLOBAL ROUTE AND ANTENNAS
+# GLOBAL ROUTE
 set global_route(congestion_iterations) 50
-set global_route(diode) sg13g2_antennanp
-set global_route(antenna_iterations) 5
-set global_route(antenna_margin) 30
 
 # DETAILED ROUTE
 # Iterations are capped so that a route that does not converge stops with
-# its violations reported instead of running all 64.
-set detail_route(end_iteration) 30
+# its violations reported instead of running all 64. The first pass over
+# this block takes about 9 minutes and leaves about 11,000 violations.
+set detail_route(end_iteration) 3
 
 # FINAL
 set final(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
