@@ -48,7 +48,7 @@ $(BUILD)/1_synth.stamp: $(DESIGN_JSON) $(RTL) flow/synth.tcl flow/abc.script flo
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	$(call run,1_synth,yosys -c flow/synth.tcl)
-	mv $@.tmp $@
+	mv $(BUILD)/8_final.tmp.gds $@
 
 # OPENROAD STAGES
 # $(1) stage, $(2) script, $(3) input database or netlist, $(4) setting groups
@@ -73,11 +73,11 @@ $(eval $(call stage,8_final,final,$(BUILD)/7_route.odb,common route final,$(SDC_
 # Streamed from the final DEF with the kit's cell and macro layouts, LEF
 # paths given in full.
 $(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/stream.py
-	$(call run,8_stream,klayout -zz -rd in_def=$(BUILD)/8_final.def -rd out_gds=$@.tmp -rd top=$(TOP) \
+	$(call run,8_stream,klayout -zz -rd in_def=$(BUILD)/8_final.def -rd out_gds=$(BUILD)/8_final.tmp.gds -rd top=$(TOP) \
 	  -rd map="$$(tclsh flow/setting.tcl 'final(layer_map)')" \
 	  -rd lefs="$$(tclsh flow/setting.tcl 'common(tech_lef)' 'common(cell_lef)' 'common(macro_lefs)')" \
 	  -rd cells="$$(tclsh flow/setting.tcl 'final(cell_gds)')" -r flow/stream.py)
-	mv $@.tmp $@
+	mv $(BUILD)/8_final.tmp.gds $@
 
 # Layout pictures with a 64-colour palette, small enough to keep with a run record
 $(BUILD)/reports/%.png: $(BUILD)/%.odb flow/image.tcl

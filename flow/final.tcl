@@ -3,6 +3,20 @@ source flow/open.tcl
 set ::clock_tree_built 1
 load_stage $build/7_route.odb
 
+# NET NAMES
+# The tie cells and their nets were created with the same names (tie2 and
+# tie2), which a Verilog reader rejects, so such nets get a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "nets renamed: $renamed"
+
 # FILL
 # Plain fill only: the kit's decap cells break M1.b.
 filler_placement $final(fill_cells)
