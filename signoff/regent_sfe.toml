@@ -87,6 +87,12 @@ scheme = "other"
 from = ["trst_n"]
 reason = "TRST resets the TAP asynchronously as IEEE 1149.1 requires and is released with TMS high, so the controller stays in Test-Logic-Reset and no other TCK register changes at the release edge"
 
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "the tester reads scan_out only in shift, where every scanned register runs on tck; in the other modes scan_en is low and the last register of each chain drives scan_out with no one sampling it"
+
 # SCAN
 [[allow]]
 what = "latch"
