@@ -48,7 +48,7 @@ $(BUILD)/1_synth.stamp: $(DESIGN_JSON) $(RTL) flow/synth.tcl flow/abc.script flo
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	$(call run,1_synth,yosys -c flow/synth.tcl)
-	mv $(BUILD)/8_final.tmp.gds $@
+	mv $@.tmp $@
 
 # OPENROAD STAGES
 # $(1) stage, $(2) script, $(3) input database or netlist, $(4) setting groups
