@@ -10,8 +10,10 @@ through it, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 ![Placed block](runs/r03_first_placement.png)
 
 The block is **not signed off**. It is placed on its designed floorplan with
-every mode meeting setup at placement; clock tree, routing and the full
-sign-off run are the next stage (see Open).
+every mode meeting setup at placement. A first routed database and GDS exist
+(run r05, commit 837f41e) but miss setup by 6.84 ns after extraction, with
+548 router violations and 286 antenna nets, because nets detour around the
+Gram macro rows. The open sign-off items stand in signoff/pending.
 
 ## Targets and results
 
@@ -27,6 +29,8 @@ sign-off run are the next stage (see Open).
 | Starting utilization | 52% | 52.18% | r03, 1ae32bd |
 | Scan chain lengths | within one | 876 to 877, 8 chains, 2 lockup latches | r04, 41f61aa |
 | Standard cells | about 32,000 | 44,958 without buffers and ties | r03, 1ae32bd |
+| Core clock after routing, extracted | 8.333 ns | WNS -6.838 ns, hold -0.559 ns fast | r05, 837f41e |
+| Global route overflow | 0 | 333 units around the Gram rows | r05, 837f41e |
 | Static IR drop, current density, port budgets at sign-off | spec | not measured yet | |
 
 The cell count is 40% over the plan's estimate with the delay-mapped
@@ -79,7 +83,10 @@ generated file.
 
 ## Open
 
-- Clock trees, routing, GDS and the full sign-off run in every mode.
+- Routing closure: the corridor between the Gram rows holds logic that talks
+  to the bands, so its nets detour around the macros (runs/r05); repair
+  after global route, antenna repair after detailed route and a full
+  sign-off run in every mode are still to be done.
 - Netlist scan, BIST and four-state simulations; coverage; current density,
   TopMetal2 spacing and second-workload IR scripts.
 - Cell count above the plan's estimate, and LANES kept at 8 although 6 lanes
