@@ -178,3 +178,153 @@ The check that registers start unknown has not been seen to fail. With an
 initial value of 0 in every sequential primitive of the kit the outputs were
 still unknown at the first edge, because the primitives go unknown when their
 inputs leave the unknown state at time 0.
+
+Scan shift simulation
+---------------------
+
+We run one scan session on the final netlist in Verilator and compare it with
+the chain definition that the flow writes beside the netlist
+(``scan_chains.txt``). The session follows the protocol of the scan chains
+document (Protocol) and checks that every chain shifts in the number of cycles
+that its cells give, that every cell sits at its listed position, and that a
+capture which pulses the resets with the clocks low leaves every reset register
+at its reset value and test mode set (design-review finding DR-5).
+
+Session
+~~~~~~~
+
+TCK has a 40 ns period. Inputs change 16 ns after the rising edge, as the
+port budget allows, and outputs are strobed 4 ns before the next rising edge.
+The core and bus clocks stay low for the whole session.
+
+1. With ``trst_n`` high throughout, five cycles with TMS high reset the TAP.
+   The instruction register is loaded with 1000 (its capture must read 0101),
+   SCAN_CTRL is loaded with 1 and read back as 1, and TMS stays low after that.
+2. ``scan_en`` rises with TCK low. A flush of 1,818 cycles drives random bits
+   into all eight ``scan_in`` ports, and each ``scan_out`` must repeat its
+   input delayed by the chain's shift cycles. The delay that matches is also
+   searched and printed.
+3. Eleven patterns are loaded. The first ten give each position its number in
+   binary, one bit a pattern, scrambled by a constant for each chain. The last
+   is all ones. After each load every listed cell is read by its instance name
+   and must hold the bit of its position, and the next shift unloads the
+   pattern through ``scan_out``, which is compared bit by bit.
+4. ``scan_en`` falls with TCK low, and ``core_rst_n`` and ``bus_rst_n`` are
+   held low together for 40 ns. Every cell is read by name again, the chains
+   are unloaded, and SCAN_CTRL must still read 1.
+
+The expected state after the capture comes from the register type that
+synthesis leaves in each instance name. A register with an asynchronous reset
+(``$_DFF_PN0_``, ``$_DFFE_PN0P_`` and the like) must read 0, because every
+sg13g2_sdfrbpq resets Q to 0 and the registers that reset to 1 store the
+inverted value. Registers with a synchronous reset (``$_SDFF_*``, among them
+every bus register) and registers without a reset take no clock edge, so they
+must still read 1. An instance name without a known type ends the check in
+FAIL.
+
+Shift cycles are counted from the cell domains in the chain file. A
+falling-edge cell directly behind ``scan_in`` takes its bit 4 ns after the
+input changes, in the same cycle, so a chain that starts with ``tdo`` and
+``tdo_en`` needs one cycle fewer than it has cells. A lockup latch adds no
+cycle.
+
+Before the simulation the script checks the chain file against the netlist.
+Every line must parse, positions must run from 1 without a gap to the stated
+length, every listed cell must be a scan register whose scan enable is not
+tied low, every lockup must be an sg13g2_dllrq_1, and every scan register that
+is not listed must have its scan enable tied low.
+
+Models
+~~~~~~
+
+* Standard cells are written from the kit's typical Liberty by Yosys
+  (``read_liberty``) at run time.
+* The clock gate (sg13g2_slgcp_1) and the lockup latch (sg13g2_dllrq_1) are
+  modelled by hand in ``tb/scan_sim_cells.v``, because Liberty gives the
+  clock gate no function.
+* The SRAM macros are stubs with outputs at 0, with port lists read from the
+  kit's models. No chain passes through a macro, and no clock pulses in the
+  capture.
+
+The model is built with 4 threads and kept under ``build/scan_sim/models/``
+by a hash of the netlist, models and testbench, so a second run on the same
+netlist only simulates. Verilator runs two-state with random initial values
+(seed 1 by default).
+
+Results
+~~~~~~~
+
+The run below is on the final netlist of run r05 and its chain file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Cells
+     - Lockup latches
+     - Shift cycles
+     - Measured delay
+   * - 0
+     - 877
+     - 1
+     - 877
+     - 877
+   * - 1 to 6
+     - 876
+     - 0
+     - 876
+     - 876
+   * - 7
+     - 876
+     - 1
+     - 875
+     - 875
+
+The run shifted 7,009 registers with no mismatch. Of these, 5,512 have an
+asynchronous reset and read 0 after the capture, and 1,497 kept their 1. The
+25 registers off the chains are the TAP controller, the instruction register
+and test mode. Building the model took 150 to 220 seconds, and the simulation
+of 12,354 TCK cycles took 3 to 4. A run on a netlist whose model is kept takes
+about 6 seconds.
+
+Note that chain 7 takes 875 shift cycles for its 876 cells, one fewer than
+the protocol's rule of n cycles for n registers gives.
+
+The check was run on three bad inputs, which ``tests/cases/scan_sim/derive.py``
+writes at run time from the same netlist and chain file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - Chain file with positions 400 and 401 of chain 3 swapped
+     - FAIL, 2 mismatches, both cells read back wrong after the first load
+   * - Netlist with the scan input of chain 4, position 300, tied low
+     - FAIL, 8,065 mismatches, no delay matches the flush of chain 4
+   * - Netlist with the reset of chain 7, position 3 (``u_tap.dr_q[44]``),
+       tied high
+     - FAIL, 2 mismatches, the register reads 1 after the capture and in the
+       unload
+
+::
+
+   python3 scripts/scan_sim.py [--netlist NETLIST] [--chains CHAINS] [--work build/scan_sim] [--seed 1]
+   tests/cases/scan_sim/run.sh [NETLIST] [CHAINS]
+
+The netlist and chain file default to ``build/regent_sfe/8_final.v`` and
+``build/regent_sfe/scan_chains.txt``, and both are copied to the work folder
+first. ``run.sh`` passes only if all three bad inputs fail. It takes about 6
+minutes, most of it to build the models of the two bad netlists, and seconds
+once they are kept. A missing file or tool,
+a compile error, a time-out (1,800 s for the build, 600 s for the run) or a
+missing result line ends in FAIL.
+
+What the run does not cover:
+
+* timing, since every cell has zero delay (shift timing, the lockup latches'
+  margin included, is checked by the sign-off shift mode);
+* a capture with clock pulses, so the synchronous resets of the bus and
+  stream port registers and the functional logic between the chains are not
+  exercised;
+* unknown values, since Verilator has two states.
