@@ -71,7 +71,10 @@ Protocol
    ``tck``, and the clock gates are opened by their test enable.
 4. Shift on ``tck`` at up to 25 MHz. Inputs change after the rising edge and
    outputs are strobed before it (16 ns budgets of the port table). A chain
-   of n registers takes n shift cycles.
+   of n registers takes n shift cycles, except chain 7: its first register
+   (``tdo``) takes ``scan_in[7]`` on the falling edge of the same cycle, so
+   chain 7 takes one cycle fewer than its length (875 cycles for 876 cells
+   in the netlist scan simulation of run r05).
 5. With every clock low, lower ``scan_en``.
 6. Capture with one pulse of each domain's own clock (``core_clk``,
    ``bus_clk``, ``tck``). In test mode the reset synchronizers are bypassed, so
