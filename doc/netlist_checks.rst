@@ -328,3 +328,225 @@ What the run does not cover:
   stream port registers and the functional logic between the chains are not
   exercised;
 * unknown values, since Verilator has two states.
+
+BIST simulation
+---------------
+
+We run the memory BIST of the final netlist in Verilator and drive it through
+the TAP alone, as a tester would. The testbench loads BIST_CTRL with 1, reads
+done until it is set, reads the 141 bits of BIST_STATUS through ``tdo`` and
+the script decodes them as the specification defines them (TAP). Faults are
+injected into behavioural models of the SRAM macros, and each one must come
+back at its own macro with the first failing address that March C- reaches.
+
+Stimulus
+~~~~~~~~
+
+* ``core_clk`` runs at 8.333 ns, ``bus_clk`` at 10 ns and ``tck`` at 40 ns,
+  each from its own start phase.
+* All three resets are low for 8 core cycles and are released together.
+* The spectrum stream is idle, ``res_tready`` is 1 and ``scan_en`` is 0.
+  ``evt_in`` takes a random word every bus cycle, as in the ``bist`` mode.
+* TMS and TDI change at the falling edge of ``tck`` and ``tdo`` is sampled at
+  the rising edge. From Run-Test/Idle the testbench reads IDCODE, loads
+  BIST_CTRL with 1, selects BIST_STATUS and repeats a one-bit DR scan until
+  done reads 1. A full 141-bit scan follows. Every instruction scan must
+  capture 0101 and IDCODE must read 0x15FE0001.
+
+Two figures are counted in core cycles. The first runs from the ``tck`` edge
+that updates BIST_CTRL to the edge that captures the final BIST_STATUS. The
+second runs from the first edge of the BIST_CTRL instruction scan to the last
+bit of the read, and it must stay within the 50,000 cycles of the
+specification. The testbench gives up after 50,000 cycles without done.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Done
+     - bit 0 of BIST_STATUS is 1
+   * - Fail bits and addresses
+     - each macro with a fault has its fail bit set and the expected address,
+       and every other macro reads 0 in both
+   * - Time
+     - at most 50,000 core cycles from loading BIST_CTRL to the end of the read
+   * - March length
+     - each model sees 5 x words x backgrounds BIST reads and as many writes
+       (12,800 for 512x16, 2,240 for 64x64, 6,400 for 256x16)
+   * - BIST enable
+     - A_BIST_EN rises once and falls once at each macro
+   * - Quiet window
+     - A_MEN and A_BIST_MEN are low at the edge before, at and after every
+       change of A_BIST_EN (specification, BIST access)
+   * - Functional access
+     - none at any macro
+   * - Fault armed
+     - each injected fault is announced by the model that holds it
+
+The models count from 8 core cycles after the resets are released, because
+every register starts random.
+
+SRAM models and faults
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/bist_sim_sram_core.sv`` holds the memory, and one wrapper for each
+geometry gives it the module name and port list of the kit's model. As in the
+behavioural part of the kit's model, A_BIST_EN selects every input including
+the clock, the bit mask applies to writes, DOUT holds between reads, and a
+write with A_REN also set drives the written word out. Contents start random.
+
+Faults are chosen by plusargs that name the wrapper instance (``u_ref0`` to
+``u_spec1``). Each model finds its wrapper name in its own path, with the
+escape characters of the flat netlist removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Plusargs
+     - Behaviour
+   * - Stuck-at
+     - ``+stuck_macro``, ``+stuck_address``, ``+stuck_bit``, ``+stuck_value``
+     - the bit holds its value whatever is written
+   * - Alias
+     - ``+alias_macro``, ``+alias_address`` (A), ``+alias_target`` (B)
+     - a write to A also writes B, and a read of A returns A AND B, as two
+       selected rows on one bit line would. B itself behaves normally.
+   * - Unselected
+     - ``+unselected_macro``, ``+unselected_address`` (A)
+     - a write to A changes nothing and a read of A returns zeros
+
+Expected addresses
+~~~~~~~~~~~~~~~~~~
+
+Every fault below shows in the first background (all zeros), in which the
+march writes 0 upward, then runs up (r0, w1), up (r1, w0), down (r0, w1),
+down (r1, w0) and up (r0).
+
+* A stuck-at 1 at address a fails the r0 of a in the first read element. A
+  stuck-at 0 passes that read, keeps 0 through the w1, and fails the r1 of a
+  in the second element. Address a is reported in both cases.
+* An alias from A to a higher B passes the r0 of A (0 AND 0) and then writes
+  1 into A and B. The same upward element reaches B later and expects 0, so
+  B is reported and not A. With B below A, B is read and written before A,
+  and the first failure is the r1 of A in the second element (1 AND 0).
+* An unselected A reads zeros, so it passes the first r0. Its w1 is lost, and
+  the r1 of A in the second element fails. Address A is reported.
+
+The script also runs March C- on a model of its own with the same fault
+behaviour and fails when an expected report in the case file disagrees with
+it, so a wrong derivation cannot pass.
+
+Models
+~~~~~~
+
+* Standard cells are written from the kit's typical Liberty by Yosys
+  (``read_liberty``) at run time, into the work folder.
+* The clock gate (sg13g2_slgcp_1) and the lockup latch (sg13g2_dllrq_1) are
+  modelled by hand in ``tb/bist_sim_cells.sv``, because Liberty gives the
+  clock gate no function.
+* The SRAM macros use the models above, not the kit's Verilog.
+
+The model is built once for a netlist with 4 threads and kept in the work
+folder by a hash of its sources, and the runs then differ only in plusargs.
+Verilator runs two-state with random initial values (seed 1 by default). The
+same testbench on the RTL gave the same status bits and cycle counts as the
+netlist for the decode case, which we take as a sign that the zero-delay clock
+tree of the netlist causes no race in Verilator.
+
+Results
+~~~~~~~
+
+The runs below are on the final netlist of run r05 (54,371 cells). The cases
+are in ``tests/cases/bist_sim/signoff.toml``. The sweep adds one run for each
+macro with a stuck-at 1 at address 0101... (even macro numbers) or 1010...
+(odd), cut to the macro's address width, so every fail bit and address field
+of BIST_STATUS is read once with a known value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Faults
+     - Reported
+     - Update to capture
+     - Load to read
+     - Result
+   * - clean
+     - none
+     - done, no fail
+     - 25,667
+     - 26,429
+     - PASS
+   * - stuck_at
+     - ``u_gram_b1`` address 45 bit 37 stuck at 0
+     - ``u_gram_b1`` (macro 11) at 45
+     - 25,667
+     - 26,429
+     - PASS
+   * - decode
+     - ``u_spec1`` address 33 aliased to 166, ``u_ref5`` address 300
+       unselected
+     - ``u_spec1`` (13) at 166, ``u_ref5`` (5) at 300
+     - 25,667
+     - 26,429
+     - PASS
+   * - sweep, 14 runs
+     - one stuck-at in each macro
+     - each macro at its own address (341 or 170, 21 or 42, 85 or 170)
+     - 25,667
+     - 26,429
+     - PASS
+
+Done was first seen 25,638 core cycles after the BIST_CTRL update, close to
+the 25,600 cycles of the 512x16 march. The figures do not change between runs,
+because the march does not stop at a failure. Building the model took 98 to
+137 seconds in eight builds, and the 17 simulations took 10 to 16 seconds
+together. The whole check takes a little over two minutes, and
+``run_cases.sh`` six and a half, since it builds three models.
+
+The check was run on three bad inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - ``tests/cases/bist_sim/wrong_macro.toml``, the stuck-at of
+       ``u_gram_b1`` expected at ``u_gram_b0``
+     - FAIL, the TAP reports ``u_gram_b1`` at 45 and the March C- model
+       disagrees with the case
+   * - Netlist with the D pin of the fail register of ``u_gram_b1`` tied 0
+     - FAIL in runs stuck_at and sweep_u_gram_b1, no fail reported (the
+       address field still reads 45 and 42 without its fail bit)
+   * - Netlist with A_BIST_EN of ``u_spec0`` driven from its A_BIST_MEN
+     - FAIL in all 17 runs, 2 quiet-window errors at ``u_spec0``, while
+       BIST_STATUS still reads as expected
+
+``tests/cases/bist_sim/bad_netlist.py`` writes the two netlists at run time,
+and ``tests/cases/bist_sim/run_cases.sh`` runs the three cases and passes only
+if each one fails for its own reason.
+
+::
+
+   python3 scripts/bist_sim.py [NETLIST] [--cases tests/cases/bist_sim/signoff.toml] [--work build/bist_sim/run] [--seed 1]
+   tests/cases/bist_sim/run_cases.sh [NETLIST] [WORK]
+
+The netlist defaults to ``build/regent_sfe/8_final.v`` and is copied to the
+work folder first. A missing file or tool, a compile error, a time-out
+(3,600 s for the build, 600 s for each run), a missing or unparsed result line
+or a fault that no model took ends in FAIL.
+
+What the run does not cover:
+
+* timing, since every cell has zero delay (the BIST paths at 120 MHz are
+  timed by sign-off in the ``bist`` mode);
+* unknown values, since Verilator has two states;
+* a request while a packet or pixel is in progress, an abort by a falling
+  request or a reset, and done falling with the request;
+* transition and coupling faults, which are not injected;
+* the kit's SRAM Verilog, whose behavioural part our models follow.
