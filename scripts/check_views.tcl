@@ -1,0 +1,275 @@
+source flow/setup.tcl
+
+set build [setting build build/regent_sfe]
+set views [setting views(dir) $build/views]
+set top $common(design)
+set expected_clocks {bus_clk core_clk tck}
+set failed {}
+
+proc fail {item message} {
+  global failed
+  if {$item ni $failed} {
+    lappend failed $item
+  }
+  puts "FAIL $item: $message"
+}
+
+proc pass {item message} {
+  puts "PASS $item: $message"
+}
+
+# A command's error becomes a failure of the view, so that the script goes
+# on to the other views.
+proc try_read {item command} {
+  if {[catch {uplevel 1 $command} message]} {
+    fail $item "[lindex $command 0] stopped: $message"
+    return 0
+  }
+  return 1
+}
+
+# FILES
+set files [dict create \
+  lef $top.lef \
+  liberty_slow ${top}_slow.lib \
+  liberty_fast ${top}_fast.lib \
+  netlist $top.v \
+  netlist_powered ${top}_pwr.v \
+  spef_slow ${top}_slow.spef \
+  spef_fast ${top}_fast.spef \
+  sdc $top.sdc \
+  gds $top.gds]
+set present {}
+dict for {view name} $files {
+  set item [lindex [split $view _] 0]
+  set path $views/$name
+  if {![file isfile $path] || [file size $path] == 0} {
+    fail $item "$path is missing or empty"
+  } else {
+    dict set present $view $path
+  }
+}
+
+# GDS
+# The stream must open with a HEADER record and close with ENDLIB.
+if {[dict exists $present gds]} {
+  set channel [open [dict get $present gds] rb]
+  set head [read $channel 4]
+  seek $channel -4 end
+  set tail [read $channel 4]
+  close $channel
+  if {$head ne "\x00\x06\x00\x02" || $tail ne "\x00\x04\x04\x00"} {
+    fail gds "[dict get $present gds] does not run from HEADER to ENDLIB"
+  } else {
+    pass gds "[dict get $present gds], [file size [dict get $present gds]] bytes"
+  }
+}
+
+# ABSTRACT
+read_lef $common(tech_lef)
+read_lef $common(cell_lef)
+foreach lef $common(macro_lefs) {
+  read_lef $lef
+}
+set master NULL
+if {[dict exists $present lef] && [try_read lef {read_lef [dict get $present lef]}]} {
+  set master [[ord::get_db] findMaster $top]
+  if {$master eq "NULL"} {
+    fail lef "[dict get $present lef] has no macro $top"
+  }
+}
+set lef_ports {}
+if {$master ne "NULL"} {
+  set lef_failures [llength $failed]
+  if {[$master getType] ne "BLOCK" || [$master getWidth] <= 0 || [$master getHeight] <= 0} {
+    fail lef "$top is [$master getType], [$master getWidth] by [$master getHeight]"
+  }
+  set supplies {}
+  foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    set type [$mterm getSigType]
+    set shapes 0
+    foreach mpin [$mterm getMPins] {
+      incr shapes [llength [$mpin getGeometry]]
+    }
+    if {$shapes == 0} {
+      fail lef "pin $name has no shape"
+    }
+    if {$type in {POWER GROUND}} {
+      dict set supplies $name $type
+    } else {
+      lappend lef_ports $name
+    }
+  }
+  if {$supplies ne {VDD POWER VSS GROUND} && $supplies ne {VSS GROUND VDD POWER}} {
+    fail lef "supply pins are {$supplies}, not VDD POWER and VSS GROUND"
+  }
+  if {[llength $failed] == $lef_failures} {
+    pass lef "$top [expr {[$master getWidth] / 1000.0}] by [expr {[$master getHeight] / 1000.0}] um, [llength $lef_ports] signal pins, supplies VDD and VSS"
+  }
+}
+
+# CELL LIBRARIES
+define_corners {*}$common(corners)
+foreach corner $common(corners) {
+  foreach lib $common(lib,$corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# NETLISTS
+# The powered netlist is parsed first, then replaced by the plain one,
+# which is linked for the SPEF and the SDC.
+if {[dict exists $present netlist_powered] \
+  && [try_read netlist {read_verilog [dict get $present netlist_powered]}]} {
+  pass netlist "[dict get $present netlist_powered] parsed"
+}
+set linked 0
+set netlist_ports {}
+if {[dict exists $present netlist] && [try_read netlist {read_verilog [dict get $present netlist]}] \
+  && [try_read netlist {link_design $top}]} {
+  set linked 1
+  set block [ord::get_db_block]
+  set ports [lsort [lmap bterm [$block getBTerms] {
+    expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+  }]]
+  set netlist_ports $ports
+  set fill [llength [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] in $final(fill_cells) ? $inst : [continue]}
+  }]]
+  if {$master ne "NULL" && $ports ne [lsort $lef_ports]} {
+    fail netlist "[dict get $present netlist] ports differ from the abstract's"
+  } elseif {$fill > 0} {
+    fail netlist "[dict get $present netlist] holds $fill fill cells"
+  } else {
+    pass netlist "[dict get $present netlist], [llength [$block getInsts]] instances, [llength $ports] ports"
+  }
+}
+
+# PARASITICS
+foreach corner $common(corners) {
+  if {!$linked || ![dict exists $present spef_$corner]} {
+    puts "UNCHECKED spef: $corner, with no linked netlist or no file"
+    continue
+  }
+  set path [dict get $present spef_$corner]
+  if {![try_read spef {read_spef -corner $corner $path}]} {
+    continue
+  }
+  # Drivers with nothing to drive, such as the tree's dummy loads, have no
+  # parasitics and are left out.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $report -> listed]} {
+    fail spef "$path: no annotation count in report_parasitic_annotation"
+    continue
+  }
+  set missing {}
+  set dangling 0
+  foreach {line pin} [regexp -all -inline -line {^\s+(\S+/\S+)$} $report] {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+      incr dangling
+    } else {
+      lappend missing $pin
+    }
+  }
+  if {[llength $missing] + $dangling != $listed} {
+    fail spef "$path: $listed unannotated drivers reported, [expr {[llength $missing] + $dangling}] read"
+  } elseif {[llength $missing] > 0} {
+    fail spef "$path leaves [llength $missing] driven nets unannotated, first [lindex $missing 0]"
+  } else {
+    pass spef "$path annotates every driven net at $corner ($dangling drivers without a load)"
+  }
+}
+
+# CONSTRAINTS
+# write_sdc ends with the driving cells and loads, so a cut file loses
+# some of them.
+if {!$linked || ![dict exists $present sdc]} {
+  puts "UNCHECKED sdc: no linked netlist or no file"
+} elseif {[try_read sdc {read_sdc [dict get $present sdc]}]} {
+  set path [dict get $present sdc]
+  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  set ideal [lmap clock [all_clocks] {expr {[get_property $clock is_propagated] ? [continue] : [get_name $clock]}}]
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set driven [regexp -all -inline -line {^set_driving_cell .*\[get_ports \{([^\}]+)\}\]$} $text]
+  set loaded [regexp -all -inline -line {^set_load .*\[get_ports \{([^\}]+)\}\]$} $text]
+  set driven [lmap {line port} $driven {set port}]
+  set loaded [lmap {line port} $loaded {set port}]
+  set inputs [lmap port [all_inputs] {get_name $port}]
+  set outputs [lmap port [all_outputs] {get_name $port}]
+  set undriven [lmap port $inputs {expr {$port in $driven ? [continue] : $port}}]
+  set unloaded [lmap port $outputs {expr {$port in $loaded ? [continue] : $port}}]
+  if {$clocks ne $expected_clocks} {
+    fail sdc "$path defines clocks {$clocks}"
+  } elseif {[llength $ideal] > 0} {
+    fail sdc "$path leaves clocks {$ideal} ideal"
+  } elseif {[llength $undriven] + [llength $unloaded] > 0} {
+    fail sdc "$path has no driving cell on [llength $undriven] inputs and no load on [llength $unloaded] outputs"
+  } else {
+    pass sdc "$path, clocks $clocks propagated, every port driven or loaded"
+  }
+}
+
+# TIMING MODELS
+# Read after the link, because a model cell that bears the top's name in
+# one corner only stops link_design.
+foreach corner $common(corners) {
+  if {![dict exists $present liberty_$corner]} {
+    continue
+  }
+  set path [dict get $present liberty_$corner]
+  if {![try_read liberty {read_liberty -corner $corner $path}]} {
+    continue
+  }
+  set cell [get_lib_cells -quiet ${top}_$corner/$top]
+  if {$cell eq ""} {
+    fail liberty "$path has no cell ${top}_$corner/$top"
+    continue
+  }
+  set names [lmap pin [get_lib_pins -quiet ${top}_$corner/$top/*] {get_name $pin}]
+  set buses [lsort -unique [lmap name $names {
+    expr {[regexp {^(.*)\[\d+\]$} $name -> bus] ? $bus : [continue]}
+  }]]
+  set ports [lsort [lmap name $names {expr {$name in $buses ? [continue] : $name}}]]
+  set arcs [llength [lindex [get_timing_edges -of_objects $cell] 0]]
+  set clocks [lmap pin [get_lib_pins -quiet ${top}_$corner/$top/*] {
+    expr {[get_property $pin is_clock] ? [get_name $pin] : [continue]}
+  }]
+  # The model must be characterized at its corner's voltage and temperature.
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set channel [open [lindex $common(lib,$corner) 0]]
+  set kit [read $channel]
+  close $channel
+  set conditions {}
+  foreach key {nom_voltage nom_temperature} {
+    regexp "$key\\s*:\\s*(\[-0-9.\]+)" $text -> model_value
+    regexp "$key\\s*:\\s*(\[-0-9.\]+)" $kit -> kit_value
+    if {![info exists model_value] || ![info exists kit_value] || $model_value != $kit_value} {
+      fail liberty "$path $key differs from the $corner cell library"
+    }
+    lappend conditions [expr {[info exists model_value] ? $model_value : "none"}]
+    unset -nocomplain model_value kit_value
+  }
+  if {$arcs == 0} {
+    fail liberty "$path has no timing arcs"
+  } elseif {[lsort $clocks] ne $expected_clocks} {
+    fail liberty "$path has clock pins {$clocks}"
+  } elseif {$ports ne [lsort [expr {$master ne "NULL" ? $lef_ports : $netlist_ports}]]} {
+    fail liberty "$path pins differ from the abstract's or the netlist's"
+  } else {
+    pass liberty "$path, [llength $ports] pins, $arcs arc sets, [lindex $conditions 0] V, [lindex $conditions 1] C"
+  }
+}
+
+if {[llength $failed] > 0} {
+  puts "FAIL views: [join $failed {, }] failed in $views"
+  exit 1
+}
+puts "PASS views: [dict size $files] files read back from $views"
