@@ -17,12 +17,13 @@ OPENROAD := openroad -no_init -exit
 LOGS := $(BUILD)/logs
 SDC_PARTS := $(wildcard flow/constraints/*.sdc)
 
-.PHONY: test synth floorplan place cts route final timing-place ci-place ci-early check-floorplan check-floorplan-cases clean-flow FORCE
+.PHONY: test synth floorplan place cts global-route route final timing-place ci-place ci-early check-floorplan check-floorplan-cases clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/4_place.odb $(BUILD)/reports/4_place.png
 cts: $(BUILD)/5_cts.odb
+global-route: $(BUILD)/6_global_route.odb
 route: $(BUILD)/7_route.odb
 final: $(BUILD)/8_final.odb $(BUILD)/8_final.gds $(BUILD)/reports/8_final.png
 
@@ -65,8 +66,9 @@ $(eval $(call stage,3_global_place,global_place,$(BUILD)/2_floorplan.odb,common 
 $(eval $(call stage,4_place,detail_place,$(BUILD)/3_global_place.odb,common place route scan synth floorplan,flow/scan.tcl))
 
 $(eval $(call stage,5_cts,cts,$(BUILD)/4_place.odb,common place cts route,$(SDC_PARTS)))
-$(eval $(call stage,6_global_route,global_route,$(BUILD)/5_cts.odb,common route global_route cts,$(SDC_PARTS)))
-$(eval $(call stage,7_route,detail_route,$(BUILD)/6_global_route.odb,common route detail_route,$(SDC_PARTS)))
+$(eval $(call stage,5_shift_hold,shift_hold,$(BUILD)/5_cts.odb,common cts route,$(SDC_PARTS)))
+$(eval $(call stage,6_global_route,global_route,$(BUILD)/5_shift_hold.odb,common place route global_route cts,$(SDC_PARTS)))
+$(eval $(call stage,7_route,detail_route,$(BUILD)/6_global_route.odb,common route global_route detail_route,$(SDC_PARTS)))
 $(eval $(call stage,8_final,final,$(BUILD)/7_route.odb,common route final,$(SDC_PARTS)))
 
 # GDS

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work. The review worked concrete
 cases through it and kept only faults that could be shown with a failing
-case, and a second reading of the plan added DR-13 to DR-16. Every finding
+case, and a second reading of the plan added DR-13 to DR-16. DR-17 reviews
+the floorplan change that followed the first routed run. Every finding
 below has been fixed in the plan or in the specification. Each row names
 the testbench run or flow run that covers it, and its status stays open
 until that run has passed. A later change to the architecture is reviewed
@@ -196,3 +197,13 @@ in the same way and its findings are added here.
      - bench run bist (core reset alone during a run with the request held
        high, no restart)
      - passed on RTL (bench run bist, commit 7cc965f); a mutant that removes the second stage's reset survives, so the test does not tell that stage's reset value apart
+   * - DR-17
+     - The 120 um corridor between the Gram rows is enclosed by macros that
+       block Metal1 to Metal4. Cells placed there (2,900 in the first routed
+       run) route to both bands around the 784 um rows, so the openings
+       overflow (333 units at the global route) and the nets detour.
+     - high
+     - The Gram rows stand back to back with no rows between them. The bus
+       crosses over them on Metal5 and keeps its mid stage in the centre gap.
+     - flow runs r05 (before) and r06 (global route, detailed route)
+     - global route without overflow in run r06

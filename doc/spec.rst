@@ -711,22 +711,31 @@ from the synthesized netlist, and runs/ records it.
 
    north  REF0  REF1  SPEC0 [pins] SPEC1  REF2  REF3
           ---- north band: lanes 0-3, ingest under the pin channel ----
-          [ GRAM_A0 ]          centre gap          [ GRAM_B0 ]
-   west ==== corridor: bus entry .. mid stage .. recon, packer, exit ==== east
-          [ GRAM_A1 ]          centre gap          [ GRAM_B1 ]
+   west   [ GRAM_A0 ]    centre gap: bus mid stage    [ GRAM_B0 ]   east
+          [ GRAM_A1 ]                                 [ GRAM_B1 ]
           ---- south band: lanes 4-7, update unit, BIST, TAP ----
    south  REF4  REF5       [TAP and scan pins]       REF6  REF7
 
 * Reference and spectrum macros stand flush with the north and south core
   edges with their pins toward the bands, and REF(l+4) lies under REF(l).
-* The Gram macros stand back to back across the 120 um corridor with their
-  pin edges toward the bands.
-* The corridor holds the event bus with its mid stage at the die's x centre,
-  and the reconstruction and packer toward the east.
+* The Gram macros stand back to back, 12 um apart with no rows between
+  them, and their pin edges face the bands. A0 and B0 feed lanes 0-3 in the
+  north band, A1 and B1 lanes 4-7 in the south band.
+* The event bus enters at the west edge, crosses over the Gram rows on
+  Metal5, has its mid stage in the centre gap at the die's x centre, and
+  leaves at the east edge.
 * The update unit, about 170,000 um2 with its scanned storage, sits in the
   south band between REF5 and REF6, beside the TAP and the BIST logic.
-* The centre gap holds only the bus mid stage and repeaters, and carries the
-  north-south signals.
+* The centre gap (375 um) and the two strips between the Gram rows and the
+  core edges (about 150 um each) carry every north-south signal, since the
+  macros block Metal1 to Metal4.
+
+The first plan had a 120 um corridor between the Gram rows for the bus,
+the reconstruction and the packer. In the first routed run the placer put
+2,900 cells there, whose nets had to leave the corridor around both rows,
+and the global route overflowed by 333 units around them (runs/r05). With
+the rows back to back nothing is walled in, and the global route ends with
+no overflow (runs/r06).
 * Pins by edge: spectrum stream, core clock and core reset on the north;
   result stream and evt_out on the east; evt_in, bus clock and bus reset on
   the west; TAP and scan on the south.

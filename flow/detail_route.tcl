@@ -9,9 +9,17 @@ detailed_route \
   -droute_end_iter $detail_route(end_iteration) -output_drc $build/reports/7_route_drc.rpt -verbose 1
 
 # ANTENNAS
-# Checked only. A repair round after the route costs another pin access and
-# detailed route, and at the global route each round reroutes its nets with
-# the full congestion iterations, which did not end in 17 minutes while the
-# Gram band still overflowed.
-check_antennas -report_file $build/reports/7_route_antenna.rpt
+# A net still over the ratio on its final wires gets a diode, and the router
+# runs once more over what changed.
+set violations [check_antennas -report_file $build/reports/7_route_antenna.rpt]
+puts "antenna violations after the detailed route: $violations"
+if {$violations > 0} {
+  repair_antennas -iterations 1 -ratio_margin $global_route(antenna_margin)
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  detailed_route \
+    -droute_end_iter $detail_route(end_iteration) -output_drc $build/reports/7_route_drc.rpt -verbose 1
+  check_antennas -report_file $build/reports/7_route_antenna.rpt
+}
 write_stage $build/7_route.odb

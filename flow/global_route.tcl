@@ -1,23 +1,37 @@
 source flow/open.tcl
 
-# HOLD IN SHIFT
-# In shift every port budget counts from the mean tck arrival, which the
-# core tree sets. The bus registers sit earlier on their own tree and miss
-# hold at evt_out, which the flow's own constraints time against bus_clk, so
-# hold is repaired once more with the shift constraints.
-set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
-load_stage $build/5_cts.odb
+load_stage $build/5_shift_hold.odb
 set_dont_use $common(dont_use)
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $cts(hold_margin)
-detailed_placement
-check_placement -verbose
-global_connect
 
 # GLOBAL ROUTE
-global_route -congestion_iterations $global_route(congestion_iterations) -allow_congestion \
+# Metal2 and Metal3 keep more of their tracks for pin access than during
+# placement, which eases the detailed route.
+foreach {layer adjustment} $global_route(adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $global_route(congestion_iterations) \
   -congestion_report_file $build/reports/6_global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 6_global_route_before_repair
+
+# REPAIR WITH ROUTED WIRES
+# Each repair reroutes the nets that it changed.
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/6_global_route_congestion.rpt
+repair_timing -setup -setup_margin $global_route(setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/6_global_route_congestion.rpt
+
+# ANTENNAS
+# Diodes go in before the detailed route, judged on the global wires.
+repair_antennas -iterations $global_route(antenna_iterations) -ratio_margin $global_route(antenna_margin)
+check_placement -verbose
+global_connect
 
 estimate_parasitics -global_routing
 report_design_area

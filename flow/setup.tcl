@@ -76,7 +76,9 @@ set floorplan(macro_halo) [setting floorplan(macro_halo) 20.0]
 set floorplan(macro_edge) 90.0
 set floorplan(macro_channel) [setting floorplan(macro_channel) 80.0]
 set floorplan(pin_channel) [setting floorplan(pin_channel) 200.0]
-set floorplan(corridor) 120.0
+# The Gram rows stand back to back with no rows between them: logic placed
+# there was walled in, and its nets detoured around both rows (runs/r05).
+set floorplan(corridor) [setting floorplan(corridor) 12.0]
 set floorplan(centre_gap) 375.0
 
 # Pins: edge, layer, pitch in tracks, and the ports in order
@@ -142,12 +144,16 @@ set route(adjustment) {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
 
 # GLOBAL ROUTE
 set global_route(congestion_iterations) 50
+set global_route(adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set global_route(setup_margin) 0.05
+set global_route(antenna_iterations) 3
+set global_route(antenna_margin) 10
 
 # DETAILED ROUTE
 # Iterations are capped so that a route that does not converge stops with
 # its violations reported instead of running all 64. The first pass over
 # this block takes about 9 minutes and leaves about 11,000 violations.
-set detail_route(end_iteration) 3
+set detail_route(end_iteration) [setting detail_route(end_iteration) 20]
 
 # FINAL
 set final(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
