@@ -135,6 +135,66 @@ check-floorplan-cases: $(BUILD)/2_floorplan.odb $(BUILD)/4_place.odb
 	  fi; \
 	done
 
+# HAND-OFF VIEWS
+# One openroad session a corner, because with both corners loaded the fast
+# model takes the slow corner's delays. The slow session also writes the
+# abstract, the netlists and the SDC.
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_THREADS ?= 4
+export VIEWS_DIR VIEWS_THREADS
+
+.PHONY: views check-views-cases
+
+views: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP).gds
+	$(call run,check_views,$(OPENROAD) scripts/check_views.tcl)
+	@tail -n 1 $(LOGS)/check_views.log
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD)/8_final.odb $(SDC) $(SDC_PARTS) flow/views.tcl flow/setup.tcl
+	@mkdir -p $(LOGS)
+	$(call run,views_$*,VIEWS_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(VIEWS_DIR)/$(TOP).gds: $(BUILD)/8_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Each case damages one view in a linked copy of the folder, and the check
+# must fail on the view that the case's name begins with, and on no other.
+VIEWS_CASES := $(wildcard tests/cases/views/*.tcl)
+check-views-cases: views
+	@test -n "$(VIEWS_CASES)"
+	@for case in $(VIEWS_CASES); do \
+	  name=$$(basename $$case .tcl); item=$${name%%_*}; copy=$(BUILD)/views_cases/$$name; \
+	  log=$(LOGS)/check_views_$$name.log; \
+	  rm -rf $$copy; mkdir -p $$copy; ln -s $(abspath $(VIEWS_DIR))/* $$copy/; tclsh $$case $$copy; \
+	  if VIEWS_DIR=$$copy $(OPENROAD) scripts/check_views.tcl > $$log 2>&1; then \
+	    echo "$$name: not rejected, see $$log"; exit 1; \
+	  elif grep -q "^FAIL $$item:" $$log && ! grep "^FAIL" $$log | grep -v "^FAIL views:" | grep -qv "^FAIL $$item:"; then \
+	    echo "$$name: rejected"; grep "^FAIL" $$log; \
+	  else \
+	    echo "$$name: not rejected on $$item, see $$log"; exit 1; \
+	  fi; \
+	done
+
+# NETLIST CHECKS
+# Own simulations of the final netlist: scan shift with a reset capture,
+# BIST with injected faults through the TAP, and four-state reset. Each
+# has bad cases that it must reject.
+.PHONY: check-scan check-bist check-xsim check-netlist-cases
+
+check-scan: $(BUILD)/8_final.odb
+	python3 scripts/scan_sim.py --netlist $(BUILD)/8_final.v --chains $(BUILD)/scan_chains.txt --work build/scan_sim
+
+check-bist: $(BUILD)/8_final.odb
+	python3 scripts/bist_sim.py $(BUILD)/8_final.v --work build/bist_sim/run
+
+check-xsim: $(BUILD)/8_final.odb
+	python3 scripts/xsim.py $(BUILD)/8_final.v --work build/xsim/run
+
+check-netlist-cases: $(BUILD)/8_final.odb
+	tests/cases/scan_sim/run.sh $(BUILD)/8_final.v $(BUILD)/scan_chains.txt
+	tests/cases/bist_sim/run_cases.sh $(BUILD)/8_final.v build/bist_sim/cases
+	tests/cases/xsim/run_cases.sh $(BUILD)/8_final.v build/xsim/cases
+
 clean-flow:
 	rm -rf $(BUILD)
 

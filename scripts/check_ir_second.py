@@ -65,8 +65,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", default="signoff/regent_sfe.toml")
     parser.add_argument("--limits", default="signoff/regent_sfe.limits.toml")
-    parser.add_argument("--workload", default="test=workload,seed=1")
-    parser.add_argument("--mode", default="func")
+    parser.add_argument("--workload", default="test=bist_power,seed=8")
+    parser.add_argument("--mode", default="bist")
     parser.add_argument("--out", default="build/phys_checks/signoff_second")
     parser.add_argument("--reuse", action="store_true", help="read the run in --out without running it again")
     parser.add_argument("--compare", default="build/signoff/regent_sfe/report.json")
@@ -126,14 +126,16 @@ def main():
         print(f"{net:5s} {1000 * drop:8.2f} {share:7.3f} {1.25 * share:11.3f}")
 
     # PEAK DRAW
-    # Sign-off judges its own workload; this one is judged here whichever
-    # draws more, so a note is enough where the second run is the larger.
-    if os.path.isfile(args.compare):
+    # Sign-off's workload must be the run that draws more, so a second run
+    # that draws more fails the choice.
+    try:
         with open(args.compare) as handle:
-            other = json.load(handle).get("figures", {}).get("power_mw")
-        if other is not None:
-            larger = "this run" if power_mw > other else "the sign-off workload"
-            print(f"power {power_mw:.2f} mW here, {other:.2f} mW in {args.compare}; {larger} draws more")
+            other = float(json.load(handle)["figures"]["power_mw"])
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        finish("FAIL", f"no sign-off power in {args.compare}: {error}")
+    print(f"power {power_mw:.2f} mW here, {other:.2f} mW in {args.compare}")
+    if power_mw > other:
+        finish("FAIL", f"{args.workload} draws {power_mw:.2f} mW, more than sign-off's workload ({other:.2f} mW)")
 
     message = f"worst rail {worst:.3f}% of {supply:g} V (limit {limit:g}%) at {power_mw:.2f} mW, {args.workload} in mode {args.mode}"
     if worst > limit:

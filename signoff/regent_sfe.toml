@@ -2,6 +2,12 @@ include = "signoff/regent_sfe.limits.toml"
 design = "design.json"
 patience = 4
 
+# The power workload is a variable, so that the project's own check can run
+# the other workload with the same configuration.
+[vars]
+power_workload = "test=workload,seed=1"
+power_mode = "func"
+
 # LAYOUT
 # Built by make final in the flow's build folder
 [files]
@@ -10,15 +16,18 @@ odb = "build/regent_sfe/8_final.odb"
 gds = "build/regent_sfe/8_final.gds"
 
 # POWER
-# Peak draw is all-macro BIST with the event bus at full traffic. The sources
-# are the supply taps that flow/pdn.tcl places and writes to
-# build/regent_sfe/power_sources.toml: five per rail on TopMetal2 along the
-# north and south edges.
+# Peak draw is the larger of the fitting workload and all-macro BIST with the
+# event bus at full traffic. The fitting run drew 65.4 mW and the BIST run
+# 64.1 mW on the routed database of run r05, so the fitting run is sign-off's
+# workload, and scripts/check_ir_second.py holds the BIST run to the same
+# drop. The sources are the supply taps that flow/pdn.tcl places and writes
+# to build/regent_sfe/power_sources.toml: five per rail on TopMetal2 along
+# the north and south edges.
 [power]
-workload = "test=bist_power,seed=8"
-mode = "bist"
-sources.VDD = [["TopMetal2", 254.160, 1227.400], ["TopMetal2", 1149.840, 1227.400], ["TopMetal2", 2045.520, 1227.400], ["TopMetal2", 702.000, 34.240], ["TopMetal2", 1597.680, 34.240]]
-sources.VSS = [["TopMetal2", 702.000, 1243.400], ["TopMetal2", 1597.680, 1243.400], ["TopMetal2", 254.160, 50.240], ["TopMetal2", 1149.840, 50.240], ["TopMetal2", 2045.520, 50.240]]
+workload = "$power_workload"
+mode = "$power_mode"
+sources.VDD = [["TopMetal2", 254.830, 1231.240], ["TopMetal2", 1153.200, 1231.240], ["TopMetal2", 2051.560, 1231.240], ["TopMetal2", 704.010, 34.240], ["TopMetal2", 1602.380, 34.240]]
+sources.VSS = [["TopMetal2", 704.010, 1247.240], ["TopMetal2", 1602.380, 1247.240], ["TopMetal2", 254.830, 50.240], ["TopMetal2", 1153.200, 50.240], ["TopMetal2", 2051.560, 50.240]]
 
 # MACROS
 # The kit's SRAM models serve the bench, gate simulation and mutants
