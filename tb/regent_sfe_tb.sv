@@ -101,6 +101,10 @@ module regent_sfe_tb;
   real core_low;
   real bus_phase;
   real tck_phase;
+  bit core_clock_on = 1'b1;     // a stopped clock stays low
+  bit bus_clock_on = 1'b1;
+  bit tck_on = 1'b1;
+  bit shift_mode = 1'b0;        // scan_en is 1 in test mode, every register runs on tck
 
   // OUTPUT TIMING
   // Every port output must change only at the clock edge that launches it.
@@ -120,11 +124,19 @@ module regent_sfe_tb;
   always @(negedge trst_n) trst_fall_time = $realtime;
 
   always @(spec_tready or res_tvalid or res_tlast or res_tdata)
-    if (edge_checks && $realtime != core_edge_time)
+    if (edge_checks && $realtime != core_edge_time && !(shift_mode && $realtime == tck_rise_time))
       fail("a core_clk output changed away from a core_clk edge");
 
+  int shift_bus_changes = 0;
+
   always @(evt_out)
-    if (edge_checks && $realtime != bus_edge_time)
+    if (shift_mode) shift_bus_changes++;
+
+  // In shift the bus stages take the rising edge of tck through the bus clock mux
+  always @(evt_out)
+    if (edge_checks && shift_mode && $realtime != tck_rise_time)
+      fail("evt_out changed away from a rising tck edge in shift");
+    else if (edge_checks && !shift_mode && $realtime != bus_edge_time)
       fail("evt_out changed away from a bus_clk edge");
 
   always @(tdo or tdo_en)
@@ -429,6 +441,7 @@ module regent_sfe_tb;
   // A reset drops the words at edges a1 to r2 and drives zero in their place.
   bit bus_traffic = 1'b1;
   longint bus_edge = 0;
+  longint bus_check_edge = 4;   // first edge whose word is checked
   longint bus_words_checked = 0;
   longint drop_first [0:1] = '{1, 64'h7FFF_FFFF_FFFF_FFFF};
   longint drop_last [0:1] = '{64'h7FFF_FFFF_FFFF_FFFF, 0};
@@ -443,7 +456,7 @@ module regent_sfe_tb;
   always @(posedge bus_clk) begin
     logic [71:0] expected;
     bus_edge++;
-    if (bus_edge >= 4) begin
+    if (bus_edge >= bus_check_edge) begin
       expected = word_dropped(bus_edge - 3) ? 72'h0 : bus_history[(bus_edge - 3) % 8];
       if (evt_out !== expected)
         fail($sformatf("evt_out at bus edge %0d: expected %018h, got %018h", bus_edge, expected, evt_out));
@@ -463,6 +476,9 @@ module regent_sfe_tb;
 
   always @(negedge bus_clk)
     if (bus_traffic) evt_in = {8'($urandom()), $urandom(), $urandom()};
+
+  always @(negedge tck)
+    if (shift_mode) evt_in = {8'($urandom()), $urandom(), $urandom()};
 
   // TAP
   typedef enum int {
@@ -947,6 +963,96 @@ module regent_sfe_tb;
     reset_checks = 1'b1;
   endtask
 
+  // SCAN SHIFT AND CAPTURE
+  // Every clock stops low before scan_en changes, so the clock muxes switch
+  // between two low inputs.
+  task automatic stop_clocks();
+    core_clock_on = 1'b0;
+    bus_clock_on = 1'b0;
+    tck_on = 1'b0;
+    #(TCK_PERIOD);
+  endtask
+
+  task automatic start_clocks();
+    core_clock_on = 1'b1;
+    bus_clock_on = 1'b1;
+    tck_on = 1'b1;
+  endtask
+
+  // A shift, then both resets held through a few edges of their clocks. A
+  // scanned netlist shifts chain data through every register, tdo_en and the
+  // result stream among them, so only the port timing is checked until the
+  // resets have cleared it.
+  task automatic scan_shift(input int edges);
+    wait_drained(40000, "before a scan shift");
+    monitor_on = 1'b0;
+    reset_checks = 1'b0;
+    tap_checks = 1'b0;
+    bus_check_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    stop_clocks();
+    shift_mode = 1'b1;
+    scan_en = 1'b1;
+    #(TCK_PERIOD / 4);
+    tck_on = 1'b1;
+    shift_bus_changes = 0;
+    repeat (edges) @(posedge tck);
+    stop_clocks();
+    if (shift_bus_changes == 0) fail("evt_out did not move in a scan shift");
+    $display("scan shift of %0d tck edges, evt_out changed %0d times", edges, shift_bus_changes);
+    scan_en = 1'b0;
+    #(TCK_PERIOD / 4);
+    shift_mode = 1'b0;
+
+    edge_checks = 1'b0;
+    core_rst_n = 1'b0;
+    bus_rst_n = 1'b0;
+    #(TCK_PERIOD / 4);
+    start_clocks();
+    fork
+      begin
+        repeat (4) @(posedge core_clk);
+        #(0.4 * core_period);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge bus_clk);
+        #(0.4 * BUS_PERIOD);
+        bus_rst_n = 1'b1;
+        bus_check_edge = bus_edge + 8;
+      end
+    join
+    request_level = 1'b0;
+    wait_cycles(4);
+    edge_checks = 1'b1;
+    reset_checks = 1'b1;
+    tap_checks = 1'b1;
+  endtask
+
+  // A core reset in test mode while core_clk is stopped sets both stages of
+  // the request synchronizer. A request raised before the clock returns is
+  // then never seen low, so no run may start.
+  task automatic request_after_stopped_reset(input logic [15:0] tag);
+    wait_drained(40000, "before a core reset without core_clk");
+    edge_checks = 1'b0;
+    reset_checks = 1'b0;
+    core_clock_on = 1'b0;
+    #(TCK_PERIOD);
+    core_rst_n = 1'b0;
+    #(TCK_PERIOD);
+    core_rst_n = 1'b1;
+    request_level = 1'b0;
+    bist_write(1'b1);
+    core_clock_on = 1'b1;
+    wait_cycles(4);
+    edge_checks = 1'b1;
+    reset_checks = 1'b1;
+    queue_null();
+    queue_spectrum_no_fit(tag, STATUS_INVALID);
+    wait_drained(2000, "a request raised after a core reset without core_clk");
+    check_not_done("after a request raised after a core reset without core_clk");
+    bist_write(1'b0);
+  endtask
+
   task automatic check_bypass(input string what);
     logic [191:0] pattern;
     logic [191:0] captured;
@@ -1066,6 +1172,13 @@ module regent_sfe_tb;
     tap_dr(1, 192'h0, captured);
     if (captured[0] !== 1'b0) fail("a core reset in test mode left the BIST request at 1");
     request_level = 1'b0;
+
+    // Shift and capture with the resets, then traffic again
+    scan_shift(random_range(40, 80));
+    queue_null();
+    queue_spectrum_no_fit(16'hE010, STATUS_INVALID);
+    wait_drained(4000, "a scan shift and capture");
+    request_after_stopped_reset(16'hE020);
     tap_ir(IR_SCAN_CTRL);
     tap_dr(1, 192'h0, captured);
     if (captured[0] !== 1'b1) fail("test mode did not hold through traffic and core resets");
@@ -1438,7 +1551,7 @@ module regent_sfe_tb;
     tck_phase = 0.1 * random_range(1, 399);
     fork
       forever begin
-        core_clk = 1'b1;
+        core_clk = core_clock_on;
         #(core_high);
         core_clk = 1'b0;
         #(core_low);
@@ -1446,7 +1559,7 @@ module regent_sfe_tb;
       begin
         #(bus_phase);
         forever begin
-          bus_clk = 1'b1;
+          bus_clk = bus_clock_on;
           #(BUS_PERIOD / 2);
           bus_clk = 1'b0;
           #(BUS_PERIOD / 2);
@@ -1455,7 +1568,7 @@ module regent_sfe_tb;
       begin
         #(tck_phase);
         forever begin
-          tck = 1'b1;
+          tck = tck_on;
           #(TCK_PERIOD / 2);
           tck = 1'b0;
           #(TCK_PERIOD / 2);
