@@ -69,7 +69,8 @@ $(eval $(call stage,5_cts,cts,$(BUILD)/4_place.odb,common place cts route,$(SDC_
 $(eval $(call stage,5_shift_hold,shift_hold,$(BUILD)/5_cts.odb,common cts route,$(SDC_PARTS)))
 $(eval $(call stage,6_global_route,global_route,$(BUILD)/5_shift_hold.odb,common place route global_route cts,$(SDC_PARTS)))
 $(eval $(call stage,7_route,detail_route,$(BUILD)/6_global_route.odb,common route global_route detail_route,$(SDC_PARTS)))
-$(eval $(call stage,8_final,final,$(BUILD)/7_route.odb,common route final,$(SDC_PARTS)))
+$(eval $(call stage,7_eco,eco,$(BUILD)/7_route.odb,common place cts route eco,$(SDC_PARTS)))
+$(eval $(call stage,8_final,final,$(BUILD)/7_eco.odb,common route final,$(SDC_PARTS)))
 
 # GDS
 # Streamed from the final DEF with the kit's cell and macro layouts, LEF
@@ -108,7 +109,7 @@ timing-place: timing-4_place
 
 # CHECKS
 test:
-	signoff run signoff/regent_sfe.toml --only lock,design,bench,mutants --out build/signoff_test
+	signoff run signoff/regent_sfe.toml --only lock,design,bench,mutants,coverage --out build/signoff_test
 
 ci-place: $(BUILD)/4_place.odb
 	$(call run,ci_checks,$(OPENROAD) flow/ci_checks.tcl)

@@ -195,8 +195,10 @@ in the same way and its findings are added here.
      - high
      - Both synchronizer stages and the previous-value register reset to 1.
      - bench run bist (core reset alone during a run with the request held
-       high, no restart)
-     - passed on RTL (bench run bist, commit 7cc965f); a mutant that removes the second stage's reset survives, so the test does not tell that stage's reset value apart
+       high, no restart), bench run tap (core reset with the clock stopped)
+     - passed on RTL (bench runs bist and tap); the tap run pulses the core
+       reset in test mode with the core clock stopped and then raises the
+       request, which kills the mutant that drops the second stage's reset
    * - DR-17
      - The 120 um corridor between the Gram rows is enclosed by macros that
        block Metal1 to Metal4. Cells placed there (2,900 in the first routed

@@ -1,7 +1,7 @@
 source flow/open.tcl
 
 set ::clock_tree_built 1
-load_stage $build/7_route.odb
+load_stage $build/7_eco.odb
 
 # NET NAMES
 # The tie cells and their nets were created with the same names (tie2 and

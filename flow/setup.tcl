@@ -155,6 +155,14 @@ set global_route(antenna_margin) 10
 # this block takes about 9 minutes and leaves about 11,000 violations.
 set detail_route(end_iteration) [setting detail_route(end_iteration) 20]
 
+# ECO
+# After the route, repair works on extracted parasitics, scaled per corner
+# as sign-off scales them.
+set eco(cap_scale,slow) 1.12
+set eco(cap_scale,fast) 0.88
+set eco(setup_margin) 0.02
+set eco(hold_margin) 0.03
+
 # FINAL
 set final(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set final(layer_map) $common(platform)/sg13g2.map

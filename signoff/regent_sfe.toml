@@ -113,3 +113,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces the registers by scan registers and stitches the chains after global placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "sfe_bist_ctrl"
+text = ["default: begin"]
+reason = "the state register resets to IDLE and every transition names one of the nine codes, so no input reaches the default"
+
+[[coverage.exclude]]
+module = "sfe_sequencer"
+text = ["default: begin"]
+reason = "the phase register resets to IDLE and every transition names one of the six codes, so no input reaches the default"
+
+[[coverage.exclude]]
+module = "sfe_ingest"
+text = ["default: tready_d = 1'b1;"]
+reason = "the packet state resets to RECOVER and every transition names one of the twelve codes, all of which the ready case lists"
