@@ -196,6 +196,46 @@ check-netlist-cases: $(BUILD)/8_final.odb
 	tests/cases/bist_sim/run_cases.sh $(BUILD)/8_final.v build/bist_sim/cases
 	tests/cases/xsim/run_cases.sh $(BUILD)/8_final.v build/xsim/cases
 
+# SIGN-OFF
+# Rebuilds the block to GDS and its views, runs the sign-off command over
+# every group and records its figures, then runs the project's own checks
+# and their bad cases. Every step runs even when an earlier one fails, and
+# the target fails if any did.
+SIGNOFF_OUT := build/signoff/regent_sfe
+OWN_CHECKS := \
+  "utilization|BUILD=$(BUILD) $(OPENROAD) scripts/check_utilization.tcl" \
+  "chains|python3 scripts/check_chains.py --chains $(BUILD)/scan_chains.txt --netlist $(BUILD)/8_final.v" \
+  "current_density|openroad -python -no_init -exit scripts/check_current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(BUILD)/8_final.odb" \
+  "tm2_spacing|$$PYTHON_EXE scripts/check_tm2_spacing.py --gds $(BUILD)/8_final.gds" \
+  "ir_second|python3 scripts/check_ir_second.py --compare $(SIGNOFF_OUT)/report.json" \
+  "clock_slew|python3 scripts/check_clock_slew.py --odb $(BUILD)/8_final.odb --spef $(BUILD)/8_final.spef" \
+  "scan_sim|$(MAKE) --no-print-directory check-scan" \
+  "bist_sim|$(MAKE) --no-print-directory check-bist" \
+  "xsim|$(MAKE) --no-print-directory check-xsim" \
+  "netlist_cases|$(MAKE) --no-print-directory check-netlist-cases" \
+  "phys_cases|BUILD=$(BUILD) SIGNOFF_RUN=$(SIGNOFF_OUT) tests/cases/phys/run_cases.sh" \
+  "floorplan|$(MAKE) --no-print-directory check-floorplan" \
+  "views_cases|$(MAKE) --no-print-directory check-views-cases"
+
+.PHONY: signoff own-checks
+signoff: final views
+	@mkdir -p $(LOGS)
+	signoff run signoff/regent_sfe.toml --record 2>&1 | tee $(LOGS)/signoff.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  exit $$status
+
+own-checks:
+	@mkdir -p $(LOGS)
+	@failed=0; for entry in $(OWN_CHECKS); do \
+	  name=$${entry%%|*}; command=$${entry#*|}; log=$(LOGS)/own_$$name.log; \
+	  start=$$SECONDS; bash -c "$$command" > $$log 2>&1; status=$$?; \
+	  printf "%-16s %-4s %5d s  %s\n" $$name $$([ $$status -eq 0 ] && echo pass || echo FAIL) \
+	    $$((SECONDS - start)) "$$(grep -E '^(PASS|FAIL)' $$log | tail -n 1)"; \
+	  [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	done | tee $(LOGS)/own_checks.txt; \
+	! grep -q " FAIL " $(LOGS)/own_checks.txt
+
 clean-flow:
 	rm -rf $(BUILD)
 
