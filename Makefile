@@ -69,8 +69,8 @@ $(eval $(call stage,5_cts,cts,$(BUILD)/4_place.odb,common place cts route,$(SDC_
 $(eval $(call stage,5_shift_hold,shift_hold,$(BUILD)/5_cts.odb,common cts route,$(SDC_PARTS)))
 $(eval $(call stage,6_global_route,global_route,$(BUILD)/5_shift_hold.odb,common place route global_route cts,$(SDC_PARTS)))
 $(eval $(call stage,7_route,detail_route,$(BUILD)/6_global_route.odb,common route global_route detail_route,$(SDC_PARTS)))
-$(eval $(call stage,7_eco,eco,$(BUILD)/7_route.odb,common place cts route eco,$(SDC_PARTS)))
-$(eval $(call stage,8_final,final,$(BUILD)/7_eco.odb,common route final,$(SDC_PARTS)))
+$(eval $(call stage,7_eco,eco,$(BUILD)/7_route.odb,common place cts route eco,$(SDC_PARTS) flow/extract.tcl))
+$(eval $(call stage,8_final,final,$(BUILD)/7_eco.odb,common route eco final,$(SDC_PARTS)))
 
 # GDS
 # Streamed from the final DEF with the kit's cell and macro layouts, LEF
@@ -104,7 +104,7 @@ endef
 
 $(eval $(call mode_timing,4_place,))
 $(eval $(call mode_timing,5_cts,TIMING_CLOCK_TREE_BUILT=1))
-$(eval $(call mode_timing,8_final,TIMING_CLOCK_TREE_BUILT=1 TIMING_SPEF=$(BUILD)/8_final.spef))
+$(eval $(call mode_timing,8_final,TIMING_CLOCK_TREE_BUILT=1 TIMING_SPEF=$(BUILD)/8_final_CORNER.spef))
 timing-place: timing-4_place
 
 # CHECKS
@@ -208,7 +208,7 @@ OWN_CHECKS := \
   "current_density|openroad -python -no_init -exit scripts/check_current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(BUILD)/8_final.odb" \
   "tm2_spacing|$$PYTHON_EXE scripts/check_tm2_spacing.py --gds $(BUILD)/8_final.gds" \
   "ir_second|python3 scripts/check_ir_second.py --compare $(SIGNOFF_OUT)/report.json" \
-  "clock_slew|python3 scripts/check_clock_slew.py --odb $(BUILD)/8_final.odb --spef $(BUILD)/8_final.spef" \
+  "clock_slew|python3 scripts/check_clock_slew.py --odb $(BUILD)/8_final.odb --spef $(BUILD)/8_final_slow.spef" \
   "scan_sim|$(MAKE) --no-print-directory check-scan" \
   "bist_sim|$(MAKE) --no-print-directory check-bist" \
   "xsim|$(MAKE) --no-print-directory check-xsim" \

@@ -17,6 +17,52 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -macro_clustering_max_diameter $cts(macro_cluster_diameter) \
   -distance_between_buffers $cts(buffer_distance) -balance_levels \
   -apply_ndr none -repair_clock_nets
+
+# FANOUT
+# The tree builder can leave an upper buffer driving more sinks than the
+# kit's fanout limit (16 on the tck tree). Its sinks are split by position
+# into groups of at most eight, each behind a buffer of its own.
+set splits 0
+set clock_buffer [[ord::get_db] findMaster $cts(split_buffer)]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm]
+    }
+  }
+  if {[llength $loads] <= $cts(cluster_size)} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $cts(cluster_size)} {
+    set group [lrange $loads $first [expr {$first + $cts(cluster_size) - 1}]]
+    set name [$block makeNewInstName NULL clkbuf_split]
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    set branch [odb::dbNet_create $block [$block makeNewNetName NULL clknet_split]]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      set iterm [lindex $load 1]
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr splits
+  }
+}
+puts "clock nets: $splits buffers added for the fanout limit"
+detailed_placement
 global_connect
 
 # A macro whose two clock pins landed on different leaves fails the stage.

@@ -6,22 +6,18 @@ set_dont_use $common(dont_use)
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# The kit has one calibrated rule set. Sign-off scales its capacitance by
+# Sign-off scales the capacitance of the kit's one calibrated rule set by
 # 1.12 at the slow corner and 0.88 at the fast one, and so does the ECO.
-proc extract_corners {stage} {
-  global build common eco
-  foreach corner $common(corners) {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $common(platform)/IHP_rcx_patterns.rules
-    set scale $eco(cap_scale,$corner)
-    adjust_rc -cc_factor $scale -gndc_factor $scale
-    write_spef $build/${stage}_$corner.spef
-  }
+# Each extraction runs in a session of its own (flow/extract.tcl).
+proc extract_corners {odb stage} {
+  global build common
+  exec env EXTRACT_DB=$odb EXTRACT_PREFIX=$build/$stage openroad -no_init -exit flow/extract.tcl \
+    > $build/logs/${stage}_extract.log 2>@1
   foreach corner $common(corners) {
     read_spef -corner $corner $build/${stage}_$corner.spef
   }
 }
-extract_corners 7_eco_before
+extract_corners $build/7_route.odb 7_eco_before
 report_stage 7_eco_before
 
 # REPAIR
@@ -83,8 +79,23 @@ foreach net [dict values $nets] {
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $build/reports/7_eco_drc.rpt -verbose 1
+
+# ANTENNAS
+# Up to two rounds of diodes on the final wires, each followed by the router
+for {set round 1} {$round <= $eco(antenna_rounds)} {incr round} {
+  set violations [check_antennas -report_file $build/reports/7_eco_antenna.rpt]
+  puts "eco: antenna round $round, $violations violations"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas -iterations 1 -ratio_margin $global_route(antenna_margin)
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $build/reports/7_eco_drc.rpt -verbose 1
+}
 check_antennas -report_file $build/reports/7_eco_antenna.rpt
 
 write_stage $build/7_eco.odb
-extract_corners 7_eco
+extract_corners $build/7_eco.odb 7_eco
 report_stage 7_eco

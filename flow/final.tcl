@@ -28,12 +28,16 @@ write_def $build/8_final.def
 write_verilog $build/8_final.v
 
 # PARASITICS
-# The platform's extraction rules, one set for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $common(platform)/IHP_rcx_patterns.rules
-write_spef $build/8_final.spef
+# The kit's one calibrated rule set, with capacitance scaled per corner as
+# sign-off scales it
 foreach corner $common(corners) {
-  read_spef -corner $corner $build/8_final.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $common(platform)/IHP_rcx_patterns.rules
+  adjust_rc -cc_factor $eco(cap_scale,$corner) -gndc_factor $eco(cap_scale,$corner)
+  write_spef $build/8_final_$corner.spef
+}
+foreach corner $common(corners) {
+  read_spef -corner $corner $build/8_final_$corner.spef
 }
 report_design_area
 report_stage 8_final

@@ -53,7 +53,7 @@ proc load_constraints {} {
 proc set_routing {} {
   global route
   set_routing_layers -signal $route(min_layer)-$route(max_layer) \
-    -clock $route(min_layer)-$route(max_layer)
+    -clock $route(clock_min_layer)-$route(max_layer)
   foreach {layer adjustment} $route(adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
   }

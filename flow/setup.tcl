@@ -78,7 +78,7 @@ set floorplan(macro_channel) [setting floorplan(macro_channel) 80.0]
 set floorplan(pin_channel) [setting floorplan(pin_channel) 200.0]
 # The Gram rows stand back to back with no rows between them: logic placed
 # there was walled in, and its nets detoured around both rows (runs/r05).
-set floorplan(corridor) [setting floorplan(corridor) 12.0]
+set floorplan(corridor) [setting floorplan(corridor) 20.0]
 set floorplan(centre_gap) 375.0
 
 # Pins: edge, layer, pitch in tracks, and the ports in order
@@ -133,13 +133,21 @@ set cts(cluster_diameter) 60
 set cts(macro_cluster_size) 2
 set cts(macro_cluster_diameter) 10
 set cts(buffer_distance) 100
+set cts(split_buffer) sg13g2_buf_8
 set cts(setup_margin) 0.0
 set cts(hold_margin) 0.05
+# Shift hold at the ports fell by up to 0.03 ns from the tree to the routed
+# database, so the shift repair keeps a wider margin.
+set cts(shift_hold_margin) 0.1
 set cts(hold_buffer_percent) 20
 
 # ROUTING LAYERS
+# Clock nets keep to Metal3 and above, whose resistance is a half to a
+# quarter of Metal2's: leaf nets that detoured around the Gram rows on
+# Metal2 reached 400 ps of slew at the typical corner.
 set route(min_layer) Metal2
 set route(max_layer) Metal5
+set route(clock_min_layer) Metal3
 set route(adjustment) {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
 
 # GLOBAL ROUTE
@@ -162,6 +170,7 @@ set eco(cap_scale,slow) 1.12
 set eco(cap_scale,fast) 0.88
 set eco(setup_margin) 0.02
 set eco(hold_margin) 0.03
+set eco(antenna_rounds) 2
 
 # FINAL
 set final(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 load_stage $build/5_cts.odb
 set_dont_use $common(dont_use)
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $cts(hold_margin)
+repair_timing -hold -hold_margin $cts(shift_hold_margin)
 detailed_placement
 check_placement -verbose
 global_connect
