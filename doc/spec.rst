@@ -702,10 +702,11 @@ Floorplan
 The die is a rectangle of aspect 1.8:1, long east-west, with the core 30 um
 inside it. Its size is set so that the standard cells, every register counted
 as the scan register sg13g2_sdfrbpq_1 (63.5 um2) that it becomes, and the
-macros fill 52% of the core at the start of placement. For the planned
-2,180 x 1,212 um die the core is 2,120 x 1,152 um (2.44 mm2), which leaves
-about 650,000 um2 for standard cells. The floorplan script derives the figure
-from the synthesized netlist, and runs/ records it.
+macros fill 52% of the core at the start of placement. The floorplan
+script derives the size from the synthesized netlist: 44,483 cells, of
+which 7,034 registers, 804,073 um2 of cells and 620,685 um2 of macros give
+a core of 2,245.92 x 1,220.94 um (323 rows) at 51.96%, and a die of
+2,306.40 x 1,281.42 um, that is a die area (die_area_um2) of 2,955,467 um2.
 
 ::
 
@@ -739,6 +740,15 @@ no overflow (runs/r06).
 * Pins by edge: spectrum stream, core clock and core reset on the north;
   result stream and evt_out on the east; evt_in, bus clock and bus reset on
   the west; TAP and scan on the south.
+
+RTL freeze
+----------
+
+The RTL was frozen after the first full pass through sign-off (runs/r06
+and r07), at the commit that the README names. The die outline above
+follows from it and is a goal from then on. A later RTL change needs a
+reason from a report, a review or a failing test, which its commit message
+gives.
 
 Power
 -----
