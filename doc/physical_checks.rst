@@ -34,7 +34,7 @@ error is a failure.
      - TM2.bR
    * - ``ir_second``
      - scripts/check_ir_second.py
-     - a sign-off power and IR run of the fitting workload
+     - a sign-off power and IR run of the BIST workload
      - 1.6% of 1.2 V per rail
    * - ``clock_slew``
      - scripts/check_clock_slew.py and scripts/clock_slew_mode.tcl
@@ -226,19 +226,24 @@ On r05 every one of the 26 TopMetal2 shapes is wider than 5 um (straps of
 8 um in pairs). The 13 pairs are 8.000 um apart, and no other shapes face
 each other within 50 um.
 
-Static drop of the fitting workload
------------------------------------
+Static drop of the second workload
+----------------------------------
 
-Sign-off computes the static drop at the power of its own workload, the BIST
-run. The fitting workload (``+test=workload +seed=1``, mode ``func``) is held
-to the same limit here. The check runs sign-off's power and IR checks again
-with that workload, on the same database, Liberty corner, parasitics and
+Sign-off computes the static drop at the power of its own workload, which
+must be the run that draws more. On r05 the fitting workload drew 65.36 mW
+against 64.06 mW for BIST (table below), so the fitting run
+(``+test=workload +seed=1``, mode ``func``) became sign-off's workload, and
+the BIST run (``+test=bist_power +seed=8``, mode ``bist``) is held to the
+same limit here. The check runs sign-off's power and IR checks again with
+that workload, on the same database, Liberty corner, parasitics and
 the five TopMetal2 taps per rail of signoff/regent_sfe.toml. Where the
 configuration takes the workload and mode from ``[vars]``, it sets them with
 ``-D``. Otherwise it writes a copy of the configuration with those two keys
 replaced next to the run's output folder. It then confirms from the run's
 report that the power was taken on that workload and mode, and reads each
-rail's worst static drop from the solver's log.
+rail's worst static drop from the solver's log. It fails if this run draws
+more than sign-off's own, since sign-off would then judge the smaller
+workload.
 
 The limit is ir_drop_pct of the limits file, 1.6% of 1.2 V (19.2 mV). The
 target is 2% per rail at 1.25 times the peak-draw power, and a static drop
@@ -252,11 +257,11 @@ power.
      - Power (mW)
      - VDD drop
      - VSS drop
-   * - BIST (sign-off's workload)
+   * - BIST (sign-off's workload on r05, now this check)
      - 64.06
      - 3.15 mV, 0.262%
      - 3.49 mV, 0.291%
-   * - fitting (this check)
+   * - fitting (the check on r05, now sign-off's workload)
      - 65.36
      - 3.08 mV, 0.257%
      - 3.02 mV, 0.252%
@@ -320,11 +325,11 @@ Bad inputs
        over 200 um
      - FAIL at 4.000 um, one place of two measured
    * - ``ir_second_25mv``
-     - the fitting run with a worst VDD drop of 25 mV
+     - the second run with a worst VDD drop of 25 mV
      - FAIL at 2.083%
    * - ``ir_second_bist_run``
-     - sign-off's own BIST run given as the fitting run
-     - FAIL, the run is not the fitting workload
+     - sign-off's own run given as the second run
+     - FAIL, the run is not the second workload
    * - ``clock_slew_limit``
      - constraints with ``set_max_transition -clock_path 0.05``
      - FAIL at 1.673 ns
