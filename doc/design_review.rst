@@ -40,7 +40,7 @@ in the same way and its findings are added here.
        synchronizer.
      - bench run tap (IDCODE from the first TCK edge after TRST), on RTL and
        on the final netlist
-     - passed on RTL (bench run tap, commit 7cc965f); netlist open
+     - passed on RTL (bench run tap, commit 7cc965f) and on the final netlist of run r07 (sign-off gatesim, bench on the synthesized and final netlists)
    * - DR-3
      - A request during correlation raises A_BIST_EN right after a
        functional read, against the macro's quiet-cycle rule, and the lanes
@@ -80,7 +80,7 @@ in the same way and its findings are added here.
        and TMS low.
      - netlist scan simulation (``core_rst_n`` pulsed in a capture, then a
        full shift)
-     - open (no netlist scan simulation yet)
+     - passed on the final netlist of run r07 (scripts/scan_sim.py: 8 chains, 7,009 registers, reset capture of 5,512 registers, no mismatch)
    * - DR-6
      - A reference packet arrives while pixel n computes and n+1 waits.
        Written at once it corrupts both fits, and held in order it stretches
@@ -121,26 +121,29 @@ in the same way and its findings are added here.
        with a later clock leaf per macro as the fallback.
      - hold at both corners after clock tree synthesis, with the hold-cell
        count, in the run table
-     - open (hold met at both corners after the tree in run r05; sign-off not run)
+     - open: hold met at both corners after the tree in run r07, but sign-off finds one macro data input 0.059 ns short at fast, and the macro tree arrives 1.27 ns after the register tree, the reverse of the plan (runs/r07, signoff/pending)
    * - DR-10
      - A core sized to 52% from the plain netlist reads about 55% once the
        flops are swapped for scan flops.
      - medium
      - The outline is sized with every register counted as the scan flop
        that it becomes.
-     - utilization script at the start of placement
-     - passed (52.18% at the start of placement, run r03)
+     - utilization script at the start of placement (scripts/check_utilization.tcl)
+     - passed (52.04% at the start of placement by scripts/check_utilization.tcl, run r07)
    * - DR-11
      - All-macro BIST draws about 57 mW of macro power against about 16 mW
        when fitting. A grid that meets the drop limit on the fitting run
        reads about 3.8% at 1.25 times the BIST peak.
      - medium
-     - Sign-off's power workload is the BIST run with the bus at full
-       traffic (mode ``bist``), and a project script holds the fitting run
-       to the same limit.
-     - sign-off IR drop on the BIST workload, and the project's drop script
-       on the fitting workload, per rail
-     - open (no power or drop run yet)
+     - Sign-off's power workload is whichever of the two runs draws more,
+       and a project script holds the other to the same limit and fails if
+       it draws more. The datasheet estimate did not hold: on r05 the
+       fitting run drew 65.4 mW and the BIST run 64.1 mW (12.7 mW of macro
+       power), so the fitting run is sign-off's workload.
+     - sign-off IR drop on the fitting workload, and the project's drop
+       script on the BIST workload (bus at full traffic, mode ``bist``),
+       per rail
+     - passed in run r07: the fitting run drew more on r05 and is sign-off's workload (0.27% drop per rail), and the BIST run is held by scripts/check_ir_second.py (0.26% per rail)
    * - DR-12
      - The plan counted 13 loop stages against a cap of 12, and with lane 0
        anywhere but last on the chain, component 0 does not reach the update
@@ -176,7 +179,7 @@ in the same way and its findings are added here.
        behind them is reset one cycle later.
      - bench run resets (reset at every offset within a cycle, with the
        port assertions), sign-off clock-domain crossing check
-     - passed on RTL (bench run resets, commit 7cc965f); crossings check open
+     - passed on RTL (bench run resets, commit 7cc965f) and in the crossings check of the sign-off run of r07
    * - DR-15
      - After a core reset in mid-packet the sender still holds a data beat,
        which ingest would decode as a header. That gives an extra result,
@@ -207,5 +210,5 @@ in the same way and its findings are added here.
      - high
      - The Gram rows stand back to back with no rows between them. The bus
        crosses over them on Metal5 and keeps its mid stage in the centre gap.
-     - flow runs r05 (before) and r06 (global route, detailed route)
-     - global route without overflow in run r06
+     - flow runs r05 (before), r06 and r07 (global route, detailed route)
+     - global route without overflow and a clean router result in runs r06 and r07

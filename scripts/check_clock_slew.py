@@ -40,7 +40,7 @@ def clock_limits(files):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", default="build/regent_sfe/8_final.odb")
-    parser.add_argument("--spef", default="build/regent_sfe/8_final.spef")
+    parser.add_argument("--spef", default="build/regent_sfe/8_final_slow.spef")
     parser.add_argument("--sdc", default="flow/constraints/regent_sfe.sdc")
     parser.add_argument("--constraints", default="flow/constraints")
     parser.add_argument("--out", default="build/phys_checks/clock_slew")

@@ -125,6 +125,10 @@ def main():
         worst = max(worst, share)
         print(f"{net:5s} {1000 * drop:8.2f} {share:7.3f} {1.25 * share:11.3f}")
 
+    message = f"worst rail {worst:.3f}% of {supply:g} V (limit {limit:g}%) at {power_mw:.2f} mW, {args.workload} in mode {args.mode}"
+    if worst > limit:
+        finish("FAIL", message)
+
     # PEAK DRAW
     # Sign-off's workload must be the run that draws more, so a second run
     # that draws more fails the choice.
@@ -137,9 +141,6 @@ def main():
     if power_mw > other:
         finish("FAIL", f"{args.workload} draws {power_mw:.2f} mW, more than sign-off's workload ({other:.2f} mW)")
 
-    message = f"worst rail {worst:.3f}% of {supply:g} V (limit {limit:g}%) at {power_mw:.2f} mW, {args.workload} in mode {args.mode}"
-    if worst > limit:
-        finish("FAIL", message)
     finish("PASS", message)
 
 

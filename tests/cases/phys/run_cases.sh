@@ -16,18 +16,20 @@ derive() {
   "$@" >> $CASES/derive.log 2>&1 || { echo "FAIL phys_cases cannot derive a case: $*"; exit 1; }
 }
 
-# Run a check on a bad input; it must exit non-zero with a FAIL line
+# Run a check on a bad input; it must exit non-zero with a FAIL line that
+# gives the case's own reason, not a missing file
 expect_fail() {
   local name=$1
-  shift
+  local reason=$2
+  shift 2
   "$@" > $CASES/$name.log 2>&1
   local code=$?
   local verdict
   verdict=$(grep -E '^(PASS|FAIL) ' $CASES/$name.log | tail -n 1)
-  if [[ $code -ne 0 && $verdict == FAIL* ]]; then
+  if [[ $code -ne 0 && $verdict =~ ^FAIL\ $reason ]]; then
     echo "$name: rejected: $verdict"
   else
-    echo "$name: NOT rejected (exit $code): $verdict, see $CASES/$name.log"
+    echo "$name: NOT rejected for its reason (exit $code): $verdict, see $CASES/$name.log"
     failures=$((failures + 1))
   fi
 }
@@ -37,31 +39,34 @@ rm -f $CASES/utilization_wide_core.odb
 derive env CASE_IN=$BUILD/2_floorplan.odb CASE_OUT=$CASES/utilization_wide_core.odb \
   openroad -no_init -exit tests/cases/phys/utilization_wide_core.tcl
 test -s $CASES/utilization_wide_core.odb || { echo "FAIL phys_cases no utilization case"; exit 1; }
-expect_fail utilization_wide_core env UTILIZATION_DB=$CASES/utilization_wide_core.odb \
+expect_fail utilization_wide_core 'utilization [0-9.]+% at the start' env UTILIZATION_DB=$CASES/utilization_wide_core.odb \
   openroad -no_init -exit scripts/check_utilization.tcl
 
 # SCAN CHAINS
 derive python3 tests/cases/phys/chains_cases.py --chains $BUILD/scan_chains.txt --netlist $BUILD/8_final.v --out $CASES
-expect_fail chains_moved python3 scripts/check_chains.py --chains $CASES/chains_moved.txt --netlist $BUILD/8_final.v
-expect_fail chains_bypassed python3 scripts/check_chains.py --chains $BUILD/scan_chains.txt --netlist $CASES/chains_bypassed.v
+expect_fail chains_moved 'chains .* faults' python3 scripts/check_chains.py --chains $CASES/chains_moved.txt --netlist $BUILD/8_final.v
+expect_fail chains_bypassed 'chains .* faults' python3 scripts/check_chains.py --chains $BUILD/scan_chains.txt --netlist $CASES/chains_bypassed.v
 
 # CURRENT DENSITY
 derive python3 tests/cases/phys/current_cases.py --ir $SIGNOFF_RUN/ir --out $CASES/current_tm2_x15
-expect_fail current_tm2_x15 openroad -python -no_init -exit scripts/check_current_density.py \
+expect_fail current_tm2_x15 'current_density [0-9]+ segments over' openroad -python -no_init -exit scripts/check_current_density.py \
   --ir $CASES/current_tm2_x15 --odb $BUILD/8_final.odb
 
 # TOPMETAL2 SPACING
 derive $PYTHON_EXE tests/cases/phys/tm2_cases.py --out $CASES/tm2_close.gds
-expect_fail tm2_close $PYTHON_EXE scripts/check_tm2_spacing.py --gds $CASES/tm2_close.gds
+expect_fail tm2_close 'tm2_spacing closest parallel spacing [0-9.]+ um, under' $PYTHON_EXE scripts/check_tm2_spacing.py --gds $CASES/tm2_close.gds
 
 # SECOND WORKLOAD
 derive python3 tests/cases/phys/ir_second_cases.py --run $SECOND_RUN --out $CASES/ir_second_25mv
-expect_fail ir_second_25mv python3 scripts/check_ir_second.py --reuse --out $CASES/ir_second_25mv
-expect_fail ir_second_bist_run python3 scripts/check_ir_second.py --reuse --out $SIGNOFF_RUN
+expect_fail ir_second_25mv 'ir_second worst rail' python3 scripts/check_ir_second.py --reuse --out $CASES/ir_second_25mv
+expect_fail ir_second_bist_run 'ir_second the run in .* is not the' python3 scripts/check_ir_second.py --reuse --out $SIGNOFF_RUN
+echo '{"figures": {"power_mw": 1.0}}' > $CASES/low_power.json
+expect_fail ir_second_peak 'ir_second .* draws .* more than' python3 scripts/check_ir_second.py --reuse --out $SECOND_RUN \
+  --compare $CASES/low_power.json
 
 # CLOCK SLEW
-expect_fail clock_slew_limit python3 scripts/check_clock_slew.py --odb $BUILD/8_final.odb \
-  --spef $BUILD/8_final.spef --constraints tests/cases/phys/clock_limit --out $CASES/clock_slew
+expect_fail clock_slew_limit 'clock_slew worst clock slew .* over the limit' python3 scripts/check_clock_slew.py --odb $BUILD/8_final.odb \
+  --spef $BUILD/8_final_slow.spef --constraints tests/cases/phys/clock_limit --out $CASES/clock_slew
 
 if [[ $failures -ne 0 ]]; then
   echo "FAIL phys_cases $failures bad inputs not rejected"
