@@ -9,3 +9,4 @@ r03_third,2026-12-24,1ae32bd,4_place,0.370,0.000,-0.256,,,2742134,44958,CI check
 r04_scan_place,2026-12-24,304c703+flow,4_place,0.552,0.000,-0.270,,,2724466,,scan stitched in placement order: 8 chains of 876-877 and 2 lockup latches; every mode meets setup at placement
 r05_routed,2026-12-24,304c703+flow cd86543,8_final,-6.838,-286.533,-0.559,333,548,2725464,54371,global route 50 iterations with 333 overflow around the Gram rows; detailed route stopped at 4 iterations; no repair after routing; 286 antenna nets
 r06_back_to_back,2026-12-25,3383ff6,8_final,-1.725,-42.832,-0.084,0,0,2742134,56393,Gram rows back to back; global route without overflow; router clean after 7 iterations; 1 antenna net; VDDARRAY of the Gram macros cut off; no ECO yet
+r07_eco,2026-12-25,3383ff6,8_final,-0.008,-0.014,-0.059,0,0,2742134,57378,sign-off figures: Gram rows 20 um apart with VDDARRAY straps; clock nets on Metal3 and above; ECO on the routed database; setup -0.008 ns on 4 reference-bank reads and hold -0.059 ns at 1 macro input; shift output hold -0.075 ns at evt_out
