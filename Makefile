@@ -227,14 +227,14 @@ signoff: final views
 
 own-checks:
 	@mkdir -p $(LOGS)
-	@failed=0; for entry in $(OWN_CHECKS); do \
+	@rm -f $(LOGS)/own_checks_failed.txt; for entry in $(OWN_CHECKS); do \
 	  name=$${entry%%|*}; command=$${entry#*|}; log=$(LOGS)/own_$$name.log; \
 	  start=$$SECONDS; bash -c "$$command" > $$log 2>&1; status=$$?; \
+	  [ $$status -eq 0 ] || echo $$name >> $(LOGS)/own_checks_failed.txt; \
 	  printf "%-16s %-4s %5d s  %s\n" $$name $$([ $$status -eq 0 ] && echo pass || echo FAIL) \
-	    $$((SECONDS - start)) "$$(grep -E '^(PASS|FAIL)' $$log | tail -n 1)"; \
-	  [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	    $$((SECONDS - start)) "$$(tail -n 1 $$log)"; \
 	done | tee $(LOGS)/own_checks.txt; \
-	! grep -q " FAIL " $(LOGS)/own_checks.txt
+	test ! -s $(LOGS)/own_checks_failed.txt
 
 clean-flow:
 	rm -rf $(BUILD)

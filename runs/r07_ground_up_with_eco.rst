@@ -150,4 +150,26 @@ cases were first seen to fail partly on missing files (the sign-off report
 and a renamed SPEF); the script now counts a case only when it fails for
 its own reason.
 
+The own-check step of ``make signoff`` on this database printed (status,
+time and the last line of each log, cut to width)::
+
+   utilization      pass     1 s  PASS utilization 52.04% at the start of placement, target 52.0% +- 0.30
+   chains           pass     2 s  PASS chains 8 chains traced, lengths 876 to 877 flops, file and netlist agree
+   current_density  pass    43 s  PASS current_density 707431 segments, worst 42.6% of the LEF limit (VDD Metal1), allowed 70%
+   tm2_spacing      pass     3 s  PASS tm2_spacing closest parallel spacing 8.000 um, at least 5 um (TM2.bR), 13 parallel runs measured
+   ir_second        pass   335 s  PASS ir_second worst rail 0.258% of 1.2 V (limit 1.6%) at 63.89 mW, test=bist_power,seed=8 in mode bist
+   clock_slew       pass    47 s  PASS clock_slew nothing to judge: the constraints set no clock transition limit; worst clock slew 0.753 ns (func, slow)
+   scan_sim         pass     7 s  PASS scan_sim chains 8, flops shifted 7009, mismatches 0 (flush, 11 loads read back by name, reset capture of 5512 regi
+   bist_sim         pass    12 s  PASS bist_sim 17 runs; clean no fail in 25667 cycles; stuck_at u_gram_b1 address 45 in 25667 cycles; decode u_ref5 addr
+   xsim             pass    17 s  PASS xsim 109 output bits checked, 600 core / 500 bus / 125 tck cycles, 0 unknown of 3135 output samples, 0 function fa
+   netlist_cases    pass    95 s  PASS xsim-cases 3 of 3 bad netlists rejected on the output that lost its reset
+   phys_cases       pass   133 s  PASS phys_cases every bad input rejected
+   floorplan        pass    24 s  FAIL pins: spec_tvalid is on the east edge, expected north
+   views_cases      pass   180 s  FAIL views: spef failed in build/regent_sfe/views_cases/spef_missing
+
+Every check passed, but the step still ended in an error: it looked for
+" FAIL " anywhere in the summary, which matched the last lines of the bad
+cases of ``floorplan`` and ``views_cases``. The step now fails only on a
+check's exit status.
+
 .. image:: r07_routed_layout.png
