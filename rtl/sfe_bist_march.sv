@@ -131,8 +131,14 @@ module sfe_bist_march #(
   // COMPARE PIPELINE
   // A read leaves the collar register one cycle after the operation register and reaches the DOUT register two cycles later.
   logic [2:0]            read_q;
-  logic [ADDR_WIDTH-1:0] read_addr_q [3];
-  logic [2:0]            read_background_q [2];
+  // Each stage is a register of its own name: synthesis writes an unpacked
+  // array as one vector under its first element's name, which the RTL check
+  // cannot pair with the RTL's elements.
+  logic [ADDR_WIDTH-1:0] read_addr_1_q;
+  logic [ADDR_WIDTH-1:0] read_addr_2_q;
+  logic [ADDR_WIDTH-1:0] read_addr_3_q;
+  logic [2:0]            read_background_1_q;
+  logic [2:0]            read_background_2_q;
   logic [1:0]            read_invert_q;
   logic [WIDTH-1:0]      compare_data_q;
 
@@ -145,13 +151,13 @@ module sfe_bist_march #(
   end
 
   always_ff @(posedge clk) begin
-    read_addr_q[0] <= op_addr_q;
-    read_addr_q[1] <= read_addr_q[0];
-    read_addr_q[2] <= read_addr_q[1];
-    read_background_q[0] <= op_background_q;
-    read_background_q[1] <= read_background_q[0];
+    read_addr_1_q <= op_addr_q;
+    read_addr_2_q <= read_addr_1_q;
+    read_addr_3_q <= read_addr_2_q;
+    read_background_1_q <= op_background_q;
+    read_background_2_q <= read_background_1_q;
     read_invert_q <= {read_invert_q[0], op_invert_q};
-    compare_data_q <= background_word(read_background_q[1]) ^ {WIDTH{read_invert_q[1]}};
+    compare_data_q <= background_word(read_background_2_q) ^ {WIDTH{read_invert_q[1]}};
   end
 
   // OUTPUTS
@@ -162,7 +168,7 @@ module sfe_bist_march #(
   assign op_addr = op_addr_q;
   assign op_data = op_data_q;
   assign compare_en = read_q[2];
-  assign compare_addr = read_addr_q[2];
+  assign compare_addr = read_addr_3_q;
   assign compare_data = compare_data_q;
 
 endmodule

@@ -320,7 +320,6 @@ module sfe_sequencer (
   logic [3:0] issue_index_q;
   logic [8:0] issue_address_q;
   logic       recon_valid_q;
-  logic [8:0] recon_address_q;
   logic       gram_read_q;
   logic [4:0] gram_address_q;
   logic       spectrum_read_q;
@@ -343,7 +342,6 @@ module sfe_sequencer (
       issue_index_q <= '0;
       issue_address_q <= '0;
       recon_valid_q <= 1'b0;
-      recon_address_q <= '0;
       gram_read_q <= 1'b0;
       gram_address_q <= '0;
       spectrum_read_q <= 1'b0;
@@ -358,7 +356,6 @@ module sfe_sequencer (
       issue_index_q <= frame_cycle_q[4:1];
       issue_address_q <= {count_q[0], count_q[8:1]};
       recon_valid_q <= reconstructing;
-      recon_address_q <= {count_q[0], count_q[8:1]};
       gram_read_q <= iterating;
       gram_address_q <= frame_cycle_q[4:0];
       spectrum_read_q <= correlating || recon_y;
@@ -375,7 +372,10 @@ module sfe_sequencer (
   assign issue_index = issue_index_q;
   assign issue_address = issue_address_q;
   assign recon_valid = recon_valid_q;
-  assign recon_address = recon_address_q;
+  // The reconstruction address is the issue address: both registers took
+  // {count_q[0], count_q[8:1]} every cycle, so synthesis merged them and the
+  // RTL check found the RTL's copy without a partner.
+  assign recon_address = issue_address_q;
   assign gram_read = gram_read_q;
   assign gram_address = gram_address_q;
   assign spectrum_read = spectrum_read_q;
