@@ -62,6 +62,85 @@ foreach net [$block getNets] {
   }
 }
 puts "clock nets: $splits buffers added for the fanout limit"
+
+# FAR REGISTERS
+# The tree builder hangs some registers directly on upper nets, several
+# hundred um from the net's driver: in run r07 three such clock pins reached
+# 284 ps of slew at the typical corner, against sign-off's 150 ps. Registers
+# farther than cts(sink_distance) from their net's driver are moved, in
+# groups of up to eight by position, behind a buffer of their own.
+set far_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+    if {$distance > $cts(sink_distance)} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  # Groups of up to eight, each within cts(cluster_diameter) in x and y of
+  # its first register in x order
+  set far [lsort -integer -index 0 $far]
+  set groups {}
+  set group {}
+  foreach load $far {
+    if {[llength $group] > 0} {
+      lassign [lindex $group 0] first_x first_y
+      if {[llength $group] == $cts(cluster_size)
+          || ([lindex $load 0] - $first_x) / 1000.0 > $cts(cluster_diameter)
+          || abs([lindex $load 1] - $first_y) / 1000.0 > $cts(cluster_diameter)} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $clock_buffer [$block makeNewInstName NULL clkbuf_far]]
+    set branch [odb::dbNet_create $block [$block makeNewNetName NULL clknet_far]]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y iterm
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr far_buffers
+  }
+}
+puts "clock nets: $far_buffers buffers added for registers far from their driver"
 detailed_placement
 global_connect
 
@@ -84,6 +163,16 @@ set ::clock_tree_built 1
 foreach sdc [flow_sdc] {
   read_sdc $sdc
 }
+estimate_parasitics -placement
+
+# MACRO CLOCKS
+source flow/macro_clock.tcl
+set lines [macro_clock_balance $cts(macro_early) $cts(macro_tolerance) $cts(macro_passes) $cts(cluster_size)]
+set channel [open $build/reports/5_cts_macro_clock.txt w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+global_connect
 estimate_parasitics -placement
 report_stage 5_cts_before_repair
 

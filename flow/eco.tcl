@@ -35,6 +35,12 @@ global_route -start_incremental
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+# Hold repair loads nets with delay cells, whose weak outputs drove macro
+# inputs at up to 2.3 ns of slew in run r07, and it raised some register
+# outputs over their capacitance limit. Slew and load are repaired once
+# more, and hold after that.
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -46,6 +46,11 @@ proc load_constraints {} {
   }
   set_timing_derate -early $common(derate_early)
   set_timing_derate -late $common(derate_late)
+  # The SRAMs' Liberty gives A_DOUT no capacitance limit, and its tables end
+  # at 0.064 pF, which sign-off takes as the limit; Gram DOUT pins drove up
+  # to 0.129 pF of wire to the lanes in run r07. The flow's repair holds them
+  # to the table's end.
+  set_max_capacitance $common(macro_output_cap) [get_pins */A_DOUT*]
   source $common(platform)/setRC.tcl
 }
 

@@ -34,6 +34,9 @@ foreach macro $common(macros) {
   lappend common(lib,fast) $common(kit)/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
 
+# The SRAM views' output tables end at this load (pF)
+set common(macro_output_cap) 0.064
+
 # Timing derates, early and late, on cells and nets
 set common(derate_early) 0.95
 set common(derate_late) 1.05
@@ -134,12 +137,23 @@ set cts(macro_cluster_size) 2
 set cts(macro_cluster_diameter) 10
 set cts(buffer_distance) 100
 set cts(split_buffer) sg13g2_buf_8
+set cts(sink_distance) 150.0
 set cts(setup_margin) 0.0
 set cts(hold_margin) 0.05
 # Shift hold at the ports fell by up to 0.03 ns from the tree to the routed
 # database, so the shift repair keeps a wider margin.
 set cts(shift_hold_margin) 0.1
+# Output hold in shift fell by 0.175 ns from the tree to sign-off in run r07
+# (evt_out at -0.075 ns), more than at the registers, since the ECO repairs
+# with the flow constraints, where evt_out is timed against bus_clk. The
+# shift repair asks this much more hold at the output ports.
+set cts(shift_port_hold_margin) 0.2
 set cts(hold_buffer_percent) 20
+# Macros are clocked this long before the mean register arrival at slow
+# (flow/macro_clock.tcl): read paths bind, write paths had 4.4 ns to spare.
+set cts(macro_early) [setting cts(macro_early) 0.5]
+set cts(macro_tolerance) 0.1
+set cts(macro_passes) 4
 
 # ROUTING LAYERS
 # Clock nets keep to Metal3 and above, whose resistance is a half to a
