@@ -214,6 +214,18 @@ Use in the flow
   ``crossings.sdc`` bounds ``tck`` to ``bus_clk`` by 40 ns and ``bus_clk``
   to ``core_clk`` by 8.333 ns, with no hold check.
 
+* Output hold. Every output's external hold is zero. The flow's shift hold
+  stage (flow/shift_hold.tcl) sets ``::port_hold_margin`` to
+  ``cts(shift_port_hold_margin)``, 0.2 ns, and ``ports.sdc`` then asks that
+  much more hold at the outputs, because output hold in shift fell by
+  0.175 ns between that stage and sign-off in run r07, more than at the
+  registers: the later repairs time ``evt_out`` against ``bus_clk``, not
+  against ``tck``. Sign-off never sets the variable.
+* Macro outputs. The SRAM views give ``A_DOUT`` no capacitance limit and
+  their tables end at 0.064 pF, which sign-off takes as the limit, so the
+  flow sets ``set_max_capacitance 0.064`` on those pins after reading the
+  SDC (flow/open.tcl). It is not in the SDC, since the views do not need it.
+
 SRAM input hold
 ---------------
 

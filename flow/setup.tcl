@@ -138,6 +138,12 @@ set cts(macro_cluster_diameter) 10
 set cts(buffer_distance) 100
 set cts(split_buffer) sg13g2_buf_8
 set cts(sink_distance) 150.0
+# The bus tree gets buffers behind its mux until its registers' mean latency
+# below the mux reaches the core registers' (flow/bus_clock.tcl)
+set cts(bus_mux) u_bus_clock_mux.u_cell
+set cts(core_mux) u_core_clock_mux.u_cell
+set cts(bus_tolerance) 0.0
+set cts(bus_buffer_limit) 20
 set cts(setup_margin) 0.0
 set cts(hold_margin) 0.05
 # Shift hold at the ports fell by up to 0.03 ns from the tree to the routed
