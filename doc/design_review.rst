@@ -121,7 +121,7 @@ in the same way and its findings are added here.
        with a later clock leaf per macro as the fallback.
      - hold at both corners after clock tree synthesis, with the hold-cell
        count, in the run table
-     - open: hold met at both corners after the tree in run r07, but sign-off finds one macro data input 0.059 ns short at fast, and the macro tree arrives 1.27 ns after the register tree, the reverse of the plan (runs/r07, signoff/pending)
+     - closed in run r08: the macros are clocked 0.5 ns before the mean register arrival (flow/macro_clock.tcl), the tree's hold repair placed 1,117 delay cells (2,091 in r07), and sign-off's hold slack is +0.022 ns or more in every mode and corner; slew at 78 macro data inputs behind long repaired wires stays open (signoff/pending electrical)
    * - DR-10
      - A core sized to 52% from the plain netlist reads about 55% once the
        flops are swapped for scan flops.

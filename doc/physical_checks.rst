@@ -97,21 +97,24 @@ height through the 1.8 aspect, and the floorplan takes the closer of the two
 row counts, so rounding leaves at most 0.16 points. The tie cells that the
 floorplan adds after sizing add about 0.1 points (302 cells, 2,192 um2).
 
-.. list-table::
+.. list-table:: Run r08 (the floorplan's log and the check's output)
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - cells, of which flops
-     - 44,785, 7,034
-   * - cell area, flops as sg13g2_sdfrbpq_1
-     - 806,265 um2
+   * - cells before the swap, of which flops (floorplan log)
+     - 43,871, 7,057
+   * - cell area, flops as sg13g2_sdfrbpq_1 (floorplan log)
+     - 797,507 um2
    * - macro area (14 macros)
      - 620,685 um2
    * - core
-     - 2245.92 x 1220.94 um, 2,742,134 um2
+     - 2239.20 x 1217.16 um, 2,725,465 um2
    * - utilization
-     - 52.04% (the floorplan's own report, before the ties: 51.96%)
+     - 52.12% (the check); the floorplan's own report before the ties: 52.03%
+
+In run r07, on the RTL before the freeze change, the same check read
+52.04% on a core of 2245.92 x 1220.94 um.
 
 Scan chains
 -----------

@@ -457,6 +457,10 @@ a ``sfe_clock_mux`` (``u_core_clock_mux``, ``u_bus_clock_mux``) that selects
 common enable sit behind ``sfe_clock_gate`` (sg13g2_slgcp_1), whose test
 enable is ``scan_en``. The tester holds every clock low while ``scan_en``
 changes, so the muxes cannot glitch. TDO changes on the falling edge of TCK.
+In shift and capture both muxes pass ``tck``, so the flow brings the bus
+tree's latency below its mux to the core tree's (flow/bus_clock.tcl): the
+event bus registers then stand at the mean of the port budgets in those
+modes too.
 
 The only crossings are between ``tck`` and ``core_clk``:
 
@@ -691,10 +695,16 @@ the fast one, and A_DIN of the 64x64 macro up to 1.03 ns, while their setup
 is negative. A scan flop's clock to Q is about 0.33 ns slow and 0.16 ns
 fast, so about 0.6 ns must be added on each of about 1,800 macro inputs.
 The input registers stand back from the pins, and the flow repairs hold with
-delay cells at both corners (budgeted at about 2,500 cells). A later clock
-leaf for each macro and its DOUT register is the fallback, and each macro's
+delay cells at both corners (budgeted at about 2,500 cells). Each macro's
 A_CLK and A_BIST_CLK share one leaf because Liberty times DOUT from A_CLK
 only.
+
+Macro clock. The flow clocks every macro 0.5 ns before the mean arrival at
+the core registers at the slow corner (flow/macro_clock.tcl), which gives
+each read path that much more time and each macro input that much less hold
+to make up. The write paths into the macros had 4.4 ns of setup to spare in
+run r07, where the tree builder had instead left the macros 0.2 to 0.8 ns
+late, and the hold repair had placed 2,091 delay cells at the tree.
 
 Floorplan
 ---------
@@ -703,10 +713,12 @@ The die is a rectangle of aspect 1.8:1, long east-west, with the core 30 um
 inside it. Its size is set so that the standard cells, every register counted
 as the scan register sg13g2_sdfrbpq_1 (63.5 um2) that it becomes, and the
 macros fill 52% of the core at the start of placement. The floorplan
-script derives the size from the synthesized netlist: 44,483 cells, of
-which 7,034 registers, 804,073 um2 of cells and 620,685 um2 of macros give
-a core of 2,245.92 x 1,220.94 um (323 rows) at 51.96%, and a die of
-2,306.40 x 1,281.42 um, that is a die area (die_area_um2) of 2,955,467 um2.
+script derives the size from the synthesized netlist. For the frozen RTL
+(run r08) 43,871 cells, of which 7,057 registers, 797,507 um2 of cells and
+620,685 um2 of macros give a core of 2,239.20 x 1,217.16 um (322 rows) at
+52.03%, and a die of 2,299.68 x 1,277.64 um, that is a die area
+(die_area_um2) of 2,938,163 um2. The RTL of runs r06 and r07 gave
+2,306.40 x 1,281.42 um.
 
 ::
 
@@ -745,10 +757,12 @@ RTL freeze
 ----------
 
 The RTL was frozen after the first full pass through sign-off (runs/r06
-and r07), at the commit that the README names. The die outline above
-follows from it and is a goal from then on. A later RTL change needs a
-reason from a report, a review or a failing test, which its commit message
-gives.
+and r07). Sign-off's RTL check of r07 called for one change (register
+names in the March compare pipeline, and a duplicate of the issue address
+register), and the RTL is frozen with it, at the commit that the README
+names (run r08). The die outline above follows from it and is a goal from
+then on. A later RTL change needs a reason from a report, a review or a
+failing test, which its commit message gives.
 
 Power
 -----

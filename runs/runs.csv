@@ -10,3 +10,4 @@ r04_scan_place,2026-12-24,304c703+flow,4_place,0.552,0.000,-0.270,,,2724466,,sca
 r05_routed,2026-12-24,304c703+flow cd86543,8_final,-6.838,-286.533,-0.559,333,548,2725464,54371,global route 50 iterations with 333 overflow around the Gram rows; detailed route stopped at 4 iterations; no repair after routing; 286 antenna nets
 r06_back_to_back,2026-12-25,3383ff6,8_final,-1.725,-42.832,-0.084,0,0,2742134,56393,Gram rows back to back; global route without overflow; router clean after 7 iterations; 1 antenna net; VDDARRAY of the Gram macros cut off; no ECO yet
 r07_eco,2026-12-25,3383ff6,8_final,-0.008,-0.014,-0.059,0,0,2742134,57378,sign-off figures: Gram rows 20 um apart with VDDARRAY straps; clock nets on Metal3 and above; ECO on the routed database; setup -0.008 ns on 4 reference-bank reads and hold -0.059 ns at 1 macro input; shift output hold -0.075 ns at evt_out
+r08_clean,2026-12-25,a0ba48b+flow 96062f2,8_final,0.192,0.000,0.022,0,0,2725465,55163,sign-off figures from make signoff in a clean checkout: macros clocked 0.5 ns early; far registers on own clock buffers; bus tree brought to the core tree latency in shift; RTL register pairing fixed; SIGNOFF OPEN with electrical open

@@ -32,10 +32,15 @@ def swap(arguments):
     print(f"chain {arguments.chain}: {first_rest.split()[0]} and {second_rest.split()[0]} swapped")
 
 
-def tie_pin(arguments, pin, value):
+def tie_pin(arguments, pin, value, wanted=None):
     lines = Path(arguments.chains).read_text().splitlines()
     cells = cell_lines(lines, arguments.chain)
-    name = lines[cells[arguments.position - 1]].split()[1].replace("\\", "")
+    names = [lines[index].split()[1].replace("\\", "") for index in cells]
+    # The first register at or after the position whose name matches
+    chosen = [name for name in names[arguments.position - 1:] if wanted is None or re.search(wanted, name)]
+    if not chosen:
+        sys.exit(f"chain {arguments.chain}: no register from position {arguments.position} on matches {wanted}")
+    name = chosen[0]
     text = Path(arguments.netlist).read_text()
     pattern = re.compile(r"(\s\\?" + re.escape(name) + r"\s*\((?:[^;]*?))\." + pin + r"\([^()]*\)", re.S)
     text, count = pattern.subn(r"\1." + pin + "(" + value + ")", text, count=1)
@@ -50,9 +55,12 @@ def cut(arguments):
     tie_pin(arguments, "SCD", "1'b0")
 
 
-# One register loses its asynchronous reset in the netlist
+# One register loses its asynchronous reset in the netlist. Registers that
+# synthesis named without an asynchronous reset ($_DFF_P_, $_SDFF_...) have
+# RESET_B tied high already, so the first one with such a reset
+# ($_DFF_PN0_, $_DFFE_PN1P_ and the like) is taken.
 def reset(arguments):
-    tie_pin(arguments, "RESET_B", "1'b1")
+    tie_pin(arguments, "RESET_B", "1'b1", wanted=r"\$_DFFE?_[PN]N[01]")
 
 
 parser = argparse.ArgumentParser()
