@@ -82,3 +82,11 @@ max = 6000
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 44
+
+# OUTLINE
+# The die of 2,299.68 x 1,277.64 um (1.8:1) that 52% starting utilization
+# gives
+
+[[goal]]
+figure = "die_area_um2"
+max = 2938200
