@@ -65,11 +65,11 @@ $(eval $(call stage,2_floorplan,floorplan,$(BUILD)/1_synth.v,common synth floorp
 $(eval $(call stage,3_global_place,global_place,$(BUILD)/2_floorplan.odb,common place route))
 $(eval $(call stage,4_place,detail_place,$(BUILD)/3_global_place.odb,common place route scan synth floorplan,flow/scan.tcl))
 
-$(eval $(call stage,5_cts,cts,$(BUILD)/4_place.odb,common place cts route,$(SDC_PARTS) flow/macro_clock.tcl))
+$(eval $(call stage,5_cts,cts,$(BUILD)/4_place.odb,common place cts route,$(SDC_PARTS) flow/macro_clock.tcl flow/clock_slew.tcl))
 $(eval $(call stage,5_shift_hold,shift_hold,$(BUILD)/5_cts.odb,common cts route,$(SDC_PARTS) flow/bus_clock.tcl))
-$(eval $(call stage,6_global_route,global_route,$(BUILD)/5_shift_hold.odb,common place route global_route cts,$(SDC_PARTS)))
+$(eval $(call stage,6_global_route,global_route,$(BUILD)/5_shift_hold.odb,common place route global_route cts,$(SDC_PARTS) flow/far_loads.tcl))
 $(eval $(call stage,7_route,detail_route,$(BUILD)/6_global_route.odb,common route global_route detail_route,$(SDC_PARTS)))
-$(eval $(call stage,7_eco,eco,$(BUILD)/7_route.odb,common place cts route eco,$(SDC_PARTS) flow/extract.tcl))
+$(eval $(call stage,7_eco,eco,$(BUILD)/7_route.odb,common place cts route eco,$(SDC_PARTS) flow/extract.tcl flow/far_loads.tcl flow/clock_slew.tcl))
 $(eval $(call stage,8_final,final,$(BUILD)/7_eco.odb,common route eco final,$(SDC_PARTS)))
 
 # GDS
@@ -85,6 +85,12 @@ $(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/stream.py
 # Layout pictures with a 64-colour palette, small enough to keep with a run record
 $(BUILD)/reports/%.png: $(BUILD)/%.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_PNG=$@.full.png $(OPENROAD) flow/image.tcl > $(LOGS)/$*_image.log 2>&1
+	convert $@.full.png -colors 64 PNG8:$@
+	rm $@.full.png
+
+# The same with the cells coloured by unit (flow/units.tcl)
+$(BUILD)/reports/%_units.png: $(BUILD)/%.odb flow/unit_image.tcl flow/units.tcl
+	IMAGE_DB=$< IMAGE_PNG=$@.full.png $(OPENROAD) flow/unit_image.tcl > $(LOGS)/$*_unit_image.log 2>&1
 	convert $@.full.png -colors 64 PNG8:$@
 	rm $@.full.png
 
@@ -137,22 +143,34 @@ check-floorplan-cases: $(BUILD)/2_floorplan.odb $(BUILD)/4_place.odb
 	done
 
 # HAND-OFF VIEWS
-# One openroad session a corner, because with both corners loaded the fast
-# model takes the slow corner's delays. The slow session also writes the
-# abstract, the netlists and the SDC.
+# One openroad session a corner of common(corners), because with two
+# corners loaded the faster model takes the slow corner's delays. The slow
+# session also writes the abstract, the netlists and the scan chain
+# definition. Each mode's SDC has a session of its own as well, since
+# OpenSTA keeps case analysis and port delays across read_sdc, and reads
+# the slow session's SPEF.
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_THREADS ?= 4
+VIEWS_CORNERS := $(shell tclsh flow/setting.tcl 'common(corners)')
 export VIEWS_DIR VIEWS_THREADS
 
 .PHONY: views check-views-cases
 
-views: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP).gds
+views: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
+  $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/$(TOP).gds
 	$(call run,check_views,$(OPENROAD) scripts/check_views.tcl)
 	@tail -n 1 $(LOGS)/check_views.log
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD)/8_final.odb $(SDC) $(SDC_PARTS) flow/views.tcl flow/setup.tcl
 	@mkdir -p $(LOGS)
 	$(call run,views_$*,VIEWS_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_slow.lib $(SDC) $(SDC_PARTS) flow/views.tcl
+	$(call run,views_$*,VIEWS_MODE=$* $(OPENROAD) flow/views.tcl)
+
+# Written by the slow session, after its model
+$(VIEWS_DIR)/$(TOP)_scan.txt: $(VIEWS_DIR)/$(TOP)_slow.lib
+	@test -s $@ || { echo "$@ is missing: remove $< and make it again"; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).gds: $(BUILD)/8_final.gds
 	@mkdir -p $(VIEWS_DIR)
@@ -179,11 +197,13 @@ check-views-cases: views
 # NETLIST CHECKS
 # Own simulations of the final netlist: scan shift with a reset capture,
 # BIST with injected faults through the TAP, and four-state reset. Each
-# has bad cases that it must reject.
+# has bad cases that it must reject. The scan simulation runs on the
+# hand-off netlist and chain definition, so that the files handed over are
+# the ones simulated.
 .PHONY: check-scan check-bist check-xsim check-netlist-cases
 
-check-scan: $(BUILD)/8_final.odb
-	python3 scripts/scan_sim.py --netlist $(BUILD)/8_final.v --chains $(BUILD)/scan_chains.txt --work build/scan_sim
+check-scan: $(VIEWS_DIR)/$(TOP)_scan.txt
+	python3 scripts/scan_sim.py --netlist $(VIEWS_DIR)/$(TOP).v --chains $< --work build/scan_sim
 
 check-bist: $(BUILD)/8_final.odb
 	python3 scripts/bist_sim.py $(BUILD)/8_final.v --work build/bist_sim/run
@@ -191,8 +211,8 @@ check-bist: $(BUILD)/8_final.odb
 check-xsim: $(BUILD)/8_final.odb
 	python3 scripts/xsim.py $(BUILD)/8_final.v --work build/xsim/run
 
-check-netlist-cases: $(BUILD)/8_final.odb
-	tests/cases/scan_sim/run.sh $(BUILD)/8_final.v $(BUILD)/scan_chains.txt
+check-netlist-cases: $(BUILD)/8_final.odb $(VIEWS_DIR)/$(TOP)_scan.txt
+	tests/cases/scan_sim/run.sh $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_scan.txt
 	tests/cases/bist_sim/run_cases.sh $(BUILD)/8_final.v build/bist_sim/cases
 	tests/cases/xsim/run_cases.sh $(BUILD)/8_final.v build/xsim/cases
 
@@ -208,7 +228,7 @@ OWN_CHECKS := \
   "current_density|openroad -python -no_init -exit scripts/check_current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(BUILD)/8_final.odb" \
   "tm2_spacing|$$PYTHON_EXE scripts/check_tm2_spacing.py --gds $(BUILD)/8_final.gds" \
   "ir_second|python3 scripts/check_ir_second.py --compare $(SIGNOFF_OUT)/report.json" \
-  "clock_slew|python3 scripts/check_clock_slew.py --odb $(BUILD)/8_final.odb --spef $(BUILD)/8_final_slow.spef" \
+  "clock_slew|python3 scripts/check_clock_slew.py --odb $(BUILD)/8_final.odb --spef-prefix $(BUILD)/8_final_" \
   "scan_sim|$(MAKE) --no-print-directory check-scan" \
   "bist_sim|$(MAKE) --no-print-directory check-bist" \
   "xsim|$(MAKE) --no-print-directory check-xsim" \

@@ -65,6 +65,29 @@ included, is driven by sg13g2_buf_4, every output carries 20 fF, and cells
 and nets are derated by 5% early and late. Clocks are propagated once
 ``::clock_tree_built`` is set.
 
+Clock transition
+~~~~~~~~~~~~~~~~
+
+Every pin of the clock network is limited to 0.28 ns of transition by
+``set_max_transition -clock_path`` in ``clocks.sdc``, in every mode and at
+every corner. The limit is sign-off's typical-corner limit on clock pins,
+150 ps, carried to the slow corner:
+
+* At equal input transition and load, the slow library's sg13g2_buf_4 and
+  sg13g2_buf_8 have 1.54 times the typical output transition rising and
+  1.64 times falling (load indices 0.19 to 2.4 pF).
+* Slow extraction scales capacitance by 1.12 and typical by 1.0.
+* 150 ps x 1.64 x 1.12 = 0.276 ns, which we round to 0.28 ns.
+
+The registers' setup and hold tables have their first index step at
+0.516 ns of clock transition, so at 0.28 ns and below the checks stay in
+the tables' first interval. The tree reached 0.545 ns at slow in run r08,
+at an antenna diode on a clock net, with no limit set. The flow sizes up
+clock drivers until their loads are 20% inside the limit, after the tree
+and in every ECO round (flow/clock_slew.tcl). The project's clock slew
+check reads every clock network pin at each corner and mode and fails on a
+pin over the limit.
+
 Modes
 -----
 
@@ -225,6 +248,18 @@ Use in the flow
   their tables end at 0.064 pF, which sign-off takes as the limit, so the
   flow sets ``set_max_capacitance 0.064`` on those pins after reading the
   SDC (flow/open.tcl). It is not in the SDC, since the views do not need it.
+* Corners. The flow loads the slow, typical and fast libraries, as
+  sign-off judges slew and load at all three, and its wire estimates take
+  sign-off's capacitance scale of each corner (1.12, 1.0 and 0.88). The
+  platform's Metal5 capacitance of 0.086 fF/um is replaced by 0.207 fF/um,
+  the value that scripts/fit_layer_cap.py fits to the extracted nets of run
+  r08. Long nets run on Metal5, and with the platform's value their global
+  route estimate was about half their extracted load.
+* Detours. repair_design buffers along a net's Steiner tree, which crosses
+  the Gram rows and the reference macros, while the routes go round them.
+  After it, at global route and in each ECO round, a load within 20% of its
+  slew or capacitance limit gets a buffer beside it, and a driver over its
+  limit hands its far loads to buffers beside it (flow/far_loads.tcl).
 
 SRAM input hold
 ---------------

@@ -38,8 +38,8 @@ error is a failure.
      - 1.6% of 1.2 V per rail
    * - ``clock_slew``
      - scripts/check_clock_slew.py and scripts/clock_slew_mode.tcl
-     - flow/constraints/\*.sdc, 8_final.odb, 8_final.spef
-     - a clock transition limit, where the SDC sets one
+     - the modes' SDC, 8_final.odb, 8_final_CORNER.spef for each corner
+     - the SDC's clock transition limit (0.28 ns)
 
 Every script takes its inputs as arguments (``--help``), or for the Tcl
 script as ``UTILIZATION_DB``, and defaults to build/regent_sfe and
@@ -277,30 +277,48 @@ the larger on both rails.
 Clock slew
 ----------
 
-The requirements ask for our own measurement of clock slew only where the
-SDC limits it. flow/constraints sets no ``set_max_transition`` at all, so
-the check judges nothing and says so in its last line. It still measures,
-for information, the slew at every instance pin on a clock net of the timer
-(buffers, inverters, gates and muxes of the tree, and the clock pins of
-registers, latches and macros: 11,357 pins), in each of the four modes and
-at both corners, with the extracted parasitics. A ``set_max_transition`` in
-any file of flow/constraints without ``-data_path`` turns the check into a
-judgement against the smallest such value at every clock pin.
+``clocks.sdc`` limits every clock network pin to 0.28 ns
+(``set_max_transition -clock_path``, derived in doc/constraints.rst). The
+check runs one OpenSTA session per sign-off mode, reads the modes' SDC as
+sign-off does, and takes the limit from what the timer was given, not from
+the SDC's text. At each corner of the flow it reads that corner's SPEF and
+measures rise and fall slew at every instance pin on every clock net: tree
+buffer inputs and outputs, clock gates and muxes, antenna diodes, and the
+clock pins of registers, latches and macros (11,355 pins on run r08). It
+fails where a pin is over the limit, where no limit was set, and where a
+session, a value, a corner or a pin is missing.
 
-.. list-table:: Worst clock slew on r05, for information
+Note that ``read_spef -name`` must not be used here. With it the timer
+reports the nets as annotated, but the corner's timing does not use that
+SPEF, and the worst pin of r08 read 0.035 ns instead of 0.545 ns.
+
+.. list-table:: Clock network pins over each limit on run r08 (func; the other modes read the same)
    :header-rows: 1
 
-   * - Mode
-     - Slow (ns)
-     - Fast (ns)
-     - Pin
-   * - func, shift, capture, bist
-     - 1.673
-     - 1.505
-     - ``clkbuf_leaf_19_bus_clock/A``
+   * - Corner
+     - Over 0.28 ns
+     - Over 0.35 ns
+     - Worst (ns)
+   * - slow
+     - 81
+     - 56
+     - 0.545
+   * - typ
+     - 56
+     - 20
+     - 0.396
+   * - fast
+     - 18
+     - 0
+     - 0.309
 
-The worst pin is the same in every mode. Its slew comes mostly from the
-wire ahead of it, which is why the fast corner is barely better.
+Run r08 was built without the limit. Its worst pin is the bus clock mux
+input on the ``bus_clk`` port net, 1,212 um from the west edge to the mux
+near the die centre, followed by upper tree levels where one sg13g2_buf_8
+drives four to seven leaf buffers through up to 0.33 pF of wire. Register
+clock pins peaked at 0.231 ns at slow. The typical figures come from an
+extraction at scale 1.0 made for this comparison, since r08's flow wrote
+no typical SPEF.
 
 Bad inputs
 ----------
@@ -334,5 +352,10 @@ Bad inputs
      - sign-off's own run given as the second run
      - FAIL, the run is not the second workload
    * - ``clock_slew_limit``
-     - constraints with ``set_max_transition -clock_path 0.05``
-     - FAIL at 1.673 ns
+     - constraints with ``set_max_transition -clock_path 0.05`` read after
+       the design's SDC
+     - FAIL, 6,461 pins over on r08, worst 0.545 ns
+   * - ``clock_slew_weak_buffer``
+     - 8_final.odb with the clock buffer of the widest net
+       (``clkbuf_2_3_0_bus_clock``) made a sg13g2_buf_1
+     - FAIL, worst 2.009 ns behind that buffer (r08, limit 0.35 ns)

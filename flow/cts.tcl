@@ -15,7 +15,7 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -sink_clustering_max_diameter $cts(cluster_diameter) \
   -macro_clustering_size $cts(macro_cluster_size) \
   -macro_clustering_max_diameter $cts(macro_cluster_diameter) \
-  -distance_between_buffers $cts(buffer_distance) -balance_levels \
+  -distance_between_buffers $cts(buffer_distance) \
   -apply_ndr none -repair_clock_nets
 
 # FANOUT
@@ -172,12 +172,63 @@ set channel [open $build/reports/5_cts_macro_clock.txt w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
+
+# CLOCK STUBS
+# Once the far registers and the macros have moved to buffers of their own,
+# some tree buffers drive only the tree builder's dummy loads (22 in run
+# r08). They and their dummy loads go, from the leaves up.
+set stubs 0
+while 1 {
+  set doomed {}
+  foreach inst [$block getInsts] {
+    if {[string match clkload* [$inst getName]]
+        || [[$inst getMaster] getName] ni [concat $cts(buffers) $cts(root_buffer)]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set dummies {}
+    set live 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          lappend dummies [$iterm getInst]
+        } else {
+          set live 1
+        }
+      }
+    }
+    if {!$live} {
+      lappend doomed [list $inst $output $dummies]
+    }
+  }
+  if {[llength $doomed] == 0} {
+    break
+  }
+  foreach stub $doomed {
+    lassign $stub inst output dummies
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr stubs
+  }
+}
+puts "clock stubs removed: $stubs"
 global_connect
 estimate_parasitics -placement
+
+# CLOCK EDGES
+source flow/clock_slew.tcl
+repair_clock_slew [sdc_clock_transition [glob flow/constraints/*.sdc]] $cts(clock_slew_margin) \
+  [concat $cts(buffers) $cts(root_buffer) $cts(split_buffer)] $cts(clock_slew_buffer) $cts(clock_slew_passes)
 report_stage 5_cts_before_repair
 
 # TIMING REPAIR
-# Both corners at once: setup binds at slow, and the macro inputs need about
+# All corners at once: setup binds at slow, and the macro inputs need about
 # 0.6 ns of hold at slow, which delay cells supply.
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100

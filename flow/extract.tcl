@@ -8,6 +8,6 @@ load_stage $::env(EXTRACT_DB)
 foreach corner $common(corners) {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $common(platform)/IHP_rcx_patterns.rules
-  adjust_rc -cc_factor $eco(cap_scale,$corner) -gndc_factor $eco(cap_scale,$corner)
+  adjust_rc -cc_factor $common(cap_scale,$corner) -gndc_factor $common(cap_scale,$corner)
   write_spef $::env(EXTRACT_PREFIX)_$corner.spef
 }

@@ -33,7 +33,7 @@ write_verilog $build/8_final.v
 foreach corner $common(corners) {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $common(platform)/IHP_rcx_patterns.rules
-  adjust_rc -cc_factor $eco(cap_scale,$corner) -gndc_factor $eco(cap_scale,$corner)
+  adjust_rc -cc_factor $common(cap_scale,$corner) -gndc_factor $common(cap_scale,$corner)
   write_spef $build/8_final_$corner.spef
 }
 foreach corner $common(corners) {

@@ -147,8 +147,12 @@ foreach {name master} {ref0 ref ref1 ref spec0 spectrum spec1 spectrum ref2 ref 
   set x [expr {$x + $width($master) + ($name eq "spec0" ? $pin_channel : $channel)}]
 }
 
-# Gram sets back to back across the corridor, pin edges toward the bands
-set corridor_y [expr {$core_height / 2.0}]
+# Gram sets back to back across the corridor, pin edges toward the bands.
+# The corridor is centred in a row. Centred on a row boundary (run r08, 322
+# rows), it left a follow-pin 0.14 um beyond the Gram halo, pdngen set no
+# via stack on that rail over the macro's 863 um, and the VSS drop there
+# rose from 0.27% to 0.85%.
+set corridor_y [expr {(floor($core_height / $row_height / 2.0) + 0.5) * $row_height}]
 set centre_gap [expr {min($floorplan(centre_gap), $core_width - 2 * $width($gram) - 2 * $floorplan(macro_edge))}]
 set gram_west [expr {($core_width - 2 * $width($gram) - $centre_gap) / 2.0}]
 set gram_east [expr {$gram_west + $width($gram) + $centre_gap}]

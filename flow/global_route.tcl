@@ -16,14 +16,26 @@ estimate_parasitics -global_routing
 report_stage 6_global_route_before_repair
 
 # REPAIR WITH ROUTED WIRES
-# Each repair reroutes the nets that it changed.
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+# Each repair reroutes the nets that it changed. The global routes go round
+# the Gram rows and the reference macros, which repair_design does not see,
+# so loads near their limits then get buffers of their own.
 global_route -start_incremental
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_global_route_congestion.rpt
+estimate_parasitics -global_routing
+
+source flow/far_loads.tcl
+global_route -start_incremental
+repair_far_loads $common(corners) $place(slew_margin) $place(far_buffer) \
+  $place(far_distance) $cts(cluster_size) $place(far_count)
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/6_global_route_congestion.rpt
+estimate_parasitics -global_routing
+
+global_route -start_incremental
 repair_timing -setup -setup_margin $global_route(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_global_route_congestion.rpt
 

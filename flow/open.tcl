@@ -52,6 +52,34 @@ proc load_constraints {} {
   # to the table's end.
   set_max_capacitance $common(macro_output_cap) [get_pins */A_DOUT*]
   source $common(platform)/setRC.tcl
+  set_corner_rc $common(platform)/setRC.tcl
+}
+
+# Each corner's estimate takes sign-off's capacitance scale for that corner,
+# so that at slow a net is timed 12% heavier, and a layer that the flow
+# calibrates takes its own value.
+proc set_corner_rc {file} {
+  global common
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set count 0
+  foreach line $lines {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s.*-capacitance\s+(\S+)} $line -> command capacitance]} {
+      continue
+    }
+    if {[regexp {\-layer\s+(\S+)} $line -> layer] && [dict exists $common(layer_capacitance) $layer]} {
+      set capacitance [dict get $common(layer_capacitance) $layer]
+    }
+    incr count
+    foreach corner $common(corners) {
+      set scaled [expr {$capacitance * $common(cap_scale,$corner)}]
+      eval [regsub -- {-capacitance\s+\S+} $line "-capacitance $scaled -corner $corner"]
+    }
+  }
+  if {$count == 0} {
+    error "no wire capacitance in $file"
+  }
 }
 
 # Needs the routing tracks, so it follows the floorplan
@@ -104,6 +132,9 @@ proc report_clocks {stage} {
 proc report_stage {stage} {
   global build
   report_clocks $stage
+  sta::redirect_file_begin $build/reports/${stage}_electrical.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  sta::redirect_file_end
   sta::redirect_file_begin $build/reports/${stage}_paths.txt
   report_checks -corner slow -path_delay max -group_path_count 3 \
     -fields {slew cap input_pins fanout} -format full_clock_expanded

@@ -49,8 +49,11 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # SUPPLY TAPS
-# Five taps per rail on the outermost TopMetal2 straps, alternating VDD and
-# VSS along each edge: VDD has three on the north edge, VSS three on the south.
+# Five taps per rail along the north and south edges, alternating VDD and
+# VSS. Each tap is a TopMetal2 stub from its rail's outermost strap to the
+# die edge, where the chip's grid meets it. The other rail's strap runs
+# outside that strap, so it is cut where a stub crosses it, with its vias
+# down to TopMetal1, and keeps pdn(tap_clearance) to the stub.
 proc edge_strap {net edge} {
   global block
   set layer [[ord::get_db_tech] findLayer TopMetal2]
@@ -69,7 +72,36 @@ proc edge_strap {net edge} {
   return $found
 }
 
+proc via_top_layer {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [expr {$via eq "NULL" ? "" : [[$via getTopLayer] getName]}]
+}
+
+# The strap is split into the parts west and east of the gap from x1 to x2
+proc cut_strap {strap x1 x2} {
+  set swire [$strap getSWire]
+  set layer [$strap getTechLayer]
+  foreach box [$swire getWires] {
+    if {[$box isVia] && [via_top_layer $box] eq "TopMetal2"
+        && [$box xMax] > $x1 && [$box xMin] < $x2
+        && [$box yMax] > [$strap yMin] && [$box yMin] < [$strap yMax]} {
+      odb::dbSBox_destroy $box
+    }
+  }
+  set bounds [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax]]
+  odb::dbSBox_destroy $strap
+  lassign $bounds x_min y_min x_max y_max
+  odb::dbSBox_create $swire $layer $x_min $y_min $x1 $y_max STRIPE
+  odb::dbSBox_create $swire $layer $x2 $y_min $x_max $y_max STRIPE
+}
+
 set tap_half [expr {round($pdn(tap_size) * $dbu / 2)}]
+set clearance [expr {round($pdn(tap_clearance) * $dbu)}]
+set die [$block getDieArea]
+set layer [[ord::get_db_tech] findLayer TopMetal2]
 set taps [dict create VDD {} VSS {}]
 foreach net {VDD VSS} {
   set bterm [$block findBTerm $net]
@@ -81,16 +113,50 @@ foreach net {VDD VSS} {
   [$block findNet $net] setSpecial
 }
 foreach edge {north south} first {VDD VSS} second {VSS VDD} {
+  set outer [expr {$edge eq "north" ? "VSS" : "VDD"}]
+  foreach net {VDD VSS} {
+    set strap [edge_strap $net $edge]
+    if {$strap eq ""} {
+      error "pdn: no TopMetal2 strap of $net on the $edge edge"
+    }
+    set bounds($net) [list [$strap yMin] [$strap yMax]]
+  }
   for {set index 0} {$index < $pdn(taps_per_edge)} {incr index} {
     set net [expr {$index % 2 == 0 ? $first : $second}]
-    set strap [edge_strap $net $edge]
     set x [expr {[$core xMin] + round([$core dx] * (2 * $index + 1) / (2.0 * $pdn(taps_per_edge)))}]
     set x [expr {$x - $x % 10}]
+    if {$net ne $outer} {
+      set cut {}
+      foreach swire [[$block findNet $outer] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [$box getTechLayer] eq $layer
+              && [list [$box yMin] [$box yMax]] eq $bounds($outer)
+              && [$box xMin] < $x && [$box xMax] > $x} {
+            set cut $box
+          }
+        }
+      }
+      if {$cut eq ""} {
+        error "pdn: no $outer strap across x [expr {$x / double($dbu)}] on the $edge edge"
+      }
+      cut_strap $cut [expr {$x - $tap_half - $clearance}] [expr {$x + $tap_half + $clearance}]
+    }
+    lassign $bounds($net) strap_min strap_max
+    if {$edge eq "north"} {
+      set y1 $strap_min
+      set y2 [$die yMax]
+      set source_y [expr {$y2 - $tap_half}]
+    } else {
+      set y1 [$die yMin]
+      set y2 $strap_max
+      set source_y [expr {$y1 + $tap_half}]
+    }
+    set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    odb::dbSBox_create $swire $layer [expr {$x - $tap_half}] $y1 [expr {$x + $tap_half}] $y2 STRIPE
     set pin [odb::dbBPin_create [$block findBTerm $net]]
-    odb::dbBox_create $pin [$strap getTechLayer] [expr {$x - $tap_half}] [$strap yMin] \
-      [expr {$x + $tap_half}] [$strap yMax]
+    odb::dbBox_create $pin $layer [expr {$x - $tap_half}] $y1 [expr {$x + $tap_half}] $y2
     $pin setPlacementStatus FIRM
-    dict lappend taps $net [list $x [expr {([$strap yMin] + [$strap yMax]) / 2}]]
+    dict lappend taps $net [list $x $source_y]
   }
 }
 

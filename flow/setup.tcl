@@ -25,14 +25,30 @@ set common(macro_lefs) [lmap macro $common(macros) {
 }]
 
 # Liberty by corner. The SRAM fast view is characterized at -55 C, the
-# cells' at -40 C; both are the kit's fastest.
-set common(corners) {slow fast}
+# cells' at -40 C; both are the kit's fastest. Sign-off judges slew and load
+# at the typical corner too, so every repair sees it.
+set common(corners) {slow typ fast}
 set common(lib,slow) [list $common(kit)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set common(lib,typ) [list $common(kit)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 set common(lib,fast) [list $common(kit)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach macro $common(macros) {
   lappend common(lib,slow) $common(kit)/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  lappend common(lib,typ) $common(kit)/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
   lappend common(lib,fast) $common(kit)/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
+
+# Sign-off scales the capacitance of the kit's one calibrated extraction rule
+# set by corner, and the flow's wire estimates and extractions do the same.
+set common(cap_scale,slow) 1.12
+set common(cap_scale,typ) 1.0
+set common(cap_scale,fast) 0.88
+
+# The platform gives Metal5 0.086 fF/um, and extraction of run r08's routed
+# nets gives 0.207 (scripts/fit_layer_cap.py: capacitance against length per
+# layer over 47,000 nets; Metal3 and Metal4 came within 15% of the platform).
+# Long nets run on Metal5, and their global-route estimate read half their
+# extracted load. The estimates take this value (pF/um).
+set common(layer_capacitance) {Metal5 2.07e-04}
 
 # The SRAM views' output tables end at this load (pF)
 set common(macro_output_cap) 0.064
@@ -109,6 +125,7 @@ set pdn(tm2_spacing) 8.0
 set pdn(tm2_pitch) 100.0
 set pdn(taps_per_edge) 5
 set pdn(tap_size) 8.0
+set pdn(tap_clearance) 5.0
 
 # PLACEMENT
 set place(density) [setting place(density) 0.60]
@@ -119,6 +136,11 @@ set place(pad_detail) 0
 set place(slew_margin) 20
 set place(cap_margin) 20
 set place(port_buffer) sg13g2_buf_4
+# Loads that routing detours make slow get a buffer beside them
+# (flow/far_loads.tcl); groups are at most this far apart (um).
+set place(far_buffer) sg13g2_buf_4
+set place(far_distance) 100.0
+set place(far_count) 3000
 
 # SCAN
 set scan(chains) 8
@@ -155,6 +177,11 @@ set cts(shift_hold_margin) 0.1
 # shift repair asks this much more hold at the output ports.
 set cts(shift_port_hold_margin) 0.2
 set cts(hold_buffer_percent) 20
+# Clock loads are held this far inside the SDC's clock transition limit by
+# buffers added on the net (flow/clock_slew.tcl)
+set cts(clock_slew_margin) 20
+set cts(clock_slew_buffer) sg13g2_buf_8
+set cts(clock_slew_passes) 5
 # Macros are clocked this long before the mean register arrival at slow
 # (flow/macro_clock.tcl): read paths bind, write paths had 4.4 ns to spare.
 set cts(macro_early) [setting cts(macro_early) 0.5]
@@ -184,10 +211,10 @@ set global_route(antenna_margin) 10
 set detail_route(end_iteration) [setting detail_route(end_iteration) 20]
 
 # ECO
-# After the route, repair works on extracted parasitics, scaled per corner
-# as sign-off scales them.
-set eco(cap_scale,slow) 1.12
-set eco(cap_scale,fast) 0.88
+# After the route, repair works on extracted parasitics, in rounds until a
+# round changes no cell.
+set eco(rounds) 3
+set eco(dont_use) {sg13g2_buf_1}
 set eco(setup_margin) 0.02
 set eco(hold_margin) 0.03
 set eco(antenna_rounds) 2

@@ -5,12 +5,14 @@ set views [setting views(dir) $build/views]
 set top $common(design)
 set expected_clocks {bus_clk core_clk tck}
 set failed {}
+set fault_count 0
 
 proc fail {item message} {
-  global failed
+  global failed fault_count
   if {$item ni $failed} {
     lappend failed $item
   }
+  incr fault_count
   puts "FAIL $item: $message"
 }
 
@@ -28,17 +30,29 @@ proc try_read {item command} {
   return 1
 }
 
+# Case values of scan_en and the test mode register in each mode, and the
+# clocks that the port delays count from
+set modes {
+  func {0 0 {bus_clk core_clk tck}}
+  shift {1 1 tck}
+  capture {0 1 {bus_clk core_clk tck}}
+  bist {0 0 {bus_clk core_clk tck}}
+}
+
 # FILES
 set files [dict create \
   lef $top.lef \
-  liberty_slow ${top}_slow.lib \
-  liberty_fast ${top}_fast.lib \
   netlist $top.v \
   netlist_powered ${top}_pwr.v \
-  spef_slow ${top}_slow.spef \
-  spef_fast ${top}_fast.spef \
-  sdc $top.sdc \
+  scan ${top}_scan.txt \
   gds $top.gds]
+foreach corner $common(corners) {
+  dict set files liberty_$corner ${top}_$corner.lib
+  dict set files spef_$corner ${top}_$corner.spef
+}
+foreach mode [dict keys $modes] {
+  dict set files sdc_$mode ${top}_$mode.sdc
+}
 set present {}
 dict for {view name} $files {
   set item [lindex [split $view _] 0]
@@ -185,14 +199,31 @@ foreach corner $common(corners) {
 }
 
 # CONSTRAINTS
-# write_sdc ends with the driving cells and loads, so a cut file loses
-# some of them.
-if {!$linked || ![dict exists $present sdc]} {
-  puts "UNCHECKED sdc: no linked netlist or no file"
-} elseif {[try_read sdc {read_sdc [dict get $present sdc]}]} {
-  set path [dict get $present sdc]
+# Each mode's SDC is read on its own: sta::clear_sta drops the previous
+# mode's constraints, which read_sdc would otherwise keep. flow/views.tcl
+# closes each file with a line of its own, which a cut file lacks.
+set test_mode_pin {}
+if {$linked} {
+  set test_mode_pin [get_pins -quiet -of_objects [get_nets -quiet test_mode] -filter "direction == output"]
+}
+dict for {mode expected} $modes {
+  lassign $expected enable_case test_mode_case delay_clocks
+  if {!$linked || ![dict exists $present sdc_$mode]} {
+    puts "UNCHECKED sdc: $mode, with no linked netlist or no file"
+    continue
+  }
+  if {[llength $test_mode_pin] != 1} {
+    fail sdc "the netlist has no single driver of net test_mode for the case analysis"
+    break
+  }
+  set path [dict get $present sdc_$mode]
+  sta::clear_sta
+  if {![try_read sdc {read_sdc $path}]} {
+    continue
+  }
   set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
   set ideal [lmap clock [all_clocks] {expr {[get_property $clock is_propagated] ? [continue] : [get_name $clock]}}]
+  set cases [list [sta::pin_case_logic_value [sta::find_pin scan_en]] [sta::pin_case_logic_value $test_mode_pin]]
   set channel [open $path]
   set text [read $channel]
   close $channel
@@ -200,18 +231,106 @@ if {!$linked || ![dict exists $present sdc]} {
   set loaded [regexp -all -inline -line {^set_load .*\[get_ports \{([^\}]+)\}\]$} $text]
   set driven [lmap {line port} $driven {set port}]
   set loaded [lmap {line port} $loaded {set port}]
+  set references [regexp -all -inline -line {^set_(?:in|out)put_delay .*-clock \[get_clocks \{(\S+)\}\]} $text]
+  set references [lsort -unique [lmap {line clock} $references {set clock}]]
   set inputs [lmap port [all_inputs] {get_name $port}]
   set outputs [lmap port [all_outputs] {get_name $port}]
   set undriven [lmap port $inputs {expr {$port in $driven ? [continue] : $port}}]
   set unloaded [lmap port $outputs {expr {$port in $loaded ? [continue] : $port}}]
-  if {$clocks ne $expected_clocks} {
+  if {![regexp "\n# End of the $mode mode constraints\n\$" $text]} {
+    fail sdc "$path lacks its closing line"
+  } elseif {$clocks ne $expected_clocks} {
     fail sdc "$path defines clocks {$clocks}"
   } elseif {[llength $ideal] > 0} {
     fail sdc "$path leaves clocks {$ideal} ideal"
+  } elseif {$cases ne [list $enable_case $test_mode_case]} {
+    fail sdc "$path holds scan_en and test mode at {$cases}, the $mode mode at {$enable_case $test_mode_case}"
+  } elseif {$references ne $delay_clocks} {
+    fail sdc "$path counts port delays from {$references}, the $mode mode from {$delay_clocks}"
   } elseif {[llength $undriven] + [llength $unloaded] > 0} {
     fail sdc "$path has no driving cell on [llength $undriven] inputs and no load on [llength $unloaded] outputs"
   } else {
-    pass sdc "$path, clocks $clocks propagated, every port driven or loaded"
+    pass sdc "$path, $mode mode: scan_en $enable_case, test mode $test_mode_case, clocks $clocks propagated, port delays from $references, every port driven or loaded"
+  }
+}
+
+# SCAN CHAINS
+# The chain definition is read back against the plain netlist: its
+# protocol records, and each chain's ports, length, registers and lockup
+# latches.
+if {!$linked || ![dict exists $present scan]} {
+  puts "UNCHECKED scan: no linked netlist or no file"
+} else {
+  set path [dict get $present scan]
+  set faults_before $fault_count
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [string map {\\ ""} [$inst getName]] [$inst getMaster]
+  }
+  set records {}
+  set chains {}
+  set chain ""
+  set channel [open $path]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {[regexp {^(#|\s*$)} $line]} {
+      continue
+    }
+    if {[regexp {^(design|test_mode|hold|scan_enable|enable_change|shift_clock|shift_hold|capture_clock) } $line -> record]} {
+      dict lappend records $record [string range $line [string length $record]+1 end]
+    } elseif {[regexp {^chain (\d+) in (\S+) out (\S+) length (\d+) cycles (\d+)$} $line -> chain port_in port_out length cycles]} {
+      if {$chain != [dict size $chains] || $port_in ne "scan_in\[$chain\]" || $port_out ne "scan_out\[$chain\]"} {
+        fail scan "$path line $number: chain $chain with ports $port_in and $port_out out of order"
+      }
+      dict set chains $chain [list $length $cycles 0]
+    } elseif {$chain ne "" && [regexp {^  (\d+) (\S+) (\S+) (rise|fall)$} $line -> position name clock]} {
+      lassign [dict get $chains $chain] length cycles count
+      incr count
+      dict set chains $chain [list $length $cycles $count]
+      if {$position != $count} {
+        fail scan "$path line $number: position $position where $count was due"
+      } elseif {$clock ni $expected_clocks} {
+        fail scan "$path line $number: $name on clock $clock"
+      } elseif {![dict exists $masters $name] || [[dict get $masters $name] findMTerm SCD] eq "NULL"} {
+        fail scan "$path line $number: $name is no scan register of the netlist"
+      }
+    } elseif {$chain ne "" && [regexp {^  lockup (\S+) after (\d+) (\S+)$} $line -> name after]} {
+      if {$after != [lindex [dict get $chains $chain] 2]} {
+        fail scan "$path line $number: lockup $name after $after stands elsewhere"
+      } elseif {![dict exists $masters $name] || [[dict get $masters $name] getName] ne $scan(lockup)} {
+        fail scan "$path line $number: $name is no $scan(lockup) of the netlist"
+      }
+    } else {
+      fail scan "$path line $number not understood: [string range $line 0 79]"
+    }
+    # A damaged file is reported by its first few faults
+    if {$fault_count > $faults_before + 5} {
+      break
+    }
+  }
+  close $channel
+  foreach record {design test_mode hold scan_enable enable_change shift_clock shift_hold capture_clock} {
+    if {![dict exists $records $record]} {
+      fail scan "$path gives no $record"
+    }
+  }
+  if {[dict exists $records design] && [dict get $records design] ne [list $top]} {
+    fail scan "$path is for design [dict get $records design]"
+  }
+  set ports [llength [get_ports -quiet scan_in*]]
+  if {[dict size $chains] != $ports} {
+    fail scan "$path defines [dict size $chains] chains for $ports scan_in ports"
+  }
+  dict for {chain figures} $chains {
+    lassign $figures length cycles count
+    if {$count != $length || $cycles ni [list $length [expr {$length - 1}]]} {
+      fail scan "$path chain $chain gives length $length and $cycles cycles and lists $count registers"
+    }
+  }
+  if {"scan" ni $failed} {
+    set lengths [lmap {chain figures} $chains {lindex $figures 0}]
+    pass scan "$path, [dict size $chains] chains of [lsort -unique -integer $lengths] registers, protocol records complete"
   }
 }
 

@@ -15,9 +15,6 @@ NAME = "scan_sim"
 
 # Kit cells with a latch inside, modelled in tb/scan_sim_cells.v
 OWN_MODELS = ["sg13g2_slgcp_1", "sg13g2_dllrq_1"]
-EDGE = {"core": "rise", "bus": "rise", "tck": "rise", "tck_fall": "fall"}
-PERIOD = 40
-INPUT_DELAY = 16
 FLUSH_MARGIN = 64
 KEPT_MODELS = 4
 
@@ -44,34 +41,64 @@ def run(command, log_path, timeout, cwd=ROOT):
 
 
 # CHAIN DEFINITION
+# The hand-off file of flow/views.tcl (format in doc/scan.rst): protocol
+# records first, then each chain's registers and lockup latches in shift order.
+PROTOCOL_RECORDS = ("test_mode", "hold", "scan_enable", "enable_change", "shift_clock", "shift_hold")
+
+
+def pairs(words, number):
+    if len(words) % 2:
+        fail(f"chain file line {number}: fields and values do not pair up")
+    return dict(zip(words[0::2], words[1::2]))
+
+
 def read_chains(path):
-    chain_line = re.compile(r"chain (\d+) in (\S+) out (\S+) length (\d+)$")
-    cell_line = re.compile(r"  (\d+) (\S+) (core|bus|tck|tck_fall)$")
-    lockup_line = re.compile(r"  lockup (\S+) (core|bus|tck)$")
+    chain_line = re.compile(r"chain (\d+) in (\S+) out (\S+) length (\d+) cycles (\d+)$")
+    register_line = re.compile(r"  (\d+) (\S+) (\S+) (rise|fall)$")
+    lockup_line = re.compile(r"  lockup (\S+) after (\d+) (\S+)$")
+    protocol = {"capture_clock": {}}
     chains = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if line.startswith("#") or not line.strip():
             continue
+        words = line.split()
+        if not line.startswith(" ") and words[0] in PROTOCOL_RECORDS + ("design",):
+            if chains or words[0] in protocol:
+                fail(f"chain file line {number}: {words[0]} out of place or given twice")
+            protocol[words[0]] = words[1:]
+            continue
+        if not line.startswith(" ") and words[0] == "capture_clock" and len(words) >= 2:
+            if chains or words[1] in protocol["capture_clock"]:
+                fail(f"chain file line {number}: capture clock {words[1]} out of place or given twice")
+            protocol["capture_clock"][words[1]] = pairs(words[2:], number)
+            continue
         match = chain_line.match(line)
         if match:
-            index, port_in, port_out, length = match.groups()
-            chains.append({"index": int(index), "in": port_in, "out": port_out,
-                           "length": int(length), "cells": [], "path": []})
+            index, port_in, port_out, length, cycles = match.groups()
+            chains.append({"index": int(index), "in": port_in, "out": port_out, "length": int(length),
+                           "cycles": int(cycles), "cells": [], "path": []})
             continue
-        match = cell_line.match(line)
+        match = register_line.match(line)
         if match and chains:
-            position, cell, domain = match.groups()
+            position, cell, clock, edge = match.groups()
             chain = chains[-1]
             if int(position) != len(chain["cells"]) + 1:
                 fail(f"chain file line {number}: position {position} out of order")
-            chain["cells"].append((cell.replace("\\", ""), domain))
-            chain["path"].append(("cell", cell.replace("\\", ""), domain))
+            chain["cells"].append((cell, clock))
+            chain["path"].append(("cell", cell, clock, edge))
             continue
         match = lockup_line.match(line)
         if match and chains:
-            chains[-1]["path"].append(("lockup", match.group(1), match.group(2)))
+            name, after, clock = match.groups()
+            chain = chains[-1]
+            if int(after) != len(chain["cells"]) or not chain["cells"] or chain["cells"][-1][1] != clock:
+                fail(f"chain file line {number}: lockup {name} does not follow a register of {clock} at position {after}")
+            chain["path"].append(("lockup", name, clock, "rise"))
             continue
         fail(f"chain file line {number} not understood: {line.strip()}")
+    missing = [record for record in PROTOCOL_RECORDS + ("design",) if record not in protocol]
+    if missing or not protocol["capture_clock"]:
+        fail(f"the chain file gives no {', '.join(missing or ['capture_clock'])}")
     if not chains:
         fail(f"no chains in {path}")
     for expected_index, chain in enumerate(chains):
@@ -82,32 +109,88 @@ def read_chains(path):
             fail(f"chain {index} has ports {chain['in']} and {chain['out']}")
         if chain["length"] != len(chain["cells"]):
             fail(f"chain {index} gives length {chain['length']} but lists {len(chain['cells'])} cells")
+        for _, cell, clock, _ in chain["path"]:
+            if clock not in protocol["capture_clock"]:
+                fail(f"{cell} of chain {index} is on {clock}, which the protocol never pulses in capture")
     names = [cell for chain in chains for cell, _ in chain["cells"]]
     if len(names) != len(set(names)):
         fail("a cell is listed twice in the chain file")
-    return chains
+    return protocol, chains
 
 
-# Shift cycles from scan_in to each position: inputs change INPUT_DELAY after
+# PROTOCOL
+# The file's protocol must be the one that tb/scan_sim_tb.sv applies. Its
+# timing and its TAP sequence are read from the testbench source, the level
+# values are those it holds.
+def testbench_protocol():
+    source = (ROOT / "tb/scan_sim_tb.sv").read_text()
+
+    def find(pattern, what):
+        match = re.search(pattern, source)
+        if not match:
+            fail(f"tb/scan_sim_tb.sv: cannot find {what}")
+        return match.groups()
+
+    timing = {name: float(find(rf"localparam real {name} = ([\d.]+);", name)[0])
+              for name in ("INPUT_DELAY", "STROBE_DELAY", "HALF_PERIOD")}
+    width, code = find(r"tap_scan\(1'b1, (\d+), 32'b([01]+),", "the instruction scan")
+    data_width, data = find(r"tap_scan\(1'b0, (\d+), 32'd(\d+),", "the SCAN_CTRL scan")
+    period = 2 * timing["HALF_PERIOD"]
+    return {
+        "test_mode": {"instruction": code.zfill(int(width)),
+                      "data": format(int(data), "b").zfill(int(data_width))},
+        "hold": {"trst_n": "1", "tms": "0"},
+        "scan_enable": {"scan_en": None, "shift": "1", "capture": "0"},
+        "enable_change": {"core_clk": "0", "bus_clk": "0", "tck": "0"},
+        "shift_clock": {"tck": None, "period": period, "input": timing["INPUT_DELAY"],
+                        "strobe": timing["HALF_PERIOD"] + timing["STROBE_DELAY"]},
+        "shift_hold": {"core_rst_n": "1", "bus_rst_n": "1"},
+    }
+
+
+def check_protocol(protocol):
+    applied = testbench_protocol()
+    for record, wanted in applied.items():
+        given = protocol[record]
+        # A record names its signal first where the testbench marks it None
+        named = [key for key, value in wanted.items() if value is None]
+        if named:
+            if not given or given[0] != named[0]:
+                fail(f"protocol: {record} names {given[0] if given else 'nothing'}, the testbench drives {named[0]}")
+            given = given[1:]
+        values = pairs(given, record)
+        wanted = {key: value for key, value in wanted.items() if value is not None}
+        if set(values) != set(wanted):
+            fail(f"protocol: {record} gives {' '.join(sorted(values))}, the testbench applies {' '.join(sorted(wanted))}")
+        for key, value in wanted.items():
+            same = float(values[key]) == value if isinstance(value, float) else values[key] == value
+            if not same:
+                fail(f"protocol: {record} {key} is {values[key]} in the chain file, {value} in the testbench")
+    for clock, fields in protocol["capture_clock"].items():
+        if fields.get("pulses") != "1" or "period" not in fields:
+            fail(f"protocol: capture clock {clock} must give a period and one pulse")
+    return float(applied["shift_clock"]["period"]), float(applied["shift_clock"]["input"])
+
+
+# Shift cycles from scan_in to each position: inputs change input_ns after
 # the rising edge, so a falling-edge cell right behind scan_in takes its bit
 # half a cycle early, and the chain needs one cycle fewer than it has cells.
-def shift_offsets(chain):
-    time_ns = INPUT_DELAY
+def shift_offsets(chain, period_ns, input_ns):
+    time_ns = input_ns
     offsets = []
     previous_edge = "rise"
     after_lockup = False
-    for kind, name, domain in chain["path"]:
+    for kind, name, _, edge in chain["path"]:
         if kind == "lockup":
             if previous_edge != "rise":
                 fail(f"lockup {name} of chain {chain['index']} follows a falling-edge cell, which is not modelled")
             after_lockup = True
             continue
-        edge = EDGE[domain]
         if after_lockup and edge != "rise":
             fail(f"lockup ahead of falling-edge cell {name} in chain {chain['index']} is not modelled")
-        phase = 0 if edge == "rise" else PERIOD // 2
-        time_ns = (time_ns - phase) // PERIOD * PERIOD + PERIOD + phase
-        offsets.append(time_ns // PERIOD)
+        phase = 0 if edge == "rise" else period_ns / 2
+        time_ns = ((time_ns - phase) // period_ns + 1) * period_ns + phase
+        offsets.append(int(time_ns // period_ns))
         previous_edge = edge
         after_lockup = False
     return offsets
@@ -151,17 +234,24 @@ def read_netlist(path):
     return instances, order
 
 
+OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK")
+PASSING = re.compile(r"^sg13g2_(buf|dlygate)")
+
+
 def check_netlist(chains, instances, order):
     tie_low = {pins.get("L_LO") for master, pins in instances.values() if master.startswith("sg13g2_tielo")}
     tie_low.discard(None)
     listed = set()
+    lockups = set()
     for chain in chains:
-        for kind, name, _ in chain["path"]:
+        for kind, name, _, _ in chain["path"]:
             if name not in instances:
                 fail(f"{kind} {name} of chain {chain['index']} is not in the netlist")
             master, pins = instances[name]
-            if kind == "lockup" and not master.startswith("sg13g2_dllrq"):
-                fail(f"lockup {name} is a {master}")
+            if kind == "lockup":
+                if not master.startswith("sg13g2_dllrq"):
+                    fail(f"lockup {name} is a {master}")
+                lockups.add(name)
             if kind == "cell":
                 if "SCD" not in pins:
                     fail(f"chain cell {name} is a {master}, not a scan register")
@@ -172,7 +262,66 @@ def check_netlist(chains, instances, order):
     left_out = [name for name in scan_registers if name not in listed and instances[name][1].get("SCE") not in tie_low]
     if left_out:
         fail(f"{len(left_out)} scan registers of the netlist are on no chain, such as {left_out[0]}")
+    latches = [name for name in order if instances[name][0].startswith("sg13g2_dllrq") and name not in lockups]
+    if latches:
+        fail(f"latch {latches[0]} of the netlist is no lockup of the chain file")
+    check_lockups(chains, instances)
     return scan_registers, len(scan_registers) - len(listed)
+
+
+# A lockup latch is transparent for half a cycle, so the simulation cannot
+# tell where it sits. Each is found in the netlist between the two
+# registers that the chain file puts it between.
+def check_lockups(chains, instances):
+    drivers = {}
+    loads = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = (name, pin)
+            else:
+                loads.setdefault(net, []).append((name, pin))
+
+    def source(net):
+        for _ in range(64):
+            if net not in drivers:
+                return None
+            name, pin = drivers[net]
+            master, pins = instances[name]
+            if not (PASSING.match(master) and pin == "X"):
+                return name
+            net = pins.get("A")
+        return None
+
+    def sinks(net):
+        found = []
+        queue = [net]
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, pin in loads.get(net, []):
+                master, pins = instances[name]
+                if pin == "SCD" or (pin == "D" and master.startswith("sg13g2_dllrq")):
+                    found.append(name)
+                elif pin == "A" and PASSING.match(master) and "X" in pins:
+                    queue.append(pins["X"])
+        return found
+
+    for chain in chains:
+        path = chain["path"]
+        for index, (kind, name, _, _) in enumerate(path):
+            if kind != "lockup":
+                continue
+            if index == 0 or index == len(path) - 1:
+                fail(f"lockup {name} stands at an end of chain {chain['index']}")
+            before = path[index - 1][1]
+            after = path[index + 1][1]
+            pins = instances[name][1]
+            if source(pins.get("D")) != before or sinks(pins.get("Q")) != [after]:
+                fail(f"lockup {name} of chain {chain['index']} does not sit between {before} and {after} in the netlist")
 
 
 # CELL MODELS
@@ -270,14 +419,17 @@ def build_model(netlist_path, instances, scan_registers, cache, liberty, threads
 
 
 # TEST DATA
-def write_data(chains, scan_registers, path, seed):
+# The loads place each bit by the offsets traced here, and the flush is
+# judged at the chain file's cycle counts, so a wrong count shows there.
+def write_data(chains, scan_registers, path, seed, period_ns, input_ns):
     generator = random.Random(seed)
     count = len(chains)
     cells = max(chain["length"] for chain in chains)
-    offsets = [shift_offsets(chain) for chain in chains]
-    shift_cycles = [chain_offsets[-1] for chain_offsets in offsets]
-    flush_steps = 2 * max(shift_cycles) + FLUSH_MARGIN
-    load_steps = max(shift_cycles) + 1
+    offsets = [shift_offsets(chain, period_ns, input_ns) for chain in chains]
+    shift_cycles = [chain["cycles"] for chain in chains]
+    longest = max(shift_cycles + [chain_offsets[-1] for chain_offsets in offsets])
+    flush_steps = 2 * longest + FLUSH_MARGIN
+    load_steps = longest + 1
 
     # Patterns: the position number in binary, one bit per load and
     # scrambled per chain, reads each cell's position back by name. The
@@ -329,9 +481,10 @@ def write_data(chains, scan_registers, path, seed):
 
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of the final netlist")
-    parser.add_argument("--netlist", default="build/regent_sfe/8_final.v")
-    parser.add_argument("--chains", default="build/regent_sfe/scan_chains.txt")
+    parser.add_argument("--netlist", default="build/regent_sfe/views/regent_sfe.v")
+    parser.add_argument("--chains", default="build/regent_sfe/views/regent_sfe_scan.txt")
     parser.add_argument("--work", default="build/scan_sim")
+    parser.add_argument("--models", default="build/scan_sim/models")
     parser.add_argument("--liberty", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                         "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"))
     parser.add_argument("--seed", type=int, default=1)
@@ -355,15 +508,20 @@ def main():
     netlist = work / "input_netlist.v"
     chain_file = work / "input_chains.txt"
 
-    chains = read_chains(chain_file)
+    protocol, chains = read_chains(chain_file)
+    period_ns, input_ns = check_protocol(protocol)
+    module = re.search(r"^module\s+(\w+)", netlist.read_text(), re.M)
+    if not module or protocol["design"] != [module.group(1)]:
+        fail(f"the chain file is for {' '.join(protocol['design'])}, the netlist for {module.group(1) if module else 'nothing'}")
     instances, order = read_netlist(netlist)
     scan_registers, unscanned = check_netlist(chains, instances, order)
-    shift_cycles, loads, reset_count, tck_cycles = write_data(chains, scan_registers, work / "scan_sim_data.txt", args.seed)
+    shift_cycles, loads, reset_count, tck_cycles = write_data(chains, scan_registers, work / "scan_sim_data.txt",
+                                                              args.seed, period_ns, input_ns)
     flops = sum(chain["length"] for chain in chains)
     print(f"{NAME}: {len(chains)} chains, {flops} registers on them, {unscanned} off them, "
           f"{reset_count} with an asynchronous reset, shift cycles {shift_cycles}")
 
-    binary, build_time = build_model(netlist, instances, scan_registers, ROOT / "build/scan_sim/models",
+    binary, build_time = build_model(netlist, instances, scan_registers, (ROOT / args.models).resolve(),
                                      args.liberty, args.threads, args.build_timeout)
     print(f"{NAME}: model {binary} (built in {build_time:.0f} s)" if build_time else f"{NAME}: model {binary} (cached)")
 
@@ -396,9 +554,12 @@ def main():
     figures = (f"chains {len(chains)}, flops shifted {flops}, mismatches {mismatches} "
                f"(flush, {loads} loads read back by name, reset capture of {reset_count} registers; "
                f"{tck_cycles} TCK cycles, run {run_time:.0f} s, total {time.time() - start:.0f} s)")
+    cycles_wrong = [f"chain {chain} shifts in {measured} cycles, the chain file gives {declared}"
+                    for chain, _, declared, measured, count in flush_lines
+                    if int(count) and int(measured) >= 0 and measured != declared]
     if mismatches:
-        fail(figures)
-    print(f"PASS {NAME} {figures}")
+        fail("; ".join([figures] + cycles_wrong))
+    print(f"PASS {NAME} {figures}, protocol as the testbench applies it")
 
 
 if __name__ == "__main__":

@@ -22,12 +22,12 @@ gds = "build/regent_sfe/8_final.gds"
 # workload, and scripts/check_ir_second.py holds the BIST run to the same
 # drop. The sources are the supply taps that flow/pdn.tcl places and writes
 # to build/regent_sfe/power_sources.toml: five per rail on TopMetal2 along
-# the north and south edges.
+# the north and south edges, each at its stub's end on the die edge.
 [power]
 workload = "$power_workload"
 mode = "$power_mode"
-sources.VDD = [["TopMetal2", 254.830, 1231.240], ["TopMetal2", 1153.200, 1231.240], ["TopMetal2", 2051.560, 1231.240], ["TopMetal2", 704.010, 34.240], ["TopMetal2", 1602.380, 34.240]]
-sources.VSS = [["TopMetal2", 704.010, 1247.240], ["TopMetal2", 1602.380, 1247.240], ["TopMetal2", 254.830, 50.240], ["TopMetal2", 1153.200, 50.240], ["TopMetal2", 2051.560, 50.240]]
+sources.VDD = [["TopMetal2", 254.160, 1273.640], ["TopMetal2", 1149.840, 1273.640], ["TopMetal2", 2045.520, 1273.640], ["TopMetal2", 702.000, 4.000], ["TopMetal2", 1597.680, 4.000]]
+sources.VSS = [["TopMetal2", 702.000, 1273.640], ["TopMetal2", 1597.680, 1273.640], ["TopMetal2", 254.160, 4.000], ["TopMetal2", 1149.840, 4.000], ["TopMetal2", 2045.520, 4.000]]
 
 # MACROS
 # The kit's SRAM models serve the bench, gate simulation and mutants

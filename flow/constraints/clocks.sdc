@@ -26,6 +26,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# CLOCK TRANSITION
+# Sign-off holds clock pins to 150 ps at the typical corner. At equal load
+# the slow library's buffers switch 1.54 to 1.64 times as slowly, and slow
+# extraction is 12% heavier, so that edge is 0.28 ns at slow. The limit holds
+# every pin of the clock network in every mode.
+set_max_transition -clock_path 0.28 [all_clocks]
+
 # BOUNDARY
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

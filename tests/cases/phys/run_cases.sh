@@ -65,8 +65,16 @@ expect_fail ir_second_peak 'ir_second .* draws .* more than' python3 scripts/che
   --compare $CASES/low_power.json
 
 # CLOCK SLEW
-expect_fail clock_slew_limit 'clock_slew worst clock slew .* over the limit' python3 scripts/check_clock_slew.py --odb $BUILD/8_final.odb \
-  --spef $BUILD/8_final_slow.spef --constraints tests/cases/phys/clock_limit --out $CASES/clock_slew
+expect_fail clock_slew_limit 'clock_slew [0-9]+ clock pins over the limit of 0.050 ns' python3 scripts/check_clock_slew.py \
+  --odb $BUILD/8_final.odb --spef-prefix $BUILD/8_final_ --sdc flow/constraints/regent_sfe.sdc \
+  tests/cases/phys/clock_limit/limit.sdc --out $CASES/clock_slew_limit
+rm -f $CASES/clock_slew_weak_buffer.odb $CASES/clock_slew_weak_buffer.txt
+derive env CASE_IN=$BUILD/8_final.odb CASE_OUT=$CASES/clock_slew_weak_buffer.odb CASE_PIN=$CASES/clock_slew_weak_buffer.txt \
+  openroad -no_init -exit tests/cases/phys/clock_slew_weak_buffer.tcl
+test -s $CASES/clock_slew_weak_buffer.txt || { echo "FAIL phys_cases no weak clock buffer case"; exit 1; }
+expect_fail clock_slew_weak_buffer "clock_slew [0-9]+ clock pins over the limit .*, driven by $(cat $CASES/clock_slew_weak_buffer.txt)\$" \
+  python3 scripts/check_clock_slew.py --odb $CASES/clock_slew_weak_buffer.odb --spef-prefix $BUILD/8_final_ \
+  --out $CASES/clock_slew_weak_buffer
 
 if [[ $failures -ne 0 ]]; then
   echo "FAIL phys_cases $failures bad inputs not rejected"

@@ -32,6 +32,47 @@ def swap(arguments):
     print(f"chain {arguments.chain}: {first_rest.split()[0]} and {second_rest.split()[0]} swapped")
 
 
+# One chain's shift cycle count one too high in the chain file
+def cycles(arguments):
+    lines = Path(arguments.chains).read_text().splitlines()
+    for index, line in enumerate(lines):
+        match = re.fullmatch(r"(chain (\d+) .* cycles )(\d+)", line)
+        if match and int(match.group(2)) == arguments.chain:
+            lines[index] = f"{match.group(1)}{int(match.group(3)) + 1}"
+            Path(arguments.output).write_text("\n".join(lines) + "\n")
+            print(f"chain {arguments.chain}: {match.group(3)} shift cycles given as {int(match.group(3)) + 1}")
+            return
+    sys.exit(f"chain {arguments.chain} not found")
+
+
+# The test mode instruction of the protocol replaced by another TAP code
+def protocol(arguments):
+    text = Path(arguments.chains).read_text()
+    text, count = re.subn(r"^test_mode instruction [01]+ ", f"test_mode instruction {arguments.instruction} ", text, flags=re.M)
+    if count != 1:
+        sys.exit("no test_mode record")
+    Path(arguments.output).write_text(text)
+    print(f"test mode instruction given as {arguments.instruction}")
+
+
+# The first lockup latch moved one register down its chain, with its
+# position and clock changed to match, so the file stays consistent
+def lockup(arguments):
+    lines = Path(arguments.chains).read_text().splitlines()
+    for index, line in enumerate(lines):
+        match = re.fullmatch(r"  lockup (\S+) after (\d+) \S+", line)
+        if match:
+            following = re.fullmatch(r"  (\d+) (\S+) (\S+) (rise|fall)", lines[index + 1])
+            if not following:
+                sys.exit(f"lockup {match.group(1)} is not followed by a register")
+            lines[index] = lines[index + 1]
+            lines[index + 1] = f"  lockup {match.group(1)} after {following.group(1)} {following.group(3)}"
+            Path(arguments.output).write_text("\n".join(lines) + "\n")
+            print(f"lockup {match.group(1)} moved behind {following.group(2)}")
+            return
+    sys.exit("no lockup latch in the chain file")
+
+
 def tie_pin(arguments, pin, value, wanted=None):
     lines = Path(arguments.chains).read_text().splitlines()
     cells = cell_lines(lines, arguments.chain)
@@ -71,6 +112,20 @@ swap_parser.add_argument("output")
 swap_parser.add_argument("--chain", type=int, default=3)
 swap_parser.add_argument("--position", type=int, default=400)
 swap_parser.set_defaults(action=swap)
+cycles_parser = commands.add_parser("cycles")
+cycles_parser.add_argument("chains")
+cycles_parser.add_argument("output")
+cycles_parser.add_argument("--chain", type=int, default=2)
+cycles_parser.set_defaults(action=cycles)
+protocol_parser = commands.add_parser("protocol")
+protocol_parser.add_argument("chains")
+protocol_parser.add_argument("output")
+protocol_parser.add_argument("--instruction", default="1001")
+protocol_parser.set_defaults(action=protocol)
+lockup_parser = commands.add_parser("lockup")
+lockup_parser.add_argument("chains")
+lockup_parser.add_argument("output")
+lockup_parser.set_defaults(action=lockup)
 cut_parser = commands.add_parser("cut")
 cut_parser.add_argument("netlist")
 cut_parser.add_argument("chains")

@@ -1,5 +1,5 @@
-# The SDC cut off in its last lines, among the output loads
-set path [lindex $argv 0]/regent_sfe.sdc
+# The functional SDC cut off in its last lines, among the output loads
+set path [lindex $argv 0]/regent_sfe_func.sdc
 set channel [open $path]
 set text [read $channel]
 close $channel
