@@ -220,100 +220,12 @@ test mode its registers are part of the scan chains.
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``tms`` and
-``tdi`` are taken at the rising edge of ``tck``, and ``tdo`` changes at the
-falling edge. ``tdo_en`` is 1 while the controller is in Shift-IR or
-Shift-DR and changes together with ``tdo``. Registers shift least
-significant bit first. The instruction register captures 0101, and
-Test-Logic-Reset selects IDCODE. The block has no boundary register, and
-every code not listed selects BYPASS.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Code
-     - Instruction
-     - Length
-     - Capture-DR loads
-     - Update-DR does
-   * - 0010
-     - IDCODE
-     - 32
-     - 0x15FE0001
-     - nothing
-   * - 1000
-     - SCAN_CTRL
-     - 1
-     - test mode
-     - sets test mode
-   * - 1001
-     - BIST_CTRL
-     - 1
-     - the request level
-     - sets the request level
-   * - 1010
-     - BIST_STATUS
-     - 141
-     - the status below
-     - nothing
-   * - 1111
-     - BYPASS
-     - 1
-     - 0
-     - nothing
-
-Test mode and the request level are reset by ``trst_n`` and by nothing else
-in ``func``. Test mode switches the clock muxes to ``tck`` only while
-``scan_en`` is also 1.
-
-.. list-table:: BIST_STATUS (bit 0 leaves ``tdo`` first)
-   :header-rows: 1
-
-   * - Bits
-     - Field
-   * - 0
-     - done
-   * - 1 + m
-     - fail of macro m, for m = 0 to 13
-   * - 15 + 9m to 23 + 9m
-     - first failing address of macro m, address bit a in bit 15 + 9m + a,
-       unused upper bits 0
-
-.. list-table:: Macro numbers
-   :header-rows: 1
-
-   * - m
-     - Instance
-     - Address bits
-   * - 0 to 7
-     - ``u_ref0`` to ``u_ref7``
-     - 9
-   * - 8 to 11
-     - ``u_gram_a0``, ``u_gram_a1``, ``u_gram_b0``, ``u_gram_b1``
-     - 6
-   * - 12, 13
-     - ``u_spec0``, ``u_spec1``
-     - 8
-
-Done is 1 from the end of a completed run for as long as BIST_CTRL stays 1.
-It is 0 during a run, after an abort and after any reset. The fail bits and
-addresses are cleared when a run starts and by a core reset, and otherwise
-hold. A macro without a mismatch reads fail 0 and address 0. The status
-crosses from the core clock and is stable only while done is 1, so a capture
-is valid only when its own done bit is 1.
-
-A diagnosis goes as follows:
-
-1. Load BIST_CTRL with 1. The request is granted at the next packet and
-   pixel boundary, as the specification describes (BIST access).
-2. Read BIST_STATUS until done is 1, and take the fail bits and addresses
-   from that same capture.
-3. Load BIST_CTRL with 0. Ingest opens again, and results report an invalid
-   configuration until REFERENCE, PARAMS and GRAM packets have been taken.
-
-The diagnosis time of the specification (Memory BIST) assumes that the
-sender finishes any packet in progress and that ``res_tready`` does not hold
-back the last results, because the grant waits for both.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and has no
+boundary register. Its instructions, the length, capture value, update and
+reset of each data register, the bit order at ``tdo``, the BIST_STATUS
+layout, the BIST run at the TAP and what a run leaves in the macros are
+given in the test register map (doc/test_registers.rst), which is delivered
+with the block.
 
 Scan
 ----

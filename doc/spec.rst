@@ -6,7 +6,7 @@ detector. For every scan position it receives one 256-bin spectrum of 16-bit
 counts and fits it by nonnegative least squares to up to 16 reference
 components (element line families, escape peaks and background). The fit is a
 projected-gradient iteration against a Gram matrix that the host computes and
-loads. The block is a flat hard macro in IHP SG13G2 with about 32,000 standard
+loads. The block is a flat hard macro in IHP SG13G2 with about 55,000 standard
 cells and 14 SRAM macros, closed at 120 MHz at the slow corner, with full scan,
 an IEEE 1149.1 TAP and March C- memory BIST.
 
@@ -62,6 +62,156 @@ synthesis. Any other count changes the memory list (at 6 lanes a bank holds
 768 words, and at 10 a Gram set still delivers only 8 entries a cycle), so we
 leave 8 only if the trial synthesis is far from 32,000 cells. The trial count
 and the decision are recorded in runs/.
+
+Size
+----
+
+After routing the block holds 55,163 standard cells with 955,147 um2 of cell
+area, besides the 14 macros and the fill (run r08). We plan with this figure,
+which replaces the first estimate of about 32,000 cells. That estimate is close
+to an area mapping of the RTL (33,758 cells), which does not meet the clock.
+The delay mapping that does came to 47,679 cells without buffers and ties in
+the trial synthesis (runs/r01), and the flow adds about 11,300 cells more.
+
+Of the 55,163 cells, 43,869 (798,073 um2) implement the RTL, with 7,057
+registers, 76 clock gates and the two clock muxes. The other 11,294 cells
+(157,074 um2) are added by the flow for fanout, slew and load repair, hold,
+the clock trees, scan, ties, antenna diodes and port buffers. A lane takes
+about 3,170 cells and 47,900 um2, and the update unit 7,990 cells and
+158,300 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Registers
+     - Area (um2)
+   * - Ingest
+     - 513
+     - 123
+     - 11,149
+   * - Lanes 0 to 7
+     - 25,346
+     - 2,697
+     - 383,111
+   * - Update
+     - 7,990
+     - 1,500
+     - 158,296
+   * - Reconstruction
+     - 2,915
+     - 177
+     - 38,128
+   * - Sequencer
+     - 392
+     - 118
+     - 9,785
+   * - Engine memory ports
+     - 401
+     - 136
+     - 11,095
+   * - Packer
+     - 1,479
+     - 378
+     - 34,628
+   * - Event bus, three stages
+     - 434
+     - 216
+     - 15,956
+   * - TAP
+     - 703
+     - 171
+     - 15,497
+   * - BIST controller and March sequencers
+     - 1,373
+     - 410
+     - 34,421
+   * - BIST collars
+     - 1,822
+     - 710
+     - 56,871
+   * - SRAM DOUT registers
+     - 416
+     - 416
+     - 26,423
+   * - Clock gates, clock muxes, reset synchronizers, top level
+     - 85
+     - 5
+     - 2,714
+   * - Scan lockup latches and scan port buffers
+     - 18
+     - 0
+     - 290
+   * - Repair buffers from timing-driven placement (place*)
+     - 4,303
+     - 0
+     - 34,631
+   * - Repair buffers for fanout (fanout*)
+     - 1,340
+     - 0
+     - 9,756
+   * - Repair buffers for wire length, slew and load
+     - 432
+     - 0
+     - 6,824
+   * - Hold delay cells
+     - 2,284
+     - 0
+     - 37,297
+   * - Clock tree buffers
+     - 1,918
+     - 0
+     - 58,391
+   * - Clock tree dummy loads
+     - 268
+     - 0
+     - 3,302
+   * - Tie cells
+     - 320
+     - 0
+     - 2,322
+   * - Antenna diodes
+     - 189
+     - 0
+     - 1,029
+   * - Port buffers
+     - 222
+     - 0
+     - 3,231
+   * - Total
+     - 55,163
+     - 7,057
+     - 955,147
+
+The table is printed by ``scripts/size_breakdown.py --rst`` from the routed
+database. Every register is a scan flop, and the 102,434 um2 that the scan
+flops take over plain flops of the same drive are included in the rows of
+their units. A register is counted in the unit whose RTL drives it. Its
+netlist name can be that of a port which reads it, so the script follows the
+name through the RTL's port connections. Synthesis gives the combinational
+cells no hierarchical name, so each takes the unit of the nearest register or
+clock gate that it feeds (41,253 cells), or else of the register that feeds
+it (4,054 cells). Repair buffers and delay cells are listed by cause, and fill
+cells are not counted.
+
+Two limits account for a large share of the added cells:
+
+* The kit's Liberty limits fanout to 8, and sign-off holds the same limit. Of
+  the 6,075 repair buffers, 1,256 drive only scan-enable pins and 921 only
+  reset pins.
+* Hold is repaired with delay cells. Of the 2,284 delay cells, 1,172 serve
+  only the scan shift paths, 850 the macro inputs (budgeted at about 2,500
+  under Memories and their budgets) and 262 the functional registers and
+  output ports.
+
+The synthesized netlist holds 89,740 standard cells, which sign-off records
+as ``synth_cells``. Of these, 45,869 are buffers: 45,861 that ABC returns
+with the mapped logic (flow/abc.script buffers and sizes after mapping) and 8
+between the tie cell and the ``scan_out`` ports. The floorplan removes all of
+them before it sizes the die (flow/floorplan.tcl), so 43,871 cells reach
+placement, and the synthesized count is not the size of the block. Sign-off's
+size check counts the 43,869 cells other than buffers and ties.
 
 Number formats
 --------------
@@ -457,10 +607,14 @@ a ``sfe_clock_mux`` (``u_core_clock_mux``, ``u_bus_clock_mux``) that selects
 common enable sit behind ``sfe_clock_gate`` (sg13g2_slgcp_1), whose test
 enable is ``scan_en``. The tester holds every clock low while ``scan_en``
 changes, so the muxes cannot glitch. TDO changes on the falling edge of TCK.
-In shift and capture both muxes pass ``tck``, so the flow brings the bus
-tree's latency below its mux to the core tree's (flow/bus_clock.tcl): the
-event bus registers then stand at the mean of the port budgets in those
-modes too.
+In shift both muxes pass ``tck`` and every port budget counts from the mean
+``tck`` arrival, so the flow brings the bus tree's latency below its mux to
+the core tree's (flow/bus_clock.tcl), and the event bus registers stand at
+the mean of the port budgets in shift too. In capture ``scan_en`` is 0, so
+each mux passes its own domain's clock and each domain captures on its own
+clock (Modes). The bus ports are then timed from the bus clock's own mean
+arrival, as in ``func``, and the bus tree's latency does not enter their
+budgets.
 
 The only crossings are between ``tck`` and ``core_clk``:
 

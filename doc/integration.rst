@@ -1,0 +1,342 @@
+Regent-SFE integration notes
+============================
+
+Regent-SFE is a hard block of 2,299.68 x 1,277.64 um in IHP SG13G2, with
+its core 30.24 um inside the outline on every side. It has 241 signal pins
+in three clock domains and one supply pair, ``VDD`` and ``VSS``, taken in
+at ten TopMetal2 taps. The views that go to the chip are listed in the
+hand-off views note (doc/handoff.rst), the ports and protocols in the
+interface description and the test access in the test register map
+(doc/test_registers.rst). Every figure below is from run r08, the routed
+database that the README reports. That database is not signed off: the
+electrical group is open (signoff/pending).
+
+Pins
+----
+
+The edges follow the data flow of the chip: spectra come from the
+histogrammer on the north, the event bus comes from the pulse-processor
+array on the west and leaves with the results for the readout serializer on
+the east, and the test ports face the south. Each pin is a 0.24 x 0.8 um
+shape at the outline, on the metal that runs across its edge (Metal4 is
+vertical and Metal3 horizontal in the kit), at a pitch of 4 tracks on the
+north and south edges and 3 on the east and west (flow/setup.tcl,
+``floorplan(pin_groups)``). flow/floorplan.tcl centres the north and south
+groups on the die's x centre and the east and west groups on its y centre,
+which is the corridor between the Gram rows where the event bus crosses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer, pitch
+     - Ports, in order
+     - Span (um, run r08)
+     - Logic behind the pins (placement of run r08, um)
+   * - north
+     - Metal4, 1.92 um
+     - ``spec_tdata[0:15]``, ``spec_tvalid``, ``spec_tlast``, ``core_clk``,
+       ``core_rst_n``, ``spec_tready``, ``spec_tdata[16:31]``
+     - x 1,115.52 to 1,184.64
+     - ingest (x 1,111 to 1,276) in the pin channel between ``u_spec0`` and
+       ``u_spec1``, the core clock mux at (1143, 654) and the core reset
+       synchronizer at (1054, 612)
+   * - east
+     - Metal3, 1.26 um
+     - ``evt_out[0:71]``, ``res_tdata[0:31]``, ``res_tvalid``,
+       ``res_tlast``, ``res_tready``
+     - y 572.04 to 705.60
+     - the bus exit registers (x 2,205 to 2,220) and the packer (x 1,377 to
+       2,253)
+   * - west
+     - Metal3, 1.26 um
+     - ``evt_in[0:35]``, ``bus_rst_n``, ``bus_clk``, ``evt_in[36:71]``
+     - y 592.62 to 684.60
+     - the bus entry registers (x 54 to 132) and the bus reset
+       synchronizer (80, 605). ``bus_clk`` runs to its mux at the die's
+       centre (1172, 605)
+   * - south
+     - Metal4, 1.92 um
+     - ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``,
+       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x 1,128.96 to 1,171.20
+     - the scan port buffers at the pins, and the TAP in the south band
+       (x 120 to 576, y 355 to 491)
+
+Supply
+------
+
+The grid has Metal1 followpins, Metal5 straps over each SRAM (3 um on a
+24 um pitch, joining the macros' Metal4 supply pins, with ``VDDARRAY!`` on
+``VDD``), TopMetal1 straps running north-south (3 um wide in VDD and VSS
+pairs, 35.97 um pitch in run r08) and TopMetal2 straps running east-west
+(8 um wide with 8 um between the pair, 99.43 um pitch), all from
+flow/pdn.tcl. Supply enters only at the taps below, which are the sources
+of sign-off's static drop analysis.
+
+.. list-table:: Supply taps, 8 x 8 um on TopMetal2 (run r08, regent_sfe.lef and 8_final.def)
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - Tap centres x (um)
+     - y (um)
+     - Strap (y, um)
+   * - ``VSS``
+     - north
+     - 702.00, 1,597.68
+     - 1,243.40
+     - 1,239.40 to 1,247.40, outermost
+   * - ``VDD``
+     - north
+     - 254.16, 1,149.84, 2,045.52
+     - 1,227.40
+     - 1,223.40 to 1,231.40, second
+   * - ``VDD``
+     - south
+     - 702.00, 1,597.68
+     - 34.24
+     - 30.24 to 38.24, outermost
+   * - ``VSS``
+     - south
+     - 254.16, 1,149.84, 2,045.52
+     - 50.24
+     - 46.24 to 54.24, second
+
+The chip grid must feed every tap as an ideal source, because that is how
+the drop figures below were made. TopMetal2 is the top metal of the stack
+and the abstract obstructs every layer over the outline, so a tap can be
+reached only by a TopMetal2 line that crosses the edge into it. That works
+for the four taps on the outermost straps (``VSS`` north, ``VDD`` south).
+The other six lie on the second strap, 8 um behind the outermost strap of
+the other rail, which runs the full core width, so a TopMetal2 line from the
+edge would short to it. In the layout of run r08 they can be reached on
+TopMetal1 under the outer strap, between two of the block's TopMetal1 strap
+pairs (27 um apart, the nearest gap within 5 um of each tap), with TopVia2
+onto the second strap beside the tap. The abstract obstructs that path, so
+the chip would have to place it against the block's GDS and check it there.
+Fed from the strap ends at the west and east core edges instead, a tap lies
+218 to 224 um away on an 8 um strap, about 0.4 ohm at 0.0145 ohm per square
+(the technology LEF), and the middle tap about 1.6 ohm away, none of which
+the sign-off analysis contains. We count this as open. With the strap order
+of flow/pdn.tcl, the specification's alternation of ``VDD`` and ``VSS`` taps
+along each edge cannot put every tap on an outermost strap, so the tap
+placement has to change.
+
+Peak draw and static drop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is computed at the typical corner (1.2 V, 25 C) from the switching
+activity of a testbench run without cell delays. Peak draw is the larger
+of the two workloads of the specification (Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Workload
+     - Power (mW)
+     - Drop VDD, VSS
+     - At 1.25 times the power
+     - Source (run r08)
+   * - fitting
+     - ``test=workload``, mode ``func``: pixels at the 96-iteration cap and
+       then at 64, with the input never starved and one reference reload
+     - 64.28
+     - 0.26% (3.07 mV), 0.85% (10.26 mV)
+     - 0.32%, 1.07%
+     - sign-off report, power and ir
+   * - BIST
+     - ``test=bist_power``, mode ``bist``: all-macro BIST with the event
+       bus at full random traffic
+     - 62.48
+     - 0.28% (3.41 mV), 0.84% (10.10 mV)
+     - 0.36%, 1.05%
+     - own check ``ir_second``
+
+The peak is the fitting run, 64.28 mW, or 53.6 mA per rail, and 67.0 mA at
+1.25 times. Of the specification's 2% per rail at 1.25 times peak draw the
+block uses 1.07% on ``VSS`` and 0.36% on ``VDD``, with every tap held at the
+ideal supply. The chip's own drop up to the taps adds to these, so for 2% at
+the block's cells it must stay within 0.93% (11.2 mV) on ``VSS`` and 1.64%
+(19.7 mV) on ``VDD`` at 80.3 mW. The worst ``VSS`` point is at a clock
+buffer near (1744, 734) um.
+
+Clocks
+------
+
+The timing models give each clock's insertion delay from an ideal edge at
+the pin (``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge at
+the registers). The spread within a clock is the block's own skew, and for
+``core_clk`` it includes the macros, which are clocked 0.5 ns ahead of the
+registers (flow/macro_clock.tcl).
+
+.. list-table:: Insertion delay in ns (run r08, regent_sfe_slow.lib and regent_sfe_fast.lib)
+   :header-rows: 1
+
+   * - Clock
+     - Slow, min to max
+     - Fast, min to max
+     - Mean at the registers, slow and fast
+     - Reference register in the SDC
+   * - ``core_clk``
+     - 1.979 to 3.020
+     - 0.850 to 1.338
+     - 2.851, 1.194
+     - ``u_collar_gram_a1.dout_q[59]``
+   * - ``bus_clk``
+     - 2.324 to 2.786
+     - 1.068 to 1.273
+     - 2.836, 1.217
+     - ``u_event_bus.entry_q[13]``
+   * - ``tck``, rising-edge registers
+     - 2.294 to 2.348
+     - 1.023 to 1.059
+     - 2.603, 1.128
+     - ``u_tap.dr_q[120]``
+   * - ``tck``, ``tdo`` and ``tdo_en`` after the falling edge
+     - 2.536 to 2.573
+     - 1.120 to 1.147
+     -
+     -
+
+The means are sign-off's clock arrival figures for ``func`` (run r08). They
+start at the SDC's ``sg13g2_buf_4`` that drives the clock port, so they
+include that buffer and the port net, which the chip replaces with its own
+driver. Every port budget of the interface description counts from the mean
+arrival at the registers of its clock, and the SDC writes that mean as the
+clock pin of the reference register. The chip must balance the clock of each
+neighbour register against the block's clock pin with that mean, less the
+SDC's driver, as the pin's insertion delay, not the minimum or the
+maximum. Whatever skew remains between the two comes out of the budget of
+the interface (3.3, 4.2, 5.0 or 16 ns). The timing arcs of the models
+already contain the insertion delay, so a chip timing run with them needs
+no further latency on the block.
+
+The ``bus_clk`` figures include the buffers that the flow places behind the
+bus clock mux so that the bus registers match the core registers in scan
+shift (flow/bus_clock.tcl, 8 buffers, 0.79 ns at slow on the placed tree of
+run r08). They delay ``bus_clk`` in every mode, and both bus neighbours
+balance against that.
+
+Resets
+------
+
+The core and bus resets are sampled by three plain flops of their domain's
+``sfe_reset_sync`` (rtl/sfe_reset_sync.sv). Assertion is synchronous, so
+these resets act only while their clock runs. ``trst_n`` is asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - While it is low
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - ``core_clk`` runs
+   * - ``bus_rst_n``
+     - 4 ``bus_clk`` cycles
+     - ``bus_clk`` runs
+   * - ``trst_n``
+     - 40 ns
+     - ``tms`` is 1 when it rises
+
+The specification (Resets) derives these lengths and gives what each reset
+does alone, and the interface description (Resets at the ports) the cycle at
+which the ports close and open.
+
+* The resets are independent. They can be applied in any order or
+  together, and each acts only in its own domain.
+* All three are applied at power-up. ``trst_n`` is the only reset of the
+  test-mode register, which powers up unknown and, while it is 1, bypasses
+  the reset synchronizers and lets ``scan_en`` switch the clock muxes to
+  ``tck``. A chip that does not use the block's TAP ties ``trst_n`` low.
+* ``scan_en`` is 0 in every use but scan shift, and ``scan_in`` is then
+  unused.
+* In test mode the core and bus resets bypass their synchronizers and act
+  asynchronously, which the scan protocol uses (doc/scan.rst).
+
+Streams and event bus
+---------------------
+
+The event bus passes 72 bits from ``evt_in`` on the west edge to
+``evt_out`` on the east edge through three registers on ``bus_clk``: a word
+at ``evt_in`` at edge n is taken by the east neighbour at edge n + 3, in
+modes ``func`` and ``bist``. Both neighbours count on exactly that latency,
+so both must run on the same ``bus_clk`` as the block, with 5.0 ns each side
+of the 10 ns period counted from the bus registers' mean arrival. The bus
+never looks at the data, and the core clock, the core reset and ``trst_n``
+do not reach it. While ``bus_rst_n`` is applied ``evt_out`` is 0. In the
+test modes the bus registers are part of scan chain 0, and the latency holds
+only in ``func`` and ``bist``.
+
+The spectrum stream (north, the block is the slave) and the result stream
+(east, the block is the master) are 32-bit AXI4-Stream on ``core_clk``, with
+3.3 and 4.2 ns budgets. Their packets are given in the specification
+(Packets) and their behaviour at the pins in the interface description. Two
+rules bind the neighbours:
+
+* After every core reset, power-up included, the histogrammer sends a NULL
+  packet (header 0x00 with ``tlast``) before the first packet that it wants
+  taken. Ingest drops every beat through the first ``tlast`` after the
+  reset, so the NULL packet ends whatever packet the reset cut.
+* A result packet cut by a core reset ends without ``tlast``. The result
+  receiver must be reset with the block and drop the partial packet, since
+  the block sends no marker.
+
+After a memory BIST run the references, parameters and Gram sets must be
+loaded again (test register map, Contents after a run).
+
+Obstructions and edges
+----------------------
+
+The abstract (regent_sfe.lef, ``write_abstract_lef -bloat_occupied_layers``)
+obstructs Metal1 to TopMetal2 over the whole outline, so no layer is left for
+chip routing over the block, and the chip reaches it only at the pins and
+taps. In the layout itself TopMetal1 and TopMetal2 carry only the grid,
+about a sixth of their area, and signals run on Metal2 to Metal5 (run r08
+sign-off report: no signal wire on TopMetal1 or TopMetal2). The free
+TopMetal2 between the strap pairs is not offered, because the abstract does
+not show it.
+
+The 30.24 um margin between the outline and the core holds no cells, the
+grid reaches at most 0.63 um into it, and it carries the signal routes
+between the pins and the core on Metal2 to Metal5. The block needs no
+keep-out beyond its outline: the abstract's obstruction reaches the outline
+on every layer, and the chip's router keeps its own spacing to it. The pins
+need room outside each edge for their escape, 107 pins in 133.56 um on
+Metal3 on the east edge being the densest.
+
+Not covered, and estimates
+--------------------------
+
+What the views do not carry, besides the caveats of the hand-off views note:
+
+* The timing models cover ``func`` only. Scan shift, capture and BIST must
+  be timed at the chip with the netlist, the SPEF and the block's mode
+  constraints.
+* There is no power view or current model. The chip's drop analysis has the
+  figures above and the tap positions only.
+* The GDS has no metal fill, so the chip's fill must cover the block.
+* The block's TAP has no boundary register. Chip boundary scan and the way
+  the chip reaches this TAP are the chip's.
+* The IDCODE manufacturer field is 0 and fixed in the layout (test register
+  map, IDCODE).
+* Six of the ten taps can be reached only through the obstructed area
+  (Supply).
+
+Figures that rest on estimates:
+
+* Power comes from zero-delay activity, so glitch power is left out, and
+  from the macros' Liberty power tables. Those give 12.7 mW for all 14
+  macros in the BIST run and 2.4 mW in the fitting run (run r08), against
+  the datasheets' 57 mW in BIST on which the specification planned. If the
+  datasheets hold, the BIST run draws about 107 mW and is the peak.
+* The drop is static, with ideal sources at the taps. Sign-off placed its
+  sources on the same straps from the coordinates in
+  signoff/regent_sfe.toml, which are those of an earlier floorplan and lie
+  up to 6.04 um from the taps of run r08 along the strap.
+* The corner parasitics, and with them the insertion delays, scale the
+  nominal extraction's capacitance (hand-off views note, Parasitics).
+* The fast model mixes the cells at -40 C with the SRAMs at -55 C.
