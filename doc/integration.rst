@@ -74,54 +74,48 @@ pairs, 35.97 um pitch in run r08) and TopMetal2 straps running east-west
 flow/pdn.tcl. Supply enters only at the taps below, which are the sources
 of sign-off's static drop analysis.
 
-.. list-table:: Supply taps, 8 x 8 um on TopMetal2 (run r08, regent_sfe.lef and 8_final.def)
+Each tap is a TopMetal2 stub, 8 um wide, from its rail's outermost strap
+to the die edge, where the chip's TopMetal2 grid meets it. On each edge
+one rail's strap lies outside the other's, so that strap is cut where the
+other rail's stub crosses it, 5 um clear of the stub on each side, with
+its TopVia2 under the gap. TopMetal2 is the top metal and the abstract
+obstructs every layer over the outline, so the stubs are the only entry.
+
+.. list-table:: Supply taps, TopMetal2 stubs 8 um wide (run r09, power_sources.toml)
    :header-rows: 1
 
    * - Rail
      - Edge
      - Tap centres x (um)
-     - y (um)
-     - Strap (y, um)
+     - Stub y (um)
+     - Strap fed (y, um)
    * - ``VSS``
      - north
      - 702.00, 1,597.68
-     - 1,243.40
+     - 1,239.40 to 1,277.64
      - 1,239.40 to 1,247.40, outermost
    * - ``VDD``
      - north
      - 254.16, 1,149.84, 2,045.52
-     - 1,227.40
-     - 1,223.40 to 1,231.40, second
+     - 1,223.40 to 1,277.64
+     - 1,223.40 to 1,231.40, crossing the cut ``VSS`` strap
    * - ``VDD``
      - south
      - 702.00, 1,597.68
-     - 34.24
+     - 0 to 38.24
      - 30.24 to 38.24, outermost
    * - ``VSS``
      - south
      - 254.16, 1,149.84, 2,045.52
-     - 50.24
-     - 46.24 to 54.24, second
+     - 0 to 54.24
+     - 46.24 to 54.24, crossing the cut ``VDD`` strap
 
-The chip grid must feed every tap as an ideal source, because that is how
-the drop figures below were made. TopMetal2 is the top metal of the stack
-and the abstract obstructs every layer over the outline, so a tap can be
-reached only by a TopMetal2 line that crosses the edge into it. That works
-for the four taps on the outermost straps (``VSS`` north, ``VDD`` south).
-The other six lie on the second strap, 8 um behind the outermost strap of
-the other rail, which runs the full core width, so a TopMetal2 line from the
-edge would short to it. In the layout of run r08 they can be reached on
-TopMetal1 under the outer strap, between two of the block's TopMetal1 strap
-pairs (27 um apart, the nearest gap within 5 um of each tap), with TopVia2
-onto the second strap beside the tap. The abstract obstructs that path, so
-the chip would have to place it against the block's GDS and check it there.
-Fed from the strap ends at the west and east core edges instead, a tap lies
-218 to 224 um away on an 8 um strap, about 0.4 ohm at 0.0145 ohm per square
-(the technology LEF), and the middle tap about 1.6 ohm away, none of which
-the sign-off analysis contains. We count this as open. With the strap order
-of flow/pdn.tcl, the specification's alternation of ``VDD`` and ``VSS`` taps
-along each edge cannot put every tap on an outermost strap, so the tap
-placement has to change.
+The chip grid must feed every tap at the die edge. Sign-off's static drop
+analysis takes the point 4 um inside the edge on each stub as an ideal
+source, so the chip's own drop up to the edge adds to the figures below.
+In run r08 the taps were pads on the straps, and six of them lay behind
+the other rail's outermost strap, out of reach of a TopMetal2 line from
+outside. flow/pdn.tcl has placed the stubs since run r09.
 
 Peak draw and static drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,8 +308,15 @@ Not covered, and estimates
 What the views do not carry, besides the caveats of the hand-off views note:
 
 * The timing models cover ``func`` only. Scan shift, capture and BIST must
-  be timed at the chip with the netlist, the SPEF and the block's mode
-  constraints.
+  be timed at the chip with the block flat (``regent_sfe.v`` and the corner
+  SPEF), with the chip's mode constraints and the block's
+  ``regent_sfe_<mode>.sdc`` applied under the block's instance path. That
+  file carries the case analysis on ``scan_en`` and on the test-mode
+  register, which SCAN_CTRL sets inside the block and no chip port can fix.
+  In shift every block port is budgeted against ``tck`` with 16 ns input and
+  output delays, which the chip's paths between its scan pads and
+  ``scan_in`` and ``scan_out`` must fit. In capture and BIST the port
+  budgets are those of ``func``.
 * There is no power view or current model. The chip's drop analysis has the
   figures above and the tap positions only.
 * The GDS has no metal fill, so the chip's fill must cover the block.
@@ -323,8 +324,6 @@ What the views do not carry, besides the caveats of the hand-off views note:
   the chip reaches this TAP are the chip's.
 * The IDCODE manufacturer field is 0 and fixed in the layout (test register
   map, IDCODE).
-* Six of the ten taps can be reached only through the obstructed area
-  (Supply).
 
 Figures that rest on estimates:
 
@@ -333,10 +332,9 @@ Figures that rest on estimates:
   macros in the BIST run and 2.4 mW in the fitting run (run r08), against
   the datasheets' 57 mW in BIST on which the specification planned. If the
   datasheets hold, the BIST run draws about 107 mW and is the peak.
-* The drop is static, with ideal sources at the taps. Sign-off placed its
-  sources on the same straps from the coordinates in
-  signoff/regent_sfe.toml, which are those of an earlier floorplan and lie
-  up to 6.04 um from the taps of run r08 along the strap.
+* The drop is static, with ideal sources at the tap stubs. The source
+  points in signoff/regent_sfe.toml are copied from the power_sources.toml
+  that flow/pdn.tcl writes, and must be copied again if the taps move.
 * The corner parasitics, and with them the insertion delays, scale the
   nominal extraction's capacitance (hand-off views note, Parasitics).
 * The fast model mixes the cells at -40 C with the SRAMs at -55 C.

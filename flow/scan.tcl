@@ -207,8 +207,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set share {}
   set count [llength $head]
   while {$count < $length && [llength $remaining] > 0} {
-    set inst [lindex $remaining 0]
-    set remaining [lrange $remaining 1 end]
+    # A register whose synchronizer stages follow it would overshoot the
+    # share at its end, so the next register without followers goes first.
+    set index 0
+    if {$count + [llength [with_followers [lrange $remaining 0 0]]] > $length} {
+      for {set next 1} {$next < [llength $remaining]} {incr next} {
+        if {[llength [with_followers [lrange $remaining $next $next]]] == 1} {
+          set index $next
+          break
+        }
+      }
+    }
+    set inst [lindex $remaining $index]
+    set remaining [lreplace $remaining $index $index]
     lappend share $inst
     incr count [llength [with_followers [list $inst]]]
   }
