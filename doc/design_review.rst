@@ -212,3 +212,125 @@ in the same way and its findings are added here.
        crosses over them on Metal5 and keeps its mid stage in the centre gap.
      - flow runs r05 (before), r06 and r07 (global route, detailed route)
      - global route without overflow and a clean router result in runs r06 and r07
+   * - M-1
+     - Mutant 7 of the mutants check in run r08 inverts bit 4 of
+       ``read_addr_2_q`` in the spectrum March, so a failing spectrum macro
+       would report a wrong first-fail address. Clean SRAM models never fail,
+       so no bench run compared an address.
+     - medium
+     - The testbench's SRAM models (``tb/sram_fault_models.sv``) invert a
+       stored word when the testbench asks. Bench run bist ends with two runs
+       that invert one word in one macro of each geometry at complementary
+       addresses (references 0x155 and 0x0AA, Gram 0x2D and 0x12, spectrum
+       0xD6 and 0x29) while the March is in an element that reads the word
+       later, and it requires exactly those fail bits and first-fail
+       addresses in BIST_STATUS.
+     - bench run bist (runs with inverted words)
+     - caught by bench run bist
+   * - M-2
+     - Mutant 95 inverts ``address_q == '0`` in ``element_done`` of the Gram
+       March, so the two down elements end after their first word and each
+       background takes 388 cycles instead of 640. Clean memories still read
+       back the background, so the run passed.
+     - medium
+     - The Gram word of M-1 is inverted 3,600 cycles after the BIST_CTRL
+       update, in background 5 of a correct March. A March that has skipped
+       the down elements has finished by then (about 2,720 cycles) and
+       reports no fail.
+     - bench run bist (runs with inverted words)
+     - caught by bench run bist
+   * - M-3
+     - Mutant 101 inverts ``background_q == LAST_BACKGROUND`` in the Gram
+       March, which then ends after background 0. Done still waits for the
+       reference March, so the status looked the same.
+     - medium
+     - As M-2: the word inverted in background 5 is reported only by a March
+       that runs all seven backgrounds.
+     - bench run bist (runs with inverted words)
+     - caught by bench run bist
+   * - M-4
+     - Mutant 1 holds ``handshake`` at 1 in ``param_wr_en_q`` of ingest, so
+       every PARAMS_DATA cycle without a handshake writes a parameter.
+     - low
+     - None, the mutant is equivalent at the ports. Each extra write goes to
+       parameter ``count_q``, the index of the next beat, and that beat
+       overwrites it before the packet can end well. ``params_valid_q`` is
+       set only by a good PARAMS packet, which writes all ten parameters in
+       order, so a packet cut short or too long leaves no parameter in use.
+       No fit runs during PARAMS_DATA, because PARAMS_WAIT waits for both
+       spectrum buffers to be released, which happens only after a pixel's
+       reconstruction or its invalid result, and ingest takes no spectrum
+       before the packet ends. With ``scan_en`` at 1 every parameter register loads in
+       every cycle in both designs, and a core reset clears them in both.
+     - argument in this row
+     - equivalent, survives in the mutants check
+   * - M-5
+     - Mutant 98 holds ``header_type == TYPE_GRAM`` at 1 for
+       ``gram_valid_q`` only, so every header with tlast clears the valid bit
+       of the set that the next GRAM packet loads.
+     - low
+     - None, the mutant is equivalent at the ports. Spectra read only
+       ``gram_valid_q[!load_set_q]``, the active set. ``load_set_q`` changes
+       only at the end of a GRAM packet or at a GRAM header with tlast, and
+       both write the bit of the set that becomes active in the same cycle,
+       while reset and ``bist_clear`` write both bits. The cleared bit is
+       therefore written again before it is read.
+     - argument in this row
+     - equivalent, survives in the mutants check
+   * - M-6
+     - Mutant 21 holds ``issue_correlate`` at 1 in ``read_d`` of lane 6,
+       which then also reads its reference bank in iteration issue cycles.
+     - low
+     - None, the mutant is equivalent at the ports. Reads change no stored
+       word, only A_MEN, A_REN and the DOUT register of ``u_ref6``.
+       ``bist_active`` holds A_MEN at 0 in BIST. DOUT is used by a
+       correlation or reconstruction op three cycles after that op's own
+       read, and by the collar compare three cycles after a March read. In
+       the cycle of every extra read the op issued is an iteration op, whose
+       operand is the Gram word, so no use takes a word from an extra read.
+     - argument in this row
+     - equivalent, survives in the mutants check
+   * - M-7
+     - Mutant 102 holds ``ref_ren_q`` of lane 7 at 1.
+     - low
+     - None, the mutant is equivalent at the ports. The macro ignores A_REN
+       while A_MEN is 0, and in BIST it takes A_BIST_REN. The only change is
+       a write-through on reference writes, which puts the written word into
+       the DOUT register of ``u_ref7``. Reference writes happen with both
+       buffers empty, and every later use of DOUT takes the word of its own
+       read, as in M-6.
+     - argument in this row
+     - equivalent, survives in the mutants check
+   * - M-8
+     - Mutant 103 holds ``op_valid_q`` of lane 5 at 1, so the lane runs a
+       phantom op in every cycle without an issue or reconstruction op.
+     - low
+     - None, the mutant is equivalent at the ports while ``scan_en`` is 0
+       during a pixel, as the interface requires outside test mode. A
+       phantom op has correlate and recon at 0, clear equal to !a8 and
+       parity equal to a8, where a8 is bit 8 of the address from lane 4. The
+       sequencer's counters put phantom ops at the same frame cycles in every
+       pixel, whatever the data, cap or stop. The two right after
+       correlation (frame cycles 34 and 35 of frame 0) have a8 at 1 and add
+       into accumulator 1 before its chain load, but their operand is x(0),
+       which ``pixel_start`` clears and the update unit first writes in the
+       tail of frame 1. All others in frames have a8 at 0 and only overwrite
+       accumulator 0, from cycle 39 at the earliest, one cycle after the
+       chain has loaded it,
+       and the next frame's first ops clear it. Those at cycles 0 and 1
+       capture x(5) two cycles later, which the lane's own capture replaces
+       in the same frame, and after the last frame ``issue_index`` stays 0. Around
+       reconstruction they change only accumulators that reconstruction op 0
+       or the next correlation clears. With ``scan_en`` at 1 the clock gates
+       open in both designs, so a difference needs ``scan_en`` raised during
+       a pixel, which sign-off sets aside under its rule for a clock gate's
+       test pin.
+     - argument in this row
+     - equivalent with ``scan_en`` at 0, survives in the mutants check
+
+Rows M-1 to M-8 take the survivors of the mutants check of run r08 (3 of
+30 over all modules and 5 of 20 in control logic). With the testbench's SRAM
+models and the runs with inverted words, the same draw catches 28 of 30 and
+17 of 20 (sign-off's bench, mutants and coverage groups, run with
+``--only`` on the testbench of this change). The five survivors left are M-4 to M-8, which the check did not
+prove equivalent, so they stay counted as survivors.

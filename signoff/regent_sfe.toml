@@ -30,15 +30,19 @@ sources.VDD = [["TopMetal2", 254.160, 1273.640], ["TopMetal2", 1149.840, 1273.64
 sources.VSS = [["TopMetal2", 702.000, 1273.640], ["TopMetal2", 1597.680, 1273.640], ["TopMetal2", 254.160, 4.000], ["TopMetal2", 1149.840, 4.000], ["TopMetal2", 2045.520, 4.000]]
 
 # MACROS
-# The kit's SRAM models serve the bench, gate simulation and mutants
+# The testbench's SRAM models serve the bench, gate simulation and mutants.
+# They act as the kit's and can invert a stored word when the testbench asks.
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/sram_fault_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_fault_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/sram_fault_models.sv"]
 
 # MODES
 # One SDC serves every mode and takes its case analysis from SIGNOFF_MODE

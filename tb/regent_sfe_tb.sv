@@ -1343,6 +1343,79 @@ module regent_sfe_tb;
     sender_cut(1'b0);
     queue_after_bist(2, 0, 16'hB040);
     wait_drained(60000, "after the last run");
+
+    // Two runs with inverted words at complementary addresses, so that every
+    // address bit of every geometry is reported once at 0 and once at 1
+    bist_fault_run(3, 9'h155, 2, 6'h2D, 1, 8'hD6);
+    bist_fault_run(4, 9'h0AA, 1, 6'h12, 0, 8'h29);
+    sender_cut(1'b0);
+    queue_after_bist(0, 0, 16'hB050);
+    wait_drained(60000, "after runs with inverted words");
+  endtask
+
+  // BIST WITH INVERTED WORDS
+  // The SRAM models invert one stored word when asked (tb/sram_fault_models.sv).
+  // Each word is inverted while its March is in an element that reads it
+  // later, away from the word that the March is at. The Gram word is inverted
+  // in background 5, after a March that skipped backgrounds or down elements
+  // would have finished. Cycles count from the BIST_CTRL update.
+  localparam longint GRAM_FLIP_CYCLES = 3600;          // background 5, element 3, near word 29
+  localparam longint SPECTRUM_FLIP_CYCLES = 8000;      // background 3, element 1, near word 26
+  localparam longint REFERENCE_FLIP_CYCLES = 12240;    // background 2, element 2, near word 226
+
+  task automatic flip_word(input int geometry, input int macro, input int address, input int bit_index);
+    int unsigned flips;
+    @(negedge core_clk);
+    flips = sram_fault::flips[geometry];
+    sram_fault::request_macros[geometry] = 8'(1 << macro);
+    sram_fault::request_address[geometry] = address;
+    sram_fault::request_pattern[geometry] = 64'(1) << bit_index;
+    sram_fault::request_number[geometry]++;
+    wait_cycles(2);
+    if (sram_fault::flips[geometry] != flips + 1)
+      fail($sformatf("the SRAM model of geometry %0d macro %0d inverted %0d words, not 1", geometry, macro,
+                     sram_fault::flips[geometry] - flips));
+  endtask
+
+  task automatic bist_fault_run(input int reference, input int reference_address, input int gram,
+                                input int gram_address, input int spectrum, input int spectrum_address);
+    logic [STATUS_BITS-1:0] status;
+    logic [STATUS_BITS-1:0] expected;
+    longint start;
+    int fail_macros[3];
+    int fail_addresses[3];
+
+    fail_macros = '{reference, 8 + gram, 12 + spectrum};
+    fail_addresses = '{reference_address, gram_address, spectrum_address};
+    expected = '0;
+    expected[0] = 1'b1;
+    foreach (fail_macros[index]) begin
+      expected[1 + fail_macros[index]] = 1'b1;
+      expected[15 + 9 * fail_macros[index] +: 9] = 9'(fail_addresses[index]);
+    end
+
+    bist_write(1'b1);
+    start = update_cycle;
+    fork
+      begin
+        while (core_cycle < start + GRAM_FLIP_CYCLES) @(posedge core_clk);
+        flip_word(sram_fault::GRAM, gram, gram_address, 37);
+        while (core_cycle < start + SPECTRUM_FLIP_CYCLES) @(posedge core_clk);
+        flip_word(sram_fault::SPECTRUM, spectrum, spectrum_address, 6);
+        while (core_cycle < start + REFERENCE_FLIP_CYCLES) @(posedge core_clk);
+        flip_word(sram_fault::REFERENCE, reference, reference_address, 11);
+      end
+      bist_wait_done(50000, status);
+    join
+
+    if (status !== expected) begin
+      for (int macro = 0; macro < 14; macro++)
+        if (status[1 + macro] !== expected[1 + macro] || status[15 + 9 * macro +: 9] !== expected[15 + 9 * macro +: 9])
+          $display("macro %0d: fail %b at address %0h, expected fail %b at address %0h", macro, status[1 + macro],
+                   status[15 + 9 * macro +: 9], expected[1 + macro], expected[15 + 9 * macro +: 9]);
+      fail("BIST_STATUS does not report the inverted words");
+    end
+    bist_write(1'b0);
   endtask
 
   // PEAK POWER: all-macro BIST with the bus at full random traffic
