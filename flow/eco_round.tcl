@@ -1,0 +1,116 @@
+source flow/open.tcl
+
+# One ECO round in a session of its own: repair on the extracted wires of
+# ECO_INPUT, route what changed, and write 7_eco_roundN.odb with the count
+# of changed cells in reports/7_eco_roundN_changes.txt. A second round in
+# the first one's session stopped in repair_timing (RSZ-0074, run r09),
+# building a net's tree from the incremental global routes that the first
+# round had left.
+set ::clock_tree_built 1
+set round $::env(ECO_ROUND)
+set input $::env(ECO_INPUT)
+load_stage $input
+set_dont_use $common(dont_use)
+set_dont_use $eco(dont_use)
+set block [ord::get_db_block]
+source flow/far_loads.tcl
+source flow/clock_slew.tcl
+set clock_transition [sdc_clock_transition [glob flow/constraints/*.sdc]]
+
+extract_corners $input 7_eco_round$round
+report_stage 7_eco_round$round
+
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+
+set before [cell_state]
+global_route -start_incremental
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+# Hold repair loads nets with delay cells, whose weak outputs drove macro
+# inputs at up to 2.3 ns of slew in run r07, and it raised some register
+# outputs over their capacitance limit. Slew and load are repaired once
+# more, and hold after that.
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+# Buffers for far loads and clock edges come last in a round: a timing
+# repair after them, in the same incremental routing, stopped with
+# GRT-0703. The next round times them on extracted wires, so a round makes
+# one clock pass, since the extracted wires of a split net are stale.
+repair_far_loads $common(corners) $place(slew_margin) $place(far_buffer) \
+  $place(far_distance) $cts(cluster_size) $place(far_count)
+repair_clock_slew $clock_transition $cts(clock_slew_margin) \
+  [concat $cts(buffers) $cts(root_buffer) $cts(split_buffer)] $cts(clock_slew_buffer) 1
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne $master} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+
+set nets {}
+foreach inst [concat $changed [lmap name [dict keys $before] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [list [[$inst getMaster] getName] {*}[$inst getLocation]] eq [dict get $before $name]} {
+      continue
+    }
+    set inst
+  }]] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+puts "eco round $round: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+set channel [open $build/reports/7_eco_round${round}_changes.txt w]
+puts $channel [llength $changed]
+close $channel
+if {[dict size $nets] == 0} {
+  exit
+}
+detailed_route -output_drc $build/reports/7_eco_drc.rpt -verbose 1
+
+# ANTENNAS
+# Up to two passes of diodes on the round's wires, each followed by the router
+for {set pass 1} {$pass <= $eco(antenna_rounds)} {incr pass} {
+  set violations [check_antennas -report_file $build/reports/7_eco_antenna.rpt]
+  puts "eco round $round: antenna pass $pass, $violations violations"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas -iterations 1 -ratio_margin $global_route(antenna_margin)
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $build/reports/7_eco_drc.rpt -verbose 1
+}
+write_stage $build/7_eco_round$round.odb
