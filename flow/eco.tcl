@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/eco_extract.tcl
 
 # REPAIR ROUNDS
 # Each round repairs on the extracted wires, routes what changed and

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/eco_extract.tcl
 
 # One ECO round in a session of its own: repair on the extracted wires of
 # ECO_INPUT, route what changed, and write 7_eco_roundN.odb with the count
