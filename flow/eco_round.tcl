@@ -32,7 +32,16 @@ proc cell_state {} {
 set before [cell_state]
 global_route -start_incremental
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
+# From the second round on, the database carries the global routes of the
+# last round's incremental routing, which the antenna diodes added after it
+# do not match, and repair_timing, building a net's tree from them for a
+# new buffer, stopped with RSZ-0074 (run r09). Those rounds size and swap
+# only.
+set setup_options {}
+if {$round > 1} {
+  set setup_options {-skip_buffering -skip_gate_cloning}
+}
+repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 {*}$setup_options
 repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 # Hold repair loads nets with delay cells, whose weak outputs drove macro
 # inputs at up to 2.3 ns of slew in run r07, and it raised some register

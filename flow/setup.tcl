@@ -213,7 +213,7 @@ set detail_route(end_iteration) [setting detail_route(end_iteration) 20]
 # ECO
 # After the route, repair works on extracted parasitics, in rounds until a
 # round changes no cell.
-set eco(rounds) 3
+set eco(rounds) 2
 set eco(dont_use) {sg13g2_buf_1}
 set eco(setup_margin) 0.02
 set eco(hold_margin) 0.03
