@@ -32,11 +32,10 @@ proc cell_state {} {
 set before [cell_state]
 global_route -start_incremental
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-# From the second round on, the database carries the global routes of the
-# last round's incremental routing, which the antenna diodes added after it
-# do not match, and repair_timing, building a net's tree from them for a
-# new buffer, stopped with RSZ-0074 (run r09). Those rounds size and swap
-# only.
+# With antenna diodes added outside incremental routing, the next round's
+# database carried global routes that missed the diodes' pins, and
+# repair_timing, building a net's tree from them for a new buffer, stopped
+# with RSZ-0074 (run r09). Rounds after the first also size and swap only.
 set setup_options {}
 if {$round > 1} {
   set setup_options {-skip_buffering -skip_gate_cloning}
@@ -117,10 +116,14 @@ for {set pass 1} {$pass <= $eco(antenna_rounds)} {incr pass} {
   if {$violations == 0} {
     break
   }
+  # Inside incremental routing, so that the nets of the diodes and of the
+  # cells that legalization moves keep global routes that reach their pins
+  global_route -start_incremental
   repair_antennas -iterations 1 -ratio_margin $global_route(antenna_margin)
   detailed_placement
   check_placement -verbose
   global_connect
+  global_route -end_incremental
   detailed_route -output_drc $build/reports/7_eco_drc.rpt -verbose 1
 }
 write_stage $build/7_eco_round$round.odb
