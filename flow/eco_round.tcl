@@ -29,9 +29,21 @@ proc cell_state {} {
   return $state
 }
 
+# A repair that stops on a net whose global route misses one of its pins
+# (RSZ-0074) is reported, and the round goes on without it. Any other error
+# stops the round.
+proc round_step {command} {
+  if {[catch {uplevel 1 $command} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message $::errorInfo
+    }
+    puts "eco round: [lindex $command 0] stopped on RSZ-0074: $message"
+  }
+}
+
 set before [cell_state]
 global_route -start_incremental
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+round_step {repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)}
 # With antenna diodes added outside incremental routing, the next round's
 # database carried global routes that missed the diodes' pins, and
 # repair_timing, building a net's tree from them for a new buffer, stopped
@@ -40,22 +52,22 @@ set setup_options {}
 if {$round > 1} {
   set setup_options {-skip_buffering -skip_gate_cloning}
 }
-repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 {*}$setup_options
-repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+round_step {repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 {*}$setup_options}
+round_step {repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)}
 # Hold repair loads nets with delay cells, whose weak outputs drove macro
 # inputs at up to 2.3 ns of slew in run r07, and it raised some register
 # outputs over their capacitance limit. Slew and load are repaired once
 # more, and hold after that.
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+round_step {repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)}
+round_step {repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)}
 # Buffers for far loads and clock edges come last in a round: a timing
 # repair after them, in the same incremental routing, stopped with
 # GRT-0703. The next round times them on extracted wires, so a round makes
 # one clock pass, since the extracted wires of a split net are stale.
-repair_far_loads $common(corners) $place(slew_margin) $place(far_buffer) \
-  $place(far_distance) $cts(cluster_size) $place(far_count)
-repair_clock_slew $clock_transition $cts(clock_slew_margin) \
-  [concat $cts(buffers) $cts(root_buffer) $cts(split_buffer)] $cts(clock_slew_buffer) 1
+round_step {repair_far_loads $common(corners) $place(slew_margin) $place(far_buffer) \
+  $place(far_distance) $cts(cluster_size) $place(far_count)}
+round_step {repair_clock_slew $clock_transition $cts(clock_slew_margin) \
+  [concat $cts(buffers) $cts(root_buffer) $cts(split_buffer)] $cts(clock_slew_buffer) 1}
 
 set changed {}
 foreach inst [$block getInsts] {
