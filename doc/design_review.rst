@@ -110,7 +110,17 @@ in the same way and its findings are added here.
      - The update unit sits in the south band between REF5 and REF6. The
        centre gap keeps only the bus mid stage and its repeaters.
      - first placement run record (layout picture and density map)
-     - open (placement picture of r03 committed; the update unit is not fenced, its position is not checked)
+     - closed on the placements of runs r08 and r09 without a fence. The
+       placer puts the update unit in the north band over the reference
+       and reconstruction logic, not in the south band of the plan, which
+       holds lanes 2 to 7 at about 50% of its area and could not take it
+       beside them (runs/r09_place_units.png). scripts/unit_position.tcl
+       gives its position and the iteration loop's paths: on r08's routed
+       database every hop of the loop has at least +1.125 ns of setup
+       slack at slow (lane 7 chain to lane 6), against +0.031 ns for the
+       block's worst path in the flow's timing, so the loop does not need
+       the planned position. The x broadcast to the lanes is the hop to
+       watch, at +1.715 ns over 1,163 um.
    * - DR-9
      - A scan flop at the macro pins gives about 0.33 ns (slow) and 0.16 ns
        (fast) of hold against 0.89 ns and 0.36 ns needed on A_ADDR, which is
@@ -121,7 +131,7 @@ in the same way and its findings are added here.
        with a later clock leaf per macro as the fallback.
      - hold at both corners after clock tree synthesis, with the hold-cell
        count, in the run table
-     - closed in run r08: the macros are clocked 0.5 ns before the mean register arrival (flow/macro_clock.tcl), the tree's hold repair placed 1,117 delay cells (2,091 in r07), and sign-off's hold slack is +0.022 ns or more in every mode and corner; slew at 78 macro data inputs behind long repaired wires stays open (signoff/pending electrical)
+     - closed in run r08: the macros are clocked 0.5 ns before the mean register arrival (flow/macro_clock.tcl), the tree's hold repair placed 1,117 delay cells (2,091 in r07), and sign-off's hold slack is +0.022 ns or more in every mode and corner; the slew at 78 macro data inputs behind long repaired wires that r08 left is gone in run r09 (sign-off's electrical group passes on its routed database)
    * - DR-10
      - A core sized to 52% from the plain netlist reads about 55% once the
        flops are swapped for scan flops.

@@ -11,3 +11,4 @@ r05_routed,2026-12-24,304c703+flow cd86543,8_final,-6.838,-286.533,-0.559,333,54
 r06_back_to_back,2026-12-25,3383ff6,8_final,-1.725,-42.832,-0.084,0,0,2742134,56393,Gram rows back to back; global route without overflow; router clean after 7 iterations; 1 antenna net; VDDARRAY of the Gram macros cut off; no ECO yet
 r07_eco,2026-12-25,3383ff6,8_final,-0.008,-0.014,-0.059,0,0,2742134,57378,sign-off figures: Gram rows 20 um apart with VDDARRAY straps; clock nets on Metal3 and above; ECO on the routed database; setup -0.008 ns on 4 reference-bank reads and hold -0.059 ns at 1 macro input; shift output hold -0.075 ns at evt_out
 r08_clean,2026-12-25,a0ba48b+flow 96062f2,8_final,0.192,0.000,0.022,0,0,2725465,55163,sign-off figures from make signoff in a clean checkout: macros clocked 0.5 ns early; far registers on own clock buffers; bus tree brought to the core tree latency in shift; RTL register pairing fixed; SIGNOFF OPEN with electrical open
+r09_eco,2026-12-25,a0ba48b+flow f6ab6bb,8_final,0.302,0.000,-0.258,0,,2725465,56461,partial sign-off (slack electrical clocks): electrical clean but for clock pins (own check 8 over 0.28 ns); hold -0.258 ns and bus_clk port skew 1.302 ns from the ECO's untimed clock buffers; ECO in two rounds; make signoff did not finish in the session
