@@ -224,7 +224,8 @@ estimate_parasitics -placement
 # CLOCK EDGES
 source flow/clock_slew.tcl
 repair_clock_slew [sdc_clock_transition [glob flow/constraints/*.sdc]] $cts(clock_slew_margin) \
-  [concat $cts(buffers) $cts(root_buffer) $cts(split_buffer)] $cts(clock_slew_buffer) $cts(clock_slew_passes)
+  [concat $cts(buffers) $cts(root_buffer) $cts(split_buffer)] $cts(clock_slew_buffer) $cts(clock_slew_passes) \
+  $cts(clock_slew_radius) $cts(clock_slew_sizes)
 report_stage 5_cts_before_repair
 
 # TIMING REPAIR

@@ -41,7 +41,87 @@ proc round_step {command} {
   }
 }
 
+# Cells that are new or have another master since $state, and nets on
+# the pins of those and of moved cells. Unchanged cells are locked around
+# legalization, so that only new and resized cells move.
+proc changed_cells {state} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $state $name] || [lindex [dict get $state $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+proc legalize_changed {state} {
+  set block [ord::get_db_block]
+  set changed [changed_cells $state]
+  foreach inst [$block getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  global_connect
+}
+
+proc touched_nets {state} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [concat [changed_cells $state] [lmap name [dict keys $state] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [list [[$inst getMaster] getName] {*}[$inst getLocation]] eq [dict get $state $name]} {
+        continue
+      }
+      set inst
+    }]] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc destroy_wires {nets} {
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 set before [cell_state]
+
+# CLOCK EDGES FIRST
+# In run r09 the clock buffers came last in a round, after the hold repair,
+# and the last round's 13 were never timed: hold -0.258 ns and 1.3 ns of
+# bus_clk port skew. They now go in first, in an incremental routing of
+# their own, and the timing repair below times them. Only new buffers: a
+# master swapped under incremental routing stopped the next repair with
+# GRT-0703.
+global_route -start_incremental
+round_step {repair_clock_slew $clock_transition $cts(clock_slew_margin) \
+  [concat $cts(buffers) $cts(root_buffer) $cts(split_buffer)] $cts(clock_slew_buffer) 1 \
+  $cts(clock_slew_radius)}
+legalize_changed $before
+destroy_wires [touched_nets $before]
+global_route -end_incremental
+
+# TIMING AND ELECTRICAL
+set middle [cell_state]
 global_route -start_incremental
 round_step {repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)}
 # With antenna diodes added outside incremental routing, the next round's
@@ -60,57 +140,19 @@ round_step {repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_perce
 # more, and hold after that.
 round_step {repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)}
 round_step {repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)}
-# Buffers for far loads and clock edges come last in a round: a timing
-# repair after them, in the same incremental routing, stopped with
-# GRT-0703. The next round times them on extracted wires, so a round makes
-# one clock pass, since the extracted wires of a split net are stale.
+# Buffers for far loads come last: a timing repair after them, in the same
+# incremental routing, stopped with GRT-0703. They add delay on data nets
+# only, which hold does not mind, and the next round times them.
 round_step {repair_far_loads $common(corners) $place(slew_margin) $place(far_buffer) \
   $place(far_distance) $cts(cluster_size) $place(far_count)}
-round_step {repair_clock_slew $clock_transition $cts(clock_slew_margin) \
-  [concat $cts(buffers) $cts(root_buffer) $cts(split_buffer)] $cts(clock_slew_buffer) 1}
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne $master} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-global_connect
-
-set nets {}
-foreach inst [concat $changed [lmap name [dict keys $before] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [list [[$inst getMaster] getName] {*}[$inst getLocation]] eq [dict get $before $name]} {
-      continue
-    }
-    set inst
-  }]] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-puts "eco round $round: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+legalize_changed $middle
+set nets [touched_nets $middle]
+destroy_wires $nets
 global_route -end_incremental
+
+set changed [changed_cells $before]
+set nets [dict merge [touched_nets $before] $nets]
+puts "eco round $round: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
 
 set channel [open $build/reports/7_eco_round${round}_changes.txt w]
 puts $channel [llength $changed]

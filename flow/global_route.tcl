@@ -33,6 +33,25 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_global_route_congestion.rpt
 estimate_parasitics -global_routing
 
+# CLOCK EDGES ON THE GLOBAL ROUTES
+# The tree stage reads its estimate, which crosses the Gram rows; the global
+# routes go round them. New buffers only: no master is swapped under
+# incremental routing. The timing repair below then times them.
+source flow/clock_slew.tcl
+set clock_transition [sdc_clock_transition [glob flow/constraints/*.sdc]]
+for {set pass 1} {$pass <= $global_route(clock_slew_passes)} {incr pass} {
+  global_route -start_incremental
+  set added [repair_clock_slew $clock_transition $cts(clock_slew_margin) \
+    [concat $cts(buffers) $cts(root_buffer) $cts(split_buffer)] $cts(clock_slew_buffer) 1 \
+    $cts(clock_slew_radius)]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/6_global_route_congestion.rpt
+  estimate_parasitics -global_routing
+  if {$added == 0} {
+    break
+  }
+}
+
 global_route -start_incremental
 repair_timing -setup -setup_margin $global_route(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)

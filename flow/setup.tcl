@@ -182,6 +182,11 @@ set cts(hold_buffer_percent) 20
 set cts(clock_slew_margin) 20
 set cts(clock_slew_buffer) sg13g2_buf_8
 set cts(clock_slew_passes) 5
+# Over-target loads within this many microns of the farthest one share a
+# new buffer; a driver of these masters is upsized along the list first,
+# in the tree stage only.
+set cts(clock_slew_radius) 150.0
+set cts(clock_slew_sizes) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Macros are clocked this long before the mean register arrival at slow
 # (flow/macro_clock.tcl): read paths bind, write paths had 4.4 ns to spare.
 set cts(macro_early) [setting cts(macro_early) 0.5]
@@ -202,6 +207,10 @@ set global_route(congestion_iterations) 50
 set global_route(adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set global_route(setup_margin) 0.05
 set global_route(antenna_iterations) 3
+# Clock edges again on the global routes, which go round the Gram rows: in
+# run r09 the tree stage's estimate read 0.22 ns at most and the global
+# routes 0.75 ns (clknet delaynet_29_core_clk) at slow.
+set global_route(clock_slew_passes) 3
 set global_route(antenna_margin) 10
 
 # DETAILED ROUTE
