@@ -140,6 +140,10 @@ round_step {repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_perce
 # more, and hold after that.
 round_step {repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)}
 round_step {repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)}
+# The last hold repair can load a net past the fanout limit: on run r09's
+# database a test of this round left u_engine.broadcast_x[4] with 10 loads.
+# Delay from the buffers that this adds helps hold.
+round_step {repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)}
 # Buffers for far loads come last: a timing repair after them, in the same
 # incremental routing, stopped with GRT-0703. They add delay on data nets
 # only, which hold does not mind, and the next round times them.
