@@ -16,6 +16,7 @@ set_dont_use $eco(dont_use)
 set block [ord::get_db_block]
 source flow/far_loads.tcl
 source flow/clock_slew.tcl
+source flow/eco_clock.tcl
 set clock_transition [sdc_clock_transition [glob flow/constraints/*.sdc]]
 
 extract_corners $input 7_eco_round$round

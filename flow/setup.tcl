@@ -227,6 +227,9 @@ set eco(dont_use) {sg13g2_buf_1}
 set eco(setup_margin) 0.02
 set eco(hold_margin) 0.03
 set eco(antenna_rounds) 2
+# A clock split point within this many microns of a macro moves to its
+# loads (flow/eco_clock.tcl); the macros' placement halo
+set eco(macro_halo) 20.0
 
 # FINAL
 set final(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
