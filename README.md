@@ -7,62 +7,55 @@ iterations against a host-loaded Gram matrix. It is a flat hard block in IHP
 SG13G2 with 14 SRAM macros, a 120 MHz core clock, a 100 MHz event bus passing
 through it, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
-![Routed block](runs/r09_routed_layout.png)
+![Routed block](runs/r10_routed_layout.png)
 
-The block is **not signed off**. Run r09 rebuilt it from a clean checkout
-with the flow changes that take each electrical fault at its cause: every
-slew and capacitance miss of r08 is gone and setup improved to +0.302 ns,
-but the ECO's clock buffers left hold at -0.258 ns on 14 endpoints and
-8 event bus registers 1.3 ns late on their clock, and 8 clock network pins
-are over the 0.28 ns clock transition limit. Its `make signoff` did not
-finish within the session: the flow ran to GDS and views (the ECO stage
-restarted twice in the same folder after fixes), and only the slack,
-electrical and clocks groups of the sign-off command ran on its database.
-Run r08 (commit 2f814ab) remains the last complete `make signoff`: SIGNOFF
-OPEN with electrical open. signoff/pending lists what r09 leaves open.
+The block is **not signed off**. Run r10 is `make signoff` from a clean
+checkout (runs/r10_clock_edges_at_cause.rst). Its clock changes halved
+r09's misses but did not close them: hold is -0.081 ns on 10 endpoints at
+fast, bus_clk port skew is 0.684 ns against 0.5 ns, 5 register outputs
+carry up to 310.4 fF against 300 fF, and 3 clock network pins are over
+0.28 ns at slow. All four come from clock branches that cross the Gram
+rows, which the tree builder does not see and which the repairs after it
+buffer in series. signoff/pending lists them with their causes.
 
 ## Release 1.0
 
-Release 1.0 is not made. It waits for a `make signoff` that ends with
-SIGNOFF PASS and for `signoff run signoff/regent_sfe.toml --release` on
-that database. What it will deliver is in place: the routed block and GDS,
-timing models at the slow, typical and fast corners, an SDC for each of the
-four modes with its case values, the scan chain definition that the netlist
-scan simulation reads, the test register map (doc/test_registers.rst) and
-the integration notes (doc/integration.rst).
-
+Release 1.0 is not made. Closure has not landed, and the release run
+(`signoff run signoff/regent_sfe.toml --release`) did not run on r10's
+database in this session. The hand-off it will deliver is in place: the
+routed block and GDS, timing models at the slow, typical and fast corners,
+an SDC for each of the four modes with its case values, the scan chain
+definition that the netlist scan simulation reads, the test register map
+(doc/test_registers.rst) and the integration notes (doc/integration.rst,
+whose figures are still r08's except for the supply taps).
 
 ## Targets and results
 
-Figures are from run r09 where the row says so (flow reports, sign-off
-groups slack, electrical and clocks, and the own clock slew check on its
-routed database) and otherwise from run r08, the last complete
-`make signoff` (runs/signoff.csv).
+Figures are from run r10's `make signoff` (sign-off groups and own
+checks on its routed database) unless the row names another run.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, OCV, every mode | 8.333 ns, slack >= 0 | +0.302 ns (r08: +0.192 ns) | r09 sign-off group |
-| Hold, every mode and corner | slack >= 0 | -0.258 ns, 14 endpoints (r08: +0.022 ns) | r09 sign-off group |
-| Port register skew | 0.5 ns (bus_clk, core_clk), 1.2 ns (tck) | 1.302 ns on bus_clk (r08: 0.336 ns) | r09 sign-off group |
-| Clock pin slew at typical | 150 ps | 59.9 ps (r08: 126.5 ps) | r09 sign-off group |
-| Clock network slew, every pin, mode and corner | 0.28 ns (SDC) | 0.333 ns, 8 pins over at slow (r08: 0.545 ns, 81 over) | r09 own check |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | all items pass (r08: 78 SRAM inputs up to 1.70 ns, 26 outputs up to 324.5 fF, 5 DOUT up to 69.2 fF) | r09 sign-off group |
-| Global route overflow | 0 | 0 | r09 |
-| Router violations | 0 | 0 | r09 |
-| DRC deck, LVS, antenna | clean | clean | r08 sign-off |
-| RTL check | pass | pass, 7 of 7 items | r08 sign-off |
-| Static IR drop per rail | 1.6% | 0.85% VSS, 0.26% VDD; the cause of the VSS figure is fixed in r09's floorplan, not yet measured | r08 sign-off |
-| Supply current density | 70% of the LEF limit | 62.8% (VSS Metal1, same cause) | r08 own check |
+| core_clk setup, slow corner, OCV, every mode | 8.333 ns, slack >= 0 | passes (r09: +0.302 ns) | r10 sign-off |
+| Hold, every mode and corner | slack >= 0 | -0.081 ns at fast, 10 endpoints; -0.041 ns at typical, 3 (r09: -0.258 ns, 14) | r10 sign-off |
+| Port register skew | 0.5 ns (bus_clk, core_clk), 1.2 ns (tck) | 0.684 ns on bus_clk (r09: 1.302 ns; r08: 0.336 ns) | r10 sign-off |
+| Clock network slew, every pin, mode and corner | 0.28 ns (SDC) | 0.346 ns, 3 pins over at slow (r09: 0.333 ns, 8 over) | r10 own check |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 5 register outputs up to 310.4 fF against 300 fF; slew and fanout pass (r09: all pass) | r10 sign-off |
+| Global route overflow | 0 | 0 | r10 |
+| Router violations | 0 | 0 | r10 |
+| DRC deck | clean | clean on r09's GDS (same grid and taps) | r09 sign-off, drc group |
+| LVS, antenna, routing, grid | clean | clean | r10 sign-off |
+| Static IR drop per rail | 1.6% | 0.38% VSS, 0.37% VDD (r08: 0.85% VSS before the corridor fix; r09: 0.34%) | r10 sign-off |
 | TopMetal2 spacing (TM2.bR) | 5 um | 8.000 um | r08 own check |
 | Starting utilization | 52% | 52.12% | r08 own check |
 | Scan chain lengths | within one | 879, 8 chains | r09 flow |
 | Netlist scan shift, BIST with injected faults, four-state reset | pass | pass (25,667 cycles for BIST) | r08 own checks |
-| Hand-off views read back | pass | 15 files, three corners and four modes | r09 |
-| Iteration, 8 lanes | 44 cycles | 44 | r08 sign-off (bench) |
+| Hand-off views read back | pass | 15 files, three corners and four modes | r10 |
+| Iteration, 8 lanes | 44 cycles | 44 | r10 sign-off (bench) |
 | 96-iteration pixel | 6,000 cycles | 5,313 | r08 sign-off (bench) |
 | Coverage | 90% lines and branches | 99.9% and 99.8% | sign-off groups on the bench of commit e92ba62 |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | same |
-| Standard cells | about 55,000 (specification, Size) | 56,461 | r09 |
+| Standard cells | about 55,000 (specification, Size) | 56,717 (r09: 56,461) | r10 (scripts/size_breakdown.py) |
 
 ## Floorplan
 
@@ -138,8 +131,14 @@ holds every generated file.
   routing detours make slow, and an ECO in rounds on fresh extraction.
 - Clock transition limit derived and set in the SDC, with an own check of
   every clock network pin at each corner and mode.
+- Clock edges repaired per group of loads, after the tree and again on the
+  global routes, and in the ECO ahead of its timing repair (run r10); the
+  global route stage's repair_design runs ahead of the route, where the
+  router no longer stops on GRT-0183.
 - VSS hot spot of r08 traced to a follow-pin without via stacks beside the
-  Gram halo; the corridor is now centred in a row. Supply taps are stubs to
+  Gram halo; the corridor is now centred in a row, and the static drop is
+  0.38% on VSS in r10 (0.85% in r08). The TopMetal2 tap stubs pass the
+  DRC deck (r09's GDS). Supply taps are stubs to
   the die edge, all ten reachable by the chip.
 - Hand-off views at three corners and an SDC per mode, the scan chain
   definition written from the routed database and simulated, and the size
@@ -147,17 +146,23 @@ holds every generated file.
 
 ## Open
 
-See signoff/pending and runs/r09_electrical_at_cause.rst. In short:
+See signoff/pending and runs/r10_clock_edges_at_cause.rst. In short:
 
-- Hold -0.258 ns on 14 endpoints and bus_clk port skew 1.302 ns in r09,
-  both from clock buffers that the ECO's clock slew repair inserted in its
-  last round, after its hold repair.
-- 8 clock network pins over 0.28 ns at slow (worst 0.333 ns), on clock nets
-  that cross the Gram rows.
-- `make signoff` of r09 did not finish, so its IR drop, DRC, LVS and the
-  other own checks are not measured, and release 1.0 is not made.
-- The res_tready input path (+0.031 ns in the flow's timing of r08) spends
-  its time in a round trip through the packer's select logic; a placement
-  region at the east edge was proposed, not tried.
+- Hold -0.081 ns on 10 endpoints at fast, bus_clk port skew 0.684 ns,
+  5 register outputs up to 310.4 fF and 3 clock network pins up to
+  0.346 ns, all in r10. The clock tree's branches cross the Gram rows on
+  the placement estimate, and the global routes go round them. The clock
+  slew steps after the tree then buffer those branches in series, and the
+  ECO's hold repair times the new clock nets without wire. The next step
+  is a tree built per side of the Gram rows, so that no branch crosses
+  them.
+- `make signoff` of r10 ran to the sign-off command's verdict, but its own
+  checks had not all finished when this record was written (see the run
+  record). runs/signoff.csv still holds r08's figures.
+- Release 1.0 is not made, and doc/integration.rst quotes r08's figures
+  except for the supply taps.
+- The res_tready input path spends its time in a round trip through the
+  packer's select logic; a placement region at the east edge was
+  proposed, not tried.
 - Five mutant survivors stand with equivalence arguments (review table,
   M-4 to M-8), which sign-off still counts as survivors.
