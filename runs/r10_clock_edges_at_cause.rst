@@ -22,12 +22,14 @@ time after the global-route stage had stopped:
   reports/6_global_route_errors.txt. The clone was pulled to that commit
   and make run again: only the global route stage and those after it ran
   again, since the stages before read files whose content had not changed
-  (their stamps hash their inputs). At 16a856d, pulled before the ECO
-  started, each ECO round repairs slew, load and fanout once more after
-  its last hold repair.
+  (their stamps hash their inputs). Commits 16a856d (slew, load and
+  fanout repaired once more after each ECO round's last hold repair) and
+  ac29004 (flow/eco_clock.tcl) were pulled during the detailed route,
+  before the ECO started.
 
-The flow that made the database is therefore that of commit 16a856d; the
-stages up to the bus tree ran at c2c30e2, whose inputs to them are the same.
+The flow that made the database is therefore that of commit ac29004; the
+stages up to the bus tree ran at c2c30e2, whose inputs to them are the
+same. The thread count differs between those stages and the later ones.
 
 Causes found on r09 and what changed
 ------------------------------------
@@ -240,7 +242,7 @@ sign-off command::
    * - DRC deck
      - clean
      - clean (layout groups run separately)
-     - SIGNOFF_DRC
+     - not finished when this record was written
 
 r09's layout groups (placement, macros, grid, routing, antenna, power, ir,
 drc and lvs) were run on its final database after r09's record landed
@@ -267,4 +269,20 @@ Left open or unchecked
 * The global route stage sources flow/clock_slew.tcl without listing it
   among its stamp inputs; a change there reruns the tree stage, whose
   database then reruns global route.
-* SIGNOFF_OWN
+* The sign-off command was still in its drc, goals, faults, record and
+  levels groups when this record was written, so r10 has no verdict line
+  here and runs/signoff.csv still holds r08. The groups above had passed
+  or failed as listed, rtl among the passes (7 of 7 items).
+* Own checks run on r10's database beside the sign-off command: clock_slew
+  (fails, above), utilization (52.12%), chains (8 chains of 879 flops, file
+  and netlist agree) and tm2_spacing (8.000 um). scan_sim, bist_sim, xsim,
+  netlist_cases, phys_cases, current_density, ir_second, floorplan and
+  views_cases had not run.
+* A ``make check-scan`` started in the clone for those own checks, with
+  the Makefile of commit ac29004, found the ECO stage's stamp changed (the
+  running make had parsed the Makefile before ac29004 added
+  flow/eco_clock.tcl to the stage's inputs) and began the ECO again. It
+  was stopped in its first extraction. 7_eco.odb, 8_final and the views
+  are those of the run, but logs/7_eco.log and logs/7_eco_round1.log were
+  overwritten; the round 1 lines above were read before that. The
+  stamp's date was set back, so that make does not rebuild from it.

@@ -43,12 +43,13 @@ checks on its routed database) unless the row names another run.
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 5 register outputs up to 310.4 fF against 300 fF; slew and fanout pass (r09: all pass) | r10 sign-off |
 | Global route overflow | 0 | 0 | r10 |
 | Router violations | 0 | 0 | r10 |
-| DRC deck | clean | clean on r09's GDS (same grid and taps) | r09 sign-off, drc group |
+| DRC deck | clean | clean on r09's GDS (same grid and taps); r10 not finished | r09 sign-off, drc group |
 | LVS, antenna, routing, grid | clean | clean | r10 sign-off |
+| RTL check | pass | pass, 7 of 7 items | r10 sign-off |
 | Static IR drop per rail | 1.6% | 0.38% VSS, 0.37% VDD (r08: 0.85% VSS before the corridor fix; r09: 0.34%) | r10 sign-off |
-| TopMetal2 spacing (TM2.bR) | 5 um | 8.000 um | r08 own check |
-| Starting utilization | 52% | 52.12% | r08 own check |
-| Scan chain lengths | within one | 879, 8 chains | r09 flow |
+| TopMetal2 spacing (TM2.bR) | 5 um | 8.000 um | r10 own check |
+| Starting utilization | 52% | 52.12% | r10 own check |
+| Scan chain lengths | within one | 879, 8 chains | r10 own check |
 | Netlist scan shift, BIST with injected faults, four-state reset | pass | pass (25,667 cycles for BIST) | r08 own checks |
 | Hand-off views read back | pass | 15 files, three corners and four modes | r10 |
 | Iteration, 8 lanes | 44 cycles | 44 | r10 sign-off (bench) |
@@ -156,9 +157,10 @@ See signoff/pending and runs/r10_clock_edges_at_cause.rst. In short:
   ECO's hold repair times the new clock nets without wire. The next step
   is a tree built per side of the Gram rows, so that no branch crosses
   them.
-- `make signoff` of r10 ran to the sign-off command's verdict, but its own
-  checks had not all finished when this record was written (see the run
-  record). runs/signoff.csv still holds r08's figures.
+- `make signoff` of r10 had not finished when its record was written: the
+  sign-off command was in its drc, goals, faults, record and levels groups,
+  and of the own checks only clock_slew, utilization, chains and
+  tm2_spacing had run. runs/signoff.csv still holds r08's figures.
 - Release 1.0 is not made, and doc/integration.rst quotes r08's figures
   except for the supply taps.
 - The res_tready input path spends its time in a round trip through the
