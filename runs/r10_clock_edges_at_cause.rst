@@ -24,8 +24,8 @@ time after the global-route stage had stopped:
   again, since the stages before read files whose content had not changed
   (their stamps hash their inputs). Commits 16a856d (slew, load and
   fanout repaired once more after each ECO round's last hold repair) and
-  ac29004 (flow/eco_clock.tcl) were pulled during the detailed route,
-  before the ECO started.
+  ac29004 (flow/eco_clock.tcl) were pulled during the global and detailed
+  routes, before the ECO started.
 
 The flow that made the database is therefore that of commit ac29004; the
 stages up to the bus tree ran at c2c30e2, whose inputs to them are the
