@@ -198,7 +198,14 @@ build/signoff/regent_sfe of the clone), the groups that do not pass::
          fail port_skew/func/slow_1p08V_125C/bus_clk: 0.6835 ns (at most 0.5),
               evt_out[41]$_SDFF_PN0_/CLK at 3.859, mean 3.175; 8 of 144 port registers over
 
-The same hold and capacitance items fail in shift, capture and bist. The
+The same hold and capacitance items fail in shift, capture and bist. DRC
+passes (3 of 3 items), and the last lines read::
+
+   figures: ... period_ns=8.333 setup_slack_ns=0.19688 hold_slack_ns=-0.080528 ...
+   SIGNOFF FAIL regent_sfe (not signed off): 25 passed; failed: electrical; open: slack, clocks;
+        not applicable: lock, frozen, rebuilt, levels, faults, record
+
+ The
 pending rows that the run read were r09's, whose text the lines above
 quote after each item; signoff/pending now holds r10's figures. Design,
 bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
@@ -242,7 +249,7 @@ sign-off command::
    * - DRC deck
      - clean
      - clean (layout groups run separately)
-     - not finished when this record was written
+     - clean (3 of 3 items, 3,590 s)
 
 r09's layout groups (placement, macros, grid, routing, antenna, power, ir,
 drc and lvs) were run on its final database after r09's record landed
@@ -269,10 +276,12 @@ Left open or unchecked
 * The global route stage sources flow/clock_slew.tcl without listing it
   among its stamp inputs; a change there reruns the tree stage, whose
   database then reruns global route.
-* The sign-off command was still in its drc, goals, faults, record and
-  levels groups when this record was written, so r10 has no verdict line
-  here and runs/signoff.csv still holds r08. The groups above had passed
-  or failed as listed, rtl among the passes (7 of 7 items).
+* The sign-off command ended with this line, and wrote runs/signoff.csv:
+  ``SIGNOFF FAIL regent_sfe (not signed off): 25 passed; failed:
+  electrical; open: slack, clocks``. Setup slack is +0.197 ns and hold
+  -0.081 ns (its figures line). Electrical fails rather than stands open
+  because the pending rows that the run read were r09's, which had none
+  for it.
 * Own checks run on r10's database beside the sign-off command: clock_slew
   (fails, above), utilization (52.12%), chains (8 chains of 879 flops, file
   and netlist agree) and tm2_spacing (8.000 um). scan_sim, bist_sim, xsim,

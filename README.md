@@ -36,14 +36,14 @@ checks on its routed database) unless the row names another run.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, OCV, every mode | 8.333 ns, slack >= 0 | passes (r09: +0.302 ns) | r10 sign-off |
+| core_clk setup, slow corner, OCV, every mode | 8.333 ns, slack >= 0 | +0.197 ns (r09: +0.302 ns) | r10 sign-off |
 | Hold, every mode and corner | slack >= 0 | -0.081 ns at fast, 10 endpoints; -0.041 ns at typical, 3 (r09: -0.258 ns, 14) | r10 sign-off |
 | Port register skew | 0.5 ns (bus_clk, core_clk), 1.2 ns (tck) | 0.684 ns on bus_clk (r09: 1.302 ns; r08: 0.336 ns) | r10 sign-off |
 | Clock network slew, every pin, mode and corner | 0.28 ns (SDC) | 0.346 ns, 3 pins over at slow (r09: 0.333 ns, 8 over) | r10 own check |
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 5 register outputs up to 310.4 fF against 300 fF; slew and fanout pass (r09: all pass) | r10 sign-off |
 | Global route overflow | 0 | 0 | r10 |
 | Router violations | 0 | 0 | r10 |
-| DRC deck | clean | clean on r09's GDS (same grid and taps); r10 not finished | r09 sign-off, drc group |
+| DRC deck | clean | clean | r10 sign-off |
 | LVS, antenna, routing, grid | clean | clean | r10 sign-off |
 | RTL check | pass | pass, 7 of 7 items | r10 sign-off |
 | Static IR drop per rail | 1.6% | 0.38% VSS, 0.37% VDD (r08: 0.85% VSS before the corridor fix; r09: 0.34%) | r10 sign-off |
@@ -157,10 +157,10 @@ See signoff/pending and runs/r10_clock_edges_at_cause.rst. In short:
   ECO's hold repair times the new clock nets without wire. The next step
   is a tree built per side of the Gram rows, so that no branch crosses
   them.
-- `make signoff` of r10 had not finished when its record was written: the
-  sign-off command was in its drc, goals, faults, record and levels groups,
-  and of the own checks only clock_slew, utilization, chains and
-  tm2_spacing had run. runs/signoff.csv still holds r08's figures.
+- r10's sign-off run ended with SIGNOFF FAIL (electrical failed, slack and
+  clocks open) and recorded its figures in runs/signoff.csv. Of the own
+  checks only clock_slew, utilization, chains and tm2_spacing had run when
+  its record was written.
 - Release 1.0 is not made, and doc/integration.rst quotes r08's figures
   except for the supply taps.
 - The res_tready input path spends its time in a round trip through the
