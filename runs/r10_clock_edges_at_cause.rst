@@ -284,9 +284,10 @@ Left open or unchecked
   for it.
 * Own checks run on r10's database beside the sign-off command: clock_slew
   (fails, above), utilization (52.12%), chains (8 chains of 879 flops, file
-  and netlist agree) and tm2_spacing (8.000 um). scan_sim, bist_sim, xsim,
-  netlist_cases, phys_cases, current_density, ir_second, floorplan and
-  views_cases had not run.
+  and netlist agree) and tm2_spacing (8.000 um), and current_density in
+  make signoff's own pass (33.9% of the LEF limit at VSS Metal1, 62.8% in
+  r08). scan_sim, bist_sim, xsim, netlist_cases, phys_cases, ir_second,
+  floorplan and views_cases had not finished.
 * A ``make check-scan`` started in the clone for those own checks, with
   the Makefile of commit ac29004, found the ECO stage's stamp changed (the
   running make had parsed the Makefile before ac29004 added

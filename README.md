@@ -47,6 +47,7 @@ checks on its routed database) unless the row names another run.
 | LVS, antenna, routing, grid | clean | clean | r10 sign-off |
 | RTL check | pass | pass, 7 of 7 items | r10 sign-off |
 | Static IR drop per rail | 1.6% | 0.38% VSS, 0.37% VDD (r08: 0.85% VSS before the corridor fix; r09: 0.34%) | r10 sign-off |
+| Supply current density | 70% of the LEF limit | 33.9% (VSS Metal1; r08: 62.8%) | r10 own check |
 | TopMetal2 spacing (TM2.bR) | 5 um | 8.000 um | r10 own check |
 | Starting utilization | 52% | 52.12% | r10 own check |
 | Scan chain lengths | within one | 879, 8 chains | r10 own check |
@@ -159,7 +160,7 @@ See signoff/pending and runs/r10_clock_edges_at_cause.rst. In short:
   them.
 - r10's sign-off run ended with SIGNOFF FAIL (electrical failed, slack and
   clocks open) and recorded its figures in runs/signoff.csv. Of the own
-  checks only clock_slew, utilization, chains and tm2_spacing had run when
+  checks only clock_slew, utilization, chains, current_density and tm2_spacing had run when
   its record was written.
 - Release 1.0 is not made, and doc/integration.rst quotes r08's figures
   except for the supply taps.
