@@ -35,6 +35,29 @@ proc near_limit_pins {corner check margin count} {
   return $pins
 }
 
+# The database pin of a pin named in a timing report. The report prints
+# names as the timer reads them; a register's name such as
+# gram_compare_data[26]$_DFF_P_ has escaped brackets in the database, so
+# that dbBlock findITerm returns NULL for it. Up to run r10 that NULL was
+# skipped, and every register output near its limit was left out (74 at
+# slow on r10's ECO database, none found). A pin that the timer cannot
+# map back is an error.
+proc report_iterm {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} {
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 1} {
+      return NULL
+    }
+    error "far_loads: report pin $name not found by the timer"
+  }
+  set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "far_loads: report pin $name has no database pin"
+  }
+  return $iterm
+}
+
 proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list $x $y]
@@ -97,8 +120,9 @@ proc repair_far_loads {corners margin cell distance size count} {
   foreach corner $corners {
     foreach check {-max_slew -max_capacitance} {
       dict for {name figures} [near_limit_pins $corner $check $margin $count] {
-        set iterm [$block findITerm $name]
+        set iterm [report_iterm $name]
         if {$iterm eq "NULL"} {
+          # a port: its load is the specification's, not a net to buffer
           continue
         }
         set net [$iterm getNet]
