@@ -69,7 +69,7 @@ $(eval $(call stage,5_cts,cts,$(BUILD)/4_place.odb,common place cts route,$(SDC_
 $(eval $(call stage,5_shift_hold,shift_hold,$(BUILD)/5_cts.odb,common cts route,$(SDC_PARTS) flow/bus_clock.tcl))
 $(eval $(call stage,6_global_route,global_route,$(BUILD)/5_shift_hold.odb,common place route global_route cts,$(SDC_PARTS) flow/far_loads.tcl flow/clock_slew.tcl))
 $(eval $(call stage,7_route,detail_route,$(BUILD)/6_global_route.odb,common route global_route detail_route,$(SDC_PARTS)))
-$(eval $(call stage,7_eco,eco,$(BUILD)/7_route.odb,common place cts route eco,$(SDC_PARTS) flow/extract.tcl flow/eco_extract.tcl flow/eco_round.tcl flow/eco_clock.tcl flow/far_loads.tcl flow/clock_slew.tcl))
+$(eval $(call stage,7_eco,eco,$(BUILD)/7_route.odb,common place cts route eco,$(SDC_PARTS) flow/extract.tcl flow/eco_extract.tcl flow/eco_round.tcl flow/eco_clock.tcl flow/port_clock.tcl flow/far_loads.tcl flow/clock_slew.tcl))
 $(eval $(call stage,8_final,final,$(BUILD)/7_eco.odb,common route eco final,$(SDC_PARTS)))
 
 # GDS

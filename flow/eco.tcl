@@ -7,7 +7,9 @@ source flow/eco_extract.tcl
 # session a round). The resizer times the nets that it makes by wire-load
 # models, of which the kit has none (EST-0027), so it sees no wire on them,
 # and in run r08 it drove 0.19 pF of wire with a sg13g2_buf_1. The next round
-# sees those nets extracted, and the smallest buffers are left out.
+# sees those nets extracted, and the smallest buffers are left out. The
+# last round adds no clock buffer (flow/eco_round.tcl), so that the clock
+# nets that its hold repair reads are all extracted.
 # Placement estimates are not an option here: with them loaded,
 # repair_timing stopped with GRT-0703 under incremental routing.
 set odb $build/7_route.odb

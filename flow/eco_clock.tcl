@@ -5,8 +5,14 @@
 # example clknet_edge19543 from y 740 to 542 um). A split buffer halfway
 # between them fell on the macros and was legalized back beside its driver,
 # so the new net crossed the rows again, and three passes did not converge.
-# Here a split point that falls on a macro or its halo moves to the group's
-# centre, so that the detour is driven into the new buffer's input alone.
+# A split point that falls on a macro or its halo means that the wire to
+# the group must go round the macro whichever side the buffer stands. In
+# run r10 such a buffer stood at the group's centre, below the rows, and
+# the detour was driven into its input by the old driver, a buf_8:
+# clkbuf_edge19561 drove 0.195 pF, and clkbuf_edge20330/A reached 0.346 ns
+# at slow. The new buffer now stands beside the driver, on the driver's
+# side of the macro, and is the strongest clock buffer (eco(crossing_buffer)),
+# so that it drives the detour itself.
 # The tree and global route stages keep the split of flow/clock_slew.tcl
 # for now: a change there changes their results, which needs a run of its
 # own.
@@ -81,13 +87,16 @@ proc split_clock_net {net driver_x driver_y target cell radius} {
     set centre_y [expr {$sum_y / $count}]
     set x [expr {($driver_x + $centre_x) / 2.0}]
     set y [expr {($driver_y + $centre_y) / 2.0}]
+    set buffer_cell $cell
     if {[on_macro $x $y $boxes]} {
-      puts [format "clock split of %s: halfway point (%.1f, %.1f) on a macro, buffer at the loads' centre (%.1f, %.1f)" \
-        [$net getName] [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
-      set x $centre_x
-      set y $centre_y
+      puts [format "clock split of %s: halfway point (%.1f, %.1f) on a macro, %s beside the driver at (%.1f, %.1f) for loads at (%.1f, %.1f)" \
+        [$net getName] [expr {$x / $dbu}] [expr {$y / $dbu}] $eco(crossing_buffer) \
+        [expr {$driver_x / $dbu}] [expr {$driver_y / $dbu}] [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
+      set x $driver_x
+      set y $driver_y
+      set buffer_cell $eco(crossing_buffer)
     }
-    insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name clkbuf_edge -net_name clknet_edge
     [[lindex [lindex $group 0] 3] getNet] setSigType CLOCK
     incr added

@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 source flow/far_loads.tcl
 source flow/clock_slew.tcl
 source flow/eco_clock.tcl
+source flow/port_clock.tcl
 set clock_transition [sdc_clock_transition [glob flow/constraints/*.sdc]]
 
 extract_corners $input 7_eco_round$round
@@ -105,6 +106,9 @@ proc destroy_wires {nets} {
 }
 
 set before [cell_state]
+set last_round [expr {$round == $eco(rounds)}]
+set port_nets [dict create]
+set port_moves 0
 
 # CLOCK EDGES FIRST
 # In run r09 the clock buffers came last in a round, after the hold repair,
@@ -113,13 +117,31 @@ set before [cell_state]
 # their own, and the timing repair below times them. Only new buffers: a
 # master swapped under incremental routing stopped the next repair with
 # GRT-0703.
-global_route -start_incremental
-round_step {repair_clock_slew $clock_transition $cts(clock_slew_margin) \
-  [concat $cts(buffers) $cts(root_buffer) $cts(split_buffer)] $cts(clock_slew_buffer) 1 \
-  $cts(clock_slew_radius)}
-legalize_changed $before
-destroy_wires [touched_nets $before]
-global_route -end_incremental
+# The timing repair of a round times the round's new nets without wire
+# (EST-0027). In run r10 the second and last round added five clock
+# buffers, and its hold repair, which read -0.231 ns and left +0.014 ns,
+# left -0.105 ns once they were extracted (clkbuf_edge20330 alone took
+# 0.222 ns at fast). The last round adds no clock buffer, so that its hold
+# repair reads every clock net extracted; the clock edges that it would
+# have repaired are reported by the own clock slew check.
+if {$last_round} {
+  puts "eco round $round: last round, no clock step"
+} else {
+  global_route -start_incremental
+  round_step {repair_clock_slew $clock_transition $cts(clock_slew_margin) \
+    [concat $cts(buffers) $cts(root_buffer) $cts(split_buffer)] $cts(clock_slew_buffer) 1 \
+    $cts(clock_slew_radius)}
+  # Port register leaves on late branches move to on-time parents
+  # (flow/port_clock.tcl); their nets are routed again with the edges.
+  foreach {clock patterns} $eco(port_clocks) {
+    lassign [repair_port_clock $clock $patterns $eco(port_skew_target) $cts(cluster_size)] nets moves
+    set port_nets [dict merge $port_nets $nets]
+    incr port_moves $moves
+  }
+  legalize_changed $before
+  destroy_wires [dict merge [touched_nets $before] $port_nets]
+  global_route -end_incremental
+}
 
 # TIMING AND ELECTRICAL
 set middle [cell_state]
@@ -156,11 +178,11 @@ destroy_wires $nets
 global_route -end_incremental
 
 set changed [changed_cells $before]
-set nets [dict merge [touched_nets $before] $nets]
-puts "eco round $round: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+set nets [dict merge [touched_nets $before] $port_nets $nets]
+puts "eco round $round: [llength $changed] new or resized cells, $port_moves clock leaves moved, [dict size $nets] nets routed again"
 
 set channel [open $build/reports/7_eco_round${round}_changes.txt w]
-puts $channel [llength $changed]
+puts $channel [expr {[llength $changed] + $port_moves}]
 close $channel
 if {[dict size $nets] == 0} {
   exit

@@ -221,8 +221,9 @@ set detail_route(end_iteration) [setting detail_route(end_iteration) 20]
 
 # ECO
 # After the route, repair works on extracted parasitics, in rounds until a
-# round changes no cell.
-set eco(rounds) 2
+# round changes no cell. The last round adds no clock buffer, so that its
+# hold repair times every clock net on extracted wire (flow/eco.tcl).
+set eco(rounds) 3
 set eco(dont_use) {sg13g2_buf_1}
 set eco(setup_margin) 0.02
 set eco(hold_margin) 0.03
@@ -230,6 +231,13 @@ set eco(antenna_rounds) 2
 # A clock split point within this many microns of a macro moves to its
 # loads (flow/eco_clock.tcl); the macros' placement halo
 set eco(macro_halo) 20.0
+# The buffer that drives a clock split across a macro (flow/eco_clock.tcl)
+set eco(crossing_buffer) sg13g2_buf_16
+# Clocks whose port registers' leaves move to on-time parents, with their
+# port patterns (flow/port_clock.tcl), and the lateness that moves a leaf:
+# half of sign-off's 0.5 ns port skew limit on bus_clk
+set eco(port_clocks) {bus_clk {evt_*}}
+set eco(port_skew_target) 0.25
 
 # FINAL
 set final(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
