@@ -83,8 +83,13 @@ The registers' setup and hold tables have their first index step at
 0.516 ns of clock transition, so at 0.28 ns and below the checks stay in
 the tables' first interval. The tree reached 0.545 ns at slow in run r08,
 at an antenna diode on a clock net, with no limit set. The flow sizes up
-clock drivers until their loads are 20% inside the limit, after the tree
-and in every ECO round (flow/clock_slew.tcl). The project's clock slew
+clock drivers until their loads are 20% inside the limit after the tree,
+and splits their loads behind new buffers after the tree, on the global
+routes and in every ECO round but the last (flow/clock_slew.tcl). In the
+ECO a split whose halfway point falls on a macro gets an sg13g2_buf_16
+beside the driver, which drives the way round the macro
+(flow/eco_clock.tcl). The last ECO round adds no clock buffer, so that
+its hold repair reads every clock net extracted. The project's clock slew
 check reads every clock network pin at each corner and mode and fails on a
 pin over the limit.
 
@@ -260,6 +265,17 @@ Use in the flow
   After it, at global route and in each ECO round, a load within 20% of its
   slew or capacitance limit gets a buffer beside it, and a driver over its
   limit hands its far loads to buffers beside it (flow/far_loads.tcl).
+  Up to run r10 that step looked the timer's pin names up in the database
+  directly, which missed every name with escaped brackets, so that no
+  register output was among the drivers it buffered; it now maps them
+  through the timer and stops on a name that it cannot map.
+* Port registers. Sign-off judges the spread of clock arrival over the
+  registers behind a clock's ports. In each ECO round but the last, a
+  ``bus_clk`` leaf whose ``evt_*`` port registers arrive more than 0.25 ns
+  (half the 0.5 ns limit) after their mean moves to the net that feeds the
+  nearest on-time port register's leaf, if that net's buffer has room
+  under the fanout limit (flow/port_clock.tcl). The leaves of one edge's
+  cluster then share the branches that reach it directly.
 
 SRAM input hold
 ---------------
