@@ -216,9 +216,11 @@ balance against that.
 Resets
 ------
 
-The core and bus resets are sampled by three plain flops of their domain's
-``sfe_reset_sync`` (rtl/sfe_reset_sync.sv). Assertion is synchronous, so
-these resets act only while their clock runs. ``trst_n`` is asynchronous.
+The core and bus resets are sampled by plain flops of their domain's
+``sfe_reset_sync`` (rtl/sfe_reset_sync.sv), three for the core and two for
+the bus. The bus has port registers only, so the third stage has no load
+there and synthesis removes it. Assertion is synchronous, so these resets
+act only while their clock runs. ``trst_n`` is asynchronous.
 
 .. list-table::
    :header-rows: 1
