@@ -10,7 +10,21 @@ set block [ord::get_db_block]
 # of 8 holds on clock nets too, so leaves take at most eight sinks. Each
 # macro's A_CLK and A_BIST_CLK stand 2 um apart on one net and are clustered
 # as a pair, so both hang on one leaf.
-clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
+# With cts(sides), the core clock's sinks go onto one net above the Gram
+# rows and one below (flow/clock_sides.tcl), and the tree builder then
+# builds only the nets that it is given, every net of the clock network.
+set net_list {}
+if {$cts(sides)} {
+  source flow/clock_sides.tcl
+  clock_sides $cts(core_mux) $cts(root_buffer) $cts(side_macros) $floorplan(macro_halo)
+  if {$cts(side_net_list)} {
+    set clock_nets [clock_network_nets $cts(clock_ports)]
+    puts "clock sides: [llength $clock_nets] clock nets built"
+    set net_list [list -clk_nets [join $clock_nets " "]]
+  }
+}
+clock_tree_synthesis {*}$net_list \
+  -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
   -sink_clustering_max_diameter $cts(cluster_diameter) \
   -macro_clustering_size $cts(macro_cluster_size) \

@@ -164,6 +164,15 @@ set cts(sink_distance) 150.0
 # below the mux reaches the core registers' (flow/bus_clock.tcl)
 set cts(bus_mux) u_bus_clock_mux.u_cell
 set cts(core_mux) u_core_clock_mux.u_cell
+# With cts(sides) set, the core clock's tree is built per side of these
+# macros' rows (flow/clock_sides.tcl). It is off until a full run has
+# taken it to sign-off; run r11's record has its trial to global route.
+set cts(sides) [setting cts(sides) 0]
+set cts(side_macros) u_gram_*
+set cts(clock_ports) {core_clk bus_clk tck}
+# Without the list of clock nets the tree builder treats the two taps as
+# clock gates, and left gates driving their trees' roots from afar
+set cts(side_net_list) [setting cts(side_net_list) 1]
 set cts(bus_tolerance) 0.0
 set cts(bus_buffer_limit) 20
 set cts(setup_margin) 0.0
