@@ -7,57 +7,74 @@ iterations against a host-loaded Gram matrix. It is a flat hard block in IHP
 SG13G2 with 14 SRAM macros, a 120 MHz core clock, a 100 MHz event bus passing
 through it, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
-![Routed block](runs/r10_routed_layout.png)
+![Routed block](runs/r11_routed_layout.png)
 
-The block is **not signed off**. Run r10 is `make signoff` from a clean
-checkout (runs/r10_clock_edges_at_cause.rst). Its clock changes halved
-r09's misses but did not close them: hold is -0.081 ns on 10 endpoints at
-fast, bus_clk port skew is 0.684 ns against 0.5 ns, 5 register outputs
-carry up to 310.4 fF against 300 fF, and 3 clock network pins are over
-0.28 ns at slow. All four come from clock branches that cross the Gram
-rows, which the tree builder does not see and which the repairs after it
-buffer in series. signoff/pending lists them with their causes.
+Run r11, `make signoff` from a clean checkout, ends with **SIGNOFF PASS**
+(runs/r11_eco_rounds_and_far_loads.rst). Over every mode and corner setup
+slack is +0.472 ns and hold slack +0.051 ns, bus_clk port skew is
+0.111 ns, nothing is over an electrical limit, and DRC and LVS are clean.
+One of the project's own checks is still open: the clock slew check finds
+one clock tree pin at 0.308 ns at slow against the SDC's 0.28 ns, on a
+branch that goes round the Gram rows (signoff/pending). Until it passes,
+closure is not complete. A clock tree built per side of the rows, tried
+up to global route on r11's placement, removes those branches and is the
+next run's tree.
 
 ## Release 1.0
 
-Release 1.0 is not made. Closure has not landed, and the release run
-(`signoff run signoff/regent_sfe.toml --release`) did not run on r10's
-database in this session. The hand-off it will deliver is in place: the
-routed block and GDS, timing models at the slow, typical and fast corners,
-an SDC for each of the four modes with its case values, the scan chain
-definition that the netlist scan simulation reads, the test register map
-(doc/test_registers.rst) and the integration notes (doc/integration.rst,
-whose figures are still r08's except for the supply taps).
+Release 1.0 is commit 3f519ec and the routed database of run r11. The
+release run, `signoff run signoff/regent_sfe.toml --release` on that
+database, ended with:
+
+    SIGNOFF PASS regent_sfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+It hands over the routed block and GDS, timing models at the slow, typical
+and fast corners, an SDC for each of the four modes with its case values,
+the scan chain definition that the netlist scan simulation reads, the test
+register map (doc/test_registers.rst) and the integration notes
+(doc/integration.rst, with r11's figures from
+scripts/integration_figures.py).
+
+Closed in 1.0: every sign-off group, with setup, hold, port skew,
+electrical limits, DRC, LVS, static drop, power, the bench, coverage and
+mutants. Open in 1.0: the one clock network pin over 0.28 ns named above,
+which the project's own check reports and sign-off's clock checks do not.
+
+Changes by release:
+
+| Release | Commit | Run | Change |
+|---|---|---|---|
+| 1.0 | 3f519ec | r11 | first release: the block at 120 MHz with scan, TAP and memory BIST, signed off by the sign-off command with one own check open |
 
 ## Targets and results
 
-Figures are from run r10's `make signoff` (sign-off groups and own
+Figures are from run r11's `make signoff` (sign-off groups and own
 checks on its routed database) unless the row names another run.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, OCV, every mode | 8.333 ns, slack >= 0 | +0.197 ns (r09: +0.302 ns) | r10 sign-off |
-| Hold, every mode and corner | slack >= 0 | -0.081 ns at fast, 10 endpoints; -0.041 ns at typical, 3 (r09: -0.258 ns, 14) | r10 sign-off |
-| Port register skew | 0.5 ns (bus_clk, core_clk), 1.2 ns (tck) | 0.684 ns on bus_clk (r09: 1.302 ns; r08: 0.336 ns) | r10 sign-off |
-| Clock network slew, every pin, mode and corner | 0.28 ns (SDC) | 0.346 ns, 3 pins over at slow (r09: 0.333 ns, 8 over) | r10 own check |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 5 register outputs up to 310.4 fF against 300 fF; slew and fanout pass (r09: all pass) | r10 sign-off |
-| Global route overflow | 0 | 0 | r10 |
-| Router violations | 0 | 0 | r10 |
-| DRC deck | clean | clean | r10 sign-off |
-| LVS, antenna, routing, grid | clean | clean | r10 sign-off |
-| RTL check | pass | pass, 7 of 7 items | r10 sign-off |
-| Static IR drop per rail | 1.6% | 0.38% VSS, 0.37% VDD (r08: 0.85% VSS before the corridor fix; r09: 0.34%) | r10 sign-off |
-| Supply current density | 70% of the LEF limit | 33.9% (VSS Metal1; r08: 62.8%) | r10 own check |
-| TopMetal2 spacing (TM2.bR) | 5 um | 8.000 um | r10 own check |
-| Starting utilization | 52% | 52.12% | r10 own check |
-| Scan chain lengths | within one | 879, 8 chains | r10 own check |
-| Netlist scan shift, BIST with injected faults, four-state reset | pass | pass (25,667 cycles for BIST) | r08 own checks |
-| Hand-off views read back | pass | 15 files, three corners and four modes | r10 |
-| Iteration, 8 lanes | 44 cycles | 44 | r10 sign-off (bench) |
-| 96-iteration pixel | 6,000 cycles | 5,313 | r08 sign-off (bench) |
+| core_clk setup, slow corner, OCV, every mode | 8.333 ns, slack >= 0 | +0.472 ns (r10: +0.197 ns) | r11 sign-off |
+| Hold, every mode and corner | slack >= 0 | +0.051 ns at fast (r10: -0.081 ns, 10 endpoints) | r11 sign-off |
+| Port register skew | 0.5 ns (bus_clk, core_clk), 1.2 ns (tck) | 0.111 ns on bus_clk, 0.195 ns on core_clk (r10: 0.684 ns on bus_clk) | r11 sign-off |
+| Clock network slew, every pin, mode and corner | 0.28 ns (SDC) | 0.308 ns, 1 pin over at slow (r10: 0.346 ns, 3 over) | r11 own check |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | all pass (r10: 5 register outputs up to 310.4 fF) | r11 sign-off |
+| Global route overflow | 0 | 0 | r11 |
+| Router violations | 0 | 0 | r11 |
+| DRC deck | clean | clean, 862 rules | r11 sign-off |
+| LVS, antenna, routing, grid | clean | clean | r11 sign-off |
+| RTL check | pass | pass, 7 of 7 items | r11 sign-off |
+| Static IR drop per rail | 1.6% | 0.34% VSS, 0.34% VDD (r10: 0.38% and 0.37%; r08: 0.85% VSS before the corridor fix) | r11 sign-off |
+| Supply current density | 70% of the LEF limit | 26.5% (VSS Metal1; r10: 33.9%, r08: 62.8%) | r11 own check |
+| TopMetal2 spacing (TM2.bR) | 5 um | 8.000 um | r11 own check |
+| Starting utilization | 52% | 52.12% | r11 own check |
+| Scan chain lengths | within one | 879, 8 chains | r11 own check |
+| Netlist scan shift, BIST with injected faults, four-state reset | pass | pass (25,667 cycles for BIST) | r11 own checks |
+| Hand-off views read back | pass | 15 files, three corners and four modes | r11 |
+| Iteration, 8 lanes | 44 cycles | 44 | r11 sign-off (bench) |
+| 96-iteration pixel | 6,000 cycles | 5,313 | r11 sign-off (bench) |
 | Coverage | 90% lines and branches | 99.9% and 99.8% | sign-off groups on the bench of commit e92ba62 |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | same |
-| Standard cells | about 55,000 (specification, Size) | 56,717 (r09: 56,461) | r10 (scripts/size_breakdown.py) |
+| Standard cells | about 55,000 (specification, Size) | 56,848 (r10: 56,717) | r11 (scripts/size_breakdown.py) |
 
 ## Floorplan
 
@@ -117,6 +134,7 @@ holds every generated file.
 | `make views` | the hand-off views: LEF, Liberty at slow, typical and fast, an SDC per mode, netlists, SPEF, scan chain definition, GDS |
 | `make signoff` | the flow and views, the full sign-off run recorded in runs/signoff.csv, then every own check and its bad cases |
 | `make build/regent_sfe/reports/4_place_units.png` | the placement picture coloured by unit |
+| `python3 scripts/integration_figures.py --build build/regent_sfe --signoff build/signoff/regent_sfe --out FILE` | every run figure that the integration notes quote, after `make signoff` |
 | `make ci-place`, `make ci-early`, `make check-floorplan` | the CI steps after the bench |
 | `bash .ci/run` | all CI steps, as CI runs them |
 
@@ -131,39 +149,35 @@ holds every generated file.
   capacitance fitted to extraction, sign-off's capacitance scale per corner
   in every estimate, the typical corner loaded, buffers beside loads that
   routing detours make slow, and an ECO in rounds on fresh extraction.
+- Register outputs over their capacitance limit (run r11): the far-load
+  step had looked register pins up by a name that the database escapes, so
+  it never buffered one; it now maps them through the timer.
+- Hold and port skew (run r11): the ECO's last round adds no clock buffer,
+  so its hold repair reads every clock net extracted; a clock split across
+  a macro gets an sg13g2_buf_16 beside its driver; late ``evt_*`` port
+  register leaves move to on-time parents.
 - Clock transition limit derived and set in the SDC, with an own check of
   every clock network pin at each corner and mode.
-- Clock edges repaired per group of loads, after the tree and again on the
-  global routes, and in the ECO ahead of its timing repair (run r10); the
-  global route stage's repair_design runs ahead of the route, where the
-  router no longer stops on GRT-0183.
 - VSS hot spot of r08 traced to a follow-pin without via stacks beside the
-  Gram halo; the corridor is now centred in a row, and the static drop is
-  0.38% on VSS in r10 (0.85% in r08). The TopMetal2 tap stubs pass the
-  DRC deck (r09's GDS). Supply taps are stubs to
-  the die edge, all ten reachable by the chip.
+  Gram halo; the corridor is now centred in a row (static drop 0.85% on
+  VSS in r08, 0.38% in r10). Supply taps are TopMetal2 stubs to the die
+  edge, all ten reachable by the chip, and pass the DRC deck.
 - Hand-off views at three corners and an SDC per mode, the scan chain
   definition written from the routed database and simulated, and the size
   of the block stated by cause in the specification.
+- Release 1.0 from run r11.
 
 ## Open
 
-See signoff/pending and runs/r10_clock_edges_at_cause.rst. In short:
+See signoff/pending and runs/r11_eco_rounds_and_far_loads.rst. In short:
 
-- Hold -0.081 ns on 10 endpoints at fast, bus_clk port skew 0.684 ns,
-  5 register outputs up to 310.4 fF and 3 clock network pins up to
-  0.346 ns, all in r10. The clock tree's branches cross the Gram rows on
-  the placement estimate, and the global routes go round them. The clock
-  slew steps after the tree then buffer those branches in series, and the
-  ECO's hold repair times the new clock nets without wire. The next step
-  is a tree built per side of the Gram rows, so that no branch crosses
-  them.
-- r10's sign-off run ended with SIGNOFF FAIL (electrical failed, slack and
-  clocks open) and recorded its figures in runs/signoff.csv. Of the own
-  checks only clock_slew, utilization, chains, current_density and tm2_spacing had run when
-  its record was written.
-- Release 1.0 is not made, and doc/integration.rst quotes r08's figures
-  except for the supply taps.
+- One clock tree pin at 0.308 ns at slow against the SDC's 0.28 ns
+  (project's own check). Its branch runs from above the Gram rows to
+  registers below them and goes round the rows. A tree built per side of
+  the rows (flow/clock_sides.tcl, off by default) removed every such
+  branch in a trial up to global route on r11's placement, where the clock
+  step then met its target with one buffer; it has not been taken through
+  a full run.
 - The res_tready input path spends its time in a round trip through the
   packer's select logic; a placement region at the east edge was
   proposed, not tried.
