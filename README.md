@@ -9,14 +9,15 @@ through it, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
 ![Routed block](runs/r11_routed_layout.png)
 
-Run r11, `make signoff` from a clean checkout, ends with **SIGNOFF PASS**
-(runs/r11_eco_rounds_and_far_loads.rst). Over every mode and corner setup
+In run r11, `make signoff` from a clean checkout, the sign-off command
+ends with **SIGNOFF PASS** (runs/r11_eco_rounds_and_far_loads.rst). Over
+every mode and corner setup
 slack is +0.472 ns and hold slack +0.051 ns, bus_clk port skew is
 0.111 ns, nothing is over an electrical limit, and DRC and LVS are clean.
 One of the project's own checks is still open: the clock slew check finds
 one clock tree pin at 0.308 ns at slow against the SDC's 0.28 ns, on a
-branch that goes round the Gram rows (signoff/pending). Until it passes,
-closure is not complete. A clock tree built per side of the rows, tried
+branch that goes round the Gram rows (signoff/pending), and `make signoff`
+exits with status 2 for it. Until it passes, closure is not complete. A clock tree built per side of the rows, tried
 up to global route on r11's placement, removes those branches and is the
 next run's tree.
 
