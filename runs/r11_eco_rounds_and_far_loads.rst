@@ -31,10 +31,11 @@ We read r10's ECO database with its SPEF before changing the flow.
   ``gram_compare_data[26]$_DFF_P_`` has escaped brackets in the database,
   so ``findITerm`` returned NULL for every one, and the step skipped them
   without a word. On r10's ECO database 74 register outputs were within
-  20% of their capacitance limit at slow and none was found. These are
-  the March compare and collar output registers that r08 left over the
-  limit, which no change since then had reached. The pins are now mapped through the timer, and a name that
-  cannot be mapped stops the step.
+  20% of their capacitance limit at slow and none was found. Among them
+  are the March compare and collar output registers that r08 left over
+  the limit, which no change since then had reached. The pins are now
+  mapped through the timer, and a name that cannot be mapped stops the
+  step.
 * Hold. r10's last ECO round added five clock buffers ahead of its hold
   repair. The repair read -0.231 ns and left +0.014 ns, timing the new
   clock nets without wire (EST-0027), and the extraction after it read
