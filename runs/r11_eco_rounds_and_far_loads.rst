@@ -252,12 +252,14 @@ from a driver on one side of the Gram rows to a load on the other, within
 the rows' span in x, all but one on the east set, between x 1,260 and
 2,010 um. With cts(sides) set (``make CTS_SIDES=1``; it is off by
 default until a full run has taken it through), flow/clock_sides.tcl
-moves the core clock's sinks onto two nets
-behind sg13g2_buf_16 taps in the centre gap, one just above the rows and
+moves the core clock's sinks onto two nets behind sg13g2_buf_16 taps in
+the centre gap, one just above the rows and
 one just below (2,124 sinks above the corridor's centre line, 1,944
 below), and the tree builder then builds every net of the clock network
 that it is given. It was run on r11's placed database, outside the run, at
-3 threads, through the tree stage, the bus tree and global route.
+3 threads, through the tree stage, the bus tree and global route, and then through
+detailed route at 11 threads (0 violations, 24 minutes) with the flow's
+extraction and the project's clock slew check on that database.
 
 .. list-table:: Tree per side against r11's tree, same placement
    :header-rows: 1
@@ -289,6 +291,18 @@ that it is given. It was run on r11's placed database, outside the run, at
    * - cell area at global route
      - 1,597,983 um2
      - 1,573,403 um2
+   * - detailed route, violations
+     - 0
+     - 0
+   * - detailed route extracted, setup slow / hold fast, core_clk
+     - +0.227 / -0.179 ns (43 endpoints)
+     - +0.219 / +0.059 ns
+   * - detailed route extracted, worst clock load
+     - 0.562 ns (the first ECO round's clock step)
+     - 0.195 ns (own check), no pin over 0.28 ns
+   * - detailed route extracted, electrical violations (flow report)
+     - 55
+     - 27 (Gram data inputs and register outputs)
 
 Without the list of nets (``CTS_SIDE_NET_LIST=0``) the builder treats the
 two taps like clock gates and balances below them, but it left 52 gated
@@ -298,8 +312,12 @@ gated trees are not balanced against each other when the nets are listed,
 which shows in the wider spread of register arrival, and the hold repair
 takes that up. The trial's tree stage, run again from the committed
 option (``CTS_SIDES=1``) on the same placed database, gave the same
-figures (+0.159 ns setup, 1,063 delay cells, 1,550,150 um2). The trial
-did not go past global route; it is the next run's tree.
+figures (+0.159 ns setup, 1,063 delay cells, 1,550,150 um2). On the
+trial's routed database, before any ECO, the clock slew check passes
+(``PASS clock_slew worst clock slew 0.195 ns at clkbuf_leaf_16_bus_clock/A
+(func, slow) within the limit of 0.280 ns``) and the flow's timing meets
+setup and hold. The trial did not go through the ECO or sign-off; it is
+the next run's tree.
 
 Picture: the routed block (r11_routed_layout.png, flow/image.tcl).
 
@@ -308,7 +326,8 @@ Left open or unchecked
 
 * The clock slew check's one pin (above) stays open in signoff/pending.
   Its cause, a clock branch across the Gram rows, is what the trial tree
-  removes; that tree has not been taken through a full run.
+  removes (0.195 ns worst on the trial's routed database); that tree has
+  not been taken through the ECO and sign-off.
 * The flow's own timing after the ECO reads -0.006 ns of hold at
   ``scan_lockup_0_0/D`` on tck, one endpoint, which every round's hold
   repair left within its margin. Sign-off's timing, one mode at a time,

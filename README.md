@@ -17,9 +17,9 @@ slack is +0.472 ns and hold slack +0.051 ns, bus_clk port skew is
 One of the project's own checks is still open: the clock slew check finds
 one clock tree pin at 0.308 ns at slow against the SDC's 0.28 ns, on a
 branch that goes round the Gram rows (signoff/pending), and `make signoff`
-exits with status 2 for it. Until it passes, closure is not complete. A clock tree built per side of the rows, tried
-up to global route on r11's placement, removes those branches and is the
-next run's tree.
+exits with status 2 for it. Until it passes, closure is not complete. A
+clock tree built per side of the rows, tried through detailed route on
+r11's placement, removes those branches and is the next run's tree.
 
 ## Release 1.0
 
@@ -176,9 +176,10 @@ See signoff/pending and runs/r11_eco_rounds_and_far_loads.rst. In short:
   (project's own check). Its branch runs from above the Gram rows to
   registers below them and goes round the rows. A tree built per side of
   the rows (flow/clock_sides.tcl, off by default) removed every such
-  branch in a trial up to global route on r11's placement, where the clock
-  step then met its target with one buffer; it has not been taken through
-  a full run.
+  branch in a trial on r11's placement. Routed, before any ECO, that trial
+  has no clock pin over 0.28 ns (worst 0.195 ns) and meets setup and hold
+  in the flow's timing; it has not been taken through the ECO and
+  sign-off.
 - The res_tready input path spends its time in a round trip through the
   packer's select logic; a placement region at the east edge was
   proposed, not tried.
