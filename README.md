@@ -11,9 +11,9 @@ through it, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
 In run r11, `make signoff` from a clean checkout, the sign-off command
 ends with **SIGNOFF PASS** (runs/r11_eco_rounds_and_far_loads.rst). Over
-every mode and corner setup
-slack is +0.472 ns and hold slack +0.051 ns, bus_clk port skew is
-0.111 ns, nothing is over an electrical limit, and DRC and LVS are clean.
+every mode and corner setup slack is +0.472 ns and hold slack +0.051 ns,
+bus_clk port skew is 0.111 ns, nothing is over an electrical limit, and
+DRC and LVS are clean.
 One of the project's own checks is still open: the clock slew check finds
 one clock tree pin at 0.308 ns at slow against the SDC's 0.28 ns, on a
 branch that goes round the Gram rows (signoff/pending), and `make signoff`
