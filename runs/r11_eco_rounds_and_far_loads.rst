@@ -94,11 +94,12 @@ Results
      - 198, 14 and 417 s
 
 Trial runs of the tree stage and global route shared the machine during
-the global and detailed routes (below), so those two times are not clean.
+the global and detailed routes and the start of the ECO (below), so those
+times are not clean.
 
-Up to the bus tree the stages gave the same database as r10's. Global
-route's timing before repair read -6.228 ns setup and -0.658 ns hold in
-both runs. With the register outputs now found, the far-load step at
+Up to the bus tree the stages seem to have given the same result as
+r10's at other thread counts: global route's timing before repair read
+-6.228 ns setup and -0.658 ns hold in both runs. With the register outputs now found, the far-load step at
 global route buffered 275 drivers and 165 nets (663 buffers, 538 in r10).
 The clock step on the global routes still did not converge::
 
@@ -132,7 +133,8 @@ Each ECO round (logs/7_eco_round1.log to 7_eco_round3.log)::
 
    round 1: clock slew worst 0.562 ns, 17 buffers, each a split across the rows with a buf_16;
             port clock: 2 bus_clk leaves moved, 4 buffers removed, worst 0.715 ns off the mean;
-            far loads 106 buffers; 175 new or resized cells, 319 nets routed again
+            hold 40 endpoints, 39 buffers; far loads 106 buffers;
+            175 new or resized cells, 319 nets routed again
    round 2: clock slew worst 0.260 ns, 5 buffers; port registers within 0.122 ns of their mean;
             hold 28 endpoints, 27 buffers; 40 new or resized cells, 80 nets routed again
    round 3: last round, no clock step; hold 40 endpoints, 39 buffers;
