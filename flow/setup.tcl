@@ -165,9 +165,10 @@ set cts(sink_distance) 150.0
 set cts(bus_mux) u_bus_clock_mux.u_cell
 set cts(core_mux) u_core_clock_mux.u_cell
 # With cts(sides) set, the core clock's tree is built per side of these
-# macros' rows (flow/clock_sides.tcl). It is off until a full run has
-# taken it to sign-off; run r11's record has its trial to global route.
-set cts(sides) [setting cts(sides) 0]
+# macros' rows (flow/clock_sides.tcl), so that no clock branch crosses
+# them. Run r11's record has its trial through detailed route; CTS_SIDES=0
+# builds the single tree of runs r09 to r11.
+set cts(sides) [setting cts(sides) 1]
 set cts(side_macros) u_gram_*
 set cts(clock_ports) {core_clk bus_clk tck}
 # Without the list of clock nets the tree builder treats the two taps as
