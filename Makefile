@@ -25,7 +25,7 @@ place: $(BUILD)/4_place.odb $(BUILD)/reports/4_place.png
 cts: $(BUILD)/5_cts.odb
 global-route: $(BUILD)/6_global_route.odb
 route: $(BUILD)/7_route.odb
-final: $(BUILD)/8_final.odb $(BUILD)/8_final.gds $(BUILD)/reports/8_final.png
+final: $(BUILD)/8_final.odb $(BUILD)/8_final.gds $(BUILD)/reports/8_final.png $(BUILD)/reports/8_final_clock.png
 
 # STAMPS
 # A stage reruns when its stamp changes. The stamp holds the stage's settings
@@ -91,6 +91,12 @@ $(BUILD)/reports/%.png: $(BUILD)/%.odb flow/image.tcl
 # The same with the cells coloured by unit (flow/units.tcl)
 $(BUILD)/reports/%_units.png: $(BUILD)/%.odb flow/unit_image.tcl flow/units.tcl
 	IMAGE_DB=$< IMAGE_PNG=$@.full.png $(OPENROAD) flow/unit_image.tcl > $(LOGS)/$*_unit_image.log 2>&1
+	convert $@.full.png -colors 64 PNG8:$@
+	rm $@.full.png
+
+# The clock network, driver to load, coloured by tree (flow/clock_image.tcl)
+$(BUILD)/reports/%_clock.png: $(BUILD)/%.odb flow/clock_image.tcl flow/setup.tcl
+	IMAGE_DB=$< IMAGE_PNG=$@.full.png $(OPENROAD) flow/clock_image.tcl > $(LOGS)/$*_clock_image.log 2>&1
 	convert $@.full.png -colors 64 PNG8:$@
 	rm $@.full.png
 
