@@ -89,9 +89,15 @@ routes and in every ECO round but the last (flow/clock_slew.tcl). In the
 ECO a split whose halfway point falls on a macro gets an sg13g2_buf_16
 beside the driver, which drives the way round the macro
 (flow/eco_clock.tcl). The last ECO round adds no clock buffer, so that
-its hold repair reads every clock net extracted. The project's clock slew
-check reads every clock network pin at each corner and mode and fails on a
-pin over the limit.
+its hold repair reads every clock net extracted. Runs r09 to r11 still
+left 8, 3 and 1 pins over the limit, each on a branch whose driver stood on
+one side of the Gram rows and whose loads stood on the other, so that its
+wire went round the rows. Since run r12 the core clock's tree is built per
+side of the rows (flow/clock_sides.tcl): the sinks are split at the
+corridor onto two taps in the centre gap, and no clock branch crosses the
+rows (worst clock network pin 0.189 ns at slow in run r12). The project's
+clock slew check reads every clock network pin at each corner and mode and
+fails on a pin over the limit.
 
 Modes
 -----
