@@ -131,7 +131,7 @@ in the same way and its findings are added here.
        with a later clock leaf per macro as the fallback.
      - hold at both corners after clock tree synthesis, with the hold-cell
        count, in the run table
-     - closed in run r08: the macros are clocked 0.5 ns before the mean register arrival (flow/macro_clock.tcl), the tree's hold repair placed 1,117 delay cells (2,091 in r07), and sign-off's hold slack is +0.022 ns or more in every mode and corner; the slew at 78 macro data inputs behind long repaired wires that r08 left is gone in run r09 (sign-off's electrical group passes on its routed database); runs r09 and r10 then missed hold by up to 0.258 ns behind clock buffers that the ECO timed without wire, and run r11, whose last ECO round adds no clock buffer, has +0.051 ns in every mode and corner with nothing over an electrical limit
+     - closed in run r08: the macros are clocked 0.5 ns before the mean register arrival (flow/macro_clock.tcl), the tree's hold repair placed 1,117 delay cells (2,091 in r07), and sign-off's hold slack is +0.022 ns or more in every mode and corner; the slew at 78 macro data inputs behind long repaired wires that r08 left is gone in run r09 (sign-off's electrical group passes on its routed database); runs r09 and r10 then missed hold by up to 0.258 ns behind clock buffers that the ECO timed without wire, and run r11, whose last ECO round adds no clock buffer, has +0.051 ns in every mode and corner with nothing over an electrical limit; run r12, with the core clock's tree built per side of the Gram rows, has +0.066 ns with 1,835 delay cells in all (2,914 in r11)
    * - DR-10
      - A core sized to 52% from the plain netlist reads about 55% once the
        flops are swapped for scan flops.
@@ -153,7 +153,7 @@ in the same way and its findings are added here.
      - sign-off IR drop on the fitting workload, and the project's drop
        script on the BIST workload (bus at full traffic, mode ``bist``),
        per rail
-     - passed in run r07: the fitting run drew more on r05 and is sign-off's workload (0.27% drop per rail), and the BIST run is held by scripts/check_ir_second.py (0.26% per rail); in run r11 the fitting run drew 67.36 mW (0.343% drop) and the BIST run 65.29 mW (0.325%)
+     - passed in run r07: the fitting run drew more on r05 and is sign-off's workload (0.27% drop per rail), and the BIST run is held by scripts/check_ir_second.py (0.26% per rail); in run r11 the fitting run drew 67.36 mW (0.343% drop) and the BIST run 65.29 mW (0.325%), and in run r12 62.22 mW (0.301%) and 60.21 mW (0.317%)
    * - DR-12
      - The plan counted 13 loop stages against a cap of 12, and with lane 0
        anywhere but last on the chain, component 0 does not reach the update

@@ -7,11 +7,11 @@ in three clock domains and one supply pair, ``VDD`` and ``VSS``, taken in
 at ten TopMetal2 taps. The views that go to the chip are listed in the
 hand-off views note (doc/handoff.rst), the ports and protocols in the
 interface description and the test access in the test register map
-(doc/test_registers.rst). Every figure below is from run r11, the routed
-database of release 1.0, as scripts/integration_figures.py prints it from
-that run's flow and sign-off folders. Sign-off passes on that database, and
-one of the project's own checks is open: one clock tree pin is over the
-SDC's clock transition limit (signoff/pending).
+(doc/test_registers.rst). Every figure below is from run r12, the routed
+database of release 1.1, as scripts/integration_figures.py prints it from
+that run's flow and sign-off folders, unless it names another run.
+Sign-off and every one of the project's own checks pass on that database,
+and signoff/pending is empty.
 
 Pins
 ----
@@ -33,8 +33,8 @@ which is the corridor between the Gram rows where the event bus crosses.
    * - Edge
      - Layer, pitch
      - Ports, in order
-     - Span (um, run r11)
-     - Logic behind the pins (registers placed in run r11, um)
+     - Span (um, run r12)
+     - Logic behind the pins (registers placed in run r12, um)
    * - north
      - Metal4, 1.92 um
      - ``spec_tdata[0:15]``, ``spec_tvalid``, ``spec_tlast``, ``core_clk``,
@@ -42,7 +42,7 @@ which is the corridor between the Gram rows where the event bus crosses.
      - x 1,115.52 to 1,184.64
      - ingest (x 1,067 to 1,479, y 603 to 1,208), from the pin channel
        between ``u_spec0`` and ``u_spec1`` down to the corridor, the core
-       clock mux at (1145, 641) and the core reset synchronizer at
+       clock mux at (1195, 641) and the core reset synchronizer at
        (1062, 531)
    * - east
      - Metal3, 1.26 um
@@ -72,7 +72,7 @@ Supply
 The grid has Metal1 followpins, Metal5 straps over each SRAM (3 um on a
 24 um pitch, joining the macros' Metal4 supply pins, with ``VDDARRAY!`` on
 ``VDD``), TopMetal1 straps running north-south (3 um wide in VDD and VSS
-pairs, 35.97 um pitch in run r11) and TopMetal2 straps running east-west
+pairs, 35.97 um pitch in run r12) and TopMetal2 straps running east-west
 (8 um wide with 8 um between the pair, 99.43 um pitch), all from
 flow/pdn.tcl. Supply enters only at the taps below, which are the sources
 of sign-off's static drop analysis.
@@ -84,7 +84,7 @@ other rail's stub crosses it, 5 um clear of the stub on each side, with
 its TopVia2 under the gap. TopMetal2 is the top metal and the abstract
 obstructs every layer over the outline, so the stubs are the only entry.
 
-.. list-table:: Supply taps, TopMetal2 stubs 8 um wide (run r11, power_sources.toml)
+.. list-table:: Supply taps, TopMetal2 stubs 8 um wide (run r12, power_sources.toml)
    :header-rows: 1
 
    * - Rail
@@ -135,30 +135,33 @@ of the two workloads of the specification (Power).
      - Power (mW)
      - Drop VDD, VSS
      - At 1.25 times the power
-     - Source (run r11)
+     - Source (run r12)
    * - fitting
      - ``test=workload``, mode ``func``: pixels at the 96-iteration cap and
        then at 64, with the input never starved and one reference reload
-     - 67.36
-     - 0.343% (4.12 mV), 0.342% (4.10 mV)
-     - 0.43%, 0.43%
+     - 62.22
+     - 0.301% (3.61 mV), 0.298% (3.58 mV)
+     - 0.38%, 0.37%
      - sign-off report, power and ir
    * - BIST
      - ``test=bist_power``, mode ``bist``: all-macro BIST with the event
        bus at full random traffic
-     - 65.29
-     - 0.318% (3.81 mV), 0.325% (3.90 mV)
-     - 0.40%, 0.41%
+     - 60.21
+     - 0.282% (3.38 mV), 0.317% (3.80 mV)
+     - 0.35%, 0.40%
      - own check ``ir_second``
 
-The peak is the fitting run, 67.36 mW, or 56.1 mA per rail, and 70.2 mA at
+The peak is the fitting run, 62.22 mW, or 51.8 mA per rail, and 64.8 mA at
 1.25 times. Of the specification's 2% per rail at 1.25 times peak draw the
-block uses 0.43% on each rail, with every tap held at the ideal supply. The
-chip's own drop up to the taps adds to these, so for 2% at the block's
-cells it must stay within 1.57% (18.9 mV) on each rail at 84.2 mW. The worst
-points are a clock buffer near (1314, 691) um on ``VDD`` and a repair
-buffer near (1596, 741) um on ``VSS``, both at the edge of the east Gram
-set.
+block uses 0.38% on ``VDD`` (fitting run) and 0.40% on ``VSS`` (BIST run,
+whose drop on that rail is the higher of the two), with every tap held at
+the ideal supply. The chip's own drop up to the taps adds to these, so for
+2% at the block's cells it must stay within 1.62% (19.5 mV) on ``VDD`` and
+1.60% (19.2 mV) on ``VSS``, each at 1.25 times its run's draw (77.8 mW
+for the fitting run). In the fitting run the worst points
+are a clock leaf buffer near (1238, 571) um on ``VDD`` and a repair buffer
+near (1243, 620) um on ``VSS``, both in the gap between the west and east
+Gram sets, next to the corridor.
 
 Clocks
 ------
@@ -169,7 +172,7 @@ the registers). The spread within a clock is the block's own skew, and for
 ``core_clk`` it includes the macros, which are clocked 0.5 ns ahead of the
 registers (flow/macro_clock.tcl).
 
-.. list-table:: Insertion delay in ns (run r11, regent_sfe_slow.lib and regent_sfe_fast.lib)
+.. list-table:: Insertion delay in ns (run r12, regent_sfe_slow.lib and regent_sfe_fast.lib)
    :header-rows: 1
 
    * - Clock
@@ -178,27 +181,27 @@ registers (flow/macro_clock.tcl).
      - Mean at the registers, slow and fast
      - Reference register in the SDC
    * - ``core_clk``
-     - 2.182 to 4.446
-     - 0.930 to 1.973
-     - 3.011, 1.263
-     - ``u_engine.g_lane[0].u_lane.chain_out[13]``
+     - 1.751 to 3.142
+     - 0.735 to 1.333
+     - 2.691, 1.115
+     - ``u_engine.g_lane[7].u_lane.accumulator0_q[19]``
    * - ``bus_clk``
-     - 2.808 to 3.047
-     - 1.212 to 1.310
-     - 3.089, 1.311
-     - ``u_event_bus.mid_q[46]``
+     - 2.567 to 2.801
+     - 1.105 to 1.228
+     - 2.895, 1.233
+     - ``evt_out[41]``
    * - ``tck``, rising-edge registers
-     - 2.470 to 2.550
-     - 1.100 to 1.143
+     - 2.467 to 2.545
+     - 1.098 to 1.141
      - 2.663, 1.170
-     - ``u_tap.dr_q[101]``
+     - ``u_tap.dr_q[52]``
    * - ``tck``, ``tdo`` and ``tdo_en`` after the falling edge
-     - 2.733 to 2.773
-     - 1.203 to 1.232
+     - 3.030 to 3.088
+     - 1.328 to 1.367
      -
      -
 
-The means are sign-off's clock arrival figures for ``func`` (run r11). They
+The means are sign-off's clock arrival figures for ``func`` (run r12). They
 start at the SDC's ``sg13g2_buf_4`` that drives the clock port, so they
 include that buffer and the port net, which the chip replaces with its own
 driver. Every port budget of the interface description counts from the mean
@@ -213,8 +216,8 @@ no further latency on the block.
 
 The ``bus_clk`` figures include the buffers that the flow places behind the
 bus clock mux so that the bus registers match the core registers in scan
-shift (flow/bus_clock.tcl, 10 buffers, 0.98 ns at slow on the placed tree
-of run r11). They delay ``bus_clk`` in every mode, and both bus neighbours
+shift (flow/bus_clock.tcl, 8 buffers, 0.79 ns at slow on the placed tree
+of run r12). They delay ``bus_clk`` in every mode, and both bus neighbours
 balance against that.
 
 Resets
@@ -295,7 +298,7 @@ The abstract (regent_sfe.lef, ``write_abstract_lef -bloat_occupied_layers``)
 obstructs Metal1 to TopMetal2 over the whole outline, so no layer is left for
 chip routing over the block, and the chip reaches it only at the pins and
 taps. In the layout itself TopMetal1 and TopMetal2 carry only the grid,
-about a sixth of their area, and signals run on Metal2 to Metal5 (run r11:
+about a sixth of their area, and signals run on Metal2 to Metal5 (run r12:
 no signal wire on TopMetal1 or TopMetal2 in the routed database). The free
 TopMetal2 between the strap pairs is not offered, because the abstract does
 not show it.
@@ -336,9 +339,9 @@ Figures that rest on estimates:
 * Power comes from zero-delay activity, so glitch power is left out, and
   from the macros' Liberty power tables. Those give 12.7 mW for all 14
   macros in the BIST run (run r08; the BIST check does not print it) and
-  2.4 mW in the fitting run (run r11), against the datasheets' 57 mW in
+  2.4 mW in the fitting run (run r12), against the datasheets' 57 mW in
   BIST on which the specification planned. If the datasheets hold, the
-  BIST run of r11 draws about 110 mW and is the peak.
+  BIST run of r12 draws about 105 mW and is the peak.
 * The drop is static, with ideal sources at the tap stubs. The source
   points in signoff/regent_sfe.toml are copied from the power_sources.toml
   that flow/pdn.tcl writes, and must be copied again if the taps move.
