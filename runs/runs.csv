@@ -14,3 +14,4 @@ r08_clean,2026-12-25,a0ba48b+flow 96062f2,8_final,0.192,0.000,0.022,0,0,2725465,
 r09_eco,2026-12-25,a0ba48b+flow f6ab6bb,8_final,0.302,0.000,-0.258,0,,2725465,56461,partial sign-off (slack electrical clocks): electrical clean but for clock pins (own check 8 over 0.28 ns); hold -0.258 ns and bus_clk port skew 1.302 ns from the ECO's untimed clock buffers; ECO in two rounds; make signoff did not finish in the session
 r10_clean,2026-12-25,a0ba48b+flow ac29004,8_final,0.197,0.000,-0.081,0,0,2725465,56717,make signoff from a clean checkout: clock edges split per load group after the tree on the global routes and first in each ECO round; hold -0.081 ns and bus_clk port skew 0.684 ns from clock branches across the Gram rows; 5 register outputs up to 310.4 fF; own clock slew 3 pins up to 0.346 ns; IR 0.38% VSS; SIGNOFF FAIL (electrical failed, slack and clocks open)
 r11_release,2026-12-26,a0ba48b+flow 3f519ec,8_final,0.472,0.000,0.051,0,0,2725465,56848,make signoff from a clean checkout at 11 threads: far-load step finds register outputs; ECO in three rounds with the last on extracted clocks; crossing clock splits driven by a buf_16; late bus_clk port leaves moved; SIGNOFF PASS; own clock slew 1 pin at 0.308 ns; release 1.0
+r12_release,2026-12-26,a0ba48b+flow 6d76259,8_final,0.252,0.000,0.066,0,0,2725465,55333,make signoff from a clean checkout at 11 threads in one make call: core clock tree built per side of the Gram rows; no clock branch crosses the rows; own clock slew worst 0.189 ns; ECO converged in two rounds with a third unchanged; SIGNOFF PASS and every own check; release 1.1

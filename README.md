@@ -7,75 +7,77 @@ iterations against a host-loaded Gram matrix. It is a flat hard block in IHP
 SG13G2 with 14 SRAM macros, a 120 MHz core clock, a 100 MHz event bus passing
 through it, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
-![Routed block](runs/r11_routed_layout.png)
+![Routed block](runs/r12_routed_layout.png)
 
-In run r11, `make signoff` from a clean checkout, the sign-off command
-ends with **SIGNOFF PASS** (runs/r11_eco_rounds_and_far_loads.rst). Over
-every mode and corner setup slack is +0.472 ns and hold slack +0.051 ns,
-bus_clk port skew is 0.111 ns, nothing is over an electrical limit, and
-DRC and LVS are clean.
-One of the project's own checks is still open: the clock slew check finds
-one clock tree pin at 0.308 ns at slow against the SDC's 0.28 ns, on a
-branch that goes round the Gram rows (signoff/pending), and `make signoff`
-exits with status 2 for it. Until it passes, closure is not complete. A
-clock tree built per side of the rows, tried through detailed route on
-r11's placement, removes those branches and is the next run's tree.
+In run r12, `make signoff` from a clean checkout, the sign-off command
+ends with **SIGNOFF PASS** and every one of the project's own checks
+passes, so `make signoff` exits with status 0
+(runs/r12_clock_tree_per_side.rst). Over every mode and corner setup
+slack is +0.252 ns and hold slack +0.066 ns, port skew is 0.136 ns on
+bus_clk and 0.139 ns on core_clk, nothing is over an electrical limit, no
+clock network pin is over the SDC's 0.28 ns (worst 0.189 ns at slow), and
+DRC and LVS are clean. signoff/pending is empty.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 3f519ec and the routed database of run r11. The
-release run, `signoff run signoff/regent_sfe.toml --release` on that
-database, ended with:
+Release 1.1 is the routed database of run r12, built by the flow of
+commit 6d76259 (RTL a0ba48b). Its core clock tree is built per side of
+the Gram rows (flow/clock_sides.tcl), which took the last clock network
+pin over the transition limit away. The release run, `signoff run
+signoff/regent_sfe.toml --release` on that database at commit c14e9ee
+(signoff/pending empty, runs/signoff.csv at r12's figures), ended with:
 
     SIGNOFF PASS regent_sfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-It hands over the routed block and GDS, timing models at the slow, typical
-and fast corners, an SDC for each of the four modes with its case values,
-the scan chain definition that the netlist scan simulation reads, the test
-register map (doc/test_registers.rst) and the integration notes
-(doc/integration.rst, with r11's figures from
-scripts/integration_figures.py).
+Release 1.0 was commit 3f519ec with run r11: sign-off passed, and one own
+check (one clock network pin at 0.308 ns) was open.
 
-Closed in 1.0: every sign-off group, with setup, hold, port skew,
-electrical limits, DRC, LVS, static drop, power, the bench, coverage and
-mutants. Open in 1.0: the one clock network pin over 0.28 ns named above,
-which the project's own check reports and sign-off's clock checks do not.
+Each release hands over the routed block and GDS, timing models at the
+slow, typical and fast corners, an SDC for each of the four modes with
+its case values, the scan chain definition that the netlist scan
+simulation reads, the test register map (doc/test_registers.rst) and the
+integration notes (doc/integration.rst, with the figures of the release's run
+from scripts/integration_figures.py).
 
-Changes by release:
+Closed in 1.1: every sign-off group and every own check, among them
+setup, hold, port skew, electrical limits, clock network slew, DRC, LVS,
+static drop, power, the bench, coverage and mutants. Open: the items under
+Open below, none of which is a sign-off group or an own check.
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
 | 1.0 | 3f519ec | r11 | first release: the block at 120 MHz with scan, TAP and memory BIST, signed off by the sign-off command with one own check open |
+| 1.1 | 6d76259 (flow), c14e9ee (release run) | r12 | core clock tree per side of the Gram rows: no clock pin over 0.28 ns, every own check passes, 1,515 cells and 5.1 mW less than r11 |
 
 ## Targets and results
 
-Figures are from run r11's `make signoff` (sign-off groups and own
+Figures are from run r12's `make signoff` (sign-off groups and own
 checks on its routed database) unless the row names another run.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, OCV, every mode | 8.333 ns, slack >= 0 | +0.472 ns (r10: +0.197 ns) | r11 sign-off |
-| Hold, every mode and corner | slack >= 0 | +0.051 ns at fast (r10: -0.081 ns, 10 endpoints) | r11 sign-off |
-| Port register skew | 0.5 ns (bus_clk, core_clk), 1.2 ns (tck) | 0.111 ns on bus_clk, 0.195 ns on core_clk (r10: 0.684 ns on bus_clk) | r11 sign-off |
-| Clock network slew, every pin, mode and corner | 0.28 ns (SDC) | 0.308 ns, 1 pin over at slow (r10: 0.346 ns, 3 over) | r11 own check |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | all pass (r10: 5 register outputs up to 310.4 fF) | r11 sign-off |
-| Global route overflow | 0 | 0 | r11 |
-| Router violations | 0 | 0 | r11 |
-| DRC deck | clean | clean, 862 rules | r11 sign-off |
-| LVS, antenna, routing, grid | clean | clean | r11 sign-off |
-| RTL check | pass | pass, 7 of 7 items | r11 sign-off |
-| Static IR drop per rail | 1.6% | 0.34% VSS, 0.34% VDD (r10: 0.38% and 0.37%; r08: 0.85% VSS before the corridor fix) | r11 sign-off |
-| Supply current density | 70% of the LEF limit | 26.5% (VSS Metal1; r10: 33.9%, r08: 62.8%) | r11 own check |
-| TopMetal2 spacing (TM2.bR) | 5 um | 8.000 um | r11 own check |
-| Starting utilization | 52% | 52.12% | r11 own check |
-| Scan chain lengths | within one | 879, 8 chains | r11 own check |
-| Netlist scan shift, BIST with injected faults, four-state reset | pass | pass (25,667 cycles for BIST) | r11 own checks |
-| Hand-off views read back | pass | 15 files, three corners and four modes | r11 |
-| Iteration, 8 lanes | 44 cycles | 44 | r11 sign-off (bench) |
-| 96-iteration pixel | 6,000 cycles | 5,313 | r11 sign-off (bench) |
-| Coverage | 90% lines and branches | 99.9% and 99.8% | sign-off groups on the bench of commit e92ba62 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | same |
-| Standard cells | about 55,000 (specification, Size) | 56,848 (r10: 56,717) | r11 (scripts/size_breakdown.py) |
+| core_clk setup, slow corner, OCV, every mode | 8.333 ns, slack >= 0 | +0.252 ns, res_tready into the packer (r11: +0.472 ns) | r12 sign-off |
+| Hold, every mode and corner | slack >= 0 | +0.066 ns at fast (r11: +0.051 ns) | r12 sign-off |
+| Port register skew | 0.5 ns (bus_clk, core_clk), 1.2 ns (tck) | 0.136 ns on bus_clk, 0.139 ns on core_clk, 0.518 ns on tck (r11: 0.111, 0.195 and 0.209 ns) | r12 sign-off |
+| Clock network slew, every pin, mode and corner | 0.28 ns (SDC) | 0.189 ns, no pin over (r11: 0.308 ns, 1 over) | r12 own check |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | all pass; worst slew 0.468 ns of 0.595 at a Gram BIST data input, worst load 50.4 fF of 64 at a Gram DOUT | r12 sign-off |
+| Global route overflow | 0 | 0 | r12 |
+| Router violations | 0 | 0 | r12 |
+| DRC deck | clean | clean, 862 rules | r12 sign-off |
+| LVS, antenna, routing, grid | clean | clean | r12 sign-off |
+| RTL check | pass | pass, 7 of 7 items | r12 sign-off |
+| Static IR drop per rail | 1.6% | 0.30% VSS, 0.30% VDD at 62.22 mW (r11: 0.34% each at 67.36 mW) | r12 sign-off |
+| Supply current density | 70% of the LEF limit | 12.9% (VSS Metal1; r11: 26.5%, r08: 62.8%) | r12 own check |
+| TopMetal2 spacing (TM2.bR) | 5 um | 8.000 um | r12 own check |
+| Starting utilization | 52% | 52.12% | r12 own check |
+| Scan chain lengths | within one | 879, 8 chains | r12 own check |
+| Netlist scan shift, BIST with injected faults, four-state reset | pass | pass (12,382 TCK cycles for scan, 25,667 cycles for BIST) | r12 own checks |
+| Hand-off views read back | pass | 15 files, three corners and four modes | r12 |
+| Iteration, 8 lanes | 44 cycles | 44 | r12 sign-off (bench) |
+| 96-iteration pixel | 6,000 cycles | 5,313 | r12 sign-off (bench) |
+| Coverage | 90% lines and branches | 99.9% and 99.8% | r12 sign-off |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | r12 sign-off |
+| Standard cells | about 55,000 (specification, Size) | 55,333 (r11: 56,848) | r12 (scripts/size_breakdown.py) |
 
 ## Floorplan
 
@@ -87,6 +89,17 @@ band, unlike the plan's bands. scripts/unit_position.tcl measures the
 iteration loop on the routed database: every hop had at least +1.125 ns of
 setup slack in r08, so the loop needs no fence (DR-8 in the review table).
 The picture is flow/unit_image.tcl on r09's placed database.
+
+## Clock tree
+
+![Clock network](runs/r12_clock_tree.png)
+
+The core clock's sinks are split at the corridor between the Gram rows
+onto two taps in the centre gap, and a tree is built on each side
+(flow/clock_sides.tcl), so that no clock branch runs round the rows. The
+picture draws a line from each clock net's driver to each load, coloured
+by tree (flow/clock_image.tcl on run r12's routed database): red above
+the rows, blue below, green bus_clk, amber tck.
 
 ## RTL freeze
 
@@ -135,6 +148,7 @@ holds every generated file.
 | `make views` | the hand-off views: LEF, Liberty at slow, typical and fast, an SDC per mode, netlists, SPEF, scan chain definition, GDS |
 | `make signoff` | the flow and views, the full sign-off run recorded in runs/signoff.csv, then every own check and its bad cases |
 | `make build/regent_sfe/reports/4_place_units.png` | the placement picture coloured by unit |
+| `make build/regent_sfe/reports/8_final_clock.png` | the clock network picture, coloured by tree (also made by `make final`) |
 | `python3 scripts/integration_figures.py --build build/regent_sfe --signoff build/signoff/regent_sfe --out FILE` | every run figure that the integration notes quote, after `make signoff` |
 | `make ci-place`, `make ci-early`, `make check-floorplan` | the CI steps after the bench |
 | `bash .ci/run` | all CI steps, as CI runs them |
@@ -166,22 +180,25 @@ holds every generated file.
 - Hand-off views at three corners and an SDC per mode, the scan chain
   definition written from the routed database and simulated, and the size
   of the block stated by cause in the specification.
-- Release 1.0 from run r11.
+- Clock network slew (run r12): the core clock's tree is built per side
+  of the Gram rows, so no clock branch crosses them; no clock network pin
+  is over 0.28 ns (worst 0.189 ns), and signoff/pending is empty.
+- Release 1.0 from run r11, release 1.1 from run r12.
 
 ## Open
 
-See signoff/pending and runs/r11_eco_rounds_and_far_loads.rst. In short:
+See runs/r12_clock_tree_per_side.rst. signoff/pending is empty; these
+are weaknesses that no sign-off group or own check fails on:
 
-- One clock tree pin at 0.308 ns at slow against the SDC's 0.28 ns
-  (project's own check). Its branch runs from above the Gram rows to
-  registers below them and goes round the rows. A tree built per side of
-  the rows (flow/clock_sides.tcl, off by default) removed every such
-  branch in a trial on r11's placement. Routed, before any ECO, that trial
-  has no clock pin over 0.28 ns (worst 0.195 ns) and meets setup and hold
-  in the flow's timing; it has not been taken through the ECO and
-  sign-off.
 - The res_tready input path spends its time in a round trip through the
   packer's select logic; a placement region at the east edge was
-  proposed, not tried.
+  proposed, not tried. In r12 it is the worst setup path (+0.252 ns).
+- The flow's single SDC, with scan enable and test mode free, times a
+  bus_clk to tck pair at the chain 0 lockup latch that no sign-off mode
+  has (r11: -0.006 ns of hold in the flow's report only). It was traced,
+  and the SDC was not changed.
+- The ECO's last round stops repair_design twice on RSZ-0074 (a global
+  route of one net that reaches one of its four pins); the round changed
+  nothing, and sign-off finds no electrical violation.
 - Five mutant survivors stand with equivalence arguments (review table,
   M-4 to M-8), which sign-off still counts as survivors.
