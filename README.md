@@ -193,6 +193,10 @@ are weaknesses that no sign-off group or own check fails on:
 - The res_tready input path spends its time in a round trip through the
   packer's select logic; a placement region at the east edge was
   proposed, not tried. In r12 it is the worst setup path (+0.252 ns).
+- tck port skew is 0.518 ns at slow (limit 1.2 ns; r11 0.209 ns): the
+  per-side option hands every clock network net to the tree builder, which
+  then built two sg13g2_buf_16 on the two-load net behind the inverter
+  that clocks ``tdo`` and ``tdo_en``. Not changed in release 1.1.
 - The flow's single SDC, with scan enable and test mode free, times a
   bus_clk to tck pair at the chain 0 lockup latch that no sign-off mode
   has (r11: -0.006 ns of hold in the flow's report only). It was traced,
