@@ -1,7 +1,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size about 32,000 cells; this is a ceiling at twice that
+# The first estimate of about 32,000 cells set this ceiling at twice that.
+# The specification's corrected size is about 55,000 cells (Size), from
+# the final netlist, and the ceiling stands.
 cells = 64000
 
 [limits]
