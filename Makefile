@@ -129,9 +129,12 @@ ci-place: $(BUILD)/4_place.odb
 ci-early: $(BUILD)/4_place.odb
 	signoff run signoff/regent_sfe.toml --early $(BUILD)/4_place.odb
 
+# The good case's verdict is repeated last, for make signoff's summary
 check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/4_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+	@mkdir -p $(LOGS)
+	$(OPENROAD) scripts/check_floorplan.tcl | tee $(LOGS)/check_floorplan.log
 	$(MAKE) --no-print-directory check-floorplan-cases
+	@tail -n 1 $(LOGS)/check_floorplan.log
 
 # Each case edits the placed design or the settings in memory, and the check
 # must fail on the item that the case's name begins with.
@@ -199,6 +202,7 @@ check-views-cases: views
 	    echo "$$name: not rejected on $$item, see $$log"; exit 1; \
 	  fi; \
 	done
+	@tail -n 1 $(LOGS)/check_views.log
 
 # NETLIST CHECKS
 # Own simulations of the final netlist: scan shift with a reset capture,

@@ -248,6 +248,18 @@ Use in the flow
   ``crossings.sdc`` bounds ``tck`` to ``bus_clk`` by 40 ns and ``bus_clk``
   to ``core_clk`` by 8.333 ns, with no hold check.
 
+* ECO rounds. The ECO repairs on extracted wires in rounds, one session
+  a round, until a round changes no cell or ``eco(rounds)``, three, have
+  run. The stage then passes only if the extraction of its final database
+  has no negative setup or hold slack at any corner and no pin over its
+  slew, capacitance or fanout limit under the flow's constraints
+  (reports/7_eco_final_reading.txt); otherwise it stops with the list.
+  A round that still changes cells may go on changing one or two a round,
+  so we read the database that the next stages receive instead of adding
+  a fourth round. A latch that borrows time reads zero slack and passes.
+  On run r12's ECO database the reading passes, and with its threshold
+  raised to +0.05 ns (``ECO_FINAL_SLACK=0.05``) it fails on one setup and
+  seven hold endpoints.
 * Output hold. Every output's external hold is zero. The flow's shift hold
   stage (flow/shift_hold.tcl) sets ``::port_hold_margin`` to
   ``cts(shift_port_hold_margin)``, 0.2 ns, and ``ports.sdc`` then asks that

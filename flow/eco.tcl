@@ -25,8 +25,9 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
   }
   set odb $build/7_eco_round$round.odb
 }
-if {$round > $eco(rounds)} {
-  puts "eco: the last of $eco(rounds) rounds still changed cells"
+set settled [expr {$round <= $eco(rounds)}]
+if {!$settled} {
+  puts "eco: the last of $eco(rounds) rounds still changed cells, so the final reading decides"
 }
 
 set ::clock_tree_built 1
@@ -42,3 +43,36 @@ check_antennas -report_file $build/reports/7_eco_antenna.rpt
 write_stage $build/7_eco.odb
 extract_corners $build/7_eco.odb 7_eco
 report_stage 7_eco
+
+# FINAL READING
+# The stage passes only if the final extraction has no negative setup or
+# hold slack at any corner and no slew, capacitance or fanout over its
+# limit. A last round that still changed cells was never read on its own
+# extraction, so this reading is what stands behind its cells. A latch
+# that borrows time reads zero slack and is not counted.
+set failures {}
+foreach corner $common(corners) {
+  foreach {check name} {max setup min hold} {
+    set paths [find_timing_paths -path_delay $check -corner $corner -slack_max $eco(final_slack) \
+      -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $paths] > 0} {
+      set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+      lappend failures [format "%s at %s: %d endpoints, worst %.3f ns" $name $corner [llength $paths] $worst]
+    }
+  }
+}
+# Electrical limits from the stage report above, which lists violators only
+set channel [open $build/reports/7_eco_electrical.txt]
+set electrical [string trim [read $channel]]
+close $channel
+if {$electrical ne ""} {
+  lappend failures "electrical violations in reports/7_eco_electrical.txt: [lindex [split $electrical \n] 0]"
+}
+set channel [open $build/reports/7_eco_final_reading.txt w]
+puts $channel [expr {[llength $failures] ? [join $failures \n] : "no violation on the final extraction"}]
+puts $channel "rounds settled: $settled"
+close $channel
+if {[llength $failures] > 0} {
+  error "eco: the final extraction has violations: [join $failures {; }]"
+}
+puts "eco: no violation on the final extraction"

@@ -232,8 +232,12 @@ set detail_route(end_iteration) [setting detail_route(end_iteration) 20]
 # ECO
 # After the route, repair works on extracted parasitics, in rounds until a
 # round changes no cell. The last round adds no clock buffer, so that its
-# hold repair times every clock net on extracted wire (flow/eco.tcl).
+# hold repair times every clock net on extracted wire (flow/eco.tcl). The
+# stage fails on any violation in the extraction of its final database.
 set eco(rounds) 3
+# Slack below this on the final extraction fails the stage (ns); a small
+# negative value so that a latch's zero of borrowed time passes
+set eco(final_slack) [setting eco(final_slack) -1e-5]
 set eco(dont_use) {sg13g2_buf_1}
 set eco(setup_margin) 0.02
 set eco(hold_margin) 0.03

@@ -118,6 +118,18 @@ the next extraction this time (+0.124 to +0.121 ns). The flow's own
 report after the ECO has no electrical violation, and its worst tck hold
 is +0.041 ns (below, on r11's -0.006 ns).
 
+A rerun of release 1.1, ``make signoff THREADS=11`` from a clean checkout
+of baf9851 on another machine of the same kind, repeated this run's
+figures exactly through global route (tree stage +0.159 / +0.020 ns,
+global route +0.025 / +0.065 ns) and differed from detailed route on. Its
+ECO rounds changed 104, 10 and 1 cells, so its third round was not the
+round without change that ended this run's ECO, and its log said
+``eco: the last of 3 rounds still changed cells`` while the stage went
+on. It ended with SIGNOFF PASS at setup +0.266 ns and hold +0.064 ns.
+Since then the ECO stage passes only if the extraction of its final
+database reads no timing or electrical violation (doc/constraints.rst,
+Use in the flow).
+
 Sign-off (``make signoff``, the sign-off command's run in
 build/signoff/regent_sfe of the clone) passed every group; the last
 lines::
