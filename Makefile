@@ -65,7 +65,7 @@ $(eval $(call stage,2_floorplan,floorplan,$(BUILD)/1_synth.v,common synth floorp
 $(eval $(call stage,3_global_place,global_place,$(BUILD)/2_floorplan.odb,common place route))
 $(eval $(call stage,4_place,detail_place,$(BUILD)/3_global_place.odb,common place route scan synth floorplan,flow/scan.tcl))
 
-$(eval $(call stage,5_cts,cts,$(BUILD)/4_place.odb,common place cts route,$(SDC_PARTS) flow/macro_clock.tcl flow/clock_slew.tcl flow/clock_sides.tcl))
+$(eval $(call stage,5_cts,cts,$(BUILD)/4_place.odb,common place cts route,$(SDC_PARTS) flow/macro_clock.tcl flow/clock_slew.tcl flow/clock_sides.tcl flow/clock_gated.tcl))
 $(eval $(call stage,5_shift_hold,shift_hold,$(BUILD)/5_cts.odb,common cts route,$(SDC_PARTS) flow/bus_clock.tcl))
 $(eval $(call stage,6_global_route,global_route,$(BUILD)/5_shift_hold.odb,common place route global_route cts,$(SDC_PARTS) flow/far_loads.tcl flow/clock_slew.tcl))
 $(eval $(call stage,7_route,detail_route,$(BUILD)/6_global_route.odb,common route global_route detail_route,$(SDC_PARTS)))

@@ -99,6 +99,125 @@ rows (worst clock network pin 0.189 ns at slow in run r12). The project's
 clock slew check reads every clock network pin at each corner and mode and
 fails on a pin over the limit.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built to the transition limit at the slow corner with 20% in
+hand, 0.224 ns, so that routing and the later repairs have room. Each
+buffer size then carries a fixed load, which we read from the slow
+Liberty at 0.174 ns of input transition on the rising output, the slower
+edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Load at 0.224 ns, slow
+     - Input pin, slow
+   * - sg13g2_slgcp_1 (clock gate)
+     - 33 fF
+     - 4.6 fF
+   * - sg13g2_buf_2
+     - 67 fF
+     - 2.4 fF
+   * - sg13g2_buf_4
+     - 131 fF
+     - 3.5 fF
+   * - sg13g2_buf_8
+     - 267 fF
+     - 8.0 fF
+   * - sg13g2_buf_16
+     - 531 fF
+     - 16 fF
+
+A register's clock pin is 2.75 fF at slow, and the estimate of clock wire
+is 0.16 fF/um at slow (the platform's 0.145 fF/um times 1.12).
+
+* Sinks per leaf. At most eight, the Liberty's default fanout limit, which
+  sign-off holds on clock nets too.
+* Cluster diameter. 60 um. Eight registers in such a cluster take about
+  150 um of wire, so a full leaf carries 22 fF of pins and about 24 fF of
+  wire. A larger diameter would save few leaves, since the tree builder
+  already fills its clusters to 7.3 registers on average (run r12), and
+  would add wire that switches every cycle.
+* Leaf buffer. sg13g2_buf_4. It carries the 46 fF of a full leaf with
+  85 fF to spare, about 500 um of extra wire, which covers a leaf route
+  that goes round a macro. sg13g2_buf_2 would leave 21 fF, about 130 um.
+  Run r12's leaves were sg13g2_buf_8 and sg13g2_buf_16, which present
+  2.3 and 4.6 times the input load of sg13g2_buf_4 to the level above and
+  draw more internal power for the same sinks.
+* Tree buffers. The tree builder places a buffer at every branch point
+  and at least every 100 um along a branch (``cts(buffer_distance)``), so
+  a tree buffer drives at most two branches of about 100 um each and the
+  buffers or leaves at their ends: 32 fF of wire and at most 64 fF of
+  inputs. That is within sg13g2_buf_4's 131 fF, but a register sits 16
+  tree buffers below the clock port, and with sg13g2_buf_4 there its
+  latency reached 3.0 ns at slow. Built so on run r12's placement, the
+  tree drew 1.6 mW less than with sg13g2_buf_8 at the tree stage, and the
+  worst ``res_tready`` path, which counts from the mean latency of its
+  port registers, lost 0.21 ns of setup (-0.155 against +0.055 ns). The
+  tree buffer is therefore sg13g2_buf_8 (``cts(tree_buffer)``). Each
+  side's root is the sg13g2_buf_16 tap in the centre gap
+  (flow/clock_sides.tcl).
+* Levels. Each side holds about 2,000 registers in about 270 leaves. The
+  H-tree halves its region until a branch feeds at most eight leaves,
+  which takes six levels, and a register sits 11 to 12 buffers below its
+  side's tap (tree builder log, ``Path depth``).
+* Gated nets. A clock gate carries only 33 fF, two leaf buffers and about
+  150 um of wire, and the gates stand up to a few hundred um from their
+  registers. Every gate therefore drives one sg13g2_buf_8 beside it, which
+  drives the gate's leaves: up to five sg13g2_buf_4 (17 fF) for a group of
+  40 registers, with room for 1,500 um of wire. The registers behind a gate
+  are split by position into groups of at most eight, one leaf each
+  (flow/clock_gated.tcl). The tree builder gave a gate of 40 registers an
+  H-tree of 15 buffers, since it halves such a net down to five sinks
+  and buffers every level (run r12: 76 gated nets, about 660 buffers).
+* Dummy loads. The tree builder adds them where a branch has fewer
+  leaves than its sibling, to balance the pair. They stay: they draw
+  about 0.2 mW at the tree stage and hold the skew between siblings.
+* Nets left to their driver. A net of at most eight loads that lie, with
+  the driver, within one cluster diameter needs no tree. The inverted
+  ``tck`` net of ``tdo`` and ``tdo_en`` is such a net: given to the tree
+  builder, it got two sg13g2_buf_16 in run r12 (0.24 ns of delay, and the
+  0.518 ns of ``tck`` port skew at ``tdo``).
+* Edge buffers. After the tree, registers more than 150 um from their
+  net's driver move behind a leaf buffer of their own, a net over the
+  fanout limit is split into leaves, and a driver whose loads are over
+  0.224 ns is sized up or has its far loads split behind a new buffer
+  (flow/clock_slew.tcl), at the tree stage, on the global routes and in
+  each ECO round but the last.
+
+These choices are ``cts(lean)`` in flow/setup.tcl. We built the tree
+stage with them on run r12's placement and read it with placement
+parasitics at the typical corner, the clocks at their periods and 0.1
+activity at the inputs (OpenSTA's report_power, an estimate; sign-off's
+figure comes from the workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage on r12's placement
+     - Run r12's tree
+     - ``cts(lean)``
+   * - Clock buffers (sg13g2_buf_4, _8, _16)
+     - 1,868 (0, 1,297, 570)
+     - 1,502 (992, 466, 44)
+   * - Dummy loads
+     - 148
+     - 145
+   * - Leaf nets, registers a leaf
+     - 1,239, 5.8
+     - 1,038, 6.9
+   * - Clock power estimate
+     - 20.2 mW
+     - 13.8 mW
+   * - Setup, hold after the stage's repair
+     - +0.159, +0.020 ns
+     - +0.085, +0.007 ns
+   * - Delay cells placed by the stage
+     - 1,063
+     - 833
+
 Modes
 -----
 
@@ -394,3 +513,146 @@ within the specification's budget of about 2,500 cells. Repaired at the
 shared driver nets it falls to about 600. These are estimates from the
 Liberty and the synthesized netlist. The measured count comes from the
 flow's hold repair after the clock tree, at both corners.
+
+Hold margins
+------------
+
+Hold is repaired with delay cells at the tree stage and on the global
+routes (``cts(hold_margin)``), in the shift hold stage with the shift
+constraints (``cts(shift_hold_margin)``, and ``cts(shift_port_hold_margin)``
+more at the outputs), and in each ECO round on extracted wires
+(``eco(hold_margin)``). A margin has to cover what the later stages do to
+hold: wires, clock buffers, the bus and port clock steps, and the
+difference between the flow's extraction and sign-off's. We derived each
+margin from run r12's stage databases, read in ``func`` and ``shift`` with
+the flow's constraints, and from its sign-off.
+
+Every delay cell is sg13g2_dlygate4sd3_1, 0.25 ns at fast and 0.59 ns at
+slow on its path. Run r12's 1,835 cells, by the stage that placed them
+(found by name in the stage databases) and the nearest pin that they
+delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Tree stage
+     - Shift hold
+     - Global route
+     - ECO
+   * - macro address inputs
+     - 110
+     - 30
+     - 0
+     - 0
+   * - macro data and mask inputs
+     - 410
+     - 92
+     - 1
+     - 0
+   * - macro enables
+     - 0
+     - 16
+     - 0
+     - 0
+   * - register scan inputs
+     - 480
+     - 452
+     - 4
+     - 7
+   * - output ports
+     - 0
+     - 90
+     - 0
+     - 0
+   * - register data inputs
+     - 63
+     - 80
+     - 0
+     - 0
+   * - total
+     - 1,063
+     - 760
+     - 5
+     - 7
+
+Of the 659 macro cells, 543 sit on BIST inputs, which the collar registers
+drive from beside the macro. Sign-off checks hold at the scan inputs in
+every mode, so scan paths need cells in ``func`` too. The tree stage
+repairs with no mode set, where ``tck`` also passes the clock muxes, so it
+already times the core's shift paths. The shift repair then raised every
+endpoint between the two margins again: its cells reach 904 endpoints, of
+which 587 read 0.05 to 0.10 ns in ``shift`` on the tree stage's database
+(431 scan inputs and 127 macro inputs).
+
+How far hold fell from each stage to the final extraction, at fast, over
+the endpoints below 0.15 ns at the stage that took no cell later (99th
+percentile and worst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - Endpoints
+     - To the flow's final extraction
+     - To sign-off
+   * - tree stage (``func``)
+     - 1,284
+     - 0.029, 0.088 ns
+     - 0.010, 0.062 ns
+   * - shift hold stage (``shift``)
+     - 1,283
+     - 0.029, 0.091 ns
+     - 0.009, 0.066 ns
+   * - global route
+     - 888
+     - 0.042, 0.058 ns
+     - 0.021, 0.041 ns
+   * - detailed route (ECO round 1's reading)
+     - 1,314
+     - 0.004, 0.023 ns
+     - none, 0.004 ns
+
+Counted over every endpoint, with the delays of cells added later taken
+off, the tree stage's 99th percentile is 0.051 ns. Sign-off reads about
+0.02 ns more hold than the flow's extraction at the median. Every endpoint
+with a cell binds at fast; at slow the final worst was +0.19 ns, and a
+cell adds 0.59 ns there.
+
+* Tree stage and global route: 0.05 ns, the 99th percentile of the fall
+  counted over every endpoint (0.051 ns). The global route's own fall,
+  0.042 ns, is within it.
+* Shift repair at registers: 0.05 ns, the tree stage's. Both read the same
+  core paths, which fell alike (0.029 ns at the 99th percentile from
+  either stage), and any wider margin pads them again. Run r12 used
+  0.1 ns.
+* Shift repair at outputs: 0.21 ns more than at registers. The ``evt_out``
+  registers arrived on ``tck`` 0.098 ns (median) after the mean at the
+  shift stage and 0.017 ns after it at the final database, as the ECO's
+  port clock step moved their leaves, so output hold fell by up to
+  0.26 ns. With the registers' 0.05 ns, the outputs ask 0.26 ns. Run r12
+  used 0.2 ns, and every output then had at least +0.093 ns without its
+  cell at the final database.
+* ECO: 0.03 ns. ECO round 1's reading fell at most 0.023 ns to the final
+  extraction.
+
+Stepping each endpoint's shortfall before its repair in 0.25 ns cells
+gives 1,136 tree and 692 shift cells at run r12's margins (1,063 and 760
+were placed), and at these margins 1,136 tree cells and 172 to 205 shift
+cells (output margins of 0.20 and 0.22 ns), with no endpoint below zero
+at the final extraction or at sign-off. These are estimates on r12's
+placement and tree, which count a cell shared by two endpoints twice.
+Most of what remains above need
+is the cell's step: a repair adds 0.25 ns for a shortfall of a few
+picoseconds, and no margin removes that.
+
+The macros are clocked 0.5 ns early at slow (``cts(macro_early)``), which
+the read paths set. At fast the same buffers make them 0.20 to 0.30 ns
+early, so the macros' hold need follows the SRAM input hold figures above
+at that earliness: without their cells at r12's final database the BIST
+address and data inputs read -0.055 and -0.036 ns at the median, down to
+-0.176 ns at ``u_gram_a1``, the least early macro.
+
+Not read: the typical corner, the ``capture`` and ``bist`` modes, a
+database between the bus tree and the shift repair, and a repair with a
+smaller delay step.

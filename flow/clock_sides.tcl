@@ -81,8 +81,11 @@ proc clock_sides {mux_name buffer pattern halo} {
 
 # Every net of the clock network below the ports, through muxes, gates and
 # buffers. With -clk_nets the tree builder builds only the nets named, so a
-# gated net left out would get no tree.
-proc clock_network_nets {ports} {
+# gated net left out would get no tree. Nets in skip are left out with
+# everything below them. With compact {size diameter}, a net of at most
+# size loads that lie, with the driver, within diameter um in x and y is
+# left out, since its driver reaches them without a tree.
+proc clock_network_nets {ports {skip {}} {compact {}}} {
   set block [ord::get_db_block]
   set todo {}
   foreach port $ports {
@@ -97,6 +100,9 @@ proc clock_network_nets {ports} {
     set net [lindex $todo 0]
     set todo [lrange $todo 1 end]
     if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    if {$net in $skip} {
       continue
     }
     dict set seen [$net getName] $net
@@ -115,5 +121,29 @@ proc clock_network_nets {ports} {
       }
     }
   }
-  return [dict keys $seen]
+  if {[llength $compact] == 0} {
+    return [dict keys $seen]
+  }
+  lassign $compact size diameter
+  set reach [expr {$diameter * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set nets {}
+  dict for {name net} $seen {
+    set xs {}
+    set ys {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads <= $size && [llength $xs] > 0 && [llength [$net getBTerms]] == 0
+        && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $reach
+        && [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $reach} {
+      puts "clock nets: [$net getName] left to its driver, $loads loads"
+      continue
+    }
+    lappend nets $name
+  }
+  return $nets
 }

@@ -13,18 +13,35 @@ set block [ord::get_db_block]
 # With cts(sides), the core clock's sinks go onto one net above the Gram
 # rows and one below (flow/clock_sides.tcl), and the tree builder then
 # builds only the nets that it is given, every net of the clock network.
+# With cts(lean), the gated nets get leaves of their own
+# (flow/clock_gated.tcl) and are not given to the tree builder, which
+# builds the rest with the leaf and tree buffers of cts(leaf_buffer) and
+# cts(tree_buffer). A net that its driver reaches alone is not given to it
+# either: the two-register net behind the tdo inverter got two
+# sg13g2_buf_16 from it in run r12.
 set net_list {}
+set gated {}
+set compact {}
+set buffer_options [list -buf_list $cts(buffers)]
+if {$cts(lean)} {
+  source flow/clock_gated.tcl
+  set gated [clock_gated_leaves $cts(gate_pattern) $cts(leaf_buffer) $cts(gate_driver) \
+    $cts(cluster_size) $cts(gate_direct)]
+  set compact [list $cts(cluster_size) $cts(cluster_diameter)]
+  set buffer_options [list -buf_list [list $cts(leaf_buffer) $cts(tree_buffer)] \
+    -sink_clustering_buffer $cts(leaf_buffer) -tree_buf $cts(tree_buffer)]
+}
 if {$cts(sides)} {
   source flow/clock_sides.tcl
   clock_sides $cts(core_mux) $cts(root_buffer) $cts(side_macros) $floorplan(macro_halo)
-  if {$cts(side_net_list)} {
-    set clock_nets [clock_network_nets $cts(clock_ports)]
-    puts "clock sides: [llength $clock_nets] clock nets built"
-    set net_list [list -clk_nets [join $clock_nets " "]]
-  }
 }
-clock_tree_synthesis {*}$net_list \
-  -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
+if {($cts(sides) && $cts(side_net_list)) || $cts(lean)} {
+  source flow/clock_sides.tcl
+  set clock_nets [clock_network_nets $cts(clock_ports) $gated $compact]
+  puts "clock nets: [llength $clock_nets] given to the tree builder"
+  set net_list [list -clk_nets [join $clock_nets " "]]
+}
+clock_tree_synthesis {*}$net_list {*}$buffer_options -root_buf $cts(root_buffer) \
   -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
   -sink_clustering_max_diameter $cts(cluster_diameter) \
   -macro_clustering_size $cts(macro_cluster_size) \
@@ -37,7 +54,7 @@ clock_tree_synthesis {*}$net_list \
 # kit's fanout limit (16 on the tck tree). Its sinks are split by position
 # into groups of at most eight, each behind a buffer of its own.
 set splits 0
-set clock_buffer [[ord::get_db] findMaster $cts(split_buffer)]
+set clock_buffer [[ord::get_db] findMaster [expr {$cts(lean) ? $cts(leaf_buffer) : $cts(split_buffer)}]]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue

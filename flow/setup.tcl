@@ -174,18 +174,33 @@ set cts(clock_ports) {core_clk bus_clk tck}
 # Without the list of clock nets the tree builder treats the two taps as
 # clock gates, and left gates driving their trees' roots from afar
 set cts(side_net_list) [setting cts(side_net_list) 1]
+# With cts(lean), a tree of fewer and smaller buffers (doc/constraints.rst,
+# Clock tree): leaves of sg13g2_buf_4 under at most eight sinks, trunks of
+# sg13g2_buf_8, and the gated nets built by flow/clock_gated.tcl, a gate
+# driving up to cts(gate_direct) leaves itself, else a driver beside it.
+# Off, the tree of run r12.
+set cts(lean) [setting cts(lean) 0]
+set cts(leaf_buffer) sg13g2_buf_4
+set cts(tree_buffer) [setting cts(tree_buffer) sg13g2_buf_8]
+set cts(gate_pattern) sg13g2_*lgcp*
+set cts(gate_driver) sg13g2_buf_8
+set cts(gate_direct) 0
 set cts(bus_tolerance) 0.0
 set cts(bus_buffer_limit) 20
 set cts(setup_margin) 0.0
+# Hold margins are derived in doc/constraints.rst (Hold margins) from how
+# far later stages moved hold in run r12. The tree stage's also serves the
+# repair on the global routes.
 set cts(hold_margin) 0.05
-# Shift hold at the ports fell by up to 0.03 ns from the tree to the routed
-# database, so the shift repair keeps a wider margin.
-set cts(shift_hold_margin) 0.1
-# Output hold in shift fell by 0.175 ns from the tree to sign-off in run r07
-# (evt_out at -0.075 ns), more than at the registers, since the ECO repairs
-# with the flow constraints, where evt_out is timed against bus_clk. The
-# shift repair asks this much more hold at the output ports.
-set cts(shift_port_hold_margin) 0.2
+# The shift repair reads the same core paths as the tree stage, which moved
+# the same way, so 0.05 ns will do; 0.1 ns, run r12's value, padded 587
+# endpoints that the tree stage had repaired.
+set cts(shift_hold_margin) [setting cts(shift_hold_margin) 0.1]
+# Output hold in shift fell by up to 0.26 ns from the shift stage to the
+# final database in run r12, at evt_out, as the ECO moved its registers'
+# clock leaves, so the outputs ask 0.21 ns more than the registers' 0.05.
+# Run r12 used 0.2.
+set cts(shift_port_hold_margin) [setting cts(shift_port_hold_margin) 0.2]
 set cts(hold_buffer_percent) 20
 # Clock loads are held this far inside the SDC's clock transition limit by
 # buffers added on the net (flow/clock_slew.tcl)
