@@ -232,12 +232,16 @@ check-netlist-cases: $(BUILD)/8_final.odb $(VIEWS_DIR)/$(TOP)_scan.txt
 # and their bad cases. Every step runs even when an earlier one fails, and
 # the target fails if any did.
 SIGNOFF_OUT := build/signoff/regent_sfe
+# The fitting run's power goals, judged by the own check of that run since
+# the BIST run is sign-off's workload: clock network and total power with
+# the macros at their Liberty figure, the basis of release 1.1's figures
+POWER_GOALS := --goal clock_power_mw=16.0 --goal liberty_power_mw=56.0
 OWN_CHECKS := \
   "utilization|BUILD=$(BUILD) $(OPENROAD) scripts/check_utilization.tcl" \
   "chains|python3 scripts/check_chains.py --chains $(BUILD)/scan_chains.txt --netlist $(BUILD)/8_final.v" \
-  "current_density|openroad -python -no_init -exit scripts/check_current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(BUILD)/8_final.odb" \
   "tm2_spacing|$$PYTHON_EXE scripts/check_tm2_spacing.py --gds $(BUILD)/8_final.gds" \
-  "ir_second|python3 scripts/check_ir_second.py --compare $(SIGNOFF_OUT)/report.json" \
+  "ir_second|python3 scripts/check_ir_second.py --compare $(SIGNOFF_OUT)/report.json $(POWER_GOALS)" \
+  "current_density|openroad -python -no_init -exit scripts/check_current_density.py --runs $(SIGNOFF_OUT),build/phys_checks/signoff_second --odb $(BUILD)/8_final.odb" \
   "clock_slew|python3 scripts/check_clock_slew.py --odb $(BUILD)/8_final.odb --spef-prefix $(BUILD)/8_final_" \
   "scan_sim|$(MAKE) --no-print-directory check-scan" \
   "bist_sim|$(MAKE) --no-print-directory check-bist" \

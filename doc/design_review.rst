@@ -147,13 +147,16 @@ in the same way and its findings are added here.
      - medium
      - Sign-off's power workload is whichever of the two runs draws more,
        and a project script holds the other to the same limit and fails if
-       it draws more. The datasheet estimate did not hold: on r05 the
-       fitting run drew 65.4 mW and the BIST run 64.1 mW (12.7 mW of macro
-       power), so the fitting run is sign-off's workload.
-     - sign-off IR drop on the fitting workload, and the project's drop
-       script on the BIST workload (bus at full traffic, mode ``bist``),
-       per rail
-     - passed in run r07: the fitting run drew more on r05 and is sign-off's workload (0.27% drop per rail), and the BIST run is held by scripts/check_ir_second.py (0.26% per rail); in run r11 the fitting run drew 67.36 mW (0.343% drop) and the BIST run 65.29 mW (0.325%), and in run r12 62.22 mW (0.301%) and 60.21 mW (0.317%)
+       it draws more. Every macro's power is taken from its datasheet in
+       place of the Liberty figure, through sign-off's macro adders
+       (scripts/macro_power.py).
+       With Liberty's macro power alone the fitting run drew more in runs
+       r05 to r12, because Liberty gives the 14 macros only 12.7 mW in BIST.
+     - sign-off IR drop on the BIST workload (bus at full traffic, mode
+       ``bist``), the project's drop script on the fitting workload, and the
+       current density script on the run that draws more, per rail, all
+       with the datasheet macro power
+     - passed on run r12's routed database with the datasheet macro power: the BIST run draws 73.87 mW (0.326% on VDD, 0.365% on VSS, 20.7% of the current density limit) and is sign-off's workload, and the fitting run 72.83 mW (0.340%, 0.337%, 13.7%); with all 14 macros accessed in every cycle the BIST bound is 104.3 mW (0.451%, 0.477%, 21.5%, an estimate). Before, with Liberty's macro power: run r07 0.27% (fitting, sign-off) and 0.26% (BIST); run r12 62.22 mW (0.301%) and 60.21 mW (0.317%)
    * - DR-12
      - The plan counted 13 loop stages against a cap of 12, and with lane 0
        anywhere but last on the chain, component 0 does not reach the update

@@ -124,8 +124,10 @@ Peak draw and static drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Power is computed at the typical corner (1.2 V, 25 C) from the switching
-activity of a testbench run without cell delays. Peak draw is the larger
-of the two workloads of the specification (Power).
+activity of a testbench run without cell delays. Each macro's power is
+taken from its datasheet at the run's access rate, in place of its Liberty
+model's (specification, Power). Peak draw is the larger of the two
+workloads of the specification (Power).
 
 .. list-table::
    :header-rows: 1
@@ -336,12 +338,12 @@ What the views do not carry, besides the caveats of the hand-off views note:
 
 Figures that rest on estimates:
 
-* Power comes from zero-delay activity, so glitch power is left out, and
-  from the macros' Liberty power tables. Those give 12.7 mW for all 14
-  macros in the BIST run (run r08; the BIST check does not print it) and
-  2.4 mW in the fitting run (run r12), against the datasheets' 57 mW in
-  BIST on which the specification planned. If the datasheets hold, the
-  BIST run of r12 draws about 105 mW and is the peak.
+* Power comes from zero-delay activity, so glitch power is left out. The
+  macros' power is their datasheets' typical energy per access, two to
+  five times the Liberty models' figure in the two runs. The BIST run's
+  power is its average over the whole test, and in the first 37 us of
+  March C-, when all 14 macros run together, the block draws more
+  (specification, Power).
 * The drop is static, with ideal sources at the tap stubs. The source
   points in signoff/regent_sfe.toml are copied from the power_sources.toml
   that flow/pdn.tcl writes, and must be copied again if the taps move.

@@ -929,13 +929,105 @@ VDD and VSS; these are sign-off's sources. TopMetal2 lines keep 5 um apart
 where one is wider than 5 um and they run side by side for over 50 um.
 
 IR budget. The limit is 2% of the supply per rail at 1.25 times the peak
-draw, which is 1.6% at the workload's own power (19.2 mV at 1.2 V). The peak
-is the larger of the fitting workload and all-macro BIST with the event bus
-at full traffic. By the macro datasheets BIST draws about 57 mW of macro
-power against about 16 mW when fitting, so the BIST run is sign-off's power
-workload (mode ``bist``), and a project script holds the fitting run to the
-same limit. Supply current density stays within 70% of the technology LEF's
-limits.
+draw, which is 1.6% at the workload's own power (19.2 mV at 1.2 V). Supply
+current density stays within 70% of the technology LEF's limits at the peak
+draw. The peak is the larger of the fitting workload and all-macro BIST with
+the event bus at full traffic.
+
+Macro power. The macros' Liberty models give far less power per access than
+their datasheets, so the power of every run takes each macro's power from its
+datasheet instead. scripts/macro_power.py reads a macro's access rate from
+the run's activity: the duty of A_MEN while A_BIST_EN is low, plus the duty
+of A_BIST_MEN while it is high. These duties count the accesses exactly,
+because the sequencer holds A_MEN low through a BIST run and the collar
+raises A_BIST_MEN only inside one. The macro's power is the datasheet's
+typical energy per access times the access rate and 120 MHz, plus the
+datasheet's typical leakage, which equals Liberty's.
+
+.. list-table:: Datasheet figures (the datasheet of each macro, section Power Characteristics, typical corner)
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Energy per access (pJ)
+     - Leakage (nW)
+     - Accessed every cycle at 120 MHz (mW)
+   * - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 8
+     - 25.70
+     - 99.0
+     - 3.08
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 4
+     - 56.80
+     - 49.5
+     - 6.82
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 2
+     - 20.31
+     - 49.5
+     - 2.44
+
+The script also takes each macro's Liberty power in the same run from
+sign-off's instance power. For each macro type it prints the difference
+between the datasheet and Liberty totals, divided by the number of
+instances, and sign-off's ``[power]`` table adds this to every instance of
+the type (``macro_mw``). The datasheet figure therefore replaces the Liberty
+figure, and no macro is counted twice. An adder holds only for the run that
+it came from, so scripts/check_ir_second.py derives the adders again from
+each run and fails where the configured ones differ. The datasheets give
+typical figures only, so every power, drop and current figure below is an
+estimate.
+
+Peak draw. On the routed database of run r12, with the datasheet macro
+power (sign-off's power and ir checks on each run, and
+scripts/check_current_density.py on each run's currents):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Macro accesses per cycle
+     - Macros, Liberty (mW)
+     - Macros, datasheet (mW)
+     - Power (mW)
+     - Drop VDD, VSS
+     - Current density
+   * - fitting (``test=workload``, mode ``func``)
+     - references 20.7%, Gram 24.6% (set A) and 28.8% (set B),
+       spectrum 12.6% and 11.4%
+     - 2.37
+     - 12.97
+     - 72.83
+     - 0.340%, 0.337%
+     - 13.7% (VSS Metal1)
+   * - BIST (``test=bist_power``, mode ``bist``)
+     - references 82.3%, Gram 13.6% (set A) and 15.9% (set B),
+       spectrum 43.5% and 39.6%
+     - 12.71
+     - 26.37
+     - 73.87
+     - 0.326%, 0.365%
+     - 20.7% (VSS Metal1)
+
+The BIST run draws more and is the peak, so it is sign-off's power workload
+(mode ``bist``, with the adders of that run). scripts/check_ir_second.py
+holds the fitting run, with its own adders, to the same drop limit and
+fails if it draws more. scripts/check_current_density.py judges the
+currents of whichever run draws more. The two runs differ by only 1.0 mW,
+so a change of either workload can swap them, and the check then fails
+until the configuration is swapped as well. At 1.25 times its power the
+BIST run uses 0.41% on ``VDD`` and 0.46% on ``VSS`` of the 2%, and the
+fitting run 0.43% and 0.42%.
+
+Note that the BIST run's power is an average over its whole test (32,953
+core cycles), of which March C- takes 25,600. The 64x64 macros are done
+after 4,480 cycles and the 256x16 macros after 12,800, so all 14 macros run
+together only for the first 4,480 cycles (37 us). With every macro at its
+full datasheet power (56.8 mW) and the rest of the block at the BIST run's
+average, the block draws 104.3 mW, the drop is 0.451% on ``VDD`` and 0.477%
+on ``VSS``, and the worst current density is 21.5% (VSS Metal1). This bound
+is also within the limits.
 
 Throughput figures
 ------------------

@@ -2,6 +2,7 @@
 # Run under openroad -python, which provides the odb module.
 import argparse
 import csv
+import json
 import os
 import re
 import sys
@@ -140,19 +141,45 @@ def net_shapes(block, net, cut_between):
     return shapes
 
 
+# PEAK RUN
+# The limit holds at peak draw, so of the sign-off runs given the one with
+# the most power is judged.
+def peak_run(runs):
+    powers = {}
+    for run in runs:
+        path = os.path.join(run, "report.json")
+        try:
+            with open(path) as handle:
+                powers[run] = float(json.load(handle)["figures"]["power_mw"])
+        except (OSError, KeyError, TypeError, ValueError) as error:
+            raise ValueError(f"no power in {path}: {error}")
+    for run, power in powers.items():
+        print(f"run {run}: {power:.3f} mW")
+    return max(powers, key=powers.get)
+
+
 def widest(entries):
     return max(entries, key=lambda entry: entry[1]) if entries else None
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--ir", default="build/signoff/regent_sfe/ir")
+    parser.add_argument("--runs", default="build/signoff/regent_sfe,build/phys_checks/signoff_second",
+                        help="sign-off output folders, of which the one that draws most is judged")
+    parser.add_argument("--ir", help="a current report folder to judge in place of the peak run's")
     parser.add_argument("--odb", default="build/regent_sfe/8_final.odb")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                                                       "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"))
     parser.add_argument("--nets", default="VDD,VSS")
     parser.add_argument("--fraction", type=float, default=0.70)
     args = parser.parse_args()
+    if args.ir is None:
+        try:
+            peak = peak_run(args.runs.split(","))
+        except ValueError as error:
+            finish("FAIL", str(error))
+        print(f"peak run {peak}")
+        args.ir = os.path.join(peak, "ir")
 
     try:
         limits, kinds, cut_between = read_limits(args.lef)

@@ -7,6 +7,23 @@ import subprocess
 import sys
 import tomllib
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import macro_power  # noqa: E402
+
+# Fitting run's adders, printed by scripts/macro_power.py on run r12's
+# fitting run. The sign-off run's stand in its configuration.
+SECOND_ADDERS = {
+    "RM_IHPSG13_1P_512x16_c2_bm_bist": 0.5305,
+    "RM_IHPSG13_1P_64x64_c2_bm_bist": 1.4603,
+    "RM_IHPSG13_1P_256x16_c2_bm_bist": 0.2609,
+}
+# A new layout's clock slews and DOUT loads move the macros' Liberty figure
+# a little, and with it the adder that its run would give. The configured
+# adders stand while the macros stay within this share of the run's power
+# of their datasheet total, since the run's drop is then within as much of
+# the drop at the exact figure.
+ADDER_TOLERANCE = 0.01
+
 
 def finish(verdict, message):
     print(f"{verdict} ir_second {message}")
@@ -14,41 +31,78 @@ def finish(verdict, message):
 
 
 # CONFIGURATION FOR THE SECOND WORKLOAD
-# Where [power] takes its workload and mode from [vars], the run sets them
-# with -D. Otherwise a copy of the configuration with those two keys
-# replaced is written next to the run's output.
-def prepare(config_path, workload, mode, out):
+# Sign-off reads a macro adder only as a number, never through [vars], so
+# the run takes a copy of the configuration with the workload, mode and
+# adders of [power] replaced, next to the run's output.
+def prepare(config_path, workload, mode, adders, out):
     with open(config_path, "rb") as handle:
-        config = tomllib.load(handle)
-    power = config.get("power", {})
-    variables = config.get("vars", {})
-    names = []
-    for key in ("workload", "mode"):
-        found = re.fullmatch(r"\$(\w+)", str(power.get(key, "")))
-        names.append(found.group(1) if found and found.group(1) in variables else None)
-    if None not in names:
-        return config_path, ["-D", f"{names[0]}={workload}", "-D", f"{names[1]}={mode}"]
+        power = tomllib.load(handle).get("power", {})
+    if set(power.get("macro_mw", {})) != set(adders):
+        raise ValueError(f"{config_path}: [power] has macro adders for {sorted(power.get('macro_mw', {}))}, "
+                         f"the second run for {sorted(adders)}")
     with open(config_path) as handle:
         lines = handle.read().split("\n")
     table = None
     replaced = set()
+    values = {"workload": f'"{workload}"', "mode": f'"{mode}"'}
+    values.update({f"macro_mw.{cell}": f"{value:.4f}" for cell, value in adders.items()})
     for index, line in enumerate(lines):
         header = re.match(r"\s*\[([^\[\]]+)\]\s*$", line)
         if header:
             table = header.group(1).strip()
         elif table == "power":
-            for key, value in (("workload", workload), ("mode", mode)):
-                if re.match(rf"\s*{key}\s*=", line):
-                    lines[index] = f'{key} = "{value}"'
+            for key, value in values.items():
+                if re.match(rf"\s*{re.escape(key)}\s*=", line):
+                    lines[index] = f"{key} = {value}"
                     replaced.add(key)
-    if replaced != {"workload", "mode"}:
-        raise ValueError(f"{config_path}: [power] has no workload and mode to replace")
+    if replaced != set(values):
+        raise ValueError(f"{config_path}: [power] has no line for {sorted(set(values) - replaced)}")
     # Sign-off takes only an output folder that it wrote itself.
     copy = os.path.join(os.path.normpath(out) + "_config", os.path.basename(config_path))
     os.makedirs(os.path.dirname(copy), exist_ok=True)
     with open(copy, "w") as handle:
         handle.write("\n".join(lines))
-    return copy, []
+    return copy
+
+
+# MACRO ADDERS
+# An adder replaces a macro type's Liberty power in a run by its datasheet
+# power, so it holds only for the run whose activity it came from. Each run
+# is checked against the adders that scripts/macro_power.py derives from it.
+def check_adders(run, used, power_mw):
+    pins = macro_power.read_activity(os.path.join(run, "activity", "activity.tcl"))
+    instances = os.path.join(run, "power", "instances.tsv")
+    macros = macro_power.read_macros(instances)
+    totals = {}
+    for instance, cell, liberty_mw in macros:
+        functional, bist = macro_power.access_rate(pins, instance)
+        count, difference = totals.get(cell, (0, 0.0))
+        totals[cell] = (count + 1, difference + macro_power.datasheet_mw(cell, functional, bist) - liberty_mw)
+    derived = {cell: difference / count for cell, (count, difference) in totals.items()}
+    if set(derived) != set(used):
+        raise ValueError(f"{run} has macros {sorted(derived)}, the adders are for {sorted(used)}")
+    offsets = {}
+    for cell, value in derived.items():
+        offsets[cell] = totals[cell][0] * (used[cell] - value)
+        print(f"adder {cell}: {used[cell]:.4f} mW used, {value:.4f} mW from {run}, {offsets[cell]:+.3f} mW in all")
+    offset = sum(offsets.values())
+    print(f"macros of {run}: {offset:+.3f} mW off their datasheet total, allowed {100 * ADDER_TOLERANCE:g}% "
+          f"of {power_mw:.3f} mW")
+    if abs(offset) > ADDER_TOLERANCE * power_mw:
+        cell = max(offsets, key=lambda name: abs(offsets[name]))
+        raise ValueError(f"the adder for {cell} is {used[cell]:.4f} mW, but {run} gives {derived[cell]:.4f} mW, "
+                         f"and the macros are {offset:+.3f} mW off their datasheet total "
+                         f"(scripts/macro_power.py --run {run})")
+
+    # The run's power must be its instances' plus the adders, or the run
+    # was made without them.
+    with open(instances) as handle:
+        liberty_mw = 1000.0 * sum(float(line.rsplit("\t", 1)[1]) for line in list(handle)[1:])
+    expected = liberty_mw + sum(totals[cell][0] * value for cell, value in used.items())
+    print(f"power of {run}: {power_mw:.3f} mW, instances {liberty_mw:.3f} mW and adders {expected - liberty_mw:.3f} mW")
+    if abs(power_mw - expected) > 0.01:
+        raise ValueError(f"{run} reports {power_mw:.3f} mW, but its instances and adders give {expected:.3f} mW")
+    return liberty_mw
 
 
 def rail_drop(log_path):
@@ -65,12 +119,33 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", default="signoff/regent_sfe.toml")
     parser.add_argument("--limits", default="signoff/regent_sfe.limits.toml")
-    parser.add_argument("--workload", default="test=bist_power,seed=8")
-    parser.add_argument("--mode", default="bist")
+    parser.add_argument("--workload", default="test=workload,seed=1")
+    parser.add_argument("--mode", default="func")
+    parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW",
+                        help="the second run's adder for a macro type, in place of the fitting run's")
     parser.add_argument("--out", default="build/phys_checks/signoff_second")
     parser.add_argument("--reuse", action="store_true", help="read the run in --out without running it again")
     parser.add_argument("--compare", default="build/signoff/regent_sfe/report.json")
+    parser.add_argument("--goal", action="append", default=[], metavar="FIGURE=MAX",
+                        help="a ceiling on this run's clock_power_mw, or on liberty_power_mw, its power with "
+                             "the macros at their Liberty figure")
     args = parser.parse_args()
+    goals = {}
+    for entry in args.goal:
+        figure, _, value = entry.partition("=")
+        try:
+            goals[figure] = float(value)
+        except ValueError:
+            finish("FAIL", f"--goal {entry} is not FIGURE=MAX")
+        if figure not in ("clock_power_mw", "liberty_power_mw"):
+            finish("FAIL", f"--goal {entry}: no figure {figure}")
+    adders = dict(SECOND_ADDERS)
+    for entry in args.macro_mw:
+        cell, _, value = entry.partition("=")
+        try:
+            adders[cell] = float(value)
+        except ValueError:
+            finish("FAIL", f"--macro-mw {entry} is not CELL=MW")
 
     try:
         with open(args.limits, "rb") as handle:
@@ -81,10 +156,10 @@ def main():
     # SIGN-OFF RUN
     if not args.reuse:
         try:
-            config, defines = prepare(args.config, args.workload, args.mode, args.out)
+            config = prepare(args.config, args.workload, args.mode, adders, args.out)
         except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
             finish("FAIL", str(error))
-        command = ["signoff", "run", config, "--only", "power,ir", "--out", args.out] + defines
+        command = ["signoff", "run", config, "--only", "power,ir", "--out", args.out]
         print(" ".join(command))
         try:
             result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
@@ -108,6 +183,11 @@ def main():
         finish("FAIL", f"the run in {args.out} is not the {args.workload} workload in mode {args.mode}: {total}")
     database = next((path for path in report.get("inputs", {}) if path.endswith(".odb")), "no database")
     print(f"run {args.out}: {total} (database {database})")
+    try:
+        liberty_mw = check_adders(args.out, adders, power_mw)
+        figures = {"clock_power_mw": float(report["figures"]["clock_power_mw"]), "liberty_power_mw": liberty_mw}
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        finish("FAIL", str(error))
 
     try:
         supply, _ = rail_drop(os.path.join(args.out, "ir", "VDD.log"))
@@ -140,6 +220,27 @@ def main():
     print(f"power {power_mw:.2f} mW here, {other:.2f} mW in {args.compare}")
     if power_mw > other:
         finish("FAIL", f"{args.workload} draws {power_mw:.2f} mW, more than sign-off's workload ({other:.2f} mW)")
+
+    # SIGN-OFF RUN'S ADDERS
+    # The comparison holds only when the sign-off run's macros carry their
+    # datasheet power too.
+    try:
+        with open(args.config, "rb") as handle:
+            used = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+        check_adders(os.path.dirname(args.compare) or ".", {cell: float(value) for cell, value in used.items()},
+                     other)
+    except (OSError, ValueError, TypeError, tomllib.TOMLDecodeError) as error:
+        finish("FAIL", f"sign-off run: {error}")
+
+    # GOALS
+    # The goals of this run that sign-off does not judge, since it is not
+    # sign-off's workload
+    for figure, ceiling in goals.items():
+        print(f"goal {figure}: {figures[figure]:.3f} mW, at most {ceiling:g} mW")
+        if figures[figure] > ceiling:
+            finish("FAIL", f"goal {figure} {figures[figure]:.2f} mW, over its {ceiling:g} mW")
+    if goals:
+        message += ", " + ", ".join(f"{figure} {figures[figure]:.2f} mW" for figure in goals)
 
     finish("PASS", message)
 

@@ -2,12 +2,6 @@ include = "signoff/regent_sfe.limits.toml"
 design = "design.json"
 patience = 4
 
-# The power workload is a variable, so that the project's own check can run
-# the other workload with the same configuration.
-[vars]
-power_workload = "test=workload,seed=1"
-power_mode = "func"
-
 # LAYOUT
 # Built by make final in the flow's build folder
 [files]
@@ -17,15 +11,24 @@ gds = "build/regent_sfe/8_final.gds"
 
 # POWER
 # Peak draw is the larger of the fitting workload and all-macro BIST with the
-# event bus at full traffic. The fitting run drew 65.4 mW and the BIST run
-# 64.1 mW on the routed database of run r05, so the fitting run is sign-off's
-# workload, and scripts/check_ir_second.py holds the BIST run to the same
-# drop. The sources are the supply taps that flow/pdn.tcl places and writes
-# to build/regent_sfe/power_sources.toml: five per rail on TopMetal2 along
-# the north and south edges, each at its stub's end on the die edge.
+# event bus at full traffic. Each macro's power is its datasheet's, not its
+# Liberty model's: macro_mw adds to every macro of a type the difference
+# that scripts/macro_power.py prints from a run's activity and instance
+# power. The adders below are from the BIST run on run r12's routed
+# database, and with them that run draws more than the fitting run, so it
+# is sign-off's workload. Sign-off reads macro_mw only as a number, not
+# from [vars], so scripts/check_ir_second.py runs the fitting run on a copy
+# of this file with that run's workload, mode and adders, and holds it to
+# the same drop. The sources are the supply taps that flow/pdn.tcl places
+# and writes to build/regent_sfe/power_sources.toml: five per rail on
+# TopMetal2 along the north and south edges, each at its stub's end on the
+# die edge.
 [power]
-workload = "$power_workload"
-mode = "$power_mode"
+workload = "test=bist_power,seed=8"
+mode = "bist"
+macro_mw.RM_IHPSG13_1P_512x16_c2_bm_bist = 1.1576
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.7496
+macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 0.6982
 sources.VDD = [["TopMetal2", 254.160, 1273.640], ["TopMetal2", 1149.840, 1273.640], ["TopMetal2", 2045.520, 1273.640], ["TopMetal2", 702.000, 4.000], ["TopMetal2", 1597.680, 4.000]]
 sources.VSS = [["TopMetal2", 702.000, 1273.640], ["TopMetal2", 1597.680, 1273.640], ["TopMetal2", 254.160, 4.000], ["TopMetal2", 1149.840, 4.000], ["TopMetal2", 2045.520, 4.000]]
 

@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 # Derives a bad current report for scripts/check_current_density.py: the
 # sign-off run's segment currents with every TopMetal2 segment 15 times as
-# large, which puts the TopMetal2 straps near the taps at about 78% of the
-# LEF limit.
+# large, which puts the TopMetal2 straps near the taps over 70% of the LEF
+# limit (144% on run r12).
 import argparse
 import csv
+import json
 import os
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--ir", default="build/signoff/regent_sfe/ir")
 parser.add_argument("--out", default="build/phys_checks/cases/current_tm2_x15")
+parser.add_argument("--peak-of", help="also write a run folder beside --out with these currents, "
+                                      "drawing 1 mW more than this report")
 args = parser.parse_args()
 os.makedirs(args.out, exist_ok=True)
 
@@ -24,3 +27,19 @@ for net in ("VDD", "VSS"):
                 row[6] = f"{float(row[6]) * 15:.4e}"
             writer.writerow(row)
 print(f"{args.out}: TopMetal2 segment currents times 15")
+
+# PEAK RUN
+# A run folder with these currents that draws more than the given report,
+# so that the check must pick it as the peak.
+if args.peak_of:
+    run = args.out + "_peak"
+    os.makedirs(run, exist_ok=True)
+    with open(args.peak_of) as handle:
+        report = json.load(handle)
+    report["figures"]["power_mw"] = float(report["figures"]["power_mw"]) + 1.0
+    with open(os.path.join(run, "report.json"), "w") as handle:
+        json.dump(report, handle)
+    link = os.path.join(run, "ir")
+    if not os.path.lexists(link):
+        os.symlink(os.path.abspath(args.out), link)
+    print(f"{run}: draws {report['figures']['power_mw']:.2f} mW")

@@ -19,4 +19,9 @@ for net in ("VDD", "VSS"):
         text = re.sub(r"(Worstcase IR drop\s*:\s*)\S+", r"\g<1>2.50e-02", text)
     with open(os.path.join(args.out, "ir", f"{net}.log"), "w") as handle:
         handle.write(text)
+# The run's activity and instance power stand as they are, for its adders
+for folder in ("activity", "power"):
+    link = os.path.join(args.out, folder)
+    if not os.path.lexists(link):
+        os.symlink(os.path.abspath(os.path.join(args.run, folder)), link)
 print(f"{args.out}: worst VDD drop 25 mV")

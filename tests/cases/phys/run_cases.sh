@@ -48,13 +48,23 @@ expect_fail chains_moved 'chains .* faults' python3 scripts/check_chains.py --ch
 expect_fail chains_bypassed 'chains .* faults' python3 scripts/check_chains.py --chains $BUILD/scan_chains.txt --netlist $CASES/chains_bypassed.v
 
 # CURRENT DENSITY
-derive python3 tests/cases/phys/current_cases.py --ir $SIGNOFF_RUN/ir --out $CASES/current_tm2_x15
+derive python3 tests/cases/phys/current_cases.py --ir $SIGNOFF_RUN/ir --out $CASES/current_tm2_x15 \
+  --peak-of $SIGNOFF_RUN/report.json
 expect_fail current_tm2_x15 'current_density [0-9]+ segments over' openroad -python -no_init -exit scripts/check_current_density.py \
   --ir $CASES/current_tm2_x15 --odb $BUILD/8_final.odb
+expect_fail current_peak_run 'current_density [0-9]+ segments over' openroad -python -no_init -exit scripts/check_current_density.py \
+  --runs $SIGNOFF_RUN,$CASES/current_tm2_x15_peak --odb $BUILD/8_final.odb
 
 # TOPMETAL2 SPACING
 derive $PYTHON_EXE tests/cases/phys/tm2_cases.py --out $CASES/tm2_close.gds
 expect_fail tm2_close 'tm2_spacing closest parallel spacing [0-9.]+ um, under' $PYTHON_EXE scripts/check_tm2_spacing.py --gds $CASES/tm2_close.gds
+
+# MACRO POWER
+derive python3 tests/cases/phys/macro_power_cases.py --activity $SIGNOFF_RUN/activity/activity.tcl --out $CASES
+expect_fail macro_power_no_enable 'macro_power no activity for u_gram_b1.u_macro.A_BIST_MEN' python3 scripts/macro_power.py \
+  --activity $CASES/macro_power_no_enable.tcl --instances $SIGNOFF_RUN/power/instances.tsv
+expect_fail macro_power_cut 'macro_power .* ends without the annotation loop' python3 scripts/macro_power.py \
+  --activity $CASES/macro_power_cut.tcl --instances $SIGNOFF_RUN/power/instances.tsv
 
 # SECOND WORKLOAD
 derive python3 tests/cases/phys/ir_second_cases.py --run $SECOND_RUN --out $CASES/ir_second_25mv
@@ -63,6 +73,14 @@ expect_fail ir_second_bist_run 'ir_second the run in .* is not the' python3 scri
 echo '{"figures": {"power_mw": 1.0}}' > $CASES/low_power.json
 expect_fail ir_second_peak 'ir_second .* draws .* more than' python3 scripts/check_ir_second.py --reuse --out $SECOND_RUN \
   --compare $CASES/low_power.json
+expect_fail ir_second_adder 'ir_second the adder for RM_IHPSG13_1P_64x64_c2_bm_bist is' python3 scripts/check_ir_second.py \
+  --reuse --out $SECOND_RUN --macro-mw RM_IHPSG13_1P_64x64_c2_bm_bist=0.7496
+expect_fail ir_second_goal 'ir_second goal clock_power_mw [0-9.]+ mW, over its 1 mW' python3 scripts/check_ir_second.py \
+  --reuse --out $SECOND_RUN --goal clock_power_mw=1.0
+sed -E 's/^(macro_mw\.RM_IHPSG13_1P_512x16_c2_bm_bist = ).*/\10.5305/' signoff/regent_sfe.toml > $CASES/stale_adder.toml
+expect_fail ir_second_signoff_adder 'ir_second sign-off run: the adder for RM_IHPSG13_1P_512x16_c2_bm_bist is' \
+  python3 scripts/check_ir_second.py --reuse --out $SECOND_RUN --config $CASES/stale_adder.toml \
+  --compare $SIGNOFF_RUN/report.json
 
 # CLOCK SLEW
 expect_fail clock_slew_limit 'clock_slew [0-9]+ clock pins over the limit of 0.050 ns' python3 scripts/check_clock_slew.py \
