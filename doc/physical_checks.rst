@@ -4,7 +4,8 @@ Regent-SFE physical checks
 Regent-SFE is one flat block, so every physical target is measured on one
 database. Sign-off judges placement, routing, the grid and the static drop
 of its own power workload. We measure the remaining targets of the floorplan
-and power plan with six scripts of our own, which ``make signoff`` runs after
+and power plan with six scripts of our own, and scripts/macro_power.py
+gives both power runs their macros' datasheet power, which ``make signoff`` runs after
 sign-off. Each prints one last line, ``PASS name ...`` or ``FAIL name ...``,
 and exits non-zero on a failure. A missing input, an unread line or a tool
 error is a failure.
@@ -26,7 +27,8 @@ error is a failure.
      - chain lengths within one flop, file equal to netlist
    * - ``current_density``
      - scripts/check_current_density.py (openroad -python)
-     - sign-off's ir/VDD.current.csv and ir/VSS.current.csv, 8_final.odb
+     - ir/VDD.current.csv and ir/VSS.current.csv of the power run that
+       draws more (sign-off's or ``ir_second``'s), 8_final.odb
      - 70% of the technology LEF's DCCURRENTDENSITY
    * - ``tm2_spacing``
      - scripts/check_tm2_spacing.py ($PYTHON_EXE, klayout)
@@ -34,8 +36,9 @@ error is a failure.
      - TM2.bR
    * - ``ir_second``
      - scripts/check_ir_second.py
-     - a sign-off power and IR run of the BIST workload
-     - 1.6% of 1.2 V per rail
+     - a sign-off power and IR run of the fitting workload, with that
+       run's macro adders
+     - 1.6% of 1.2 V per rail; the fitting run's power goals
    * - ``clock_slew``
      - scripts/check_clock_slew.py and scripts/clock_slew_mode.tcl
      - the modes' SDC, 8_final.odb, 8_final_CORNER.spef for each corner
@@ -233,46 +236,57 @@ Static drop of the second workload
 ----------------------------------
 
 Sign-off computes the static drop at the power of its own workload, which
-must be the run that draws more. On r05 the fitting workload drew 65.36 mW
-against 64.06 mW for BIST (table below), so the fitting run
-(``+test=workload +seed=1``, mode ``func``) became sign-off's workload, and
-the BIST run (``+test=bist_power +seed=8``, mode ``bist``) is held to the
-same limit here. The check runs sign-off's power and IR checks again with
-that workload, on the same database, Liberty corner, parasitics and
-the five TopMetal2 taps per rail of signoff/regent_sfe.toml. Where the
-configuration takes the workload and mode from ``[vars]``, it sets them with
-``-D``. Otherwise it writes a copy of the configuration with those two keys
-replaced next to the run's output folder. It then confirms from the run's
-report that the power was taken on that workload and mode, and reads each
-rail's worst static drop from the solver's log. It fails if this run draws
-more than sign-off's own, since sign-off would then judge the smaller
-workload.
+must be the run that draws more. With every macro at its datasheet power
+(specification, Power) the BIST run (``+test=bist_power +seed=8``, mode
+``bist``) draws more than the fitting run on release 1.1's database
+(73.87 against 72.83 mW), so the BIST run is sign-off's workload and the
+fitting run (``+test=workload +seed=1``, mode ``func``) is held to the same
+limit here. Sign-off reads a macro adder only as a number, so the check
+writes a copy of the configuration with the workload, mode and the
+fitting run's adders replaced, next to the run's output folder, and runs
+sign-off's power and IR checks with it on the same database, corner,
+parasitics and taps. It then confirms from the run's report that the power
+was taken on that workload and mode, and reads each rail's worst static
+drop from the solver's log.
+
+An adder holds only for the run whose activity it came from. The check
+derives each run's adders again with scripts/macro_power.py and fails if
+the configured ones leave the macros more than 1% of the run's power off
+their datasheet total, and if a run's power is not its instances' power
+plus its adders. It fails if the fitting run draws more than sign-off's,
+since sign-off would then judge the smaller workload. It also holds the
+fitting run to its goals, which sign-off does not judge because that run
+is not its workload (``--goal``, from the Makefile): clock network power
+at most 16.0 mW, and power with the macros at their Liberty figure, the
+basis of release 1.1's 62.22 mW, at most 56.0 mW.
 
 The limit is ir_drop_pct of the limits file, 1.6% of 1.2 V (19.2 mV). The
 target is 2% per rail at 1.25 times the peak-draw power, and a static drop
 scales with the power, so 2% at 1.25 times is 1.6% at the workload's own
 power.
 
-.. list-table:: Static drop on r05 at the typical corner, 1.2 V
+.. list-table:: Static drop on release 1.1's routed database (run r12) at the typical corner, 1.2 V, with the datasheet macro power
    :header-rows: 1
 
    * - Run
      - Power (mW)
      - VDD drop
      - VSS drop
-   * - BIST (sign-off's workload on r05, now this check)
-     - 64.06
-     - 3.15 mV, 0.262%
-     - 3.49 mV, 0.291%
-   * - fitting (the check on r05, now sign-off's workload)
-     - 65.36
-     - 3.08 mV, 0.257%
-     - 3.02 mV, 0.252%
+     - Current density
+   * - BIST (sign-off's workload)
+     - 73.87
+     - 3.91 mV, 0.326%
+     - 4.38 mV, 0.365%
+     - 20.7% (VSS Metal1)
+   * - fitting (this check)
+     - 72.83
+     - 4.08 mV, 0.340%
+     - 4.04 mV, 0.337%
+     - 13.7% (VSS Metal1)
 
-Note that on r05 the fitting workload draws more in total than the BIST run,
-against the plan's estimate from the datasheets. The BIST run's macro power
-is 12.7 mW, not the 57 mW that the plan expected. Its worst drop is still
-the larger on both rails.
+Up to release 1.1 the macros carried their Liberty power, 12.7 mW for all
+14 in the BIST run and 2.4 mW in the fitting run, so the fitting run drew
+more (r05: 65.36 against 64.06 mW) and was sign-off's workload.
 
 Clock slew
 ----------
@@ -351,6 +365,28 @@ Bad inputs
    * - ``ir_second_bist_run``
      - sign-off's own run given as the second run
      - FAIL, the run is not the second workload
+   * - ``ir_second_peak``
+     - a sign-off report of 1 mW given as sign-off's run
+     - FAIL, the fitting run draws more than sign-off's
+   * - ``ir_second_adder``
+     - the BIST run's 64x64 adder given for the fitting run
+     - FAIL, the macros 2.84 mW off their datasheet total (r12)
+   * - ``ir_second_signoff_adder``
+     - a configuration with the fitting run's 512x16 adder
+     - FAIL, sign-off's run 5.0 mW off its datasheet total (r12)
+   * - ``ir_second_goal``
+     - a clock power goal of 1 mW
+     - FAIL at 21.81 mW (r12)
+   * - ``current_peak_run``
+     - a run with every TopMetal2 current times 15 that draws 1 mW more
+       than sign-off's, given beside it
+     - FAIL, the check reads that run
+   * - ``macro_power_no_enable``
+     - an activity file without ``u_gram_b1.u_macro.A_BIST_MEN``
+     - FAIL, no activity for that pin
+   * - ``macro_power_cut``
+     - an activity file cut short
+     - FAIL, the file ends without its annotation loop
    * - ``clock_slew_limit``
      - constraints with ``set_max_transition -clock_path 0.05`` read after
        the design's SDC

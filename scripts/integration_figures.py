@@ -434,7 +434,16 @@ def estimates(args, say):
     path, report = report_json(args)
     say(f"macro power of the sign-off workload: {figure(group(report, 'power', path), 'macro_power_mw', path, 'power'):.2f} mW "
         f"({path}, power)")
-    say("macro power of the BIST run: not printed by logs/own_ir_second.log, so not given here")
+    log = os.path.join(args.build, "logs", "own_ir_second.log")
+    run = find(r"^run (\S+): [\d.]+ mW on the run (\S+), mode (\w+),", read(log, "own check ir_second"), log,
+               "power line of the second run")
+    second = os.path.join(run.group(1), "report.json")
+    try:
+        second_report = json.loads(read(second, "second run's report"))
+    except json.JSONDecodeError as error:
+        raise Missing(f"{second}: not JSON: {error}")
+    say(f"macro power of the second run ({run.group(2)}, mode {run.group(3)}): "
+        f"{figure(group(second_report, 'power', second), 'macro_power_mw', second, 'power'):.2f} mW ({second}, power)")
 
 
 SECTIONS = [
