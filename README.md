@@ -52,7 +52,13 @@ Open below, none of which is a sign-off group or an own check.
 ## Targets and results
 
 Figures are from run r12's `make signoff` (sign-off groups and own
-checks on its routed database) unless the row names another run.
+checks on its routed database) unless the row names another run. Release
+1.1 was signed off with the macros at their Liberty power, which is far
+below their datasheets'. The rows marked "datasheet macro power" are
+sign-off's power and IR checks and the project's current density check
+run again on r12's routed database with each macro's datasheet power in
+place of its Liberty figure (specification, Power); with it the BIST run
+is the peak.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -66,8 +72,10 @@ checks on its routed database) unless the row names another run.
 | DRC deck | clean | clean, 862 rules | r12 sign-off |
 | LVS, antenna, routing, grid | clean | clean | r12 sign-off |
 | RTL check | pass | pass, 7 of 7 items | r12 sign-off |
-| Static IR drop per rail | 1.6% | 0.30% VSS, 0.30% VDD at 62.22 mW (r11: 0.34% each at 67.36 mW) | r12 sign-off |
-| Supply current density | 70% of the LEF limit | 12.9% (VSS Metal1; r11: 26.5%, r08: 62.8%) | r12 own check |
+| Power, fitting run (typical corner) | none | 62.22 mW with the macros at their Liberty figure (sign-off's figure at release); 72.83 mW with their datasheet power, an estimate | r12 sign-off; r12 database, datasheet macro power |
+| Peak draw (the larger run, datasheet macro power) | none | 73.87 mW, the BIST run (fitting 72.83 mW), an estimate | r12 database, datasheet macro power |
+| Static IR drop per rail at the peak | 1.6% | 0.365% VSS, 0.326% VDD at 73.87 mW (fitting run 0.337% and 0.340%); at release, with Liberty macro power, 0.30% each at 62.22 mW | r12 database, datasheet macro power |
+| Supply current density at the peak | 70% of the LEF limit | 20.7% (VSS Metal1, BIST run; fitting run 13.7%); at release 12.9% | r12 database, datasheet macro power |
 | TopMetal2 spacing (TM2.bR) | 5 um | 8.000 um | r12 own check |
 | Starting utilization | 52% | 52.12% | r12 own check |
 | Scan chain lengths | within one | 879, 8 chains | r12 own check |
