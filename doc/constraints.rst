@@ -138,7 +138,8 @@ is 0.16 fF/um at slow (the platform's 0.145 fF/um times 1.12).
 * Cluster diameter. 60 um. Eight registers in such a cluster take about
   150 um of wire, so a full leaf carries 22 fF of pins and about 24 fF of
   wire. A larger diameter would save few leaves, since the tree builder
-  already fills its clusters to 7.3 registers on average (run r12), and
+  already fills the clusters of the two side nets to 7.3 registers on
+  average (run r12: 1,894 registers in 258 clusters below the rows), and
   would add wire that switches every cycle.
 * Leaf buffer. sg13g2_buf_4. It carries the 46 fF of a full leaf with
   85 fF to spare, about 500 um of extra wire, which covers a leaf route
@@ -153,9 +154,11 @@ is 0.16 fF/um at slow (the platform's 0.145 fF/um times 1.12).
   inputs. That is within sg13g2_buf_4's 131 fF, but a register sits 16
   tree buffers below the clock port, and with sg13g2_buf_4 there its
   latency reached 3.0 ns at slow. Built so on run r12's placement, the
-  tree drew 1.6 mW less than with sg13g2_buf_8 at the tree stage, and the
-  worst ``res_tready`` path, which counts from the mean latency of its
-  port registers, lost 0.21 ns of setup (-0.155 against +0.055 ns). The
+  tree drew 1.6 mW less than with sg13g2_buf_8 at the tree stage, and
+  the worst ``res_tready`` path, which counts from the mean latency of
+  its port registers, lost 0.21 ns of setup when the database was read
+  again with the tree built (-0.155 against +0.055 ns); the stage's own
+  repair ended at +0.002 against +0.085 ns. The
   tree buffer is therefore sg13g2_buf_8 (``cts(tree_buffer)``). Each
   side's root is the sg13g2_buf_16 tap in the centre gap
   (flow/clock_sides.tcl).
@@ -171,7 +174,8 @@ is 0.16 fF/um at slow (the platform's 0.145 fF/um times 1.12).
   are split by position into groups of at most eight, one leaf each
   (flow/clock_gated.tcl). The tree builder gave a gate of 40 registers an
   H-tree of 15 buffers, since it halves such a net down to five sinks
-  and buffers every level (run r12: 76 gated nets, about 660 buffers).
+  and buffers every level (run r12: 777 buffers on the 76 gated nets, by
+  the tree builder's log).
 * Dummy loads. The tree builder adds them where a branch has fewer
   leaves than its sibling, to balance the pair. They stay: they draw
   about 0.2 mW at the tree stage and hold the skew between siblings.
@@ -200,7 +204,7 @@ figure comes from the workload):
      - Run r12's tree
      - ``cts(lean)``
    * - Clock buffers (sg13g2_buf_4, _8, _16)
-     - 1,868 (0, 1,297, 570)
+     - 1,867 (0, 1,297, 570)
      - 1,502 (992, 466, 44)
    * - Dummy loads
      - 148
@@ -381,11 +385,10 @@ Use in the flow
   seven hold endpoints.
 * Output hold. Every output's external hold is zero. The flow's shift hold
   stage (flow/shift_hold.tcl) sets ``::port_hold_margin`` to
-  ``cts(shift_port_hold_margin)``, 0.2 ns, and ``ports.sdc`` then asks that
-  much more hold at the outputs, because output hold in shift fell by
-  0.175 ns between that stage and sign-off in run r07, more than at the
-  registers: the later repairs time ``evt_out`` against ``bus_clk``, not
-  against ``tck``. Sign-off never sets the variable.
+  ``cts(shift_port_hold_margin)``, and ``ports.sdc`` then asks that much
+  more hold at the outputs, because output hold in shift falls more than
+  at the registers after that stage (Hold margins, below). Sign-off never
+  sets the variable.
 * Macro outputs. The SRAM views give ``A_DOUT`` no capacitance limit and
   their tables end at 0.064 pF, which sign-off takes as the limit, so the
   flow sets ``set_max_capacitance 0.064`` on those pins after reading the
@@ -582,8 +585,8 @@ every mode, so scan paths need cells in ``func`` too. The tree stage
 repairs with no mode set, where ``tck`` also passes the clock muxes, so it
 already times the core's shift paths. The shift repair then raised every
 endpoint between the two margins again: its cells reach 904 endpoints, of
-which 587 read 0.05 to 0.10 ns in ``shift`` on the tree stage's database
-(431 scan inputs and 127 macro inputs).
+which 587 read 0.05 to 0.10 ns in ``shift`` on the tree stage's database,
+among them 431 scan inputs and 127 macro inputs.
 
 How far hold fell from each stage to the final extraction, at fast, over
 the endpoints below 0.15 ns at the stage that took no cell later (99th
@@ -620,19 +623,25 @@ with a cell binds at fast; at slow the final worst was +0.19 ns, and a
 cell adds 0.59 ns there.
 
 * Tree stage and global route: 0.05 ns, the 99th percentile of the fall
-  counted over every endpoint (0.051 ns). The global route's own fall,
-  0.042 ns, is within it.
+  counted over every endpoint (0.051 ns), rounded down by 1 ps. That
+  count takes a cell's delay for its whole effect and so overstates the
+  fall; over the endpoints that took no later cell it is 0.029 ns. The
+  global route's own fall, 0.042 ns, is within it.
 * Shift repair at registers: 0.05 ns, the tree stage's. Both read the same
   core paths, which fell alike (0.029 ns at the 99th percentile from
   either stage), and any wider margin pads them again. Run r12 used
   0.1 ns.
-* Shift repair at outputs: 0.21 ns more than at registers. The ``evt_out``
-  registers arrived on ``tck`` 0.098 ns (median) after the mean at the
-  shift stage and 0.017 ns after it at the final database, as the ECO's
-  port clock step moved their leaves, so output hold fell by up to
-  0.26 ns. With the registers' 0.05 ns, the outputs ask 0.26 ns. Run r12
-  used 0.2 ns, and every output then had at least +0.093 ns without its
-  cell at the final database.
+* Shift repair at outputs: 0.21 ns more than at registers. Output hold
+  at ``evt_out`` fell by 0.10 ns at the median and 0.26 ns at worst from
+  the shift stage to the final database, more than at any register,
+  because its registers' clock moved earlier against the mean ``tck``
+  arrival that the budgets count from: at the shift stage they arrived
+  0.098 ns (median) and up to 0.225 ns after the mean, on the global
+  routes 0.016 and 0.207 ns, and at the final database, after the ECO's
+  port clock step had moved the latest leaves, 0.017 and 0.024 ns. With
+  the registers' 0.05 ns, the outputs ask 0.26 ns. Run r12 used 0.2 ns,
+  and every output then had at least +0.093 ns without its cell at the
+  final database.
 * ECO: 0.03 ns. ECO round 1's reading fell at most 0.023 ns to the final
   extraction.
 
@@ -653,6 +662,11 @@ at that earliness: without their cells at r12's final database the BIST
 address and data inputs read -0.055 and -0.036 ns at the median, down to
 -0.176 ns at ``u_gram_a1``, the least early macro.
 
-Not read: the typical corner, the ``capture`` and ``bist`` modes, a
-database between the bus tree and the shift repair, and a repair with a
-smaller delay step.
+These margins were derived on run r12's tree. They hold for the tree of
+``cts(lean)`` as far as run r13 shows. Not read: the typical corner, the
+``capture`` and ``bist`` modes, a database between the bus tree and the
+shift repair, and a repair with a smaller delay step. Read again with the
+flow's constraints, r12's tree stage gives the stage report's core_clk
+hold (+0.020 ns) but -0.044 ns on ``tck`` at one scan input of lane 6,
+where the report gives +0.020 ns, for a reason not found, so the tree
+stage's readings carry that much doubt.

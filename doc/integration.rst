@@ -339,8 +339,9 @@ What the views do not carry, besides the caveats of the hand-off views note:
 Figures that rest on estimates:
 
 * Power comes from zero-delay activity, so glitch power is left out. The
-  macros' power is their datasheets' typical energy per access, two to
-  five times the Liberty models' figure in the two runs. The BIST run's
+  macros' power is their datasheets' typical energy per access, 2.1 times
+  the Liberty models' figure in the BIST run and 5.5 times in the fitting
+  run (run r12). The BIST run's
   power is its average over the whole test, and in the first 37 us of
   March C-, when all 14 macros run together, the block draws more
   (specification, Power).

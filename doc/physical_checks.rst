@@ -4,9 +4,9 @@ Regent-SFE physical checks
 Regent-SFE is one flat block, so every physical target is measured on one
 database. Sign-off judges placement, routing, the grid and the static drop
 of its own power workload. We measure the remaining targets of the floorplan
-and power plan with six scripts of our own, and scripts/macro_power.py
-gives both power runs their macros' datasheet power, which ``make signoff`` runs after
-sign-off. Each prints one last line, ``PASS name ...`` or ``FAIL name ...``,
+and power plan with six scripts of our own, which ``make signoff`` runs
+after sign-off. Both power runs take their macros' datasheet power from
+the adders of scripts/macro_power.py. Each prints one last line, ``PASS name ...`` or ``FAIL name ...``,
 and exits non-zero on a failure. A missing input, an unread line or a tool
 error is a failure.
 
@@ -206,7 +206,8 @@ which the script prints as a note.
      - 3.5%
 
 The limits hold at 105 C for eleven years by the process specification.
-The check reads the report of whichever run it is given. The fitting run of
+Of the sign-off runs that it is given, the check reads the currents of
+the one that draws more. The fitting run of
 the next section, checked the same way, peaks at 21.0% (VSS, Metal1).
 
 TopMetal2 spacing
@@ -281,7 +282,7 @@ power.
    * - fitting (this check)
      - 72.83
      - 4.08 mV, 0.340%
-     - 4.04 mV, 0.337%
+     - 4.05 mV, 0.337%
      - 13.7% (VSS Metal1)
 
 Up to release 1.1 the macros carried their Liberty power, 12.7 mW for all
@@ -366,8 +367,9 @@ Bad inputs
      - sign-off's own run given as the second run
      - FAIL, the run is not the second workload
    * - ``ir_second_peak``
-     - a sign-off report of 1 mW given as sign-off's run
-     - FAIL, the fitting run draws more than sign-off's
+     - sign-off's run with every cell but the macros at half its power
+     - FAIL, the fitting run draws more than sign-off's (72.82 against
+       50.12 mW on r12)
    * - ``ir_second_adder``
      - the BIST run's 64x64 adder given for the fitting run
      - FAIL, the macros 2.84 mW off their datasheet total (r12)

@@ -949,7 +949,7 @@ datasheet's typical leakage, which equals Liberty's.
 
    * - Macro
      - Instances
-     - Energy per access (pJ)
+     - Energy per access (pJ), the datasheet's J per toggle
      - Leakage (nW)
      - Accessed every cycle at 120 MHz (mW)
    * - RM_IHPSG13_1P_512x16_c2_bm_bist
@@ -975,7 +975,9 @@ instances, and sign-off's ``[power]`` table adds this to every instance of
 the type (``macro_mw``). The datasheet figure therefore replaces the Liberty
 figure, and no macro is counted twice. An adder holds only for the run that
 it came from, so scripts/check_ir_second.py derives the adders again from
-each run and fails where the configured ones differ. The datasheets give
+each run and fails where the configured ones leave the macros more than 1%
+of the run's power off their datasheet total, and it compares the two runs
+at their exact datasheet totals. The datasheets give
 typical figures only, so every power, drop and current figure below is an
 estimate.
 

@@ -102,7 +102,7 @@ def check_adders(run, used, power_mw):
     print(f"power of {run}: {power_mw:.3f} mW, instances {liberty_mw:.3f} mW and adders {expected - liberty_mw:.3f} mW")
     if abs(power_mw - expected) > 0.01:
         raise ValueError(f"{run} reports {power_mw:.3f} mW, but its instances and adders give {expected:.3f} mW")
-    return liberty_mw
+    return liberty_mw, offset
 
 
 def rail_drop(log_path):
@@ -184,7 +184,7 @@ def main():
     database = next((path for path in report.get("inputs", {}) if path.endswith(".odb")), "no database")
     print(f"run {args.out}: {total} (database {database})")
     try:
-        liberty_mw = check_adders(args.out, adders, power_mw)
+        liberty_mw, offset = check_adders(args.out, adders, power_mw)
         figures = {"clock_power_mw": float(report["figures"]["clock_power_mw"]), "liberty_power_mw": liberty_mw}
     except (OSError, KeyError, TypeError, ValueError) as error:
         finish("FAIL", str(error))
@@ -211,26 +211,24 @@ def main():
 
     # PEAK DRAW
     # Sign-off's workload must be the run that draws more, so a second run
-    # that draws more fails the choice.
+    # that draws more fails the choice. Both are compared at their exact
+    # datasheet macro power, which each run's own adders would give.
     try:
         with open(args.compare) as handle:
             other = float(json.load(handle)["figures"]["power_mw"])
     except (OSError, KeyError, TypeError, ValueError) as error:
         finish("FAIL", f"no sign-off power in {args.compare}: {error}")
-    print(f"power {power_mw:.2f} mW here, {other:.2f} mW in {args.compare}")
-    if power_mw > other:
-        finish("FAIL", f"{args.workload} draws {power_mw:.2f} mW, more than sign-off's workload ({other:.2f} mW)")
-
-    # SIGN-OFF RUN'S ADDERS
-    # The comparison holds only when the sign-off run's macros carry their
-    # datasheet power too.
     try:
         with open(args.config, "rb") as handle:
             used = tomllib.load(handle).get("power", {}).get("macro_mw", {})
-        check_adders(os.path.dirname(args.compare) or ".", {cell: float(value) for cell, value in used.items()},
-                     other)
+        _, other_offset = check_adders(os.path.dirname(args.compare) or ".",
+                                       {cell: float(value) for cell, value in used.items()}, other)
     except (OSError, ValueError, TypeError, tomllib.TOMLDecodeError) as error:
         finish("FAIL", f"sign-off run: {error}")
+    exact, other_exact = power_mw - offset, other - other_offset
+    print(f"power at the datasheet macro power: {exact:.2f} mW here, {other_exact:.2f} mW in {args.compare}")
+    if exact > other_exact:
+        finish("FAIL", f"{args.workload} draws {exact:.2f} mW, more than sign-off's workload ({other_exact:.2f} mW)")
 
     # GOALS
     # The goals of this run that sign-off does not judge, since it is not

@@ -70,9 +70,9 @@ expect_fail macro_power_cut 'macro_power .* ends without the annotation loop' py
 derive python3 tests/cases/phys/ir_second_cases.py --run $SECOND_RUN --out $CASES/ir_second_25mv
 expect_fail ir_second_25mv 'ir_second worst rail' python3 scripts/check_ir_second.py --reuse --out $CASES/ir_second_25mv
 expect_fail ir_second_bist_run 'ir_second the run in .* is not the' python3 scripts/check_ir_second.py --reuse --out $SIGNOFF_RUN
-echo '{"figures": {"power_mw": 1.0}}' > $CASES/low_power.json
+derive python3 tests/cases/phys/low_power_cases.py --run $SIGNOFF_RUN --out $CASES/ir_second_low
 expect_fail ir_second_peak 'ir_second .* draws .* more than' python3 scripts/check_ir_second.py --reuse --out $SECOND_RUN \
-  --compare $CASES/low_power.json
+  --compare $CASES/ir_second_low/report.json
 expect_fail ir_second_adder 'ir_second the adder for RM_IHPSG13_1P_64x64_c2_bm_bist is' python3 scripts/check_ir_second.py \
   --reuse --out $SECOND_RUN --macro-mw RM_IHPSG13_1P_64x64_c2_bm_bist=0.7496
 expect_fail ir_second_goal 'ir_second goal clock_power_mw [0-9.]+ mW, over its 1 mW' python3 scripts/check_ir_second.py \
