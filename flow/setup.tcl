@@ -197,9 +197,11 @@ set cts(hold_margin) 0.05
 # endpoints that the tree stage had repaired.
 set cts(shift_hold_margin) [setting cts(shift_hold_margin) 0.1]
 # Output hold in shift fell by up to 0.26 ns from the shift stage to the
-# final database in run r12, at evt_out, as the ECO moved its registers'
-# clock leaves, so the outputs ask 0.21 ns more than the registers' 0.05.
-# Run r12 used 0.2.
+# final database in run r12, at evt_out, as its registers' clock moved
+# earlier against the mean tck arrival on the global routes and in the
+# ECO, so the outputs ask 0.21 ns more than the registers' 0.05. Run r12
+# used 0.2. Both shift margins stay at run r12's values by default until
+# release 1.2 is signed off with them.
 set cts(shift_port_hold_margin) [setting cts(shift_port_hold_margin) 0.2]
 set cts(hold_buffer_percent) 20
 # Clock loads are held this far inside the SDC's clock transition limit by

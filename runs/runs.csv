@@ -15,3 +15,4 @@ r09_eco,2026-12-25,a0ba48b+flow f6ab6bb,8_final,0.302,0.000,-0.258,0,,2725465,56
 r10_clean,2026-12-25,a0ba48b+flow ac29004,8_final,0.197,0.000,-0.081,0,0,2725465,56717,make signoff from a clean checkout: clock edges split per load group after the tree on the global routes and first in each ECO round; hold -0.081 ns and bus_clk port skew 0.684 ns from clock branches across the Gram rows; 5 register outputs up to 310.4 fF; own clock slew 3 pins up to 0.346 ns; IR 0.38% VSS; SIGNOFF FAIL (electrical failed, slack and clocks open)
 r11_release,2026-12-26,a0ba48b+flow 3f519ec,8_final,0.472,0.000,0.051,0,0,2725465,56848,make signoff from a clean checkout at 11 threads: far-load step finds register outputs; ECO in three rounds with the last on extracted clocks; crossing clock splits driven by a buf_16; late bus_clk port leaves moved; SIGNOFF PASS; own clock slew 1 pin at 0.308 ns; release 1.0
 r12_release,2026-12-26,a0ba48b+flow 6d76259,8_final,0.252,0.000,0.066,0,0,2725465,55333,make signoff from a clean checkout at 11 threads in one make call: core clock tree built per side of the Gram rows; no clock branch crosses the rows; own clock slew worst 0.189 ns; ECO converged in two rounds with a third unchanged; SIGNOFF PASS and every own check; release 1.1
+r13_candidate,2026-12-26,a0ba48b+flow 0f517c5 with CTS_LEAN=1 CTS_SHIFT_HOLD_MARGIN=0.05 CTS_SHIFT_PORT_HOLD_MARGIN=0.21,8_final,0.087,0.000,0.047,0,0,2725465,54138,make signoff from a clean checkout at 11 threads: lean clock tree (buf_4 leaves; gated nets split behind a driver beside each gate) and derived hold margins; BIST run is sign-off power workload at datasheet macro power (69.61 mW; fitting 66.01 mW; clock 15.39 mW and 55.40 mW at Liberty macro power in the fitting run); SIGNOFF PASS; setup goal of +0.15 ns missed at res_tready; no release

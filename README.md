@@ -16,7 +16,16 @@ passes, so `make signoff` exits with status 0
 slack is +0.252 ns and hold slack +0.066 ns, port skew is 0.136 ns on
 bus_clk and 0.139 ns on core_clk, nothing is over an electrical limit, no
 clock network pin is over the SDC's 0.28 ns (worst 0.189 ns at slow), and
-DRC and LVS are clean. signoff/pending is empty.
+DRC and LVS are clean. That is release 1.1, which main still builds.
+
+Release 1.2, a block of lower power, is under way and not released. Its
+candidate run r13 (runs/r13_lean_clock_tree.rst) builds a lean clock tree
+and derived hold margins, set on by `CTS_LEAN=1 CTS_SHIFT_HOLD_MARGIN=0.05
+CTS_SHIFT_PORT_HOLD_MARGIN=0.21`, and ends with SIGNOFF PASS and every own
+check passing, but misses the release's setup goal (+0.087 ns against
++0.15 ns). With the defaults, `make signoff` now fails the own check
+`ir_second` on release 1.2's power goals, which only the new settings
+meet; both items stand in signoff/pending.
 
 ## Releases
 
@@ -42,12 +51,39 @@ from scripts/integration_figures.py).
 Closed in 1.1: every sign-off group and every own check, among them
 setup, hold, port skew, electrical limits, clock network slew, DRC, LVS,
 static drop, power, the bench, coverage and mutants. Open: the items under
-Open below, none of which is a sign-off group or an own check.
+Open below.
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
 | 1.0 | 3f519ec | r11 | first release: the block at 120 MHz with scan, TAP and memory BIST, signed off by the sign-off command with one own check open |
 | 1.1 | 6d76259 (flow), c14e9ee (release run) | r12 | core clock tree per side of the Gram rows: no clock pin over 0.28 ns, every own check passes, 1,515 cells and 5.1 mW less than r11 |
+
+### Release 1.2, not released
+
+Run r13, `make signoff THREADS=11` at commit 0f517c5 with the settings
+above, against release 1.1 (run r12). Power is at the typical corner from
+zero-delay activity, with each macro's datasheet power, and is an
+estimate.
+
+| Item | Goal | r12 (release 1.1) | r13 |
+|---|---|---|---|
+| Clock network power, fitting run | 16.0 mW | 21.81 mW | 15.39 mW |
+| Power, fitting run, macros at Liberty power | 56.0 mW | 62.22 mW | 55.40 mW |
+| Power, fitting run, macros at datasheet power | none | 72.83 mW | 66.01 mW |
+| Peak draw (BIST run), static drop VDD / VSS | 1.6% | 73.87 mW, 0.326% / 0.365% | 69.61 mW, 0.308% / 0.352% |
+| Supply current density at the peak | 70% of the LEF limit | 20.7% | 16.1% |
+| Setup, every mode | +0.15 ns | +0.252 ns | +0.087 ns, missed |
+| Hold, every mode and corner | >= 0 | +0.066 ns | +0.047 ns |
+| Port skew bus_clk / core_clk / tck | 0.25 / 0.25 / 1.2 ns | 0.136 / 0.139 / 0.518 ns | 0.136 / 0.094 / 0.165 ns |
+| Clock network slew, own check | 0.28 ns | 0.189 ns | 0.219 ns |
+| Clock buffers, dummy loads, hold delay cells | none | 1,873, 148, 1,835 | 1,533, 145, 955 |
+| Standard cells | about 55,000 | 55,333 | 54,138 |
+
+The worst setup path is the same port path as in r12, `res_tready` into
+the result registers, where two small gates drive long wires behind an
+input hold delay cell; its repair is the next step. Gating the BIST
+collars and March sequencers, which run clocked through the whole fitting
+run, is analysed in the r13 record and not made.
 
 ## Targets and results
 
@@ -85,7 +121,7 @@ is the peak.
 | 96-iteration pixel | 6,000 cycles | 5,313 | r12 sign-off (bench) |
 | Coverage | 90% lines and branches | 99.9% and 99.8% | r12 sign-off |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | r12 sign-off |
-| Standard cells | about 55,000 (specification, Size) | 55,333 (r11: 56,848) | r12 (scripts/size_breakdown.py) |
+| Standard cells | about 55,000 (specification, Size), first estimate about 32,000 | 55,333 (r11: 56,848) | r12 (scripts/size_breakdown.py) |
 
 ## Floorplan
 
@@ -195,16 +231,25 @@ holds every generated file.
 
 ## Open
 
-See runs/r12_clock_tree_per_side.rst. signoff/pending is empty; these
-are weaknesses that no sign-off group or own check fails on:
+See runs/r13_lean_clock_tree.rst and runs/r12_clock_tree_per_side.rst.
+signoff/pending holds release 1.2's two open items: the setup goal that
+run r13 misses, and the own check `ir_second`, whose power goals the
+default flow misses. These are weaknesses that no sign-off group or own
+check fails on:
 
 - The res_tready input path spends its time in a round trip through the
   packer's select logic; a placement region at the east edge was
   proposed, not tried. In r12 it is the worst setup path (+0.252 ns).
-- tck port skew is 0.518 ns at slow (limit 1.2 ns; r11 0.209 ns): the
+- tck port skew is 0.518 ns at slow in release 1.1 (limit 1.2 ns): the
   per-side option hands every clock network net to the tree builder, which
   then built two sg13g2_buf_16 on the two-load net behind the inverter
-  that clocks ``tdo`` and ``tdo_en``. Not changed in release 1.1.
+  that clocks ``tdo`` and ``tdo_en``. With `CTS_LEAN=1` that net is left
+  to its driver (r13: 0.165 ns).
+- The current density check judges the power run that draws more, not
+  both runs.
+- flow/clock_gated.tcl does not mark the net between a gate and its
+  driver as a clock net, and bounds its leaf groups by count, not by
+  diameter (r13: 48 far-register buffers under gate leaves).
 - The flow's single SDC, with scan enable and test mode free, times a
   bus_clk to tck pair at the chain 0 lockup latch that no sign-off mode
   has (r11: -0.006 ns of hold in the flow's report only). It was traced,
