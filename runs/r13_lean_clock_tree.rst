@@ -257,8 +257,21 @@ as its reason; it was not made or tried here.
 Results
 -------
 
-Sign-off ended ``SIGNOFF PASS regent_sfe: 28 passed``, but the run misses
-release 1.2's setup goal: +0.087 ns against at least +0.15 ns. Every other
+Sign-off ended ``SIGNOFF PASS regent_sfe: 28 passed``, all 13 own checks
+passed (the fitting run's power goals in ``ir_second`` among them), and
+``make signoff`` exited with status 0. The summary lines of ``floorplan``
+and ``views_cases`` now end with the good case's verdict::
+
+   ir_second        pass   343 s  PASS ir_second worst rail 0.307% of 1.2 V (limit 1.6%) at 66.01 mW, test=workload,seed=1
+                                  in mode func, clock_power_mw 15.39 mW, liberty_power_mw 55.40 mW
+   current_density  pass    39 s  PASS current_density 659488 segments, worst 16.1% of the LEF limit (VSS Metal1), allowed 70%
+   clock_slew       pass    63 s  PASS clock_slew worst clock slew 0.219 ns at u_engine.u_update.g_x\[4\].value_q\[11\]$_DFF_PN0_/CLK
+                                  (func, slow) within the limit of 0.280 ns, 10460 pins in 12 mode and corner runs
+   floorplan        pass    22 s  check_floorplan: clean
+   views_cases      pass   285 s  PASS views: 15 files read back from build/regent_sfe/views
+
+The run still misses release 1.2's setup goal: +0.087 ns against at least
++0.15 ns. Every other
 goal of the release is met. The settings therefore stay off by default,
 main still builds release 1.1, and no release was made from this run.
 
@@ -433,7 +446,13 @@ beside the result registers, and was not tried in this run.
 What was not checked
 --------------------
 
-* The release run: no release was made, since the setup goal is missed.
+* The release run: no release was made, since the setup goal is missed,
+  and runs/signoff.csv keeps release 1.1's figures.
+* The own checks ran with the scripts of commit 0f517c5. Afterwards
+  scripts/check_ir_second.py compares the two runs at their exact
+  datasheet totals; run again on r13's power runs with ``--reuse`` it
+  passes with the same figures, and its new peak case (cells at half
+  power, 47.99 mW) fails as it should.
 * Clock gating of the BIST collars and March sequencers: analysed above,
   not made.
 * The gated nets that flow/clock_gated.tcl leaves between a gate and its
