@@ -137,33 +137,39 @@ workloads of the specification (Power).
      - Power (mW)
      - Drop VDD, VSS
      - At 1.25 times the power
-     - Source (run r12)
-   * - fitting
-     - ``test=workload``, mode ``func``: pixels at the 96-iteration cap and
-       then at 64, with the input never starved and one reference reload
-     - 62.22
-     - 0.301% (3.61 mV), 0.298% (3.58 mV)
-     - 0.38%, 0.37%
-     - sign-off report, power and ir
+     - Source (run r12's database)
    * - BIST
      - ``test=bist_power``, mode ``bist``: all-macro BIST with the event
        bus at full random traffic
-     - 60.21
-     - 0.282% (3.38 mV), 0.317% (3.80 mV)
-     - 0.35%, 0.40%
+     - 73.87
+     - 0.326% (3.91 mV), 0.365% (4.38 mV)
+     - 0.41%, 0.46%
+     - sign-off's power and ir checks
+   * - fitting
+     - ``test=workload``, mode ``func``: pixels at the 96-iteration cap and
+       then at 64, with the input never starved and one reference reload
+     - 72.83
+     - 0.340% (4.08 mV), 0.337% (4.05 mV)
+     - 0.43%, 0.42%
      - own check ``ir_second``
 
-The peak is the fitting run, 62.22 mW, or 51.8 mA per rail, and 64.8 mA at
-1.25 times. Of the specification's 2% per rail at 1.25 times peak draw the
-block uses 0.38% on ``VDD`` (fitting run) and 0.40% on ``VSS`` (BIST run,
-whose drop on that rail is the higher of the two), with every tap held at
-the ideal supply. The chip's own drop up to the taps adds to these, so for
-2% at the block's cells it must stay within 1.62% (19.5 mV) on ``VDD`` and
-1.60% (19.2 mV) on ``VSS``, each at 1.25 times its run's draw (77.8 mW
-for the fitting run). In the fitting run the worst points
-are a clock leaf buffer near (1238, 571) um on ``VDD`` and a repair buffer
-near (1243, 620) um on ``VSS``, both in the gap between the west and east
-Gram sets, next to the corridor.
+The peak is the BIST run, 73.87 mW, or 61.6 mA per rail, and 76.9 mA at
+1.25 times (92.3 mW). Of the specification's 2% per rail at 1.25 times
+peak draw the block uses 0.43% on ``VDD`` (fitting run, whose drop on that
+rail is the higher of the two) and 0.46% on ``VSS`` (BIST run), with every
+tap held at the ideal supply. The chip's own drop up to the taps adds to
+these, so for 2% at the block's cells it must stay within 1.57% (18.9 mV)
+on ``VDD`` and 1.54% (18.5 mV) on ``VSS``. The worst points are a clock
+leaf buffer near (1238, 571) um on ``VDD`` and an antenna diode near
+(2082, 1036) um on ``VSS``. These figures were written by
+scripts/integration_figures.py on a copy of r12's build folders that held
+the two power runs at datasheet macro power.
+
+The BIST run's figure is its average over the whole test. In its first
+4,480 core cycles (37 us) all 14 macros run together, and with every
+macro at its full datasheet power the block draws about 104.3 mW, about
+87 mA per rail, with 0.451% of drop on ``VDD`` and 0.477% on ``VSS``, an
+estimate from one sign-off power and IR run on r12's database.
 
 Clocks
 ------
