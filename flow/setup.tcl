@@ -256,7 +256,13 @@ set eco(rounds) 3
 # negative value so that a latch's zero of borrowed time passes
 set eco(final_slack) [setting eco(final_slack) -1e-5]
 set eco(dont_use) {sg13g2_buf_1}
-set eco(setup_margin) 0.02
+# Setup margin of the ECO's timing repair (ns). Release 1.1 repairs to
+# 0.02 ns. Release 1.2 asks +0.15 ns of setup slack at sign-off in every
+# mode, and the ECO's reading of the extraction has been within 0.05 ns of
+# sign-off's (run r13: +0.058 ns here, +0.087 ns at sign-off, on the same
+# res_tready path), so a repair to 0.15 + 0.05 = 0.20 ns meets the goal
+# wherever the repair succeeds (doc/constraints.rst, Setup margin at the ECO).
+set eco(setup_margin) [setting eco(setup_margin) 0.02]
 set eco(hold_margin) 0.03
 set eco(antenna_rounds) 2
 # A clock split point within this many microns of a macro moves to its
