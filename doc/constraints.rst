@@ -684,7 +684,7 @@ cell, and nothing sized them, since the path met the margin. Every other
 endpoint had at least +0.249 ns at sign-off.
 
 On the worst core_clk endpoints of runs r12 and r13 the ECO's reading was
-0.03 to 0.13 ns below sign-off's and never above it. The flow reads the
+0.03 to 0.14 ns below sign-off's and never above it (three endpoints of r12, two of r13). The flow reads the
 SDC with ``scan_en`` and test mode free, so a register behind a clock mux
 is timed on both clocks' paths, and its extraction is its own. We allow
 0.05 ns for a reading above sign-off's, which these runs did not show, and
