@@ -676,19 +676,19 @@ Setup margin at the ECO
 
 Release 1.2 asks +0.15 ns of setup slack at sign-off in every mode. The
 ECO's timing repair works to ``eco(setup_margin)``, 0.02 ns in release
-1.1, and in run r13 it left res_tready to ``res_tdata[6]`` at +0.058 ns
-on its own extraction, which sign-off read as +0.087 ns at slow in
-``func``, ``capture`` and ``bist``: an sg13g2_a21oi_1 and an
-sg13g2_o21ai_1 drove 96 and 32 fF behind the input's 0.60 ns hold delay
-cell, and nothing sized them, since the path met the margin. Every other
-endpoint had at least +0.249 ns at sign-off.
+1.1, and in run r13 it left res_tready to ``res_tdata[6]`` at +0.058 ns on
+its own extraction, which sign-off read as +0.087 ns at slow in ``func``,
+``capture`` and ``bist``: an sg13g2_a21oi_1 and an sg13g2_o21ai_1 drove 96
+and 32 fF behind the input's 0.60 ns hold delay cell, and nothing sized
+them, since the path met the margin. Every other endpoint had at least
++0.249 ns at sign-off.
 
 On the worst core_clk endpoints of runs r12 and r13 the ECO's reading was
-0.03 to 0.14 ns below sign-off's and never above it (three endpoints of r12, two of r13). The flow reads the
-SDC with ``scan_en`` and test mode free, so a register behind a clock mux
-is timed on both clocks' paths, and its extraction is its own. We allow
-0.05 ns for a reading above sign-off's, which these runs did not show, and
-repair to 0.15 + 0.05 = 0.20 ns (``ECO_SETUP_MARGIN=0.2``). Paths that the
-ECO reads between +0.15 and +0.20 ns are repaired though sign-off may
-already give them the goal; that costs cells, not slack. Release 1.1
-keeps 0.02 ns.
+0.03 to 0.14 ns below sign-off's and never above it (three endpoints of
+r12, two of r13). The flow reads the SDC with ``scan_en`` and test mode
+free, so a register behind a clock mux is timed on both clocks' paths, and
+its extraction is its own. We allow 0.05 ns for a reading above
+sign-off's, which these runs did not show, and repair to 0.15 + 0.05 =
+0.20 ns (``ECO_SETUP_MARGIN=0.2``). Paths that the ECO reads between +0.15
+and +0.20 ns are repaired though sign-off may already give them the goal;
+that costs cells, not slack. Release 1.1 keeps 0.02 ns.
