@@ -178,8 +178,8 @@ set cts(side_net_list) [setting cts(side_net_list) 1]
 # Clock tree): leaves of sg13g2_buf_4 under at most eight sinks, trunks of
 # sg13g2_buf_8, and the gated nets built by flow/clock_gated.tcl, a gate
 # driving up to cts(gate_direct) leaves itself, else a driver beside it.
-# Off, the tree of run r12.
-set cts(lean) [setting cts(lean) 0]
+# CTS_LEAN=0 builds release 1.1's tree (run r12).
+set cts(lean) [setting cts(lean) 1]
 set cts(leaf_buffer) sg13g2_buf_4
 set cts(tree_buffer) [setting cts(tree_buffer) sg13g2_buf_8]
 set cts(gate_pattern) sg13g2_*lgcp*
@@ -193,16 +193,15 @@ set cts(setup_margin) 0.0
 # repair on the global routes.
 set cts(hold_margin) 0.05
 # The shift repair reads the same core paths as the tree stage, which moved
-# the same way, so 0.05 ns will do; 0.1 ns, run r12's value, padded 587
-# endpoints that the tree stage had repaired.
-set cts(shift_hold_margin) [setting cts(shift_hold_margin) 0.1]
+# the same way, so it takes the tree stage's 0.05 ns. Release 1.1's 0.1 ns
+# padded 587 endpoints that the tree stage had repaired.
+set cts(shift_hold_margin) [setting cts(shift_hold_margin) 0.05]
 # Output hold in shift fell by up to 0.26 ns from the shift stage to the
 # final database in run r12, at evt_out, as its registers' clock moved
 # earlier against the mean tck arrival on the global routes and in the
-# ECO, so the outputs ask 0.21 ns more than the registers' 0.05. Run r12
-# used 0.2. Both shift margins stay at run r12's values by default until
-# release 1.2 is signed off with them.
-set cts(shift_port_hold_margin) [setting cts(shift_port_hold_margin) 0.2]
+# ECO, so the outputs ask 0.21 ns more than the registers' 0.05. Release
+# 1.1 used 0.2.
+set cts(shift_port_hold_margin) [setting cts(shift_port_hold_margin) 0.21]
 set cts(hold_buffer_percent) 20
 # Clock loads are held this far inside the SDC's clock transition limit by
 # buffers added on the net (flow/clock_slew.tcl)
@@ -256,13 +255,13 @@ set eco(rounds) 3
 # negative value so that a latch's zero of borrowed time passes
 set eco(final_slack) [setting eco(final_slack) -1e-5]
 set eco(dont_use) {sg13g2_buf_1}
-# Setup margin of the ECO's timing repair (ns). Release 1.1 repairs to
+# Setup margin of the ECO's timing repair (ns); release 1.1 repaired to
 # 0.02 ns. Release 1.2 asks +0.15 ns of setup slack at sign-off in every
 # mode, and the ECO's reading of the extraction has been within 0.05 ns of
 # sign-off's (run r13: +0.058 ns here, +0.087 ns at sign-off, on the same
 # res_tready path), so a repair to 0.15 + 0.05 = 0.20 ns meets the goal
 # wherever the repair succeeds (doc/constraints.rst, Setup margin at the ECO).
-set eco(setup_margin) [setting eco(setup_margin) 0.02]
+set eco(setup_margin) [setting eco(setup_margin) 0.2]
 set eco(hold_margin) 0.03
 set eco(antenna_rounds) 2
 # A clock split point within this many microns of a macro moves to its

@@ -2,16 +2,16 @@ name,figure,value
 regent_sfe,bench_diagnosis_cycles,26428
 regent_sfe,bench_iteration_cycles,44
 regent_sfe,bench_pixel_cycles,5313
-regent_sfe,cell_area_um2,954351
+regent_sfe,cell_area_um2,911725
 regent_sfe,core_area_um2,2.72546e+06
 regent_sfe,die_area_um2,2.93816e+06
-regent_sfe,excepted_endpoints,24782
+regent_sfe,excepted_endpoints,24758
 regent_sfe,exceptions,20
-regent_sfe,hold_slack_ns,0.066347
+regent_sfe,hold_slack_ns,0.047423
 regent_sfe,max_delays_ns,58.333
 regent_sfe,period_ns,8.333
-regent_sfe,power_mw,62.2182
-regent_sfe,setup_slack_ns,0.252298
+regent_sfe,power_mw,69.6238
+regent_sfe,setup_slack_ns,0.221219
 regent_sfe,synth_cells,89740
-regent_sfe,timed_endpoints,84878
-regent_sfe,wire_length_um,4.07939e+06
+regent_sfe,timed_endpoints,84866
+regent_sfe,wire_length_um,4.02073e+06
