@@ -222,6 +222,9 @@ figure comes from the workload):
      - 1,063
      - 833
 
+``cts(lean)`` is on by default since release 1.2 (run r14), and
+``CTS_LEAN=0`` builds release 1.1's tree.
+
 Modes
 -----
 
@@ -691,4 +694,9 @@ its extraction is its own. We allow 0.05 ns for a reading above
 sign-off's, which these runs did not show, and repair to 0.15 + 0.05 =
 0.20 ns (``ECO_SETUP_MARGIN=0.2``). Paths that the ECO reads between +0.15
 and +0.20 ns are repaired though sign-off may already give them the goal;
-that costs cells, not slack. Release 1.1 keeps 0.02 ns.
+that costs cells, not slack. Release 1.1 kept 0.02 ns.
+
+Run r14, release 1.2, and a trial of the ECO alone on r13's routed
+database read six more endpoints 0.01 to 0.05 ns below sign-off. In the
+trial the repair sized the sg13g2_a21oi_1 on the path and sign-off read
++0.249 ns in every mode (runs/r14_release_1_2.rst).

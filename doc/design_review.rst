@@ -131,7 +131,7 @@ in the same way and its findings are added here.
        with a later clock leaf per macro as the fallback.
      - hold at both corners after clock tree synthesis, with the hold-cell
        count, in the run table
-     - closed in run r08: the macros are clocked 0.5 ns before the mean register arrival (flow/macro_clock.tcl), the tree's hold repair placed 1,117 delay cells (2,091 in r07), and sign-off's hold slack is +0.022 ns or more in every mode and corner; the slew at 78 macro data inputs behind long repaired wires that r08 left is gone in run r09 (sign-off's electrical group passes on its routed database); runs r09 and r10 then missed hold by up to 0.258 ns behind clock buffers that the ECO timed without wire, and run r11, whose last ECO round adds no clock buffer, has +0.051 ns in every mode and corner with nothing over an electrical limit; run r12, with the core clock's tree built per side of the Gram rows, has +0.066 ns with 1,835 delay cells in all (2,914 in r11)
+     - closed in run r08: the macros are clocked 0.5 ns before the mean register arrival (flow/macro_clock.tcl), the tree's hold repair placed 1,117 delay cells (2,091 in r07), and sign-off's hold slack is +0.022 ns or more in every mode and corner; the slew at 78 macro data inputs behind long repaired wires that r08 left is gone in run r09 (sign-off's electrical group passes on its routed database); runs r09 and r10 then missed hold by up to 0.258 ns behind clock buffers that the ECO timed without wire, and run r11, whose last ECO round adds no clock buffer, has +0.051 ns in every mode and corner with nothing over an electrical limit; run r12, with the core clock's tree built per side of the Gram rows, has +0.066 ns with 1,835 delay cells in all (2,914 in r11); run r14 (release 1.2), with the lean clock tree and the derived hold margins, has +0.047 ns at fast with 955 delay cells in all, every one sg13g2_dlygate4sd3_1
    * - DR-10
      - A core sized to 52% from the plain netlist reads about 55% once the
        flops are swapped for scan flops.
@@ -156,7 +156,7 @@ in the same way and its findings are added here.
        ``bist``), the project's drop script on the fitting workload, and the
        current density script on the run that draws more, per rail, all
        with the datasheet macro power
-     - passed on run r12's routed database with the datasheet macro power: the BIST run draws 73.87 mW (0.326% on VDD, 0.365% on VSS, 20.7% of the current density limit) and is sign-off's workload, and the fitting run 72.83 mW (0.340%, 0.337%, 13.7%); with all 14 macros accessed in every cycle the BIST bound is 104.3 mW (0.451%, 0.477%, 21.5%, an estimate). Before, with Liberty's macro power: run r07 0.27% (fitting, sign-off) and 0.26% (BIST); run r12 62.22 mW (0.301%) and 60.21 mW (0.317%)
+     - passed on run r12's routed database with the datasheet macro power: the BIST run draws 73.87 mW (0.326% on VDD, 0.365% on VSS, 20.7% of the current density limit) and is sign-off's workload, and the fitting run 72.83 mW (0.340%, 0.337%, 13.7%); with all 14 macros accessed in every cycle the BIST bound is 104.3 mW (0.451%, 0.477%, 21.5%, an estimate). Before, with Liberty's macro power: run r07 0.27% (fitting, sign-off) and 0.26% (BIST); run r12 62.22 mW (0.301%) and 60.21 mW (0.317%). Run r14 (release 1.2), with the datasheet macro power in sign-off's own run: the BIST run draws 69.62 mW (0.309% on VDD, 0.351% on VSS, 16.2% of the current density limit) and the fitting run 66.01 mW (0.307% on each rail), estimates from zero-delay activity; the current density check read the BIST run only, and the all-macro bound was not computed again
    * - DR-12
      - The plan counted 13 loop stages against a cap of 12, and with lane 0
        anywhere but last on the chain, component 0 does not reach the update

@@ -7,11 +7,11 @@ in three clock domains and one supply pair, ``VDD`` and ``VSS``, taken in
 at ten TopMetal2 taps. The views that go to the chip are listed in the
 hand-off views note (doc/handoff.rst), the ports and protocols in the
 interface description and the test access in the test register map
-(doc/test_registers.rst). Every figure below is from run r12, the routed
-database of release 1.1, as scripts/integration_figures.py prints it from
+(doc/test_registers.rst). Every figure below is from run r14, the routed
+database of release 1.2, as scripts/integration_figures.py prints it from
 that run's flow and sign-off folders, unless it names another run.
-Sign-off and every one of the project's own checks pass on that database,
-and signoff/pending is empty.
+Sign-off ended with SIGNOFF PASS on that database, all 13 of the
+project's own checks passed, and signoff/pending is empty.
 
 Pins
 ----
@@ -33,8 +33,8 @@ which is the corridor between the Gram rows where the event bus crosses.
    * - Edge
      - Layer, pitch
      - Ports, in order
-     - Span (um, run r12)
-     - Logic behind the pins (registers placed in run r12, um)
+     - Span (um, run r14)
+     - Logic behind the pins (registers placed in run r14, um)
    * - north
      - Metal4, 1.92 um
      - ``spec_tdata[0:15]``, ``spec_tvalid``, ``spec_tlast``, ``core_clk``,
@@ -57,7 +57,7 @@ which is the corridor between the Gram rows where the event bus crosses.
      - y 594.72 to 686.70
      - the bus entry registers (x 56 to 132) and the bus reset
        synchronizer (115, 588). ``bus_clk`` runs to its mux at the die's
-       centre (1160, 603)
+       centre (1160, 599)
    * - south
      - Metal4, 1.92 um
      - ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``tdo_en``,
@@ -72,7 +72,7 @@ Supply
 The grid has Metal1 followpins, Metal5 straps over each SRAM (3 um on a
 24 um pitch, joining the macros' Metal4 supply pins, with ``VDDARRAY!`` on
 ``VDD``), TopMetal1 straps running north-south (3 um wide in VDD and VSS
-pairs, 35.97 um pitch in run r12) and TopMetal2 straps running east-west
+pairs, 35.97 um pitch in run r14) and TopMetal2 straps running east-west
 (8 um wide with 8 um between the pair, 99.43 um pitch), all from
 flow/pdn.tcl. Supply enters only at the taps below, which are the sources
 of sign-off's static drop analysis.
@@ -84,7 +84,7 @@ other rail's stub crosses it, 5 um clear of the stub on each side, with
 its TopVia2 under the gap. TopMetal2 is the top metal and the abstract
 obstructs every layer over the outline, so the stubs are the only entry.
 
-.. list-table:: Supply taps, TopMetal2 stubs 8 um wide (run r12, power_sources.toml)
+.. list-table:: Supply taps, TopMetal2 stubs 8 um wide (run r14, power_sources.toml)
    :header-rows: 1
 
    * - Rail
@@ -126,8 +126,9 @@ Peak draw and static drop
 Power is computed at the typical corner (1.2 V, 25 C) from the switching
 activity of a testbench run without cell delays. Each macro's power is
 taken from its datasheet at the run's access rate, in place of its Liberty
-model's (specification, Power). Peak draw is the larger of the two
-workloads of the specification (Power).
+model's (specification, Power). The power and drop figures are therefore
+estimates. Peak draw is the larger of the two workloads of the
+specification (Power).
 
 .. list-table::
    :header-rows: 1
@@ -137,39 +138,47 @@ workloads of the specification (Power).
      - Power (mW)
      - Drop VDD, VSS
      - At 1.25 times the power
-     - Source (run r12's database)
+     - Source (run r14's database)
    * - BIST
      - ``test=bist_power``, mode ``bist``: all-macro BIST with the event
        bus at full random traffic
-     - 73.87
-     - 0.326% (3.91 mV), 0.365% (4.38 mV)
-     - 0.41%, 0.46%
+     - 69.62
+     - 0.309% (3.70 mV), 0.351% (4.22 mV)
+     - 0.39%, 0.44%
      - sign-off's power and ir checks
    * - fitting
      - ``test=workload``, mode ``func``: pixels at the 96-iteration cap and
        then at 64, with the input never starved and one reference reload
-     - 72.83
-     - 0.340% (4.08 mV), 0.337% (4.05 mV)
-     - 0.43%, 0.42%
+     - 66.01
+     - 0.307% (3.69 mV), 0.307% (3.69 mV)
+     - 0.38%, 0.38%
      - own check ``ir_second``
 
-The peak is the BIST run, 73.87 mW, or 61.6 mA per rail, and 76.9 mA at
-1.25 times (92.3 mW). Of the specification's 2% per rail at 1.25 times
-peak draw the block uses 0.43% on ``VDD`` (fitting run, whose drop on that
-rail is the higher of the two) and 0.46% on ``VSS`` (BIST run), with every
+The peak is the BIST run, 69.62 mW, or 58.0 mA per rail, and 72.5 mA at
+1.25 times (87.0 mW). Run r14's sign-off took it as its power workload,
+with the datasheet macro power in sign-off's own power and ir checks. Of
+the specification's 2% per rail at 1.25 times peak draw the block uses
+0.39% on ``VDD`` and 0.44% on ``VSS``, both in the BIST run, with every
 tap held at the ideal supply. The chip's own drop up to the taps adds to
-these, so for 2% at the block's cells it must stay within 1.57% (18.9 mV)
-on ``VDD`` and 1.54% (18.5 mV) on ``VSS``. The worst points are a clock
-leaf buffer near (1238, 571) um on ``VDD`` and an antenna diode near
-(2082, 1036) um on ``VSS``. These figures were written by
-scripts/integration_figures.py on a copy of r12's build folders that held
-the two power runs at datasheet macro power.
+these, so for 2% at the block's cells it must stay within 1.61% (19.4 mV)
+on ``VDD`` and 1.56% (18.7 mV) on ``VSS``. The worst points are a repair
+buffer near (594, 510) um on ``VDD`` and a BIST collar register of
+``u_ref3`` near (2073, 1035) um on ``VSS``.
+
+Release 1.1's database (run r12), read again with the same datasheet
+macro power, drew 73.87 mW in the BIST run and 72.83 mW in the fitting
+run, which left the chip 1.57% on ``VDD`` and 1.54% on ``VSS``. The clock
+network of release 1.2 draws less: 13.92 mW in the BIST run against
+17.89 mW, and 15.38 mW in the fitting run against 21.81 mW.
 
 The BIST run's figure is its average over the whole test. In its first
-4,480 core cycles (37 us) all 14 macros run together, and with every
-macro at its full datasheet power the block draws about 104.3 mW, about
-87 mA per rail, with 0.451% of drop on ``VDD`` and 0.477% on ``VSS``, an
-estimate from one sign-off power and IR run on r12's database.
+4,480 core cycles (37 us) all 14 macros run together. With every macro at
+its full datasheet power and the rest of the block at the BIST run's
+average, release 1.1's database draws about 104.3 mW there, about 87 mA
+per rail, with 0.451% of drop on ``VDD`` and 0.477% on ``VSS``. That
+estimate comes from one sign-off power and IR run on run r12's database.
+It was not repeated on run r14's, whose BIST run draws 4.25 mW less at
+the same macro power (26.37 mW).
 
 Clocks
 ------
@@ -180,7 +189,7 @@ the registers). The spread within a clock is the block's own skew, and for
 ``core_clk`` it includes the macros, which are clocked 0.5 ns ahead of the
 registers (flow/macro_clock.tcl).
 
-.. list-table:: Insertion delay in ns (run r12, regent_sfe_slow.lib and regent_sfe_fast.lib)
+.. list-table:: Insertion delay in ns (run r14, regent_sfe_slow.lib and regent_sfe_fast.lib)
    :header-rows: 1
 
    * - Clock
@@ -189,27 +198,27 @@ registers (flow/macro_clock.tcl).
      - Mean at the registers, slow and fast
      - Reference register in the SDC
    * - ``core_clk``
-     - 1.751 to 3.142
-     - 0.735 to 1.333
-     - 2.691, 1.115
-     - ``u_engine.g_lane[7].u_lane.accumulator0_q[19]``
+     - 1.781 to 2.996
+     - 0.744 to 1.270
+     - 2.658, 1.098
+     - ``u_engine.g_lane[3].u_lane.chain_shift_q``
    * - ``bus_clk``
-     - 2.567 to 2.801
-     - 1.105 to 1.228
-     - 2.895, 1.233
-     - ``evt_out[41]``
+     - 2.549 to 2.802
+     - 1.107 to 1.229
+     - 2.814, 1.203
+     - ``u_event_bus.entry_q[44]``
    * - ``tck``, rising-edge registers
-     - 2.467 to 2.545
-     - 1.098 to 1.141
-     - 2.663, 1.170
-     - ``u_tap.dr_q[52]``
+     - 2.670 to 2.775
+     - 1.183 to 1.237
+     - 2.876, 1.259
+     - ``u_tap.dr_q[95]``
    * - ``tck``, ``tdo`` and ``tdo_en`` after the falling edge
-     - 3.030 to 3.088
-     - 1.328 to 1.367
+     - 2.900 to 2.944
+     - 1.272 to 1.304
      -
      -
 
-The means are sign-off's clock arrival figures for ``func`` (run r12). They
+The means are sign-off's clock arrival figures for ``func`` (run r14). They
 start at the SDC's ``sg13g2_buf_4`` that drives the clock port, so they
 include that buffer and the port net, which the chip replaces with its own
 driver. Every port budget of the interface description counts from the mean
@@ -222,11 +231,21 @@ the interface (3.3, 4.2, 5.0 or 16 ns). The timing arcs of the models
 already contain the insertion delay, so a chip timing run with them needs
 no further latency on the block.
 
+Release 1.2 has a leaner clock tree than release 1.1 (run r12), so a chip
+that was balanced against release 1.1 must be balanced again. At slow the
+means moved by -0.033 ns on ``core_clk``, -0.081 ns on ``bus_clk`` and
++0.213 ns on ``tck``, and each clock has another reference register. The
+spread of ``core_clk`` at slow fell from 1.391 to 1.215 ns. In release 1.1
+the tree builder had put two sg13g2_buf_16 on the inverted ``tck`` net
+that clocks ``tdo`` and ``tdo_en``, which then came 0.49 to 0.62 ns after
+the rising-edge ``tck`` registers at slow. In release 1.2 the inverter
+drives the two registers directly, and they come 0.13 to 0.27 ns after.
+
 The ``bus_clk`` figures include the buffers that the flow places behind the
 bus clock mux so that the bus registers match the core registers in scan
 shift (flow/bus_clock.tcl, 8 buffers, 0.79 ns at slow on the placed tree
-of run r12). They delay ``bus_clk`` in every mode, and both bus neighbours
-balance against that.
+of run r14, as in release 1.1). They delay ``bus_clk`` in every mode, and
+both bus neighbours balance against that.
 
 Resets
 ------
@@ -306,7 +325,7 @@ The abstract (regent_sfe.lef, ``write_abstract_lef -bloat_occupied_layers``)
 obstructs Metal1 to TopMetal2 over the whole outline, so no layer is left for
 chip routing over the block, and the chip reaches it only at the pins and
 taps. In the layout itself TopMetal1 and TopMetal2 carry only the grid,
-about a sixth of their area, and signals run on Metal2 to Metal5 (run r12:
+about a sixth of their area, and signals run on Metal2 to Metal5 (run r14:
 no signal wire on TopMetal1 or TopMetal2 in the routed database). The free
 TopMetal2 between the strap pairs is not offered, because the abstract does
 not show it.
@@ -346,10 +365,10 @@ Figures that rest on estimates:
 
 * Power comes from zero-delay activity, so glitch power is left out. The
   macros' power is their datasheets' typical energy per access, 2.1 times
-  the Liberty models' figure in the BIST run and 5.5 times in the fitting
-  run (run r12). The BIST run's
-  power is its average over the whole test, and in the first 37 us of
-  March C-, when all 14 macros run together, the block draws more
+  the Liberty models' figure in the BIST run (26.37 against 12.71 mW) and
+  5.5 times in the fitting run (12.97 against 2.36 mW) in run r14. The
+  BIST run's power is its average over the whole test, and in the first
+  37 us of March C-, when all 14 macros run together, the block draws more
   (specification, Power).
 * The drop is static, with ideal sources at the tap stubs. The source
   points in signoff/regent_sfe.toml are copied from the power_sources.toml

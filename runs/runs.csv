@@ -16,3 +16,4 @@ r10_clean,2026-12-25,a0ba48b+flow ac29004,8_final,0.197,0.000,-0.081,0,0,2725465
 r11_release,2026-12-26,a0ba48b+flow 3f519ec,8_final,0.472,0.000,0.051,0,0,2725465,56848,make signoff from a clean checkout at 11 threads: far-load step finds register outputs; ECO in three rounds with the last on extracted clocks; crossing clock splits driven by a buf_16; late bus_clk port leaves moved; SIGNOFF PASS; own clock slew 1 pin at 0.308 ns; release 1.0
 r12_release,2026-12-26,a0ba48b+flow 6d76259,8_final,0.252,0.000,0.066,0,0,2725465,55333,make signoff from a clean checkout at 11 threads in one make call: core clock tree built per side of the Gram rows; no clock branch crosses the rows; own clock slew worst 0.189 ns; ECO converged in two rounds with a third unchanged; SIGNOFF PASS and every own check; release 1.1
 r13_candidate,2026-12-26,a0ba48b+flow 0f517c5 with CTS_LEAN=1 CTS_SHIFT_HOLD_MARGIN=0.05 CTS_SHIFT_PORT_HOLD_MARGIN=0.21,8_final,0.087,0.000,0.047,0,0,2725465,54138,make signoff from a clean checkout at 11 threads: lean clock tree (buf_4 leaves; gated nets split behind a driver beside each gate) and derived hold margins; BIST run is sign-off power workload at datasheet macro power (69.61 mW; fitting 66.01 mW; clock 15.39 mW and 55.40 mW at Liberty macro power in the fitting run); SIGNOFF PASS; setup goal of +0.15 ns missed at res_tready; no release
+r14_release,2026-12-26,a0ba48b+flow 402e1d4 with CTS_LEAN=1 CTS_SHIFT_HOLD_MARGIN=0.05 CTS_SHIFT_PORT_HOLD_MARGIN=0.21 ECO_SETUP_MARGIN=0.2,8_final,0.221,0.000,0.047,0,0,2725465,54153,make signoff from a clean checkout at 11 threads: r13 with the ECO setup margin of 0.20 ns derived from the setup goal; SIGNOFF PASS and every own check; fitting run clock 15.38 mW and 55.40 mW at Liberty macro power; peak (BIST) 69.62 mW; release 1.2

@@ -7,39 +7,34 @@ iterations against a host-loaded Gram matrix. It is a flat hard block in IHP
 SG13G2 with 14 SRAM macros, a 120 MHz core clock, a 100 MHz event bus passing
 through it, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
-![Routed block](runs/r12_routed_layout.png)
+![Routed block](runs/r14_routed_layout.png)
 
-In run r12, `make signoff` from a clean checkout, the sign-off command
+In run r14, `make signoff` from a clean checkout, the sign-off command
 ends with **SIGNOFF PASS** and every one of the project's own checks
 passes, so `make signoff` exits with status 0
-(runs/r12_clock_tree_per_side.rst). Over every mode and corner setup
-slack is +0.252 ns and hold slack +0.066 ns, port skew is 0.136 ns on
-bus_clk and 0.139 ns on core_clk, nothing is over an electrical limit, no
-clock network pin is over the SDC's 0.28 ns (worst 0.189 ns at slow), and
-DRC and LVS are clean. That is release 1.1, which main still builds.
-
-Release 1.2, a block of lower power, is under way and not released. Its
-candidate run r13 (runs/r13_lean_clock_tree.rst) builds a lean clock tree
-and derived hold margins, set on by `CTS_LEAN=1 CTS_SHIFT_HOLD_MARGIN=0.05
-CTS_SHIFT_PORT_HOLD_MARGIN=0.21`, and ends with SIGNOFF PASS and every own
-check passing, but misses the release's setup goal (+0.087 ns against
-+0.15 ns). With the defaults, `make signoff` now fails the own check
-`ir_second` on release 1.2's power goals, which only the new settings
-meet; both items stand in signoff/pending.
+(runs/r14_release_1_2.rst). Over every mode and corner setup slack is
++0.221 ns and hold slack +0.047 ns, port skew is at most 0.135 ns on
+bus_clk, 0.084 ns on core_clk and 0.227 ns on tck, nothing is over an
+electrical limit, no clock network pin is over the SDC's 0.28 ns (worst
+0.216 ns at slow), and DRC and LVS are clean. In the fitting run the
+clock network draws 15.38 mW and the block 55.40 mW with the macros at
+their Liberty figure. That is release 1.2, which main builds.
 
 ## Releases
 
-Release 1.1 is the routed database of run r12, built by the flow of
-commit 6d76259 (RTL a0ba48b). Its core clock tree is built per side of
-the Gram rows (flow/clock_sides.tcl), which took the last clock network
-pin over the transition limit away. The release run, `signoff run
-signoff/regent_sfe.toml --release` on that database at commit c14e9ee
-(signoff/pending empty, runs/signoff.csv at r12's figures), ended with:
+Release 1.2 is the routed database of run r14, built by the flow of
+commit 402e1d4 with the settings that commit ea7066e turned on by
+default (RTL a0ba48b): a clock tree of fewer and smaller buffers, hold
+margins derived from how far later stages moved hold, and an ECO setup
+margin derived from the setup goal. The release run, `signoff run
+signoff/regent_sfe.toml --release` on that database at commit
+ea7066e (signoff/pending empty, runs/signoff.csv at r14's figures),
+ended with:
 
     SIGNOFF PASS regent_sfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-Release 1.0 was commit 3f519ec with run r11: sign-off passed, and one own
-check (one clock network pin at 0.308 ns) was open.
+Release 1.1 was commit 6d76259 with run r12 (release run at c14e9ee), and
+release 1.0 commit 3f519ec with run r11, in which one own check was open.
 
 Each release hands over the routed block and GDS, timing models at the
 slow, typical and fast corners, an SDC for each of the four modes with
@@ -48,80 +43,79 @@ simulation reads, the test register map (doc/test_registers.rst) and the
 integration notes (doc/integration.rst, with the figures of the release's run
 from scripts/integration_figures.py).
 
-Closed in 1.1: every sign-off group and every own check, among them
-setup, hold, port skew, electrical limits, clock network slew, DRC, LVS,
-static drop, power, the bench, coverage and mutants. Open: the items under
-Open below.
+Closed in 1.2: every sign-off group and every own check, and the goals
+of the power release in the table below. Open: the items under Open
+below.
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
 | 1.0 | 3f519ec | r11 | first release: the block at 120 MHz with scan, TAP and memory BIST, signed off by the sign-off command with one own check open |
 | 1.1 | 6d76259 (flow), c14e9ee (release run) | r12 | core clock tree per side of the Gram rows: no clock pin over 0.28 ns, every own check passes, 1,515 cells and 5.1 mW less than r11 |
+| 1.2 | 402e1d4 (flow), ea7066e (settings on, release run) | r14 | lean clock tree, derived hold and ECO setup margins: clock network 15.38 mW (21.81), fitting run 55.40 mW (62.22), 880 fewer delay cells |
 
-### Release 1.2, not released
+### Release 1.2 against release 1.1
 
-Run r13, `make signoff THREADS=11` at commit 0f517c5 with the settings
-above, against release 1.1 (run r12). Power is at the typical corner from
-zero-delay activity, with each macro's datasheet power, and is an
-estimate.
+Run r14 against run r12. Power is at the typical corner from zero-delay
+activity, with each macro's datasheet power unless the row says Liberty,
+and is an estimate.
 
-| Item | Goal | r12 (release 1.1) | r13 |
+| Item | Goal | r12 (release 1.1) | r14 (release 1.2) |
 |---|---|---|---|
-| Clock network power, fitting run | 16.0 mW | 21.81 mW | 15.39 mW |
+| Clock network power, fitting run | 16.0 mW | 21.81 mW | 15.38 mW |
 | Power, fitting run, macros at Liberty power | 56.0 mW | 62.22 mW | 55.40 mW |
 | Power, fitting run, macros at datasheet power | none | 72.83 mW | 66.01 mW |
-| Peak draw (BIST run), static drop VDD / VSS | 1.6% | 73.87 mW, 0.326% / 0.365% | 69.61 mW, 0.308% / 0.352% |
-| Supply current density at the peak | 70% of the LEF limit | 20.7% | 16.1% |
-| Setup, every mode | +0.15 ns | +0.252 ns | +0.087 ns, missed |
+| Peak draw (BIST run), static drop VDD / VSS | 1.6% | 73.87 mW, 0.326% / 0.365% | 69.62 mW, 0.309% / 0.351% |
+| Supply current density at the peak | 70% of the LEF limit | 20.7% | 16.2% |
+| Setup, every mode | +0.15 ns | +0.252 ns | +0.221 ns |
 | Hold, every mode and corner | >= 0 | +0.066 ns | +0.047 ns |
-| Port skew bus_clk / core_clk / tck | 0.25 / 0.25 / 1.2 ns | 0.136 / 0.139 / 0.518 ns | 0.136 / 0.094 / 0.165 ns |
-| Clock network slew, own check | 0.28 ns | 0.189 ns | 0.219 ns |
-| Clock buffers, dummy loads, hold delay cells | none | 1,873, 148, 1,835 | 1,533, 145, 955 |
-| Standard cells | about 55,000 | 55,333 | 54,138 |
+| Port skew bus_clk / core_clk / tck, worst mode | 0.25 / 0.25 / 1.2 ns | 0.136 / 0.139 / 0.518 ns | 0.135 / 0.084 / 0.227 ns |
+| Clock network slew, own check | 0.28 ns | 0.189 ns | 0.216 ns |
+| Clock buffers, dummy loads, hold delay cells | none | 1,873, 148, 1,835 | 1,536, 145, 955 |
+| Standard cells | about 55,000 (first estimate about 32,000) | 55,333 | 54,153 |
+| Outline, macros, pins, chains, RTL | unchanged | a0ba48b | unchanged |
 
-The worst setup path is the same port path as in r12, `res_tready` into
-the result registers, where two small gates drive long wires behind an
-input hold delay cell; its repair is the next step. Gating the BIST
-collars and March sequencers, which run clocked through the whole fitting
-run, is analysed in the r13 record and not made.
+Run r13 (runs/r13_lean_clock_tree.rst) was the first candidate with the
+tree and hold margins and missed the setup goal (+0.087 ns); the ECO
+setup margin was derived from that miss. Gating the BIST collars and
+March sequencers, which run clocked through the whole fitting run, is
+analysed in r13's record and not made.
 
 ## Targets and results
 
-Figures are from run r12's `make signoff` (sign-off groups and own
-checks on its routed database) unless the row names another run. Release
-1.1 was signed off with the macros at their Liberty power, which is far
-below their datasheets'. The rows marked "datasheet macro power" are
-sign-off's power and IR checks and the project's current density check
-run again on r12's routed database with each macro's datasheet power in
-place of its Liberty figure (specification, Power); with it the BIST run
-is the peak.
+Figures are from run r14's `make signoff` (sign-off groups and own
+checks on its routed database). Sign-off's power workload is the BIST run,
+the peak, with each macro at its datasheet power in place of its Liberty
+figure (specification, Power); the fitting run is judged by the own check
+`ir_second`. Power figures are estimates.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, OCV, every mode | 8.333 ns, slack >= 0 | +0.252 ns, res_tready into the packer (r11: +0.472 ns) | r12 sign-off |
-| Hold, every mode and corner | slack >= 0 | +0.066 ns at fast (r11: +0.051 ns) | r12 sign-off |
-| Port register skew | 0.5 ns (bus_clk, core_clk), 1.2 ns (tck) | 0.136 ns on bus_clk, 0.139 ns on core_clk, 0.518 ns on tck (r11: 0.111, 0.195 and 0.209 ns) | r12 sign-off |
-| Clock network slew, every pin, mode and corner | 0.28 ns (SDC) | 0.189 ns, no pin over (r11: 0.308 ns, 1 over) | r12 own check |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | all pass; worst slew 0.468 ns of 0.595 at a Gram BIST data input, worst load 50.4 fF of 64 at a Gram DOUT | r12 sign-off |
-| Global route overflow | 0 | 0 | r12 |
-| Router violations | 0 | 0 | r12 |
-| DRC deck | clean | clean, 862 rules | r12 sign-off |
-| LVS, antenna, routing, grid | clean | clean | r12 sign-off |
-| RTL check | pass | pass, 7 of 7 items | r12 sign-off |
-| Power, fitting run (typical corner) | none | 62.22 mW with the macros at their Liberty figure (sign-off's figure at release); 72.83 mW with their datasheet power, an estimate | r12 sign-off; r12 database, datasheet macro power |
-| Peak draw (the larger run, datasheet macro power) | none | 73.87 mW, the BIST run (fitting 72.83 mW), an estimate | r12 database, datasheet macro power |
-| Static IR drop per rail at the peak | 1.6% | 0.365% VSS, 0.326% VDD at 73.87 mW (fitting run 0.337% and 0.340%); at release, with Liberty macro power, 0.30% each at 62.22 mW | r12 database, datasheet macro power |
-| Supply current density at the peak | 70% of the LEF limit | 20.7% (VSS Metal1, BIST run; fitting run 13.7%); at release 12.9% | r12 database, datasheet macro power |
-| TopMetal2 spacing (TM2.bR) | 5 um | 8.000 um | r12 own check |
-| Starting utilization | 52% | 52.12% | r12 own check |
-| Scan chain lengths | within one | 879, 8 chains | r12 own check |
-| Netlist scan shift, BIST with injected faults, four-state reset | pass | pass (12,382 TCK cycles for scan, 25,667 cycles for BIST) | r12 own checks |
-| Hand-off views read back | pass | 15 files, three corners and four modes | r12 |
-| Iteration, 8 lanes | 44 cycles | 44 | r12 sign-off (bench) |
-| 96-iteration pixel | 6,000 cycles | 5,313 | r12 sign-off (bench) |
-| Coverage | 90% lines and branches | 99.9% and 99.8% | r12 sign-off |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | r12 sign-off |
-| Standard cells | about 55,000 (specification, Size), first estimate about 32,000 | 55,333 (r11: 56,848) | r12 (scripts/size_breakdown.py) |
+| core_clk setup, slow corner, OCV, every mode | 8.333 ns, slack >= 0 (release 1.2: +0.15 ns) | +0.221 ns, res_tready into the packer (r12: +0.252 ns) | r14 sign-off |
+| Hold, every mode and corner | slack >= 0 | +0.047 ns at fast (r12: +0.066 ns) | r14 sign-off |
+| Port register skew, worst mode | 0.5 ns (bus_clk, core_clk; release 1.2: 0.25 ns), 1.2 ns (tck) | 0.135 ns on bus_clk, 0.084 ns on core_clk, 0.227 ns on tck in shift (r12: 0.136, 0.139 and 0.518 ns) | r14 sign-off |
+| Clock network slew, every pin, mode and corner | 0.28 ns (SDC) | 0.216 ns, no pin over (r12: 0.189 ns) | r14 own check |
+| Clock pin slew at typical | 150 ps | 130.7 ps (r12: 63.1 ps) | r14 sign-off |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | all pass; worst slew 0.468 ns of 0.595 at a Gram BIST data input, worst load 51.1 fF of 64 at a Gram DOUT | r14 sign-off |
+| Global route overflow | 0 | 0 | r14 |
+| Router violations | 0 | 0 | r14 |
+| DRC deck | clean | clean, 862 rules | r14 sign-off |
+| LVS, antenna, routing, grid | clean | clean | r14 sign-off |
+| RTL check | pass | pass, 7 of 7 items | r14 sign-off |
+| Clock network power, fitting run | 16.0 mW (release 1.2) | 15.38 mW (r12: 21.81 mW) | r14 own check ir_second |
+| Power, fitting run | 56.0 mW with the macros at Liberty power (release 1.2) | 55.40 mW; 66.01 mW with their datasheet power (r12: 62.22 and 72.83 mW) | r14 own check ir_second |
+| Peak draw (BIST run, datasheet macro power) | none | 69.62 mW (r12: 73.87 mW) | r14 sign-off |
+| Static IR drop per rail at the peak | 1.6% | 0.351% VSS, 0.309% VDD (fitting run 0.307%) | r14 sign-off, ir_second |
+| Supply current density at the peak | 70% of the LEF limit | 16.2% (VSS Metal1; r12: 20.7%) | r14 own check |
+| TopMetal2 spacing (TM2.bR) | 5 um | 8.000 um | r14 own check |
+| Starting utilization | 52% | 52.12% | r14 own check |
+| Scan chain lengths | within one | 879, 8 chains | r14 own check |
+| Netlist scan shift, BIST with injected faults, four-state reset | pass | pass (12,382 TCK cycles for scan, 25,667 cycles for BIST) | r14 own checks |
+| Hand-off views read back | pass | 15 files, three corners and four modes | r14 |
+| Iteration, 8 lanes | 44 cycles | 44 | r14 sign-off (bench) |
+| 96-iteration pixel | 6,000 cycles | 5,313 | r14 sign-off (bench) |
+| Coverage | 90% lines and branches | 99.9% and 99.8% | r14 sign-off |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | r14 sign-off |
+| Standard cells | about 55,000 (specification, Size), first estimate about 32,000 | 54,153 (r12: 55,333) | r14 (scripts/size_breakdown.py) |
 
 ## Floorplan
 
@@ -136,14 +130,19 @@ The picture is flow/unit_image.tcl on r09's placed database.
 
 ## Clock tree
 
-![Clock network](runs/r12_clock_tree.png)
+![Clock network](runs/r14_clock_tree.png)
 
 The core clock's sinks are split at the corridor between the Gram rows
 onto two taps in the centre gap, and a tree is built on each side
-(flow/clock_sides.tcl), so that no clock branch runs round the rows. The
-picture draws a line from each clock net's driver to each load, coloured
-by tree (flow/clock_image.tcl on run r12's routed database): red above
-the rows, blue below, green bus_clk, amber tck.
+(flow/clock_sides.tcl), so that no clock branch runs round the rows.
+Since release 1.2 the leaves are sg13g2_buf_4 under at most eight sinks
+and the trunks sg13g2_buf_8 (doc/constraints.rst, Clock tree), each
+gated net hangs its leaves on one driver beside its gate
+(flow/clock_gated.tcl), and a net that its driver reaches alone, such as
+the inverted tck net of ``tdo`` and ``tdo_en``, gets no tree. The picture
+draws a line from each clock net's driver to each load, coloured by tree
+(flow/clock_image.tcl on run r14's routed database): red above the rows,
+blue below, green bus_clk, amber tck.
 
 ## RTL freeze
 
@@ -227,24 +226,32 @@ holds every generated file.
 - Clock network slew (run r12): the core clock's tree is built per side
   of the Gram rows, so no clock branch crosses them; no clock network pin
   is over 0.28 ns (worst 0.189 ns), and signoff/pending is empty.
-- Release 1.0 from run r11, release 1.1 from run r12.
+- Power (release 1.2, run r14): the BIST run is the peak once the
+  macros draw their datasheet power, and is sign-off's power workload; a
+  lean core clock tree and derived hold margins take the fitting run's
+  clock network from 21.81 to 15.38 mW and the block from 62.22 to
+  55.40 mW (Liberty macro power), with 880 fewer hold delay cells; tck
+  port skew fell from 0.518 to 0.227 ns.
+- Release 1.0 from run r11, release 1.1 from run r12, release 1.2 from
+  run r14.
 
 ## Open
 
-See runs/r13_lean_clock_tree.rst and runs/r12_clock_tree_per_side.rst.
-signoff/pending holds release 1.2's two open items: the setup goal that
-run r13 misses, and the own check `ir_second`, whose power goals the
-default flow misses. These are weaknesses that no sign-off group or own
-check fails on:
+See runs/r14_release_1_2.rst and runs/r13_lean_clock_tree.rst.
+signoff/pending is empty. These are weaknesses that no sign-off group or
+own check fails on:
 
-- The res_tready input path spends its time in a round trip through the
-  packer's select logic; a placement region at the east edge was
-  proposed, not tried. In r12 it is the worst setup path (+0.252 ns).
-- tck port skew is 0.518 ns at slow in release 1.1 (limit 1.2 ns): the
-  per-side option hands every clock network net to the tree builder, which
-  then built two sg13g2_buf_16 on the two-load net behind the inverter
-  that clocks ``tdo`` and ``tdo_en``. With `CTS_LEAN=1` that net is left
-  to its driver (r13: 0.165 ns).
+- The res_tready input path is still the worst setup path (+0.221 ns in
+  r14): an sg13g2_a21oi_1 drives 96 fF behind a 0.60 ns input hold delay
+  cell on a round trip through the packer's select logic. The ECO's setup
+  margin sizes it when routing leaves it under 0.20 ns (a trial on r13's
+  database), and a placement region at the east edge was not tried.
+- The BIST collars and March sequencers are clocked through the whole
+  fitting run; gating them would save an estimated 8 to 10 mW (r13's
+  record). It is an RTL change and was not made.
+- The global route stage goes on with setup misses and electrical
+  violations that its repair left, for the ECO to repair (r14: -0.613 ns
+  behind one overloaded register output).
 - The current density check judges the power run that draws more, not
   both runs.
 - flow/clock_gated.tcl does not mark the net between a gate and its
