@@ -49,11 +49,11 @@ then read:
      - +0.249 ns
    * - worst setup, every mode
      - +0.087 ns
-     - \
+     - not read
      - +0.249 ns
    * - worst hold, every mode and corner
      - +0.047 ns
-     - \
+     - not read
      - +0.047 ns
 
 In run r14 itself the routing differs from r13's from global route on,
