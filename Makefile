@@ -232,16 +232,25 @@ check-netlist-cases: $(BUILD)/8_final.odb $(VIEWS_DIR)/$(TOP)_scan.txt
 # and their bad cases. Every step runs even when an earlier one fails, and
 # the target fails if any did.
 SIGNOFF_OUT := build/signoff/regent_sfe
-# The fitting run's power goals, judged by the own check of that run since
-# the BIST run is sign-off's workload: clock network and total power with
-# the macros at their Liberty figure, the basis of release 1.1's figures
+# The fitting run in the window of its highest sustained draw, which
+# scripts/power_windows.py derives (four back-to-back pixels at the
+# 96-iteration cap before the reference reload), and over its whole length
+# for release 1.2's power goals: clock network and total power with the
+# macros at their Liberty figure, the basis of release 1.1's figures. The
+# goals were set on the whole run, so they are judged there.
+FITTING_WINDOW := 64839.073 241931.989
+SECOND_RUN := build/phys_checks/signoff_second
+WHOLE_RUN := build/phys_checks/signoff_whole
 POWER_GOALS := --goal clock_power_mw=16.0 --goal liberty_power_mw=56.0
 OWN_CHECKS := \
   "utilization|BUILD=$(BUILD) $(OPENROAD) scripts/check_utilization.tcl" \
   "chains|python3 scripts/check_chains.py --chains $(BUILD)/scan_chains.txt --netlist $(BUILD)/8_final.v" \
   "tm2_spacing|$$PYTHON_EXE scripts/check_tm2_spacing.py --gds $(BUILD)/8_final.gds" \
-  "ir_second|python3 scripts/check_ir_second.py --compare $(SIGNOFF_OUT)/report.json $(POWER_GOALS)" \
-  "current_density|openroad -python -no_init -exit scripts/check_current_density.py --runs $(SIGNOFF_OUT),build/phys_checks/signoff_second --odb $(BUILD)/8_final.odb" \
+  "power_windows|python3 scripts/power_windows.py --work build/power_windows --fitting $(FITTING_WINDOW)" \
+  "macro_power|python3 scripts/macro_power.py --run $(SIGNOFF_OUT) --phase bist" \
+  "ir_second|python3 scripts/check_ir_second.py --compare $(SIGNOFF_OUT)/report.json --out $(SECOND_RUN) --from-ns $(word 1,$(FITTING_WINDOW)) --to-ns $(word 2,$(FITTING_WINDOW))" \
+  "power_goals|python3 scripts/check_ir_second.py --whole-run --out $(WHOLE_RUN) $(POWER_GOALS)" \
+  "current_density|openroad -python -no_init -exit scripts/check_current_density.py --runs $(SIGNOFF_OUT),$(SECOND_RUN) --odb $(BUILD)/8_final.odb" \
   "clock_slew|python3 scripts/check_clock_slew.py --odb $(BUILD)/8_final.odb --spef-prefix $(BUILD)/8_final_" \
   "scan_sim|$(MAKE) --no-print-directory check-scan" \
   "bist_sim|$(MAKE) --no-print-directory check-bist" \

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work. The review worked concrete
 cases through it and kept only faults that could be shown with a failing
 case, and a second reading of the plan added DR-13 to DR-16. DR-17 reviews
-the floorplan change that followed the first routed run. Every finding
+the floorplan change that followed the first routed run, and DR-18 and
+DR-19 the power windows of release 1.2's peak draw. Every finding
 below has been fixed in the plan or in the specification. Each row names
 the testbench run or flow run that covers it, and its status stays open
 until that run has passed. A later change to the architecture is reviewed
@@ -146,17 +147,18 @@ in the same way and its findings are added here.
        reads about 3.8% at 1.25 times the BIST peak.
      - medium
      - Sign-off's power workload is whichever of the two runs draws more,
-       and a project script holds the other to the same limit and fails if
-       it draws more. Every macro's power is taken from its datasheet in
-       place of the Liberty figure, through sign-off's macro adders
+       each in the window of its highest sustained draw, and a project
+       script holds the other to the same limit and fails if it draws more.
+       Every macro's power is taken from its datasheet in place of the
+       Liberty figure, through sign-off's macro adders
        (scripts/macro_power.py).
        With Liberty's macro power alone the fitting run drew more in runs
        r05 to r12, because Liberty gives the 14 macros only 12.7 mW in BIST.
-     - sign-off IR drop on the BIST workload (bus at full traffic, mode
-       ``bist``), the project's drop script on the fitting workload, and the
-       current density script on the run that draws more, per rail, all
-       with the datasheet macro power
-     - passed on run r12's routed database with the datasheet macro power: the BIST run draws 73.87 mW (0.326% on VDD, 0.365% on VSS, 20.7% of the current density limit) and is sign-off's workload, and the fitting run 72.83 mW (0.340%, 0.337%, 13.7%); with all 14 macros accessed in every cycle the BIST bound is 104.3 mW (0.451%, 0.477%, 21.5%, an estimate). Before, with Liberty's macro power: run r07 0.27% (fitting, sign-off) and 0.26% (BIST); run r12 62.22 mW (0.301%) and 60.21 mW (0.317%). Run r14 (release 1.2), with the datasheet macro power in sign-off's own run: the BIST run draws 69.62 mW (0.309% on VDD, 0.351% on VSS, 16.2% of the current density limit) and the fitting run 66.01 mW (0.307% on each rail), estimates from zero-delay activity; the current density check read the BIST run only, and the all-macro bound was not computed again
+     - sign-off IR drop on the all-macro BIST window (bus at full traffic,
+       mode ``bist``), the project's drop script on the fitting window, and
+       the current density script on both windows, per rail, all with the
+       datasheet macro power
+     - passed on run r12's routed database with the datasheet macro power: the BIST run draws 73.87 mW (0.326% on VDD, 0.365% on VSS, 20.7% of the current density limit) and is sign-off's workload, and the fitting run 72.83 mW (0.340%, 0.337%, 13.7%); with all 14 macros accessed in every cycle the BIST bound is 104.3 mW (0.451%, 0.477%, 21.5%, an estimate). Before, with Liberty's macro power: run r07 0.27% (fitting, sign-off) and 0.26% (BIST); run r12 62.22 mW (0.301%) and 60.21 mW (0.317%). Run r14 (release 1.2), with the datasheet macro power in sign-off's own run: the BIST run draws 69.62 mW (0.309% on VDD, 0.351% on VSS, 16.2% of the current density limit) and the fitting run 66.01 mW (0.307% on each rail), estimates from zero-delay activity; the current density check read the BIST run only, and the all-macro bound was not computed again. Run r15 on run r14's database, each run in the window of its highest sustained draw (specification, Power): the all-macro BIST window draws 108.13 mW (0.513% on VDD, 0.525% on VSS, 24.0% of the current density limit) and is sign-off's workload, and the fitting window 67.59 mW (0.315%, 0.316%, 15.0%), estimates from zero-delay activity with the datasheet macro power
    * - DR-12
      - The plan counted 13 loop stages against a cap of 12, and with lane 0
        anywhere but last on the chain, component 0 does not reach the update
@@ -225,6 +227,41 @@ in the same way and its findings are added here.
        crosses over them on Metal5 and keeps its mid stage in the centre gap.
      - flow runs r05 (before), r06 and r07 (global route, detailed route)
      - global route without overflow and a clean router result in runs r06 and r07
+   * - DR-18
+     - A power window that ends late is not caught by A_BIST_EN. The
+       controller holds A_BIST_EN high on all 14 macros for the whole of
+       March C-, while the 64x64 macros stop accessing after 4,480 cycles,
+       so a BIST window that ends 100 cycles after their last access still
+       reads A_BIST_EN high on every macro and understates the peak.
+     - medium
+     - scripts/macro_power.py guards each window by the accesses of its
+       phase: in the BIST window every macro's BIST access rate (A_BIST_MEN
+       while A_BIST_EN is high) must be at least 1 - 8/N over N cycles, and
+       in the fitting window the reference, Gram and spectrum rates must be
+       the pixel schedule's, so that a window over the reference reload
+       fails too.
+     - own check ``macro_power --phase bist`` and the bad cases
+       ``bist_window_late`` and ``fitting_window_reload`` of
+       tests/cases/phys (sign-off power runs with those windows)
+     - passed in run r15: the BIST window reads 99.911% on every macro
+       against 99.822% needed; the late window and the window over the
+       reload are rejected
+   * - DR-19
+     - The second power run inherits the first run's window.
+       scripts/check_ir_second.py wrote the fitting run's configuration as a
+       copy of sign-off's with only workload, mode and adders replaced, so
+       a BIST window in sign-off's ``[power]`` would be applied unchanged to
+       the fitting run, over an interval where it still loads references.
+     - medium
+     - The second run gets its own window keys (``--from-ns``,
+       ``--to-ns``) or is named a whole-run call (``--whole-run``). The
+       script fails when sign-off's ``[power]`` has a window and none is
+       given, checks that the report counts activity over the window asked
+       for, and prints that window beside the power figure.
+     - bad cases ``ir_second_no_window`` and ``ir_second_other_window`` of
+       tests/cases/phys; own checks ``ir_second`` and ``power_goals``
+     - passed in run r15: the fitting window reads 64,839.1 to 241,932 ns
+       in its report, the whole-run call reads the whole run
    * - M-1
      - Mutant 7 of the mutants check in run r08 inverts bit 4 of
        ``read_addr_2_q`` in the spectrum March, so a failing spectrum macro

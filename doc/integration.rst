@@ -128,57 +128,52 @@ activity of a testbench run without cell delays. Each macro's power is
 taken from its datasheet at the run's access rate, in place of its Liberty
 model's (specification, Power). The power and drop figures are therefore
 estimates. Peak draw is the larger of the two workloads of the
-specification (Power).
+specification, each in the window of its highest sustained draw
+(specification, Power).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Workload
+     - Workload and window
      - Power (mW)
      - Drop VDD, VSS
      - At 1.25 times the power
      - Source (run r14's database)
    * - BIST
-     - ``test=bist_power``, mode ``bist``: all-macro BIST with the event
-       bus at full random traffic
-     - 69.62
-     - 0.309% (3.70 mV), 0.351% (4.22 mV)
-     - 0.39%, 0.44%
-     - sign-off's power and ir checks
+     - ``test=bist_power``, mode ``bist``: all 14 macros in March C- with
+       the event bus at full random traffic, 808.301 to 38,173.473 ns
+       (4,484 core cycles)
+     - 108.13
+     - 0.513% (6.15 mV), 0.525% (6.30 mV)
+     - 0.64%, 0.66%
+     - sign-off's power and ir checks, run r15
    * - fitting
-     - ``test=workload``, mode ``func``: pixels at the 96-iteration cap and
-       then at 64, with the input never starved and one reference reload
-     - 66.01
-     - 0.307% (3.69 mV), 0.307% (3.69 mV)
-     - 0.38%, 0.38%
-     - own check ``ir_second``
+     - ``test=workload``, mode ``func``: four back-to-back pixels at the
+       96-iteration cap, 64,839.073 to 241,931.989 ns (21,252 core cycles)
+     - 67.59
+     - 0.315% (3.78 mV), 0.316% (3.79 mV)
+     - 0.39%, 0.39%
+     - own check ``ir_second``, run r15
 
-The peak is the BIST run, 69.62 mW, or 58.0 mA per rail, and 72.5 mA at
-1.25 times (87.0 mW). Run r14's sign-off took it as its power workload,
-with the datasheet macro power in sign-off's own power and ir checks. Of
-the specification's 2% per rail at 1.25 times peak draw the block uses
-0.39% on ``VDD`` and 0.44% on ``VSS``, both in the BIST run, with every
-tap held at the ideal supply. The chip's own drop up to the taps adds to
-these, so for 2% at the block's cells it must stay within 1.61% (19.4 mV)
-on ``VDD`` and 1.56% (18.7 mV) on ``VSS``. The worst points are a repair
-buffer near (594, 510) um on ``VDD`` and a BIST collar register of
-``u_ref3`` near (2073, 1035) um on ``VSS``.
+The peak is the all-macro BIST window, 108.13 mW, or 90.1 mA per rail,
+and 112.6 mA at 1.25 times (135.2 mW). It lasts 37.4 us in each BIST run,
+and the function never draws it. Sign-off takes it as its power workload,
+with the datasheet macro power in its own power and ir checks. Of the
+specification's 2% per rail at 1.25 times peak draw the block uses 0.64%
+on ``VDD`` and 0.66% on ``VSS``, with every tap held at the ideal supply.
+The chip's own drop up to the taps adds to these, so for 2% at the block's
+cells it must stay within 1.36% (16.3 mV) on ``VDD`` and 1.34% (16.1 mV)
+on ``VSS`` while BIST runs, and within 1.61% (19.3 mV) on both rails
+while the block fits spectra. The supply current density of the block's
+grid is at most 24.0% of the technology LEF's limit in the BIST window and
+15.0% in the fitting window (VSS Metal1 in both).
 
-Release 1.1's database (run r12), read again with the same datasheet
-macro power, drew 73.87 mW in the BIST run and 72.83 mW in the fitting
-run, which left the chip 1.57% on ``VDD`` and 1.54% on ``VSS``. The clock
-network of release 1.2 draws less: 13.92 mW in the BIST run against
-17.89 mW, and 15.38 mW in the fitting run against 21.81 mW.
-
-The BIST run's figure is its average over the whole test. In its first
-4,480 core cycles (37 us) all 14 macros run together. With every macro at
-its full datasheet power and the rest of the block at the BIST run's
-average, release 1.1's database draws about 104.3 mW there, about 87 mA
-per rail, with 0.451% of drop on ``VDD`` and 0.477% on ``VSS``. That
-estimate comes from one sign-off power and IR run on run r12's database.
-It was not repeated on run r14's, whose BIST run draws 4.25 mW less at
-the same macro power (26.37 mW).
+Over the whole fitting run (``test=workload``, 844 us) the block draws
+66.01 mW, 15.38 mW of it in the clock network. Averaged over its whole
+test, the BIST run draws 69.62 mW (release 1.2's first sign-off, run r14).
+Release 1.1's database (run r12) drew 73.87 mW over the whole BIST run and
+72.83 mW over the whole fitting run.
 
 Clocks
 ------

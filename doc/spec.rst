@@ -973,17 +973,64 @@ sign-off's instance power. For each macro type it prints the difference
 between the datasheet and Liberty totals, divided by the number of
 instances, and sign-off's ``[power]`` table adds this to every instance of
 the type (``macro_mw``). The datasheet figure therefore replaces the Liberty
-figure, and no macro is counted twice. An adder holds only for the run that
-it came from, so scripts/check_ir_second.py derives the adders again from
-each run and fails where the configured ones leave the macros more than 1%
+figure, and no macro is counted twice. An adder holds only for the run and window
+that it came from, so scripts/check_ir_second.py derives the adders again
+from each run and fails where the configured ones leave the macros more than 1%
 of the run's power off their datasheet total, and it compares the two runs
 at their exact datasheet totals. The datasheets give
 typical figures only, so every power, drop and current figure below is an
 estimate.
 
-Peak draw. On the routed database of run r12, with the datasheet macro
-power (sign-off's power and ir checks on each run, and
-scripts/check_current_density.py on each run's currents):
+Power windows. Sign-off's power check counts a run's activity over a
+window (``from_ns`` to ``to_ns`` in its ``[power]`` table). Each workload is
+judged in the window of its highest sustained draw. The testbench's
+schedule repeats exactly for its seed, so the windows are given in ns.
+scripts/power_windows.py derives them from the locked testbench on the RTL,
+with probes on each macro's enables and on the result stream, and fails when
+a configured window differs from the derived one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window (ns)
+     - Core cycles
+     - Phase
+   * - BIST (``test=bist_power``, seed 8, mode ``bist``)
+     - 808.301 to 38,173.473
+     - 4,484
+     - From the clock edge at which A_BIST_EN rises on the last macro to
+       the last BIST access of the 64x64 macros, whose March C- ends first
+       (4,480 cycles). Every macro takes a BIST access in the last 4,480
+       cycles. The event bus carries the testbench's full random traffic
+       throughout.
+   * - fitting (``test=workload``, seed 1, mode ``func``)
+     - 64,839.073 to 241,931.989
+     - 21,252
+     - From the first beat of result 0 to that of result 4 of the
+       96-iteration pass, four back-to-back pixels of 5,313 cycles. The
+       next pixel has no spectrum to load, because the next packet is the
+       reference reload, which starts two cycles after result 5.
+
+Each window is guarded by the accesses that define its phase
+(scripts/macro_power.py ``--phase``), to within 8 cycles of the window. In
+the BIST window every macro's BIST access rate, at least the duty of
+A_BIST_MEN plus that of A_BIST_EN less one, must be 1 - 8/N or more over a
+window of N cycles. A_BIST_EN alone cannot show a window that ends late,
+because the controller holds it high on all 14 macros for the whole of
+March C-, while the 64x64 macros stop accessing after 4,480 cycles. In the
+fitting window A_BIST_EN must be low, and the access rates must be those of
+the pixel schedule at cap 96. A pixel of 1,089 + 44 cap cycles reads every
+reference bank 2 x 512 times (19.27%), both macros of its Gram set
+32 (cap + 1) times (58.42% for set A and set B together at each macro
+position), and the spectrum buffers 2 x 512 times with 256 writes of the
+next spectrum (24.09% for the two together). A reference reload or a
+starved input therefore moves a rate off the schedule's.
+
+Peak draw. On release 1.2's routed database (run r14's, as ``make final``
+rebuilds it), with the datasheet macro power, in run r15 (sign-off's power
+and ir checks on each windowed run, scripts/check_current_density.py on
+both):
 
 .. list-table::
    :header-rows: 1
@@ -995,41 +1042,50 @@ scripts/check_current_density.py on each run's currents):
      - Power (mW)
      - Drop VDD, VSS
      - Current density
-   * - fitting (``test=workload``, mode ``func``)
-     - references 20.7%, Gram 24.6% (set A) and 28.8% (set B),
-       spectrum 12.6% and 11.4%
-     - 2.37
-     - 12.97
-     - 72.83
-     - 0.340%, 0.337%
-     - 13.7% (VSS Metal1)
-   * - BIST (``test=bist_power``, mode ``bist``)
-     - references 82.3%, Gram 13.6% (set A) and 15.9% (set B),
-       spectrum 43.5% and 39.6%
-     - 12.71
-     - 26.37
-     - 73.87
-     - 0.326%, 0.365%
-     - 20.7% (VSS Metal1)
+   * - BIST window
+     - every macro 99.91%
+     - 42.50
+     - 56.76
+     - 108.13
+     - 0.513%, 0.525%
+     - 24.0% (VSS Metal1)
+   * - fitting window
+     - references 19.27%, Gram 58.42% (set B only), spectrum 24.09%
+     - 4.08
+     - 13.31
+     - 67.59
+     - 0.315%, 0.316%
+     - 15.0% (VSS Metal1)
 
-The BIST run draws more and is the peak, so it is sign-off's power workload
-(mode ``bist``, with the adders of that run). scripts/check_ir_second.py
-holds the fitting run, with its own adders, to the same drop limit and
-fails if it draws more. scripts/check_current_density.py judges the
-currents of whichever run draws more. The two runs differ by only 1.0 mW,
-so a change of either workload can swap them, and the check then fails
-until the configuration is swapped as well. At 1.25 times its power the
-BIST run uses 0.41% on ``VDD`` and 0.46% on ``VSS`` of the 2%, and the
-fitting run 0.43% and 0.42%.
+The BIST window draws more and is the peak, so it is sign-off's power
+workload, with its window and the adders of that window. At 1.25 times its
+power it uses 0.64% on ``VDD`` and 0.66% on ``VSS`` of the 2%.
+scripts/check_ir_second.py runs the fitting window on a copy of the
+configuration with that run's workload, mode, adders and its own window
+keys, holds it to the same drop limit and fails if it draws more. It also
+fails when sign-off's ``[power]`` has a window and none is given for the
+second run, since sign-off's window means nothing in another workload, and
+it prints the window that the report states. scripts/check_current_density.py
+judges the currents of both windowed runs.
 
-Note that the BIST run's power is an average over its whole test (32,953
-core cycles), of which March C- takes 25,600. The 64x64 macros are done
-after 4,480 cycles and the 256x16 macros after 12,800, so all 14 macros run
-together only for the first 4,480 cycles (37 us). With every macro at its
-full datasheet power (56.8 mW) and the rest of the block at the BIST run's
-average, the block draws 104.3 mW, the drop is 0.451% on ``VDD`` and 0.477%
-on ``VSS``, and the worst current density is 21.5% (VSS Metal1). This bound
-is also within the limits.
+Sign-off's adder is per macro type. In the fitting window only Gram set B
+is read, but its power is spread over all four 64x64 macros in the drop
+and current maps. Each macro of set B draws about 1.2 mW more there than
+the maps show (3.98 mW by its datasheet), and each of set A as much less.
+The two spectrum buffers are read at the same rate in this window.
+
+Release 1.2's power goals (clock network 16.0 mW, and 56.0 mW for the
+block with the macros at their Liberty figure) were set on the whole
+fitting run, so they are judged in a separate call of
+scripts/check_ir_second.py with no window, with the adders of the whole run
+(own check ``power_goals``). In run r15 the whole fitting run draws
+66.01 mW, 15.38 mW in the clock network and 55.40 mW at Liberty macro
+power.
+
+Release 1.2 was first signed off with the BIST run averaged over its whole
+test (32,953 core cycles), at 69.62 mW with a drop of 0.309% and 0.351%
+and a current density of 16.2% (run r14). The all-macro window draws
+38.5 mW more.
 
 Throughput figures
 ------------------

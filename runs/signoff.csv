@@ -10,7 +10,7 @@ regent_sfe,exceptions,20
 regent_sfe,hold_slack_ns,0.047423
 regent_sfe,max_delays_ns,58.333
 regent_sfe,period_ns,8.333
-regent_sfe,power_mw,69.6238
+regent_sfe,power_mw,108.126
 regent_sfe,setup_slack_ns,0.221219
 regent_sfe,synth_cells,89740
 regent_sfe,timed_endpoints,84866

@@ -141,10 +141,10 @@ def net_shapes(block, net, cut_between):
     return shapes
 
 
-# PEAK RUN
-# The limit holds at peak draw, so of the sign-off runs given the one with
-# the most power is judged.
-def peak_run(runs):
+# RUNS
+# The limit holds at peak draw, and each of the sign-off runs given is the
+# window of one workload's highest sustained draw, so every run is judged.
+def run_powers(runs):
     powers = {}
     for run in runs:
         path = os.path.join(run, "report.json")
@@ -153,9 +153,7 @@ def peak_run(runs):
                 powers[run] = float(json.load(handle)["figures"]["power_mw"])
         except (OSError, KeyError, TypeError, ValueError) as error:
             raise ValueError(f"no power in {path}: {error}")
-    for run, power in powers.items():
-        print(f"run {run}: {power:.3f} mW")
-    return max(powers, key=powers.get)
+    return powers
 
 
 def widest(entries):
@@ -165,8 +163,8 @@ def widest(entries):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--runs", default="build/signoff/regent_sfe,build/phys_checks/signoff_second",
-                        help="sign-off output folders, of which the one that draws most is judged")
-    parser.add_argument("--ir", help="a current report folder to judge in place of the peak run's")
+                        help="sign-off output folders, each of which is judged")
+    parser.add_argument("--ir", help="a current report folder to judge in place of the runs'")
     parser.add_argument("--odb", default="build/regent_sfe/8_final.odb")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                                                       "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"))
@@ -175,11 +173,12 @@ def main():
     args = parser.parse_args()
     if args.ir is None:
         try:
-            peak = peak_run(args.runs.split(","))
+            powers = run_powers(args.runs.split(","))
         except ValueError as error:
             finish("FAIL", str(error))
-        print(f"peak run {peak}")
-        args.ir = os.path.join(peak, "ir")
+        reports = {os.path.join(run, "ir"): f"{run} ({power:.2f} mW)" for run, power in powers.items()}
+    else:
+        reports = {args.ir: args.ir}
 
     try:
         limits, kinds, cut_between = read_limits(args.lef)
@@ -191,27 +190,48 @@ def main():
     odb.read_db(database, args.odb)
     block = database.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
-    print(f"current report {args.ir}, database {args.odb}, limits {args.lef}")
+    print(f"database {args.odb}, limits {args.lef}")
     print(f"allowed: {100 * args.fraction:.0f}% of DCCURRENTDENSITY AVERAGE "
           f"(mA per um of width on metal, mA per via cut on vias)")
+    net_names = args.nets.split(",")
+    all_shapes = {}
+    for net_name in net_names:
+        net = block.findNet(net_name)
+        if net is None:
+            finish("FAIL", f"{args.odb} has no net {net_name}")
+        try:
+            all_shapes[net_name] = net_shapes(block, net, cut_between)
+        except ValueError as error:
+            finish("FAIL", f"{net_name}: {error}")
 
+    figures = []
+    failures = []
+    segments = 0
+    for report, label in reports.items():
+        print()
+        print(f"current report {report}: {label}")
+        result = judge(report, label, net_names, all_shapes, limits, kinds, cut_between, dbu, args)
+        figures.append(result[0])
+        segments += result[1]
+        if result[2]:
+            failures.append(result[2])
+    if failures:
+        finish("FAIL", "; ".join(failures + [figure for figure in figures if figure not in " ".join(failures)]))
+    finish("PASS", f"{segments} segments in {len(reports)} runs, " + "; ".join(figures))
+
+
+def judge(report, label, net_names, all_shapes, limits, kinds, cut_between, dbu, args):
     worst = {}
     over = []
     unmatched = []
     nearby = 0
     totals = defaultdict(int)
     area_reading = {}
-    for net_name in args.nets.split(","):
-        path = os.path.join(args.ir, f"{net_name}.current.csv")
-        net = block.findNet(net_name)
-        if net is None:
-            finish("FAIL", f"{args.odb} has no net {net_name}")
+    for net_name in net_names:
+        path = os.path.join(report, f"{net_name}.current.csv")
         if not os.path.isfile(path):
             finish("FAIL", f"no current report {path}")
-        try:
-            shapes = net_shapes(block, net, cut_between)
-        except ValueError as error:
-            finish("FAIL", f"{net_name}: {error}")
+        shapes = all_shapes[net_name]
         with open(path, newline="") as handle:
             reader = csv.reader(handle)
             header = next(reader, None)
@@ -305,12 +325,14 @@ def main():
 
     ratio, *_ = max(worst.values())
     name = max(worst, key=lambda key: worst[key][0])
-    figure = f"worst {100 * ratio:.1f}% of the LEF limit ({name[0]} {name[1]}), allowed {100 * args.fraction:.0f}%"
+    figure = (f"{label}: worst {100 * ratio:.1f}% of the LEF limit ({name[0]} {name[1]}), "
+              f"allowed {100 * args.fraction:.0f}%")
+    failure = None
     if unmatched:
-        finish("FAIL", f"{len(unmatched)} segments lie on no shape of the database; {figure}")
-    if over:
-        finish("FAIL", f"{len(over)} segments over; {figure}")
-    finish("PASS", f"{sum(totals.values())} segments, {figure}")
+        failure = f"{len(unmatched)} segments lie on no shape of the database in {figure}"
+    elif over:
+        failure = f"{len(over)} segments over in {figure}"
+    return figure, sum(totals.values()), failure
 
 
 if __name__ == "__main__":

@@ -10,9 +10,15 @@ import tomllib
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import macro_power  # noqa: E402
 
-# Fitting run's adders, printed by scripts/macro_power.py on run r12's
-# fitting run. The sign-off run's stand in its configuration.
+# Fitting run's adders, printed by scripts/macro_power.py: in its window on
+# run r14's database, and over the whole run on run r12's. The sign-off
+# run's stand in its configuration.
 SECOND_ADDERS = {
+    "RM_IHPSG13_1P_512x16_c2_bm_bist": 0.5006,
+    "RM_IHPSG13_1P_64x64_c2_bm_bist": 1.1754,
+    "RM_IHPSG13_1P_256x16_c2_bm_bist": 0.2617,
+}
+WHOLE_RUN_ADDERS = {
     "RM_IHPSG13_1P_512x16_c2_bm_bist": 0.5305,
     "RM_IHPSG13_1P_64x64_c2_bm_bist": 1.4603,
     "RM_IHPSG13_1P_256x16_c2_bm_bist": 0.2609,
@@ -32,31 +38,52 @@ def finish(verdict, message):
 
 # CONFIGURATION FOR THE SECOND WORKLOAD
 # Sign-off reads a macro adder only as a number, never through [vars], so
-# the run takes a copy of the configuration with the workload, mode and
-# adders of [power] replaced, next to the run's output.
-def prepare(config_path, workload, mode, adders, out):
+# the run takes a copy of the configuration with the workload, mode, window
+# and adders of [power] replaced, next to the run's output. The window of
+# sign-off's workload means nothing in another run, so a second run that
+# names no window of its own, and is not a whole-run call, stops here.
+WINDOW_KEYS = ("from_ns", "to_ns")
+
+
+def prepare(config_path, workload, mode, window, adders, out):
     with open(config_path, "rb") as handle:
         power = tomllib.load(handle).get("power", {})
     if set(power.get("macro_mw", {})) != set(adders):
         raise ValueError(f"{config_path}: [power] has macro adders for {sorted(power.get('macro_mw', {}))}, "
                          f"the second run for {sorted(adders)}")
+    if window is None:
+        if any(key in power for key in WINDOW_KEYS):
+            raise ValueError(f"{config_path}: [power] has a window, and none is given for the second run "
+                             f"(--from-ns and --to-ns, or --whole-run)")
+        window = (None, None)
     with open(config_path) as handle:
         lines = handle.read().split("\n")
     table = None
     replaced = set()
     values = {"workload": f'"{workload}"', "mode": f'"{mode}"'}
     values.update({f"macro_mw.{cell}": f"{value:.4f}" for cell, value in adders.items()})
-    for index, line in enumerate(lines):
+    values.update({key: (f"{value:.3f}" if value is not None else None) for key, value in zip(WINDOW_KEYS, window)})
+    kept = []
+    mode_line = None
+    for line in lines:
         header = re.match(r"\s*\[([^\[\]]+)\]\s*$", line)
         if header:
             table = header.group(1).strip()
         elif table == "power":
-            for key, value in values.items():
-                if re.match(rf"\s*{re.escape(key)}\s*=", line):
-                    lines[index] = f"{key} = {value}"
-                    replaced.add(key)
-    if replaced != set(values):
-        raise ValueError(f"{config_path}: [power] has no line for {sorted(set(values) - replaced)}")
+            key = next((key for key in values if re.match(rf"\s*{re.escape(key)}\s*=", line)), None)
+            if key is not None:
+                replaced.add(key)
+                if values[key] is None:
+                    continue
+                line = f"{key} = {values[key]}"
+                if key == "mode":
+                    mode_line = len(kept)
+        kept.append(line)
+    missing = [key for key in values if key not in replaced and key not in WINDOW_KEYS]
+    if missing:
+        raise ValueError(f"{config_path}: [power] has no line for {sorted(missing)}")
+    added = [f"{key} = {values[key]}" for key in WINDOW_KEYS if key not in replaced and values[key] is not None]
+    lines = kept[:mode_line + 1] + added + kept[mode_line + 1:]
     # Sign-off takes only an output folder that it wrote itself.
     copy = os.path.join(os.path.normpath(out) + "_config", os.path.basename(config_path))
     os.makedirs(os.path.dirname(copy), exist_ok=True)
@@ -69,8 +96,11 @@ def prepare(config_path, workload, mode, adders, out):
 # An adder replaces a macro type's Liberty power in a run by its datasheet
 # power, so it holds only for the run whose activity it came from. Each run
 # is checked against the adders that scripts/macro_power.py derives from it.
-def check_adders(run, used, power_mw):
+def check_adders(run, used, power_mw, phase=None):
     pins = macro_power.read_activity(os.path.join(run, "activity", "activity.tcl"))
+    if phase:
+        _, _, length = macro_power.read_window(run)
+        macro_power.guard(pins, phase, length / macro_power.CYCLE_NS)
     instances = os.path.join(run, "power", "instances.tsv")
     macros = macro_power.read_macros(instances)
     totals = {}
@@ -121,6 +151,13 @@ def main():
     parser.add_argument("--limits", default="signoff/regent_sfe.limits.toml")
     parser.add_argument("--workload", default="test=workload,seed=1")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--from-ns", type=float, help="start of the second run's window")
+    parser.add_argument("--to-ns", type=float, help="end of the second run's window")
+    parser.add_argument("--whole-run", action="store_true", help="count the second run's activity over its whole length")
+    parser.add_argument("--phase", default="fitting", choices=("fitting", "bist"),
+                        help="the phase that the second run's window must hold")
+    parser.add_argument("--compare-phase", default="bist", choices=("fitting", "bist"),
+                        help="the phase that sign-off's window must hold")
     parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW",
                         help="the second run's adder for a macro type, in place of the fitting run's")
     parser.add_argument("--out", default="build/phys_checks/signoff_second")
@@ -139,7 +176,12 @@ def main():
             finish("FAIL", f"--goal {entry} is not FIGURE=MAX")
         if figure not in ("clock_power_mw", "liberty_power_mw"):
             finish("FAIL", f"--goal {entry}: no figure {figure}")
-    adders = dict(SECOND_ADDERS)
+    if args.whole_run and (args.from_ns is not None or args.to_ns is not None):
+        finish("FAIL", "--whole-run with a window")
+    if (args.from_ns is None) != (args.to_ns is None):
+        finish("FAIL", "a window needs both --from-ns and --to-ns")
+    window = (None, None) if args.whole_run else (args.from_ns, args.to_ns) if args.from_ns is not None else None
+    adders = dict(WHOLE_RUN_ADDERS if args.whole_run else SECOND_ADDERS)
     for entry in args.macro_mw:
         cell, _, value = entry.partition("=")
         try:
@@ -153,10 +195,19 @@ def main():
     except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         finish("FAIL", f"no ir_drop_pct in {args.limits}: {error}")
 
+    try:
+        with open(args.config, "rb") as handle:
+            windowed = any(key in tomllib.load(handle).get("power", {}) for key in WINDOW_KEYS)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        finish("FAIL", f"cannot read {args.config}: {error}")
+    if windowed and window is None:
+        finish("FAIL", f"{args.config}: [power] has a window, and none is given for the second run "
+                       f"(--from-ns and --to-ns, or --whole-run)")
+
     # SIGN-OFF RUN
     if not args.reuse:
         try:
-            config = prepare(args.config, args.workload, args.mode, adders, args.out)
+            config = prepare(args.config, args.workload, args.mode, window, adders, args.out)
         except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
             finish("FAIL", str(error))
         command = ["signoff", "run", config, "--only", "power,ir", "--out", args.out]
@@ -183,8 +234,27 @@ def main():
         finish("FAIL", f"the run in {args.out} is not the {args.workload} workload in mode {args.mode}: {total}")
     database = next((path for path in report.get("inputs", {}) if path.endswith(".odb")), "no database")
     print(f"run {args.out}: {total} (database {database})")
+
+    # WINDOW
+    # The window that the report states must be the one asked for; the
+    # note rounds its ends, the length is exact to the picosecond.
     try:
-        liberty_mw, offset = check_adders(args.out, adders, power_mw)
+        start, end, length = macro_power.read_window(args.out)
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        finish("FAIL", f"no window in {args.out}/report.json: {error}")
+    if start is None:
+        stated = f"over the whole run ({length:.3f} ns)"
+    else:
+        stated = f"in the window {start:g} to {end:g} ns ({length:.3f} ns)"
+    print(f"activity {stated}")
+    if window is not None and window[0] is not None:
+        if start is None or abs(start - window[0]) > 1e-5 * window[0] + 0.001 \
+                or abs(length - (window[1] - window[0])) > 0.002:
+            finish("FAIL", f"the run in {args.out} counts activity {stated}, not from {window[0]:.3f} to {window[1]:.3f} ns")
+    elif args.whole_run and start is not None:
+        finish("FAIL", f"the run in {args.out} counts activity {stated}, not over the whole run")
+    try:
+        liberty_mw, offset = check_adders(args.out, adders, power_mw, None if args.whole_run else args.phase)
         figures = {"clock_power_mw": float(report["figures"]["clock_power_mw"]), "liberty_power_mw": liberty_mw}
     except (OSError, KeyError, TypeError, ValueError) as error:
         finish("FAIL", str(error))
@@ -205,30 +275,36 @@ def main():
         worst = max(worst, share)
         print(f"{net:5s} {1000 * drop:8.2f} {share:7.3f} {1.25 * share:11.3f}")
 
-    message = f"worst rail {worst:.3f}% of {supply:g} V (limit {limit:g}%) at {power_mw:.2f} mW, {args.workload} in mode {args.mode}"
+    message = (f"worst rail {worst:.3f}% of {supply:g} V (limit {limit:g}%) at {power_mw:.2f} mW, "
+               f"{args.workload} in mode {args.mode} {stated}")
     if worst > limit:
         finish("FAIL", message)
 
     # PEAK DRAW
-    # Sign-off's workload must be the run that draws more, so a second run
-    # that draws more fails the choice. Both are compared at their exact
-    # datasheet macro power, which each run's own adders would give.
-    try:
-        with open(args.compare) as handle:
-            other = float(json.load(handle)["figures"]["power_mw"])
-    except (OSError, KeyError, TypeError, ValueError) as error:
-        finish("FAIL", f"no sign-off power in {args.compare}: {error}")
-    try:
-        with open(args.config, "rb") as handle:
-            used = tomllib.load(handle).get("power", {}).get("macro_mw", {})
-        _, other_offset = check_adders(os.path.dirname(args.compare) or ".",
-                                       {cell: float(value) for cell, value in used.items()}, other)
-    except (OSError, ValueError, TypeError, tomllib.TOMLDecodeError) as error:
-        finish("FAIL", f"sign-off run: {error}")
-    exact, other_exact = power_mw - offset, other - other_offset
-    print(f"power at the datasheet macro power: {exact:.2f} mW here, {other_exact:.2f} mW in {args.compare}")
-    if exact > other_exact:
-        finish("FAIL", f"{args.workload} draws {exact:.2f} mW, more than sign-off's workload ({other_exact:.2f} mW)")
+    # Sign-off's workload must be the windowed run that draws more, so a
+    # second windowed run that draws more fails the choice. Both are
+    # compared at their exact datasheet macro power, which each run's own
+    # adders would give. A whole-run call judges only its goals and drop.
+    if args.whole_run:
+        args.compare = None
+    if args.compare:
+        try:
+            with open(args.compare) as handle:
+                other = float(json.load(handle)["figures"]["power_mw"])
+        except (OSError, KeyError, TypeError, ValueError) as error:
+            finish("FAIL", f"no sign-off power in {args.compare}: {error}")
+        try:
+            with open(args.config, "rb") as handle:
+                used = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+            _, other_offset = check_adders(os.path.dirname(args.compare) or ".",
+                                           {cell: float(value) for cell, value in used.items()}, other,
+                                           args.compare_phase)
+        except (OSError, KeyError, ValueError, TypeError, tomllib.TOMLDecodeError) as error:
+            finish("FAIL", f"sign-off run: {error}")
+        exact, other_exact = power_mw - offset, other - other_offset
+        print(f"power at the datasheet macro power: {exact:.2f} mW here, {other_exact:.2f} mW in {args.compare}")
+        if exact > other_exact:
+            finish("FAIL", f"{args.workload} draws {exact:.2f} mW, more than sign-off's workload ({other_exact:.2f} mW)")
 
     # GOALS
     # The goals of this run that sign-off does not judge, since it is not

@@ -11,24 +11,30 @@ gds = "build/regent_sfe/8_final.gds"
 
 # POWER
 # Peak draw is the larger of the fitting workload and all-macro BIST with the
-# event bus at full traffic. Each macro's power is its datasheet's, not its
+# event bus at full traffic, each in the window of its highest sustained
+# draw (specification, Power). scripts/power_windows.py derives both windows
+# from the testbench's schedule. The BIST window runs from the edge at which
+# A_BIST_EN rises on the last macro to the last BIST access of the 64x64
+# macros, 4,484 core cycles. Each macro's power is its datasheet's, not its
 # Liberty model's: macro_mw adds to every macro of a type the difference
 # that scripts/macro_power.py prints from a run's activity and instance
-# power. The adders below are from the BIST run on run r12's routed
-# database, and with them that run draws more than the fitting run, so it
-# is sign-off's workload. Sign-off reads macro_mw only as a number, not
-# from [vars], so scripts/check_ir_second.py runs the fitting run on a copy
-# of this file with that run's workload, mode and adders, and holds it to
-# the same drop. The sources are the supply taps that flow/pdn.tcl places
-# and writes to build/regent_sfe/power_sources.toml: five per rail on
-# TopMetal2 along the north and south edges, each at its stub's end on the
-# die edge.
+# power. The adders below are from the BIST window on run r14's routed
+# database, where that run draws more than the fitting window, so it is
+# sign-off's workload. Sign-off reads macro_mw only as a number, not from
+# [vars], so scripts/check_ir_second.py runs the fitting window on a copy of
+# this file with that run's workload, mode, window and adders, and holds it
+# to the same drop. The sources are the supply taps that flow/pdn.tcl
+# places and writes to build/regent_sfe/power_sources.toml: five per rail
+# on TopMetal2 along the north and south edges, each at its stub's end on
+# the die edge.
 [power]
 workload = "test=bist_power,seed=8"
 mode = "bist"
-macro_mw.RM_IHPSG13_1P_512x16_c2_bm_bist = 1.1576
-macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.7496
-macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 0.6982
+from_ns = 808.301
+to_ns = 38173.473
+macro_mw.RM_IHPSG13_1P_512x16_c2_bm_bist = 0.9167
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 1.3489
+macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 0.7644
 sources.VDD = [["TopMetal2", 254.160, 1273.640], ["TopMetal2", 1149.840, 1273.640], ["TopMetal2", 2045.520, 1273.640], ["TopMetal2", 702.000, 4.000], ["TopMetal2", 1597.680, 4.000]]
 sources.VSS = [["TopMetal2", 702.000, 1273.640], ["TopMetal2", 1597.680, 1273.640], ["TopMetal2", 254.160, 4.000], ["TopMetal2", 1149.840, 4.000], ["TopMetal2", 2045.520, 4.000]]
 

@@ -11,8 +11,8 @@ import os
 parser = argparse.ArgumentParser()
 parser.add_argument("--ir", default="build/signoff/regent_sfe/ir")
 parser.add_argument("--out", default="build/phys_checks/cases/current_tm2_x15")
-parser.add_argument("--peak-of", help="also write a run folder beside --out with these currents, "
-                                      "drawing 1 mW more than this report")
+parser.add_argument("--second-of", help="also write a run folder beside --out with these currents, "
+                                        "drawing 1 mW less than this report")
 args = parser.parse_args()
 os.makedirs(args.out, exist_ok=True)
 
@@ -28,15 +28,15 @@ for net in ("VDD", "VSS"):
             writer.writerow(row)
 print(f"{args.out}: TopMetal2 segment currents times 15")
 
-# PEAK RUN
-# A run folder with these currents that draws more than the given report,
-# so that the check must pick it as the peak.
-if args.peak_of:
-    run = args.out + "_peak"
+# SECOND RUN
+# A run folder with these currents that draws less than the given report,
+# so that the check must judge it although another run draws more.
+if args.second_of:
+    run = args.out + "_second"
     os.makedirs(run, exist_ok=True)
-    with open(args.peak_of) as handle:
+    with open(args.second_of) as handle:
         report = json.load(handle)
-    report["figures"]["power_mw"] = float(report["figures"]["power_mw"]) + 1.0
+    report["figures"]["power_mw"] = float(report["figures"]["power_mw"]) - 1.0
     with open(os.path.join(run, "report.json"), "w") as handle:
         json.dump(report, handle)
     link = os.path.join(run, "ir")

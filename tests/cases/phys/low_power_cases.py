@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 # Derives a sign-off run that draws less than the second run, for the peak
-# draw rule of scripts/check_ir_second.py: every cell but the macros at half
-# its power, the report's power lowered to match, the activity unchanged.
+# draw rule of scripts/check_ir_second.py: every cell but the macros at a
+# tenth of its power, the report's power lowered to match, the activity
+# unchanged. The macros of the all-macro BIST window alone draw 56.8 mW, so
+# a half was no longer below the fitting window.
 import argparse
 import json
 import os
@@ -9,6 +11,7 @@ import os
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", default="build/signoff/regent_sfe")
 parser.add_argument("--out", default="build/phys_checks/cases/ir_second_low")
+parser.add_argument("--scale", type=float, default=0.1)
 args = parser.parse_args()
 os.makedirs(os.path.join(args.out, "power"), exist_ok=True)
 
@@ -20,8 +23,8 @@ with open(os.path.join(args.run, "power", "instances.tsv")) as source, \
         fields = line.rstrip("\n").split("\t")
         if not fields[1].startswith("RM_"):
             values = [float(value) for value in fields[2:6]]
-            removed += values[3] / 2
-            fields[2:6] = [repr(value / 2) for value in values]
+            removed += values[3] * (1 - args.scale)
+            fields[2:6] = [repr(value * args.scale) for value in values]
         target.write("\t".join(fields) + "\n")
 
 with open(os.path.join(args.run, "report.json")) as handle:
@@ -32,4 +35,4 @@ with open(os.path.join(args.out, "report.json"), "w") as handle:
 link = os.path.join(args.out, "activity")
 if not os.path.lexists(link):
     os.symlink(os.path.abspath(os.path.join(args.run, "activity")), link)
-print(f"{args.out}: cells at half power, {report['figures']['power_mw']:.2f} mW")
+print(f"{args.out}: cells at {args.scale:g} of their power, {report['figures']['power_mw']:.2f} mW")

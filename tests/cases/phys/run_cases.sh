@@ -5,6 +5,9 @@ set -o pipefail
 BUILD=${BUILD:-build/regent_sfe}
 SIGNOFF_RUN=${SIGNOFF_RUN:-build/signoff/regent_sfe}
 SECOND_RUN=${SECOND_RUN:-build/phys_checks/signoff_second}
+WHOLE_RUN=${WHOLE_RUN:-build/phys_checks/signoff_whole}
+FITTING_WINDOW=(${FITTING_WINDOW:-64839.073 241931.989})
+WINDOW="--from-ns ${FITTING_WINDOW[0]} --to-ns ${FITTING_WINDOW[1]}"
 CASES=build/phys_checks/cases
 mkdir -p $CASES
 : > $CASES/derive.log
@@ -49,11 +52,12 @@ expect_fail chains_bypassed 'chains .* faults' python3 scripts/check_chains.py -
 
 # CURRENT DENSITY
 derive python3 tests/cases/phys/current_cases.py --ir $SIGNOFF_RUN/ir --out $CASES/current_tm2_x15 \
-  --peak-of $SIGNOFF_RUN/report.json
+  --second-of $SIGNOFF_RUN/report.json
 expect_fail current_tm2_x15 'current_density [0-9]+ segments over' openroad -python -no_init -exit scripts/check_current_density.py \
   --ir $CASES/current_tm2_x15 --odb $BUILD/8_final.odb
-expect_fail current_peak_run 'current_density [0-9]+ segments over' openroad -python -no_init -exit scripts/check_current_density.py \
-  --runs $SIGNOFF_RUN,$CASES/current_tm2_x15_peak --odb $BUILD/8_final.odb
+expect_fail current_second_run 'current_density [0-9]+ segments over in .*current_tm2_x15_second' \
+  openroad -python -no_init -exit scripts/check_current_density.py \
+  --runs $SIGNOFF_RUN,$CASES/current_tm2_x15_second --odb $BUILD/8_final.odb
 
 # TOPMETAL2 SPACING
 derive $PYTHON_EXE tests/cases/phys/tm2_cases.py --out $CASES/tm2_close.gds
@@ -68,19 +72,53 @@ expect_fail macro_power_cut 'macro_power .* ends without the annotation loop' py
 
 # SECOND WORKLOAD
 derive python3 tests/cases/phys/ir_second_cases.py --run $SECOND_RUN --out $CASES/ir_second_25mv
-expect_fail ir_second_25mv 'ir_second worst rail' python3 scripts/check_ir_second.py --reuse --out $CASES/ir_second_25mv
-expect_fail ir_second_bist_run 'ir_second the run in .* is not the' python3 scripts/check_ir_second.py --reuse --out $SIGNOFF_RUN
+expect_fail ir_second_25mv 'ir_second worst rail' python3 scripts/check_ir_second.py --reuse --out $CASES/ir_second_25mv $WINDOW
+expect_fail ir_second_bist_run 'ir_second the run in .* is not the' python3 scripts/check_ir_second.py --reuse --out $SIGNOFF_RUN \
+  $WINDOW
 derive python3 tests/cases/phys/low_power_cases.py --run $SIGNOFF_RUN --out $CASES/ir_second_low
 expect_fail ir_second_peak 'ir_second .* draws .* more than' python3 scripts/check_ir_second.py --reuse --out $SECOND_RUN \
-  --compare $CASES/ir_second_low/report.json
+  $WINDOW --compare $CASES/ir_second_low/report.json
 expect_fail ir_second_adder 'ir_second the adder for RM_IHPSG13_1P_64x64_c2_bm_bist is' python3 scripts/check_ir_second.py \
-  --reuse --out $SECOND_RUN --macro-mw RM_IHPSG13_1P_64x64_c2_bm_bist=0.7496
+  --reuse --out $SECOND_RUN $WINDOW --macro-mw RM_IHPSG13_1P_64x64_c2_bm_bist=0.7496
 expect_fail ir_second_goal 'ir_second goal clock_power_mw [0-9.]+ mW, over its 1 mW' python3 scripts/check_ir_second.py \
-  --reuse --out $SECOND_RUN --goal clock_power_mw=1.0
+  --reuse --out $WHOLE_RUN --whole-run --goal clock_power_mw=1.0
 sed -E 's/^(macro_mw\.RM_IHPSG13_1P_512x16_c2_bm_bist = ).*/\10.5305/' signoff/regent_sfe.toml > $CASES/stale_adder.toml
 expect_fail ir_second_signoff_adder 'ir_second sign-off run: the adder for RM_IHPSG13_1P_512x16_c2_bm_bist is' \
-  python3 scripts/check_ir_second.py --reuse --out $SECOND_RUN --config $CASES/stale_adder.toml \
+  python3 scripts/check_ir_second.py --reuse --out $SECOND_RUN $WINDOW --config $CASES/stale_adder.toml \
   --compare $SIGNOFF_RUN/report.json
+
+# POWER WINDOWS
+# The window of sign-off's workload is not carried into the second run,
+# and a run must be counted over the window asked for.
+expect_fail ir_second_no_window 'ir_second .* has a window, and none is given for the second run' \
+  python3 scripts/check_ir_second.py --out $CASES/ir_second_no_window
+expect_fail ir_second_other_window 'ir_second the run in .* counts activity in the window' python3 scripts/check_ir_second.py \
+  --reuse --out $SECOND_RUN --from-ns ${FITTING_WINDOW[0]} --to-ns 286205.218
+expect_fail ir_second_whole_window 'ir_second the run in .* counts activity in the window .*, not over the whole run' \
+  python3 scripts/check_ir_second.py --reuse --out $SECOND_RUN --whole-run
+expect_fail power_windows_stale 'power_windows the fitting run: configured' python3 scripts/power_windows.py --reuse \
+  --work build/power_windows --fitting ${FITTING_WINDOW[0]} 286205.218
+
+# Windows that overrun their phase, counted by sign-off itself: the BIST
+# window 100 cycles past the last access of the 64x64 macros, and the
+# fitting window over the next two pixels, which take in the reference
+# reload. The macro power script must reject both by its phase guard.
+late_end=$(awk -F' = ' '/^to_ns = / {printf "%.3f", $2 + 100 * 8.333}' signoff/regent_sfe.toml)
+sed -E "s/^to_ns = .*/to_ns = $late_end/" signoff/regent_sfe.toml > $CASES/bist_window_late.toml
+sed -E "s/^to_ns = .*/to_ns = 350802.634/" ${SECOND_RUN}_config/regent_sfe.toml > $CASES/fitting_window_reload.toml
+grep -q "^to_ns = $late_end" $CASES/bist_window_late.toml && grep -q "^to_ns = 350802.634" $CASES/fitting_window_reload.toml \
+  || { echo "FAIL phys_cases cannot derive the window cases"; exit 1; }
+for name in bist_window_late fitting_window_reload; do
+  signoff run $CASES/$name.toml --only power --out $CASES/${name}_run > $CASES/${name}_run.log 2>&1 &
+done
+wait
+for name in bist_window_late fitting_window_reload; do
+  grep -q "^PASS  power" $CASES/${name}_run.log || { echo "FAIL phys_cases no power run for $name, see $CASES/${name}_run.log"; exit 1; }
+done
+expect_fail bist_window_late 'macro_power the window is not the bist phase: u_gram_a0.u_macro takes BIST accesses' \
+  python3 scripts/macro_power.py --run $CASES/bist_window_late_run --phase bist
+expect_fail fitting_window_reload 'macro_power the window is not the fitting phase: u_ref0.u_macro accessed' \
+  python3 scripts/macro_power.py --run $CASES/fitting_window_reload_run --phase fitting
 
 # CLOCK SLEW
 expect_fail clock_slew_limit 'clock_slew [0-9]+ clock pins over the limit of 0.050 ns' python3 scripts/check_clock_slew.py \
