@@ -274,3 +274,39 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# RELEASE 1.3 SOURCES
+# Release 1.3 adds the fixed-point stop and IDCODE 0x25FE0001 to release 1.2.
+# Its RTL, model, testbench and case changes are one patch, written by
+# eco/make_patch.sh, and are applied here to a copy of the sources in the build
+# folder, never to rtl/, model/ or tb/. The copy is made again when the patch
+# or a copied file changes in content, and a hunk that does not apply exactly
+# stops the build.
+RELEASE13 := build/release_1_3
+RELEASE13_SOURCES := $(RELEASE13)/src
+RELEASE13_INPUTS := design.json \
+  $(shell find rtl model tb tests/cases -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | sort)
+
+.PHONY: release13-sources release13-model release13-signoff-rtl
+
+release13-sources: $(RELEASE13_SOURCES)/design.json
+
+$(RELEASE13)/sources.stamp: eco/release_1_3.patch eco/relocate_design.py flow/stamp.tcl $(RELEASE13_INPUTS) FORCE
+	@tclsh flow/stamp.tcl $@ "" $(filter-out FORCE,$^)
+
+# design.json is relocated last, since sign-off reads its paths from the repository root
+$(RELEASE13_SOURCES)/design.json: $(RELEASE13)/sources.stamp
+	rm -rf $(RELEASE13_SOURCES) $(RELEASE13_SOURCES).tmp
+	mkdir -p $(RELEASE13_SOURCES).tmp/tests
+	rsync -a --exclude __pycache__ --exclude '*.pyc' rtl model tb design.json $(RELEASE13_SOURCES).tmp/
+	rsync -a tests/cases $(RELEASE13_SOURCES).tmp/tests/
+	patch -d $(RELEASE13_SOURCES).tmp -p1 --no-backup-if-mismatch --batch --fuzz=0 < eco/release_1_3.patch
+	python3 eco/relocate_design.py $(RELEASE13_SOURCES).tmp/design.json $(RELEASE13_SOURCES)
+	mv $(RELEASE13_SOURCES).tmp $(RELEASE13_SOURCES)
+
+release13-model: $(RELEASE13_SOURCES)/design.json
+	python3 -m pytest -q -p no:cacheprovider $(RELEASE13_SOURCES)/model
+
+# Bench, coverage and mutants of the patched sources (signoff/regent_sfe_eco1.toml)
+release13-signoff-rtl: $(RELEASE13_SOURCES)/design.json
+	signoff run signoff/regent_sfe_eco1.toml --only design,bench,coverage,mutants -j $(THREADS) --out build/signoff_eco1_rtl

@@ -358,8 +358,9 @@ What the views do not carry, besides the caveats of the hand-off views note:
 * The GDS has no metal fill, so the chip's fill must cover the block.
 * The block's TAP has no boundary register. Chip boundary scan and the way
   the chip reaches this TAP are the chip's.
-* The IDCODE manufacturer field is 0 and fixed in the layout (test register
-  map, IDCODE).
+* The IDCODE is 0x15FE0001 in release 1.2 and 0x25FE0001 in release 1.3.
+  Its manufacturer field is 0 and fixed in the layout (test register map,
+  IDCODE).
 
 Figures that rest on estimates:
 

@@ -10,6 +10,37 @@ path runs from an input port to an output port without one. Packet formats,
 the fitting rules, clock periods, reset lengths and modes are given in the
 specification, and this note gives what is seen at the pins.
 
+Releases
+--------
+
+Release 1.3 has the pins, timing and behaviour of release 1.2 with two
+changes, seen at the ports as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - PARAMS beat 8 bit 8
+     - ignored
+     - fixed-point stop enable F, 0 after a core reset
+   * - Stop after iteration n
+     - C(n) < T, or n = cap
+     - C(n) < T, or F = 1 and C(n) = 0, or n = cap
+   * - Result status bit 0 (converged)
+     - stopped on the threshold
+     - stopped on the threshold, or at a fixed point with F = 1
+   * - IDCODE
+     - 0x15FE0001
+     - 0x25FE0001
+
+With F = 0 a release 1.3 block gives the results of release 1.2 for every
+input stream. With F = 1 a pixel that reaches a fixed point before the cap
+gives the coefficients, SSR and residual-saturated bit that it gives with
+F = 0, a smaller iteration count and the converged bit, and the pixel
+takes 44 core cycles less for every iteration saved.
+
 Ports
 -----
 
@@ -341,7 +372,10 @@ follows.
    * - REFERENCE or PARAMS packet behind spectra
      - Ingest takes the header and holds ``spec_tready`` low until every
        spectrum ahead has been reconstructed. Spectra ahead are fitted with
-       the old configuration and spectra behind with the new.
+       the old configuration and spectra behind with the new. In release
+       1.3 this holds for F as for the cap and the threshold: a PARAMS
+       packet that changes only F leaves every result ahead of it as it
+       was, and the spectra behind it stop by the new F.
    * - GRAM packet while spectra are in flight
      - The packet loads the set that the spectra taken so far do not use,
        and at its tlast that set serves the spectra behind it. Status bit 2

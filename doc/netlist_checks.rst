@@ -92,7 +92,9 @@ checks that the netlist runs:
   ``res_tvalid`` stays 0;
 * ``evt_out`` equals ``evt_in`` of three edges earlier at every checked edge,
   and all 8 words pass;
-* IDCODE reads 0x15FE0001 and the instruction register captures 0101.
+* IDCODE reads the value of the release (0x15FE0001 in release 1.2,
+  0x25FE0001 in release 1.3, whose patched testbench expects it) and the
+  instruction register captures 0101.
 
 Models
 ~~~~~~
@@ -351,7 +353,8 @@ Stimulus
   the rising edge. From Run-Test/Idle the testbench reads IDCODE, loads
   BIST_CTRL with 1, selects BIST_STATUS and repeats a one-bit DR scan until
   done reads 1. A full 141-bit scan follows. Every instruction scan must
-  capture 0101 and IDCODE must read 0x15FE0001.
+  capture 0101 and IDCODE must read 0x15FE0001 in release 1.2 and
+  0x25FE0001 in release 1.3.
 
 Two figures are counted in core cycles. The first runs from the ``tck`` edge
 that updates BIST_CTRL to the edge that captures the final BIST_STATUS. The

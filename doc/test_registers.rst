@@ -77,7 +77,7 @@ stage.
      - Reset
    * - IDCODE
      - 32
-     - 0x15FE0001
+     - 0x15FE0001 (release 1.2), 0x25FE0001 (release 1.3)
      - nothing
      - selected by Test-Logic-Reset
    * - SCAN_CTRL
@@ -120,7 +120,7 @@ IDCODE
      - Value
    * - 31:28
      - version
-     - 0x1
+     - 0x1 in release 1.2, 0x2 in release 1.3
    * - 27:12
      - part number
      - 0x5FE0
@@ -130,6 +130,11 @@ IDCODE
    * - 0
      - fixed
      - 1
+
+The version field tells the mask revisions apart. Release 1.3 is an ECO on
+release 1.2's routed block and changes only this field, so a test program
+that reads 0x25FE0001 has a block with the fixed-point stop of the
+specification (Stop rule).
 
 The manufacturer identity is the chip's to set. In the block it is 0, which
 names no manufacturer. The value is the constant ``IDCODE`` of

@@ -171,7 +171,7 @@ def make_cell_models(work, netlist):
 
 
 # BUILD
-def build(netlist, work, jobs):
+def build(netlist, work, jobs, source_root):
     if shutil.which("verilator") is None or shutil.which("yosys") is None:
         raise CheckError("verilator or yosys not found")
     work.mkdir(parents=True, exist_ok=True)
@@ -182,7 +182,7 @@ def build(netlist, work, jobs):
         shutil.copyfile(netlist, copy)
     netlist = copy
     models = make_cell_models(work, netlist)
-    sources = [ROOT / name for name in TESTBENCH] + [models, netlist]
+    sources = [source_root / name for name in TESTBENCH] + [models, netlist]
     for source in sources:
         if not source.is_file():
             raise CheckError(f"missing {source}")
@@ -327,15 +327,20 @@ def main():
     parser.add_argument("--work", default="build/bist_sim/run")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--source-root", default=os.environ.get("SFE_SOURCE_ROOT", "."),
+                        help="folder that holds tb/ and tests/cases/, relative to the repository root "
+                             "(default: the repository root, or SFE_SOURCE_ROOT when set)")
     arguments = parser.parse_args()
 
+    # The netlist and the work folder stay relative to the repository, the testbench and cases to the sources
     netlist = (ROOT / arguments.netlist).resolve()
     work = (ROOT / arguments.work).resolve()
+    source_root = (ROOT / arguments.source_root).resolve()
     try:
         if not netlist.is_file():
             raise CheckError(f"netlist not found: {netlist}")
-        runs = load_cases(ROOT / arguments.cases)
-        binary, build_seconds = build(netlist, work, arguments.jobs)
+        runs = load_cases(source_root / arguments.cases)
+        binary, build_seconds = build(netlist, work, arguments.jobs, source_root)
 
         failures = []
         summary = []

@@ -9,7 +9,6 @@ import time
 from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parent.parent
-TESTBENCH = REPOSITORY / "tb" / "xsim_tb.sv"
 
 # Flops and latches in the kit's models change Q in the same time step as
 # their clock. The clock tree in front of them is zero-delay too, so a flop a
@@ -85,6 +84,9 @@ def main():
     parser.add_argument("--work", default="build/xsim/run")
     parser.add_argument("--cycles", type=int, default=600, help="core_clk cycles from time 0")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each of compile and run")
+    parser.add_argument("--source-root", default=os.environ.get("SFE_SOURCE_ROOT", "."),
+                        help="folder that holds tb/, relative to the repository root (default: the repository "
+                             "root, or SFE_SOURCE_ROOT when set)")
     arguments = parser.parse_args()
 
     # INPUTS
@@ -98,7 +100,8 @@ def main():
         if not shutil.which(tool):
             fail(f"{tool} not on PATH")
     cell_dir, sram_dir = kit_paths()
-    for path in (cell_dir / "sg13g2_stdcell.v", cell_dir / "sg13g2_udp.v", TESTBENCH):
+    testbench = REPOSITORY / arguments.source_root / "tb" / "xsim_tb.sv"
+    for path in (cell_dir / "sg13g2_stdcell.v", cell_dir / "sg13g2_udp.v", testbench):
         if not path.is_file():
             fail(f"missing {path}")
 
@@ -109,14 +112,14 @@ def main():
         (work / stale).unlink(missing_ok=True)
     cell_models, cells = write_cell_models(cell_dir, work)
     macro_names, macro_files = memory_models(netlist_text, sram_dir)
-    print(f"xsim: netlist {netlist}, outputs of {cells} flop and latch models delayed by {Q_DELAY_NS} ns, "
-          f"macros {' '.join(macro_names)}")
+    print(f"xsim: netlist {netlist}, testbench {testbench}, outputs of {cells} flop and latch models delayed by "
+          f"{Q_DELAY_NS} ns, macros {' '.join(macro_names)}")
 
     # COMPILE
     # FUNCTIONAL selects the memories' behavioural branch, because the timed
     # branch takes its clock and inputs from timing-check outputs.
     image = work / "xsim.vvp"
-    compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "xsim_tb", "-o", str(image), str(TESTBENCH),
+    compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "xsim_tb", "-o", str(image), str(testbench),
                        str(netlist), str(cell_models), str(cell_dir / "sg13g2_udp.v")]
     compile_command += [str(path) for path in macro_files]
     status, seconds = run(compile_command, work / "compile.log", arguments.timeout)

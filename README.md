@@ -53,6 +53,15 @@ below.
 | 1.1 | 6d76259 (flow), c14e9ee (release run) | r12 | core clock tree per side of the Gram rows: no clock pin over 0.28 ns, every own check passes, 1,515 cells and 5.1 mW less than r11 |
 | 1.2 | 402e1d4 (flow), ea7066e (settings on, release run) | r14 | lean clock tree, derived hold and ECO setup margins: clock network 15.38 mW (21.81), fitting run 55.40 mW (62.22), 880 fewer delay cells |
 
+Release 1.3 is being prepared as an ECO on release 1.2's routed block and
+has not been built or signed off. It adds the fixed-point stop (PARAMS beat
+8 bit 8, specification, Stop rule) and reads IDCODE 0x25FE0001, where
+release 1.2 ignores that bit and reads 0x15FE0001. With the bit at 0 its
+results are those of release 1.2. Its RTL, model, testbench and case
+changes are eco/release_1_3.patch, which `make release13-sources` applies to
+a copy of the sources in build/release_1_3/src. rtl/, model/ and tb/ stay
+those of release 1.2, which `make final` builds.
+
 ### Release 1.2 against release 1.1
 
 Run r14 against run r12. Power is at the typical corner from zero-delay
@@ -166,6 +175,7 @@ needs a reason from a report, a review or a failing test.
 | tb/ | self-checking top-level testbench with its SRAM models, and the benches of the netlist scan, BIST and four-state checks |
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | generated test cases and the bad inputs of every own check |
+| eco/ | the release 1.3 source patch, its generator (eco/make_patch.sh) and the design.json relocation of its patched copy |
 | flow/ | Tcl flow library, stage scripts, ECO rounds, hand-off views and constraints by mode |
 | scripts/ | the project's own checks, and the size, unit position, port path and layer capacitance reports |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
@@ -194,6 +204,8 @@ holds every generated file.
 | `make build/regent_sfe/reports/8_final_clock.png` | the clock network picture, coloured by tree (also made by `make final`) |
 | `python3 scripts/integration_figures.py --build build/regent_sfe --signoff build/signoff/regent_sfe --out FILE` | every run figure that the integration notes quote, after `make signoff` |
 | `make ci-place`, `make ci-early`, `make check-floorplan` | the CI steps after the bench |
+| `make release13-sources` | the release 1.3 sources: a copy of rtl/, model/, tb/, tests/cases/ and design.json in build/release_1_3/src with eco/release_1_3.patch applied |
+| `make release13-model`, `make release13-signoff-rtl` | the patched model's checks, and sign-off's design, bench, coverage and mutants on the patched sources (signoff/regent_sfe_eco1.toml) |
 | `bash .ci/run` | all CI steps, as CI runs them |
 
 ## Closed
