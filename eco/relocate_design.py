@@ -15,6 +15,14 @@ def moved(path, prefix):
     return path
 
 
+def moved_define(value, prefix):
+    # A quoted path, such as the bench's case folder
+    text = str(value)
+    if len(text) > 1 and text[0] == text[-1] == '"':
+        return f'"{moved(text[1:-1], prefix)}"'
+    return value
+
+
 def main():
     parser = argparse.ArgumentParser(description="Point a copied design.json at its copied sources")
     parser.add_argument("design", help="design.json of the copy, rewritten in place")
@@ -30,6 +38,8 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [moved(name, prefix) for name in bench.get(key) or []]
+    if isinstance(bench.get("defines"), dict):
+        bench["defines"] = {name: moved_define(value, prefix) for name, value in bench["defines"].items()}
     if design.get("model"):
         design["model"] = moved(design["model"], prefix)
 

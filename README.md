@@ -60,7 +60,10 @@ release 1.2 ignores that bit and reads 0x15FE0001. With the bit at 0 its
 results are those of release 1.2. Its RTL, model, testbench and case
 changes are eco/release_1_3.patch, which `make release13-sources` applies to
 a copy of the sources in build/release_1_3/src. rtl/, model/ and tb/ stay
-those of release 1.2, which `make final` builds.
+those of release 1.2, which `make final` builds. The patched testbench has a
+ninth run, `+test=fixed_point`, on the cases fixed_point and
+fixed_point_pairs, and reads its cases from the copy, since
+eco/relocate_design.py points the bench's CASE_DIRECTORY define there.
 
 ### Release 1.2 against release 1.1
 
