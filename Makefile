@@ -274,3 +274,117 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# RELEASE 1.3
+# Release 1.3 is a functional ECO on release 1.2's routed block, and every
+# target of this section builds into its own folder. The targets above still
+# build release 1.2. The patched sources are resynthesized only as the
+# reference for equivalence; the layout comes from flow/eco_functional.tcl.
+ECO_BUILD ?= build/regent_sfe_eco1
+ECO_PATCH := eco/release_1_3.patch
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_LOGS := $(ECO_BUILD)/logs
+# The patched copy always starts from release 1.2's design file
+ECO_BASE_JSON := design.json
+ECO_BASE_RTL := $(shell tclsh flow/design.tcl $(ECO_BASE_JSON) files)
+ECO_VIEWS := $(ECO_BUILD)/views
+
+.PHONY: eco-source eco-synth eco-functional eco-repair eco-final eco-views eco-images release-1-3
+
+# The views and the resynthesis run this file again with BUILD set to the
+# ECO's folder, where the stage rules above serve and these would clash.
+ifneq ($(BUILD),$(ECO_BUILD))
+
+define eco_stamp
+@mkdir -p $(ECO_BUILD)/reports $(ECO_LOGS)
+@tclsh flow/stamp.tcl $@ "$(1)" $(filter-out FORCE,$^)
+endef
+
+define eco_run
+@echo "$(1): $(ECO_LOGS)/$(1).log"
+@start=$$SECONDS; $(2) > $(ECO_LOGS)/$(1).log 2>&1 \
+  || { tail -n 30 $(ECO_LOGS)/$(1).log; exit 1; }; \
+  echo "$(1): $$((SECONDS - start)) s" | tee $(ECO_LOGS)/$(1).time
+endef
+
+# 0 PATCHED SOURCES
+# A copy of the RTL with the patch applied, and a design file that names it
+$(ECO_BUILD)/0_source.stamp: $(ECO_PATCH) $(ECO_BASE_JSON) $(ECO_BASE_RTL) FORCE
+	$(call eco_stamp,)
+
+$(ECO_SOURCE)/design.json: $(ECO_BUILD)/0_source.stamp
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl $(ECO_SOURCE)/
+	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
+	sed 's#"rtl/#"$(ECO_SOURCE)/rtl/#' $(ECO_BASE_JSON) > $@.tmp
+	mv $@.tmp $@
+
+eco-source: $(ECO_SOURCE)/design.json
+
+# 1 RESYNTHESIS
+# The synthesis stage above, run on the patched copy
+eco-synth: $(ECO_SOURCE)/design.json
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SOURCE)/design.json $(ECO_BUILD)/1_synth.v
+
+# 2 FUNCTIONAL ECO
+# The new cells on release 1.2's final database, placed on free sites and
+# routed with only the nets that they change (flow/eco_functional.tcl)
+ECO_START ?= $(BUILD)/8_final.odb
+$(ECO_BUILD)/7_functional.stamp: $(ECO_START) $(SDC) $(SDC_PARTS) flow/eco_functional.tcl flow/open.tcl \
+  flow/design.tcl FORCE
+	$(call eco_stamp,common place cts route global_route eco floorplan scan synth)
+
+$(ECO_BUILD)/7_functional.odb: $(ECO_BUILD)/7_functional.stamp
+	$(call eco_run,7_functional,BUILD=$(ECO_BUILD) ECO_FUNCTIONAL_START=$(ECO_START) $(OPENROAD) flow/eco_functional.tcl)
+
+eco-functional: $(ECO_BUILD)/7_functional.odb
+
+# 3 REPAIR ROUNDS
+# Release 1.2's rounds on fresh extraction, its cells locked
+$(ECO_BUILD)/7_eco.stamp: $(ECO_BUILD)/7_functional.odb $(SDC) $(SDC_PARTS) flow/eco_functional_rounds.tcl \
+  flow/eco_functional_round.tcl flow/eco_round.tcl flow/open.tcl flow/design.tcl flow/extract.tcl \
+  flow/eco_extract.tcl flow/eco_clock.tcl flow/port_clock.tcl flow/far_loads.tcl flow/clock_slew.tcl FORCE
+	$(call eco_stamp,common place cts route eco)
+
+$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_eco.stamp
+	$(call eco_run,7_eco,BUILD=$(ECO_BUILD) $(OPENROAD) flow/eco_functional_rounds.tcl)
+
+eco-repair: $(ECO_BUILD)/7_eco.odb
+
+# 4 FINAL
+# Fill, netlist and parasitics by the final stage above, then the GDS
+$(ECO_BUILD)/8_final.stamp: $(ECO_BUILD)/7_eco.odb $(SDC) flow/final.tcl flow/open.tcl flow/design.tcl FORCE
+	$(call eco_stamp,common route eco final)
+
+$(ECO_BUILD)/8_final.odb: $(ECO_BUILD)/8_final.stamp
+	$(call eco_run,8_final,BUILD=$(ECO_BUILD) $(OPENROAD) flow/final.tcl)
+
+$(ECO_BUILD)/8_final.gds: $(ECO_BUILD)/8_final.odb flow/stream.py
+	$(call eco_run,8_stream,klayout -zz -rd in_def=$(ECO_BUILD)/8_final.def -rd out_gds=$(ECO_BUILD)/8_final.tmp.gds -rd top=$(TOP) \
+	  -rd map="$$(tclsh flow/setting.tcl 'final(layer_map)')" \
+	  -rd lefs="$$(tclsh flow/setting.tcl 'common(tech_lef)' 'common(cell_lef)' 'common(macro_lefs)')" \
+	  -rd cells="$$(tclsh flow/setting.tcl 'final(cell_gds)')" -r flow/stream.py)
+	mv $(ECO_BUILD)/8_final.tmp.gds $@
+
+eco-final: $(ECO_BUILD)/8_final.odb $(ECO_BUILD)/8_final.gds
+
+# 5 VIEWS
+# The hand-off views of the section above, on the ECO's final database
+eco-views: eco-final
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) VIEWS_DIR=$(ECO_VIEWS) \
+	  -o $(ECO_BUILD)/8_final.odb -o $(ECO_BUILD)/8_final.gds views
+
+release-1-3: eco-synth
+	$(MAKE) --no-print-directory eco-views eco-images
+
+# PICTURES
+# The functional ECO's cells and rerouted nets on the final layout, over the
+# block and for each group of cells (flow/eco_image.tcl)
+$(ECO_BUILD)/reports/8_final_eco.png: $(ECO_BUILD)/8_final.odb $(ECO_BUILD)/7_functional.odb flow/eco_image.tcl
+	BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_REPORT=$(ECO_BUILD)/reports/7_functional.txt \
+	  IMAGE_PNG=$@ IMAGE_WIDTH=1600 openroad -gui -no_init -exit flow/eco_image.tcl > $(ECO_LOGS)/8_final_eco_image.log 2>&1
+
+eco-images: $(ECO_BUILD)/reports/8_final_eco.png
+
+endif
