@@ -260,24 +260,35 @@ OWN_CHECKS := \
   "floorplan|$(MAKE) --no-print-directory check-floorplan" \
   "views_cases|$(MAKE) --no-print-directory check-views-cases"
 
-.PHONY: signoff own-checks
+# RELEASE_1_3 = 1 adds release 1.3 to make signoff: the ECO on the
+# release 1.2 database that the same run rebuilt, its views, its sign-off
+# configuration (signoff/regent_sfe_eco1.toml) and its own checks. It stays
+# off until one make signoff with it has passed.
+RELEASE_1_3 ?= 0
+
+.PHONY: signoff own-checks eco-signoff eco-own-checks
 signoff: final views
 	@mkdir -p $(LOGS)
 	signoff run signoff/regent_sfe.toml --record 2>&1 | tee $(LOGS)/signoff.log; \
 	  status=$${PIPESTATUS[0]}; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  if [ "$(RELEASE_1_3)" = 1 ]; then $(MAKE) --no-print-directory eco-signoff || status=1; fi; \
 	  exit $$status
 
+define run_checks
+@mkdir -p $(2)
+@rm -f $(2)/own_checks_failed.txt; for entry in $(1); do \
+  name=$${entry%%|*}; command=$${entry#*|}; log=$(2)/own_$$name.log; \
+  start=$$SECONDS; bash -c "$$command" > $$log 2>&1; status=$$?; \
+  [ $$status -eq 0 ] || echo $$name >> $(2)/own_checks_failed.txt; \
+  printf "%-16s %-4s %5d s  %s\n" $$name $$([ $$status -eq 0 ] && echo pass || echo FAIL) \
+    $$((SECONDS - start)) "$$(tail -n 1 $$log)"; \
+done | tee $(2)/own_checks.txt; \
+test ! -s $(2)/own_checks_failed.txt
+endef
+
 own-checks:
-	@mkdir -p $(LOGS)
-	@rm -f $(LOGS)/own_checks_failed.txt; for entry in $(OWN_CHECKS); do \
-	  name=$${entry%%|*}; command=$${entry#*|}; log=$(LOGS)/own_$$name.log; \
-	  start=$$SECONDS; bash -c "$$command" > $$log 2>&1; status=$$?; \
-	  [ $$status -eq 0 ] || echo $$name >> $(LOGS)/own_checks_failed.txt; \
-	  printf "%-16s %-4s %5d s  %s\n" $$name $$([ $$status -eq 0 ] && echo pass || echo FAIL) \
-	    $$((SECONDS - start)) "$$(tail -n 1 $$log)"; \
-	done | tee $(LOGS)/own_checks.txt; \
-	test ! -s $(LOGS)/own_checks_failed.txt
+	$(call run_checks,$(OWN_CHECKS),$(LOGS))
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -416,5 +427,40 @@ $(ECO_BUILD)/reports/8_final_eco.png: $(ECO_BUILD)/8_final.odb $(ECO_BUILD)/7_fu
 	  IMAGE_PNG=$@ IMAGE_WIDTH=1600 openroad -gui -no_init -exit flow/eco_image.tcl > $(ECO_LOGS)/8_final_eco_image.log 2>&1
 
 eco-images: $(ECO_BUILD)/reports/8_final_eco.png
+
+
+# SIGN-OFF OF RELEASE 1.3
+# The ECO'd block under signoff/regent_sfe_eco1.toml, then the own checks
+# that read a layout or a netlist, on the ECO's database and views, with the
+# patched copy's benches. The checks that judge only the scripts' bad cases
+# ran on release 1.2 above. The power goals are release 1.2's figures of the
+# whole fitting run (15.38 and 55.40 mW) within 0.5 mW.
+ECO_SIGNOFF_OUT := build/signoff/regent_sfe_eco1
+ECO_CHECKS_OUT := build/phys_checks_eco1
+ECO_POWER_GOALS := --goal clock_power_mw=15.88 --goal liberty_power_mw=55.90
+ECO_OWN_CHECKS := \
+  "chains|python3 scripts/check_chains.py --chains $(ECO_BUILD)/scan_chains.txt --netlist $(ECO_BUILD)/8_final.v" \
+  "tm2_spacing|$$PYTHON_EXE scripts/check_tm2_spacing.py --gds $(ECO_BUILD)/8_final.gds" \
+  "macro_power|python3 scripts/macro_power.py --run $(ECO_SIGNOFF_OUT) --phase bist" \
+  "ir_second|python3 scripts/check_ir_second.py --config signoff/regent_sfe_eco1.toml --compare $(ECO_SIGNOFF_OUT)/report.json --out $(ECO_CHECKS_OUT)/signoff_second --from-ns $(word 1,$(FITTING_WINDOW)) --to-ns $(word 2,$(FITTING_WINDOW))" \
+  "power_goals|python3 scripts/check_ir_second.py --config signoff/regent_sfe_eco1.toml --whole-run --out $(ECO_CHECKS_OUT)/signoff_whole $(ECO_POWER_GOALS)" \
+  "current_density|openroad -python -no_init -exit scripts/check_current_density.py --runs $(ECO_SIGNOFF_OUT),$(ECO_CHECKS_OUT)/signoff_second --odb $(ECO_BUILD)/8_final.odb" \
+  "clock_slew|python3 scripts/check_clock_slew.py --config signoff/regent_sfe_eco1.toml --odb $(ECO_BUILD)/8_final.odb --spef-prefix $(ECO_BUILD)/8_final_ --out $(ECO_CHECKS_OUT)/clock_slew" \
+  "scan_sim|python3 scripts/scan_sim.py --netlist $(ECO_VIEWS)/$(TOP).v --chains $(ECO_VIEWS)/$(TOP)_scan.txt --work build/scan_sim_eco1 --models build/scan_sim_eco1/models" \
+  "bist_sim|python3 scripts/bist_sim.py $(ECO_BUILD)/8_final.v --source-root $(ECO_SOURCE) --work build/bist_sim_eco1/run" \
+  "xsim|python3 scripts/xsim.py $(ECO_BUILD)/8_final.v --source-root $(ECO_SOURCE) --work build/xsim_eco1/run" \
+  "floorplan|BUILD=$(BUILD) FLOORPLAN_DB=$(ECO_BUILD)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl" \
+  "views|BUILD=$(ECO_BUILD) VIEWS_DIR=$(ECO_VIEWS) $(OPENROAD) scripts/check_views.tcl"
+
+eco-signoff: eco-synth
+	$(MAKE) --no-print-directory eco-views eco-images
+	@mkdir -p $(ECO_LOGS)
+	signoff run signoff/regent_sfe_eco1.toml --record 2>&1 | tee $(ECO_LOGS)/signoff.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  $(MAKE) --no-print-directory eco-own-checks || status=1; \
+	  exit $$status
+
+eco-own-checks:
+	$(call run_checks,$(ECO_OWN_CHECKS),$(ECO_LOGS))
 
 endif

@@ -49,7 +49,7 @@ if {abs($utilization - $target_utilization) > $utilization_tolerance} {
 }
 
 # PLACED DESIGN
-read_db $build/4_place.odb
+read_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build/4_place.odb"}]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
