@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work. The review worked concrete
 cases through it and kept only faults that could be shown with a failing
 case, and a second reading of the plan added DR-13 to DR-16. DR-17 reviews
-the floorplan change that followed the first routed run, and DR-18 and
-DR-19 the power windows of release 1.2's peak draw. Every finding
+the floorplan change that followed the first routed run, DR-18 and
+DR-19 the power windows of release 1.2's peak draw, and DR-20 to DR-25 the
+release 1.3 ECO. Every finding
 below has been fixed in the plan or in the specification. Each row names
 the testbench run or flow run that covers it, and its status stays open
 until that run has passed. A later change to the architecture is reviewed
@@ -262,6 +263,82 @@ in the same way and its findings are added here.
        tests/cases/phys; own checks ``ir_second`` and ``power_goals``
      - passed in run r15: the fitting window reads 64,839.1 to 241,932 ns
        in its report, the whole-run call reads the whole run
+   * - DR-20
+     - Release 1.3 reads IDCODE 0x25FE0001, but the top-level bench (its
+       tap and resets runs), tb/xsim_tb.sv and tb/bist_sim_tb.sv expect
+       0x15FE0001. The patched bench fails at its first IDCODE read, and the
+       four-state and BIST netlist checks fail on the ECO'd netlist.
+     - medium
+     - The expected IDCODE of all three benches is changed in
+       eco/release_1_3.patch. scripts/xsim.py and scripts/bist_sim.py take
+       the source root, so that release 1.3's checks compile the patched
+       benches and main's keep the repository's.
+     - sign-off's bench on the patched copy (signoff/regent_sfe_eco1.toml,
+       tap and resets runs); own checks ``xsim`` and ``bist_sim`` of make
+       eco-signoff on the ECO'd netlist
+     - passed on the RTL (bench 14 of 14 in CI); the netlist checks are
+       open until a make signoff with release 1.3 has run
+   * - DR-21
+     - The limit gate's 24 registers hang on three leaves of exactly eight,
+       and the fanout limit of 8 binds clock nets too, so the new register
+       cannot join a leaf of ``cap_q``.
+     - medium
+     - The new register gets its own sg13g2_buf_4 leaf from the gate's
+       driver, beside the register. The ECO counts the loads of every net
+       that it joins and stops above 8.
+     - sign-off's electrical and clocks groups and the own check
+       ``clock_slew`` on the ECO'd database
+     - passed in the trial on run r14's database (four leaves, the new
+       register 0.02 to 0.06 ns ahead of ``cap_q``, clock slew 0.216 ns)
+   * - DR-22
+     - Release 1.2's final database is filled, so an ECO on it finds no
+       free site, and taking fill out could read as removed cells in
+       ``[frozen]``.
+     - medium
+     - The ECO takes fill out only under the sites that it uses, and the
+       final stage fills again. ``[frozen]`` placement ignores fill, which
+       a copy of the final database with five fill cells removed showed, so
+       the ECO starts from the final database.
+     - sign-off's frozen and placement groups on the ECO'd database
+     - passed in the trial on run r14's database (frozen 5 of 5, no cell
+       moved or removed)
+   * - DR-23
+     - The routed netlist has no net for the threshold comparison alone:
+       synthesis folded the test-due condition into it, and the net that
+       feeds the stop and converged registers is active-low. A zero test
+       ORed into a net of the comparison leaves a fixed-point pixel running
+       to the cap (T = 0, enable 1, ``largest_q`` = 0).
+     - medium
+     - The ECO finds the net by function: the one net of the two registers'
+       cone that is low exactly when a test is due and the comparison holds,
+       and ANDs the new term into it. Every net that it joins is checked from
+       the Liberty functions of its cone before the edit.
+     - sign-off's equiv (against the resynthesized patched RTL) and rtl,
+       and gatesim of the patched bench's fixed_point run on the ECO'd
+       netlist
+     - equiv passed in the trial on run r14's database (7,058 of 7,058
+       registers); gatesim is open until a make signoff with release 1.3
+       has run
+   * - DR-24
+     - The test register map and the netlist checks note gave IDCODE
+       0x15FE0001 only, so a test program written from the map would reject
+       a release 1.3 block.
+     - medium
+     - Both documents give each release's IDCODE.
+     - reading of every document that gives the IDCODE
+     - fixed in the documents; no check compares the register map with the
+       RTL's constant
+   * - DR-25
+     - The own checks planned for the ECO'd block left out the chain check,
+       so a new register left off every chain with its scan inputs tied would
+       pass, and no check holds the registers off the chains to release 1.2's
+       25 TAP registers.
+     - low
+     - make eco-signoff runs ``chains`` on the rewritten chain file and the
+       ECO'd netlist.
+     - own check ``chains`` of make eco-signoff
+     - open: the count of registers off the chains is printed, not compared
+       with release 1.2's
    * - M-1
      - Mutant 7 of the mutants check in run r08 inverts bit 4 of
        ``read_addr_2_q`` in the spectrum March, so a failing spectrum macro
