@@ -146,3 +146,14 @@ Not checked
   every macro at its full datasheet power, and was not made on this
   database. The window measures 3.8 mW more on a database whose whole BIST
   run draws 4.25 mW less, so that estimate understated the peak.
+
+Release run
+-----------
+
+``signoff run signoff/regent_sfe.toml --release`` on this database, in a
+clone at commit 61222e5 (this record's commit, signoff/pending empty,
+runs/signoff.csv at this run's figures), ended with::
+
+   SIGNOFF PASS regent_sfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+That is release 1.2.1.

@@ -18,7 +18,11 @@ bus_clk, 0.084 ns on core_clk and 0.227 ns on tck, nothing is over an
 electrical limit, no clock network pin is over the SDC's 0.28 ns (worst
 0.216 ns at slow), and DRC and LVS are clean. In the fitting run the
 clock network draws 15.38 mW and the block 55.40 mW with the macros at
-their Liberty figure. That is release 1.2, which main builds.
+their Liberty figure. That is release 1.2, which main builds. Run r15
+signs the same database off at its peak draw, all 14 macros in March C-
+with the event bus at full traffic: 108.13 mW, a static drop of 0.513% on
+VDD and 0.525% on VSS, and 24.0% of the current density limit
+(runs/r15_power_windows.rst). That is release 1.2.1.
 
 ## Releases
 
@@ -30,6 +34,16 @@ margin derived from the setup goal. The release run, `signoff run
 signoff/regent_sfe.toml --release` on that database at commit
 ea7066e (signoff/pending empty, runs/signoff.csv at r14's figures),
 ended with:
+
+    SIGNOFF PASS regent_sfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Release 1.2.1 is the same database, signed off with each power workload
+in the window of its highest sustained draw (specification, Power): the
+all-macro BIST window is sign-off's power workload, the fitting window
+is judged by the own check `ir_second`, the current density check reads
+both, and release 1.2's power goals are judged on the whole fitting run.
+The release run, `signoff run signoff/regent_sfe.toml --release` on
+run r15's database (r14's) at commit 61222e5, ended with:
 
     SIGNOFF PASS regent_sfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
@@ -52,22 +66,36 @@ below.
 | 1.0 | 3f519ec | r11 | first release: the block at 120 MHz with scan, TAP and memory BIST, signed off by the sign-off command with one own check open |
 | 1.1 | 6d76259 (flow), c14e9ee (release run) | r12 | core clock tree per side of the Gram rows: no clock pin over 0.28 ns, every own check passes, 1,515 cells and 5.1 mW less than r11 |
 | 1.2 | 402e1d4 (flow), ea7066e (settings on, release run) | r14 | lean clock tree, derived hold and ECO setup margins: clock network 15.38 mW (21.81), fitting run 55.40 mW (62.22), 880 fewer delay cells |
+| 1.2.1 | 9e60628 (power windows), 61222e5 (release run) | r15 (r14's database) | power signed off at the peak, the all-macro BIST window: 108.13 mW, drop 0.525%, current density 24.0% |
 
-Release 1.3 is being prepared as an ECO on release 1.2's routed block and
-has not been built or signed off. It adds the fixed-point stop (PARAMS beat
-8 bit 8, specification, Stop rule) and reads IDCODE 0x25FE0001, where
-release 1.2 ignores that bit and reads 0x15FE0001. With the bit at 0 its
-results are those of release 1.2. Its RTL, model, testbench and case
-changes are eco/release_1_3.patch, which `make release13-sources` applies to
-a copy of the sources in build/release_1_3/src. rtl/, model/ and tb/ stay
-those of release 1.2, which `make final` builds. The patched testbench has a
-ninth run, `+test=fixed_point`, on the cases fixed_point and
-fixed_point_pairs, and reads its cases from the copy, since
-eco/relocate_design.py points the bench's CASE_DIRECTORY define there.
+Release 1.3 is an ECO on release 1.2's routed block and is not yet
+signed off. It adds the fixed-point stop (PARAMS beat 8 bit 8,
+specification, Stop rule) and reads IDCODE 0x25FE0001, where release 1.2
+ignores that bit and reads 0x15FE0001. With the bit at 0 its results are
+those of release 1.2. Its RTL, model, testbench and case changes are
+eco/release_1_3.patch, which `make release13-sources` applies to a copy of
+the sources in build/release_1_3/src. rtl/, model/ and tb/ stay those of
+release 1.2, which `make final` builds. The patched testbench has a ninth
+run, `+test=fixed_point`, on the cases fixed_point and fixed_point_pairs,
+and reads its cases from the copy, since eco/relocate_design.py points the
+bench's CASE_DIRECTORY define there. flow/eco_functional.tcl adds the
+change to release 1.2's final database (doc/eco_release_1_3.rst), and
+`make eco-signoff` builds the ECO'd block into build/regent_sfe_eco1 and
+signs it off with signoff/regent_sfe_eco1.toml and the own checks on its
+database. `make signoff RELEASE_1_3=1` adds that to release 1.2's sign-off;
+the setting stays off until such a run from a clean checkout has passed.
+
+| Behaviour | Release 1.2 and 1.2.1 | Release 1.3 |
+|---|---|---|
+| PARAMS beat 8 bit 8 | ignored | fixed-point stop enable, 0 after a core reset |
+| IDCODE | 0x15FE0001 | 0x25FE0001 |
+| Built by | `make final`, `make views` | `make eco-final`, `make eco-views` (on release 1.2's database) |
+| Signed off by | `make signoff` (signoff/regent_sfe.toml) | `make eco-signoff` (signoff/regent_sfe_eco1.toml) |
 
 ### Release 1.2 against release 1.1
 
-Run r14 against run r12. Power is at the typical corner from zero-delay
+Run r14 against run r12, with the power of release 1.2's database in its
+windows from run r15. Power is at the typical corner from zero-delay
 activity, with each macro's datasheet power unless the row says Liberty,
 and is an estimate.
 
@@ -76,8 +104,10 @@ and is an estimate.
 | Clock network power, fitting run | 16.0 mW | 21.81 mW | 15.38 mW |
 | Power, fitting run, macros at Liberty power | 56.0 mW | 62.22 mW | 55.40 mW |
 | Power, fitting run, macros at datasheet power | none | 72.83 mW | 66.01 mW |
-| Peak draw (BIST run), static drop VDD / VSS | 1.6% | 73.87 mW, 0.326% / 0.365% | 69.62 mW, 0.309% / 0.351% |
-| Supply current density at the peak | 70% of the LEF limit | 20.7% | 16.2% |
+| Power, fitting window, macros at datasheet power | none | not run | 67.59 mW (r15) |
+| BIST run averaged over the whole test, static drop VDD / VSS | none | 73.87 mW, 0.326% / 0.365% | 69.62 mW, 0.309% / 0.351% |
+| Peak draw (all-macro BIST window), static drop VDD / VSS | 1.6% | about 104.3 mW, 0.451% / 0.477% (an estimate from the whole run, DR-11) | 108.13 mW, 0.513% / 0.525% (r15) |
+| Supply current density at the peak | 70% of the LEF limit | about 21.5% (the same estimate) | 24.0% in the BIST window, 15.0% in the fitting window (r15) |
 | Setup, every mode | +0.15 ns | +0.252 ns | +0.221 ns |
 | Hold, every mode and corner | >= 0 | +0.066 ns | +0.047 ns |
 | Port skew bus_clk / core_clk / tck, worst mode | 0.25 / 0.25 / 1.2 ns | 0.136 / 0.139 / 0.518 ns | 0.135 / 0.084 / 0.227 ns |
@@ -95,10 +125,12 @@ analysed in r13's record and not made.
 ## Targets and results
 
 Figures are from run r14's `make signoff` (sign-off groups and own
-checks on its routed database). Sign-off's power workload is the BIST run,
+checks on its routed database), and the power figures from run r15's on
+the same database. Sign-off's power workload is the all-macro BIST window,
 the peak, with each macro at its datasheet power in place of its Liberty
-figure (specification, Power); the fitting run is judged by the own check
-`ir_second`. Power figures are estimates.
+figure (specification, Power); the fitting window is judged by the own
+check `ir_second`, and release 1.2's power goals by `power_goals` on the
+whole fitting run. Power figures are estimates.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -113,11 +145,12 @@ figure (specification, Power); the fitting run is judged by the own check
 | DRC deck | clean | clean, 862 rules | r14 sign-off |
 | LVS, antenna, routing, grid | clean | clean | r14 sign-off |
 | RTL check | pass | pass, 7 of 7 items | r14 sign-off |
-| Clock network power, fitting run | 16.0 mW (release 1.2) | 15.38 mW (r12: 21.81 mW) | r14 own check ir_second |
-| Power, fitting run | 56.0 mW with the macros at Liberty power (release 1.2) | 55.40 mW; 66.01 mW with their datasheet power (r12: 62.22 and 72.83 mW) | r14 own check ir_second |
-| Peak draw (BIST run, datasheet macro power) | none | 69.62 mW (r12: 73.87 mW) | r14 sign-off |
-| Static IR drop per rail at the peak | 1.6% | 0.351% VSS, 0.309% VDD (fitting run 0.307%) | r14 sign-off, ir_second |
-| Supply current density at the peak | 70% of the LEF limit | 16.2% (VSS Metal1; r12: 20.7%) | r14 own check |
+| Clock network power, whole fitting run | 16.0 mW (release 1.2) | 15.38 mW (r12: 21.81 mW) | r15 own check power_goals |
+| Power, whole fitting run | 56.0 mW with the macros at Liberty power (release 1.2) | 55.40 mW; 66.01 mW with their datasheet power (r12: 62.22 and 72.83 mW) | r15 own check power_goals |
+| Peak draw (all-macro BIST window, 4,484 cycles, datasheet macro power) | none | 108.13 mW (whole BIST run in r14: 69.62 mW) | r15 sign-off |
+| Fitting window (four pixels at the 96-iteration cap) | none | 67.59 mW | r15 own check ir_second |
+| Static IR drop per rail at the peak | 1.6% | 0.525% VSS, 0.513% VDD (fitting window 0.316%, 0.315%) | r15 sign-off, ir_second |
+| Supply current density, both windows | 70% of the LEF limit | 24.0% in the BIST window, 15.0% in the fitting window (VSS Metal1) | r15 own check |
 | TopMetal2 spacing (TM2.bR) | 5 um | 8.000 um | r14 own check |
 | Starting utilization | 52% | 52.12% | r14 own check |
 | Scan chain lengths | within one | 879, 8 chains | r14 own check |
@@ -205,9 +238,11 @@ holds every generated file.
 | `make signoff` | the flow and views, the full sign-off run recorded in runs/signoff.csv, then every own check and its bad cases |
 | `make build/regent_sfe/reports/4_place_units.png` | the placement picture coloured by unit |
 | `make build/regent_sfe/reports/8_final_clock.png` | the clock network picture, coloured by tree (also made by `make final`) |
+| `python3 scripts/power_windows.py --fitting 64839.073 241931.989` | derives both power windows from the testbench's schedule and compares them with the configured ones |
 | `python3 scripts/integration_figures.py --build build/regent_sfe --signoff build/signoff/regent_sfe --out FILE` | every run figure that the integration notes quote, after `make signoff` |
 | `make ci-place`, `make ci-early`, `make check-floorplan` | the CI steps after the bench |
 | `make release13-sources` | the release 1.3 sources: a copy of rtl/, model/, tb/, tests/cases/ and design.json in build/release_1_3/src with eco/release_1_3.patch applied |
+| `make eco-final`, `make eco-views`, `make eco-signoff` | release 1.3: the functional ECO on release 1.2's final database, its views, and its sign-off with its own checks |
 | `make release13-model`, `make release13-signoff-rtl` | the patched model's checks, and sign-off's design, bench, coverage and mutants on the patched sources (signoff/regent_sfe_eco1.toml) |
 | `bash .ci/run` | all CI steps, as CI runs them |
 
@@ -247,12 +282,19 @@ holds every generated file.
   clock network from 21.81 to 15.38 mW and the block from 62.22 to
   55.40 mW (Liberty macro power), with 880 fewer hold delay cells; tck
   port skew fell from 0.518 to 0.227 ns.
+- Peak draw (release 1.2.1, run r15): each power workload is judged in
+  the window of its highest sustained draw, derived from the testbench's
+  schedule by scripts/power_windows.py and guarded by the macro accesses
+  of its phase; the all-macro BIST window is sign-off's workload, the
+  current density check reads both windows, and the second run no longer
+  inherits sign-off's window (DR-18, DR-19).
 - Release 1.0 from run r11, release 1.1 from run r12, release 1.2 from
-  run r14.
+  run r14, release 1.2.1 from run r15.
 
 ## Open
 
-See runs/r14_release_1_2.rst and runs/r13_lean_clock_tree.rst.
+See runs/r15_power_windows.rst, runs/r14_release_1_2.rst and
+runs/r13_lean_clock_tree.rst.
 signoff/pending is empty. These are weaknesses that no sign-off group or
 own check fails on:
 
@@ -267,8 +309,10 @@ own check fails on:
 - The global route stage goes on with setup misses and electrical
   violations that its repair left, for the ECO to repair (r14: -0.613 ns
   behind one overloaded register output).
-- The current density check judges the power run that draws more, not
-  both runs.
+- Sign-off's macro adder is per macro type, so in the fitting window,
+  where only Gram set B is read, the drop and current maps spread set B's
+  power over all four Gram macros (about 1.2 mW a macro; specification,
+  Power).
 - flow/clock_gated.tcl does not mark the net between a gate and its
   driver as a clock net, and bounds its leaf groups by count, not by
   diameter (r13: 48 far-register buffers under gate leaves).
