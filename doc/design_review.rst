@@ -276,8 +276,9 @@ in the same way and its findings are added here.
      - sign-off's bench on the patched copy (signoff/regent_sfe_eco1.toml,
        tap and resets runs); own checks ``xsim`` and ``bist_sim`` of make
        eco-signoff on the ECO'd netlist
-     - passed on the RTL (bench 14 of 14 in CI); the netlist checks are
-       open until a make signoff with release 1.3 has run
+     - passed on the RTL (bench 14 of 14 in CI), and in trial run r16 on
+       the ECO'd netlist (xsim reads 0x25FE0001, bist_sim 17 runs); open
+       until a make signoff with release 1.3 from a clean checkout
    * - DR-21
      - The limit gate's 24 registers hang on three leaves of exactly eight,
        and the fanout limit of 8 binds clock nets too, so the new register
@@ -288,8 +289,8 @@ in the same way and its findings are added here.
        that it joins and stops above 8.
      - sign-off's electrical and clocks groups and the own check
        ``clock_slew`` on the ECO'd database
-     - passed in the trial on run r14's database (four leaves, the new
-       register 0.02 to 0.06 ns ahead of ``cap_q``, clock slew 0.216 ns)
+     - passed in trial run r16 (four leaves, the new register 0.02 to
+       0.06 ns ahead of ``cap_q``, electrical 37 of 37, clock slew 0.216 ns)
    * - DR-22
      - Release 1.2's final database is filled, so an ECO on it finds no
        free site, and taking fill out could read as removed cells in
@@ -300,8 +301,8 @@ in the same way and its findings are added here.
        a copy of the final database with five fill cells removed showed, so
        the ECO starts from the final database.
      - sign-off's frozen and placement groups on the ECO'd database
-     - passed in the trial on run r14's database (frozen 5 of 5, no cell
-       moved or removed)
+     - passed in trial run r16 (frozen 5 of 5, no cell moved or removed,
+       placement 3 of 3)
    * - DR-23
      - The routed netlist has no net for the threshold comparison alone:
        synthesis folded the test-due condition into it, and the net that
@@ -316,9 +317,9 @@ in the same way and its findings are added here.
      - sign-off's equiv (against the resynthesized patched RTL) and rtl,
        and gatesim of the patched bench's fixed_point run on the ECO'd
        netlist
-     - equiv passed in the trial on run r14's database (7,058 of 7,058
-       registers); gatesim is open until a make signoff with release 1.3
-       has run
+     - passed in trial run r16: equiv 6 of 6 (7,058 registers), gatesim
+       18 of 18 with the fixed_point run on the ECO'd netlist, rtl 7 of 7
+       on its rerun
    * - DR-24
      - The test register map and the netlist checks note gave IDCODE
        0x15FE0001 only, so a test program written from the map would reject
@@ -337,8 +338,8 @@ in the same way and its findings are added here.
      - make eco-signoff runs ``chains`` on the rewritten chain file and the
        ECO'd netlist.
      - own check ``chains`` of make eco-signoff
-     - open: the count of registers off the chains is printed, not compared
-       with release 1.2's
+     - chains passed in trial run r16 (879 to 880); open: the count of
+       registers off the chains is printed, not compared with release 1.2's
    * - M-1
      - Mutant 7 of the mutants check in run r08 inverts bit 4 of
        ``read_addr_2_q`` in the spectrum March, so a failing spectrum macro

@@ -18,3 +18,4 @@ r12_release,2026-12-26,a0ba48b+flow 6d76259,8_final,0.252,0.000,0.066,0,0,272546
 r13_candidate,2026-12-26,a0ba48b+flow 0f517c5 with CTS_LEAN=1 CTS_SHIFT_HOLD_MARGIN=0.05 CTS_SHIFT_PORT_HOLD_MARGIN=0.21,8_final,0.087,0.000,0.047,0,0,2725465,54138,make signoff from a clean checkout at 11 threads: lean clock tree (buf_4 leaves; gated nets split behind a driver beside each gate) and derived hold margins; BIST run is sign-off power workload at datasheet macro power (69.61 mW; fitting 66.01 mW; clock 15.39 mW and 55.40 mW at Liberty macro power in the fitting run); SIGNOFF PASS; setup goal of +0.15 ns missed at res_tready; no release
 r14_release,2026-12-26,a0ba48b+flow 402e1d4 with CTS_LEAN=1 CTS_SHIFT_HOLD_MARGIN=0.05 CTS_SHIFT_PORT_HOLD_MARGIN=0.21 ECO_SETUP_MARGIN=0.2,8_final,0.221,0.000,0.047,0,0,2725465,54153,make signoff from a clean checkout at 11 threads: r13 with the ECO setup margin of 0.20 ns derived from the setup goal; SIGNOFF PASS and every own check; fitting run clock 15.38 mW and 55.40 mW at Liberty macro power; peak (BIST) 69.62 mW; release 1.2
 r15_release_1_2_1,2026-12-27,a0ba48b+flow 402e1d4 (r14 database) at 9e60628,8_final,0.221,0.000,0.047,0,0,2725465,54153,make signoff THREADS=6 in a fresh clone with r14's stage databases (stamps equal): each power workload in the window of its highest sustained draw; all-macro BIST window 108.13 mW (drop 0.513%/0.525%; current density 24.0%) is sign-off's workload; fitting window 67.59 mW (15.0%); whole fitting run clock 15.38 mW and 55.40 mW at Liberty macro power; SIGNOFF PASS and all 16 own checks; release 1.2.1
+r16_release_1_3_trial,2026-12-27,495b216 on r14's database,eco final,0.221,0.000,0.047,0,0,2725465,54166,make eco-signoff THREADS=6 in a fresh clone with r14's stage databases: functional ECO of release 1.3 (13 cells added; 0 moved or resized; 50 nets rerouted); repair rounds settled in round 1; sign-off of signoff/regent_sfe_eco1.toml 28 passed and rtl killed for memory (passed 7 of 7 when run again alone); goals 12 of 12; all 13 own checks passed; no release

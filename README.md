@@ -84,6 +84,11 @@ change to release 1.2's final database (doc/eco_release_1_3.rst), and
 signs it off with signoff/regent_sfe_eco1.toml and the own checks on its
 database. `make signoff RELEASE_1_3=1` adds that to release 1.2's sign-off;
 the setting stays off until such a run from a clean checkout has passed.
+Trial run r16 (runs/r16_release_1_3_trial.rst), `make eco-signoff` on
+r14's database, added 13 cells, moved and resized none, and held every
+figure of release 1.2.1; every sign-off group and all 13 own checks passed
+on the ECO'd block, the rtl check only on a rerun after the first was
+killed for memory.
 
 | Behaviour | Release 1.2 and 1.2.1 | Release 1.3 |
 |---|---|---|
@@ -292,6 +297,15 @@ holds every generated file.
   run r14, release 1.2.1 from run r15.
 
 ## Open
+
+- Release 1.3 is not signed off: `make signoff RELEASE_1_3=1` from a clean
+  checkout with an empty build folder has not run, and the trial's sign-off
+  of the ECO'd block passed the rtl check only on a rerun
+  (runs/r16_release_1_3_trial.rst). flow/eco_functional_round.tcl works
+  round a fault of flow/eco_round.tcl (its RSZ-0074 message fails on the
+  setup repair's command), which stays in release 1.2's script. The
+  registers off the scan chains are counted, not compared with release
+  1.2's (DR-25).
 
 See runs/r15_power_windows.rst, runs/r14_release_1_2.rst and
 runs/r13_lean_clock_tree.rst.
