@@ -439,7 +439,7 @@ ECO_SIGNOFF_OUT := build/signoff/regent_sfe_eco1
 ECO_CHECKS_OUT := build/phys_checks_eco1
 ECO_POWER_GOALS := --goal clock_power_mw=15.88 --goal liberty_power_mw=55.90
 ECO_OWN_CHECKS := \
-  "chains|python3 scripts/check_chains.py --chains $(ECO_BUILD)/scan_chains.txt --netlist $(ECO_BUILD)/8_final.v" \
+  "chains|python3 scripts/check_chains.py --chains $(ECO_BUILD)/scan_chains.txt --netlist $(ECO_BUILD)/8_final.v --reference $(BUILD)/8_final.v" \
   "tm2_spacing|$$PYTHON_EXE scripts/check_tm2_spacing.py --gds $(ECO_BUILD)/8_final.gds" \
   "macro_power|python3 scripts/macro_power.py --run $(ECO_SIGNOFF_OUT) --phase bist" \
   "ir_second|python3 scripts/check_ir_second.py --config signoff/regent_sfe_eco1.toml --compare $(ECO_SIGNOFF_OUT)/report.json --out $(ECO_CHECKS_OUT)/signoff_second --from-ns $(word 1,$(FITTING_WINDOW)) --to-ns $(word 2,$(FITTING_WINDOW))" \

@@ -336,10 +336,14 @@ in the same way and its findings are added here.
        25 TAP registers.
      - low
      - make eco-signoff runs ``chains`` on the rewritten chain file and the
-       ECO'd netlist.
-     - own check ``chains`` of make eco-signoff
-     - chains passed in trial run r16 (879 to 880); open: the count of
-       registers off the chains is printed, not compared with release 1.2's
+       ECO'd netlist, with release 1.2's netlist as the reference whose
+       registers off the chains must be the same (``--reference``).
+     - own check ``chains`` of make eco-signoff; bad case
+       ``chains_reference`` of tests/cases/phys
+     - chains passed in trial run r16 (879 to 880); the reference
+       comparison was run by hand on r16's netlists (25 and 25 registers
+       off the chains, the same names) and its bad case rejected, but not
+       yet in a make run
    * - M-1
      - Mutant 7 of the mutants check in run r08 inverts bit 4 of
        ``read_addr_2_q`` in the spectrum March, so a failing spectrum macro

@@ -144,6 +144,8 @@ Not done
   when a step stops on RSZ-0074, its message takes ``lindex`` of a command
   that holds ``{*}``, which fails in the setup repair. The fault stays in
   release 1.2's script, whose stamp would otherwise change.
-- The registers off the scan chains (release 1.2's 25 TAP registers) are
+- The registers off the scan chains (release 1.2's 25 TAP registers) were
   counted by the chain check but not compared with release 1.2's (DR-25).
+  The check's ``--reference`` option, added after this run, compares them:
+  run by hand on r16's netlists it found the same 25 names.
 

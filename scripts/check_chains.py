@@ -217,10 +217,24 @@ def enable_source(net, root, drivers, instances, ports):
     return "a buffer tree deeper than 64", inversions
 
 
+# REGISTERS OFF THE CHAINS
+# Traced from the ports alone, for a netlist whose chains another run of
+# this check has judged
+def off_chain_names(netlist):
+    instances, aliases, _ = read_netlist(netlist)
+    root, loads, drivers, port_loads = index_nets(instances, aliases)
+    on_chains = set()
+    for chain in range(CHAINS):
+        cells, _, _ = trace(chain, instances, root, loads, drivers, port_loads)
+        on_chains.update(cells)
+    return {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell) and name not in on_chains}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chains", default="build/regent_sfe/scan_chains.txt")
     parser.add_argument("--netlist", default="build/regent_sfe/8_final.v")
+    parser.add_argument("--reference", help="a netlist whose registers off the chains these must equal")
     args = parser.parse_args()
 
     try:
@@ -272,12 +286,14 @@ def main():
 
     # SCAN ENABLE
     flops_off = 0
+    off_names = set()
     enable_faults = 0
     for name, (cell, pins) in instances.items():
         if not SCAN_FLOP.match(cell):
             continue
         if name not in on_chains:
             flops_off += 1
+            off_names.add(name)
             driver = drivers.get(root(pins.get("SCD", "")))
             if driver is None or not TIE.match(instances[driver[0]][0]):
                 faults.append(f"{name} is on no chain and its SCD is not tied")
@@ -288,6 +304,16 @@ def main():
             if enable_faults <= 5:
                 faults.append(f"{name}: SCE comes from {source} with {inversions} inversions")
     print(f"scan flops on no chain (scan input tied): {flops_off}")
+    if args.reference:
+        try:
+            reference = off_chain_names(args.reference)
+        except (OSError, ValueError) as error:
+            finish("FAIL", f"reference netlist {args.reference}: {error}")
+        print(f"scan flops on no chain in {args.reference}: {len(reference)}")
+        for name in sorted(off_names - reference)[:5]:
+            faults.append(f"{name} is on no chain, but on one in the reference")
+        for name in sorted(reference - off_names)[:5]:
+            faults.append(f"{name} is on no chain in the reference, but on one here or gone")
 
     # LENGTHS
     for label, lengths in (("file", listed_lengths), ("netlist", traced_lengths)):

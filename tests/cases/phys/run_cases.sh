@@ -49,6 +49,11 @@ expect_fail utilization_wide_core 'utilization [0-9.]+% at the start' env UTILIZ
 derive python3 tests/cases/phys/chains_cases.py --chains $BUILD/scan_chains.txt --netlist $BUILD/8_final.v --out $CASES
 expect_fail chains_moved 'chains .* faults' python3 scripts/check_chains.py --chains $CASES/chains_moved.txt --netlist $BUILD/8_final.v
 expect_fail chains_bypassed 'chains .* faults' python3 scripts/check_chains.py --chains $BUILD/scan_chains.txt --netlist $CASES/chains_bypassed.v
+# A reference netlist whose register off the chains has another name
+sed 's/\\test_mode\$_DFFE_PN0P_ /\\test_mode_renamed$_DFFE_PN0P_ /' $BUILD/8_final.v > $CASES/chains_reference.v
+grep -q 'test_mode_renamed' $CASES/chains_reference.v || { echo "FAIL phys_cases cannot derive the chain reference case"; exit 1; }
+expect_fail chains_reference 'chains .* faults' python3 scripts/check_chains.py --chains $BUILD/scan_chains.txt \
+  --netlist $BUILD/8_final.v --reference $CASES/chains_reference.v
 
 # CURRENT DENSITY
 derive python3 tests/cases/phys/current_cases.py --ir $SIGNOFF_RUN/ir --out $CASES/current_tm2_x15 \

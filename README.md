@@ -304,8 +304,8 @@ holds every generated file.
   (runs/r16_release_1_3_trial.rst). flow/eco_functional_round.tcl works
   round a fault of flow/eco_round.tcl (its RSZ-0074 message fails on the
   setup repair's command), which stays in release 1.2's script. The
-  registers off the scan chains are counted, not compared with release
-  1.2's (DR-25).
+  chain check's comparison with release 1.2's registers off the chains
+  (DR-25) was added after r16 and has run only by hand.
 
 See runs/r15_power_windows.rst, runs/r14_release_1_2.rst and
 runs/r13_lean_clock_tree.rst.
