@@ -342,8 +342,8 @@ in the same way and its findings are added here.
        ``chains_reference`` of tests/cases/phys
      - chains passed in trial run r16 (879 to 880); the reference
        comparison was run by hand on r16's netlists (25 and 25 registers
-       off the chains, the same names) and its bad case rejected, but not
-       yet in a make run
+       off the chains, the same names), and tests/cases/phys rejected its
+       bad case on release 1.2's build; make eco-signoff has not yet run it
    * - M-1
      - Mutant 7 of the mutants check in run r08 inverts bit 4 of
        ``read_addr_2_q`` in the spectrum March, so a failing spectrum macro
