@@ -264,15 +264,33 @@ OWN_CHECKS := \
 # release 1.2 database that the same run rebuilt, its views, its sign-off
 # configuration (signoff/regent_sfe_eco1.toml) and its own checks. It stays
 # off until one make signoff with it has passed.
+# With it, the two releases' work runs side by side in two steps, so that
+# the two sign-off runs never overlap (each one's rtl check takes about
+# 20 GB): the ECO's layout and views beside release 1.2's sign-off run, then
+# release 1.2's own checks beside the ECO's sign-off run and own checks.
+# The side job's output goes to its log and is printed when it ends.
 RELEASE_1_3 ?= 0
 
 .PHONY: signoff own-checks eco-signoff eco-own-checks
 signoff: final views
 	@mkdir -p $(LOGS)
+	@if [ "$(RELEASE_1_3)" = 1 ]; then \
+	  echo "release 1.3 layout beside the sign-off run: $(LOGS)/release_1_3_layout.log"; \
+	  $(MAKE) --no-print-directory release-1-3 > $(LOGS)/release_1_3_layout.log 2>&1 & side=$$!; \
+	fi; \
 	signoff run signoff/regent_sfe.toml --record 2>&1 | tee $(LOGS)/signoff.log; \
 	  status=$${PIPESTATUS[0]}; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  if [ "$(RELEASE_1_3)" = 1 ]; then $(MAKE) --no-print-directory eco-signoff || status=1; fi; \
+	  if [ "$(RELEASE_1_3)" = 1 ]; then \
+	    wait $$side || { status=1; echo "release 1.3 layout failed"; }; \
+	    tail -n 20 $(LOGS)/release_1_3_layout.log; \
+	    echo "release 1.2 own checks beside the release 1.3 sign-off: $(LOGS)/own_checks_run.log"; \
+	    $(MAKE) --no-print-directory own-checks > $(LOGS)/own_checks_run.log 2>&1 & side=$$!; \
+	    $(MAKE) --no-print-directory eco-signoff || status=1; \
+	    wait $$side || status=1; \
+	    cat $(LOGS)/own_checks_run.log; \
+	  else \
+	    $(MAKE) --no-print-directory own-checks || status=1; \
+	  fi; \
 	  exit $$status
 
 define run_checks
