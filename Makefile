@@ -264,45 +264,35 @@ OWN_CHECKS := \
 # release 1.2 database that the same run rebuilt, its views, its sign-off
 # configuration (signoff/regent_sfe_eco1.toml) and its own checks. It stays
 # off until one make signoff with it has passed.
-# With it (make signoff-releases), release 1.2's sign-off run and then its
-# own checks run beside release 1.3's layout and views, and release 1.3's
-# sign-off run and then its own checks start once its layout is built and
-# release 1.2's rtl check has ended, so that the two rtl checks (about 20 GB
-# each) never overlap. Each side job writes its own log, printed at the end.
+# With it, the two releases' work runs side by side in two steps, so that
+# the two sign-off runs never overlap (each one's rtl check takes about
+# 20 GB, which the sign-off process holds until its run ends; run r19):
+# the ECO's layout and views beside release 1.2's sign-off run, then
+# release 1.2's own checks beside the ECO's sign-off run and own checks.
+# The side job's output goes to its log and is printed when it ends.
 RELEASE_1_3 ?= 0
 
-.PHONY: signoff signoff-releases own-checks eco-signoff eco-own-checks
+.PHONY: signoff own-checks eco-signoff eco-own-checks
 signoff: final views
 	@mkdir -p $(LOGS)
 	@if [ "$(RELEASE_1_3)" = 1 ]; then \
-	  exec $(MAKE) --no-print-directory signoff-releases; \
+	  echo "release 1.3 layout beside the sign-off run: $(LOGS)/release_1_3_layout.log"; \
+	  $(MAKE) --no-print-directory release-1-3 > $(LOGS)/release_1_3_layout.log 2>&1 & side=$$!; \
 	fi; \
 	signoff run signoff/regent_sfe.toml --record 2>&1 | tee $(LOGS)/signoff.log; \
 	  status=$${PIPESTATUS[0]}; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  if [ "$(RELEASE_1_3)" = 1 ]; then \
+	    wait $$side || { status=1; echo "release 1.3 layout failed"; }; \
+	    tail -n 20 $(LOGS)/release_1_3_layout.log; \
+	    echo "release 1.2 own checks beside the release 1.3 sign-off: $(LOGS)/own_checks_run.log"; \
+	    $(MAKE) --no-print-directory own-checks > $(LOGS)/own_checks_run.log 2>&1 & side=$$!; \
+	    $(MAKE) --no-print-directory eco-signoff || status=1; \
+	    wait $$side || status=1; \
+	    cat $(LOGS)/own_checks_run.log; \
+	  else \
+	    $(MAKE) --no-print-directory own-checks || status=1; \
+	  fi; \
 	  exit $$status
-
-# The group line that ends release 1.2's rtl check in its sign-off log
-RTL_ENDED := ^[A-Z/]+ +rtl +
-
-signoff-releases: final views
-	@mkdir -p $(LOGS); rm -f $(LOGS)/signoff.log; \
-	echo "release 1.3 layout: $(LOGS)/release_1_3_layout.log"; \
-	$(MAKE) --no-print-directory release-1-3 > $(LOGS)/release_1_3_layout.log 2>&1 & layout=$$!; \
-	echo "release 1.2 sign-off, then its own checks: $(LOGS)/signoff.log, $(LOGS)/own_checks_run.log"; \
-	{ signoff run signoff/regent_sfe.toml --record > $(LOGS)/signoff.log 2>&1; s=$$?; \
-	  $(MAKE) --no-print-directory own-checks > $(LOGS)/own_checks_run.log 2>&1 || s=1; exit $$s; } & main=$$!; \
-	status=0; wait $$layout || { status=1; echo "release 1.3 layout failed"; }; \
-	tail -n 20 $(LOGS)/release_1_3_layout.log; \
-	if [ $$status = 0 ]; then \
-	  while kill -0 $$main 2>/dev/null && ! grep -Eq '$(RTL_ENDED)' $(LOGS)/signoff.log 2>/dev/null; do sleep 20; done; \
-	  echo "release 1.3 sign-off, then its own checks"; \
-	  $(MAKE) --no-print-directory eco-signoff || status=1; \
-	fi; \
-	wait $$main || { status=1; echo "release 1.2 sign-off or own checks failed"; }; \
-	echo "release 1.2 sign-off:"; cat $(LOGS)/signoff.log; \
-	echo "release 1.2 own checks:"; cat $(LOGS)/own_checks_run.log; \
-	exit $$status
 
 define run_checks
 @mkdir -p $(2)
