@@ -262,15 +262,16 @@ OWN_CHECKS := \
 
 # RELEASE_1_3 = 1 adds release 1.3 to make signoff: the ECO on the
 # release 1.2 database that the same run rebuilt, its views, its sign-off
-# configuration (signoff/regent_sfe_eco1.toml) and its own checks. It stays
-# off until one make signoff with it has passed.
+# configuration (signoff/regent_sfe_eco1.toml) and its own checks. It is on
+# since run r19's make signoff with it passed; RELEASE_1_3=0 signs off
+# release 1.2 alone.
 # With it, the two releases' work runs side by side in two steps, so that
 # the two sign-off runs never overlap (each one's rtl check takes about
 # 20 GB, which the sign-off process holds until its run ends; run r19):
 # the ECO's layout and views beside release 1.2's sign-off run, then
 # release 1.2's own checks beside the ECO's sign-off run and own checks.
 # The side job's output goes to its log and is printed when it ends.
-RELEASE_1_3 ?= 0
+RELEASE_1_3 ?= 1
 
 .PHONY: signoff own-checks eco-signoff eco-own-checks
 signoff: final views
