@@ -276,9 +276,9 @@ in the same way and its findings are added here.
      - sign-off's bench on the patched copy (signoff/regent_sfe_eco1.toml,
        tap and resets runs); own checks ``xsim`` and ``bist_sim`` of make
        eco-signoff on the ECO'd netlist
-     - passed on the RTL (bench 14 of 14 in CI), and in trial run r16 on
-       the ECO'd netlist (xsim reads 0x25FE0001, bist_sim 17 runs); open
-       until a make signoff with release 1.3 from a clean checkout
+     - passed on the RTL (bench 14 of 14 in CI), in trial run r16 on the
+       ECO'd netlist, and in run r19's make signoff from an empty build
+       folder (bench 14 of 14; xsim reads 0x25FE0001, bist_sim 17 runs)
    * - DR-21
      - The limit gate's 24 registers hang on three leaves of exactly eight,
        and the fanout limit of 8 binds clock nets too, so the new register
@@ -291,6 +291,7 @@ in the same way and its findings are added here.
        ``clock_slew`` on the ECO'd database
      - passed in trial run r16 (four leaves, the new register 0.02 to
        0.06 ns ahead of ``cap_q``, electrical 37 of 37, clock slew 0.216 ns)
+       and in run r19 (electrical 37 of 37, clock slew 0.217 ns)
    * - DR-22
      - Release 1.2's final database is filled, so an ECO on it finds no
        free site, and taking fill out could read as removed cells in
@@ -301,8 +302,8 @@ in the same way and its findings are added here.
        a copy of the final database with five fill cells removed showed, so
        the ECO starts from the final database.
      - sign-off's frozen and placement groups on the ECO'd database
-     - passed in trial run r16 (frozen 5 of 5, no cell moved or removed,
-       placement 3 of 3)
+     - passed in trial run r16 and in run r19 (frozen 5 of 5, no cell
+       moved or removed, placement 3 of 3)
    * - DR-23
      - The routed netlist has no net for the threshold comparison alone:
        synthesis folded the test-due condition into it, and the net that
@@ -317,9 +318,9 @@ in the same way and its findings are added here.
      - sign-off's equiv (against the resynthesized patched RTL) and rtl,
        and gatesim of the patched bench's fixed_point run on the ECO'd
        netlist
-     - passed in trial run r16: equiv 6 of 6 (7,058 registers), gatesim
-       18 of 18 with the fixed_point run on the ECO'd netlist, rtl 7 of 7
-       on its rerun
+     - passed in trial run r16 (rtl on its rerun) and in run r19 in one
+       sign-off run: equiv 6 of 6 (7,058 registers), gatesim 18 of 18 with
+       the fixed_point run on the ECO'd netlist, rtl 7 of 7
    * - DR-24
      - The test register map and the netlist checks note gave IDCODE
        0x15FE0001 only, so a test program written from the map would reject
@@ -343,7 +344,9 @@ in the same way and its findings are added here.
      - chains passed in trial run r16 (879 to 880); the reference
        comparison was run by hand on r16's netlists (25 and 25 registers
        off the chains, the same names), and tests/cases/phys rejected its
-       bad case on release 1.2's build; make eco-signoff has not yet run it
+       bad case on release 1.2's build; in run r19 make eco-signoff ran it
+       with release 1.2's netlist as the reference and it passed (879 to
+       880; 25 registers off the chains in both netlists)
    * - M-1
      - Mutant 7 of the mutants check in run r08 inverts bit 4 of
        ``read_addr_2_q`` in the spectrum March, so a failing spectrum macro

@@ -96,7 +96,7 @@ first, and the script stops above 8 loads.
 
 The register goes into a chain of the shortest length, in front of the
 nearest register of its clock domain whose predecessor is one too, so that
-no lockup latch is needed. On run r14's database that is chain 5, and the
+no lockup latch is needed. On run r14's database, and on run r19's, that is chain 5, and the
 chains hold 879 and 880 registers. The chain definition is written again from the ECO'd database.
 
 Placement and routing
@@ -134,4 +134,6 @@ synthesis difference:
   router rips up.
 
 In the trial on run r14's database the ECO added 13 cells and rerouted 50
-nets (43 joined, 7 neighbours).
+nets (43 joined, 7 neighbours). In run r19, release 1.3's make signoff on
+its own rebuild of release 1.2, it added the same 13 cells and rerouted 49
+nets (43 joined, 6 neighbours; runs/r19_release_1_3.rst).

@@ -11,7 +11,10 @@ interface description and the test access in the test register map
 database of release 1.2, as scripts/integration_figures.py prints it from
 that run's flow and sign-off folders, unless it names another run.
 Sign-off ended with SIGNOFF PASS on that database, all 13 of the
-project's own checks passed, and signoff/pending is empty.
+project's own checks passed, and signoff/pending is empty. Release 1.3 is
+an ECO on release 1.2 that keeps its outline, pins, grid and placement;
+the figures in which run r19's release 1.3 differs from run r14 are
+listed at the end (Release 1.3).
 
 Pins
 ----
@@ -372,3 +375,67 @@ Figures that rest on estimates:
 * The corner parasitics, and with them the insertion delays, scale the
   nominal extraction's capacitance (hand-off views note, Parasitics).
 * The fast model mixes the cells at -40 C with the SRAMs at -55 C.
+
+Release 1.3
+-----------
+
+Release 1.3 is the functional ECO of run r19 on that run's rebuild of
+release 1.2 (runs/r19_release_1_3.rst). Its pins, pin order, outline,
+supply grid and taps, and the placement of every cell of release 1.2 are
+those of release 1.2 (sign-off's frozen group: 0 changes), and the logic
+behind the pins lies where the tables above give it. The figures below
+are scripts/integration_figures.py on release 1.3's folders
+(runs/r19_integration_figures.txt); where this note gives another figure
+for run r14 or r15, release 1.3's is this one.
+
+.. list-table:: Release 1.3 (run r19) against release 1.2.1 (runs r14 and r15)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2.1
+     - Release 1.3
+   * - BIST window: power, drop VDD, VSS
+     - 108.13 mW, 0.513%, 0.525%
+     - 108.06 mW, 0.516% (6.19 mV), 0.521% (6.25 mV)
+   * - BIST window at 1.25 times: VDD, VSS; left for the chip
+     - 0.64%, 0.66%; 1.36% (16.3 mV) and 1.34% (16.1 mV)
+     - 0.645%, 0.651%; 1.36% (16.3 mV) and 1.35% (16.2 mV)
+   * - Current per rail at the peak, and at 1.25 times
+     - 90.1 mA, 112.6 mA
+     - 90.0 mA, 112.6 mA
+   * - Fitting window: power, drop VDD, VSS
+     - 67.59 mW, 0.315%, 0.316%
+     - 67.57 mW, 0.316%, 0.315%
+   * - Whole fitting run: block, clock network
+     - 66.01 mW, 15.38 mW
+     - 65.98 mW, 15.38 mW
+   * - Current density, BIST and fitting windows
+     - 24.0%, 15.0%
+     - 23.6%, 15.0%
+   * - ``core_clk`` insertion delay, slow and fast; mean at the registers
+     - 1.781 to 2.996, 0.744 to 1.270; 2.658, 1.098 ns
+     - 1.778 to 2.990, 0.742 to 1.268; 2.650, 1.095 ns
+   * - ``bus_clk`` insertion delay, slow and fast; mean at the registers
+     - 2.549 to 2.802, 1.107 to 1.229; 2.814, 1.203 ns
+     - 2.550 to 2.805, 1.112 to 1.219; 2.832, 1.205 ns
+   * - ``tck`` rising-edge registers, slow and fast; mean at the registers
+     - 2.670 to 2.775, 1.183 to 1.237; 2.876, 1.259 ns
+     - 2.670 to 2.776, 1.183 to 1.236; 2.876, 1.259 ns
+   * - ``tdo`` and ``tdo_en`` after the falling edge, slow and fast
+     - 2.900 to 2.944, 1.272 to 1.304 ns
+     - the same
+   * - Reference registers in the SDC (``core_clk``, ``bus_clk``, ``tck``)
+     - ``u_engine.g_lane[3].u_lane.chain_shift_q``, ``u_event_bus.entry_q[44]``, ``u_tap.dr_q[95]``
+     - ``gram_op_data[21]``, ``u_event_bus.entry_q[38]``, ``u_tap.dr_q[38]``
+   * - Bus clock delay buffers
+     - 8, 0.79 ns at slow
+     - the same (release 1.2's tree stage, run r19)
+   * - IDCODE
+     - 0x15FE0001
+     - 0x25FE0001
+
+The means at the registers moved by at most 0.018 ns (``bus_clk`` at
+slow), so a chip balanced against release 1.2 is off by that much, which
+comes out of the interface budgets as above. The reference registers of
+the SDC changed; the chip reads them from release 1.3's SDC.
+

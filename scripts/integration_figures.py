@@ -214,7 +214,7 @@ def supply(args, say):
                 for (_, layer), box in grid if not stub(layer, box))
     say(f"grid reaches {reach[0]:.2f} um beyond the core ({reach[1]}), tap stubs aside")
 
-    path = os.path.join(args.build, "power_sources.toml")
+    path = os.path.join(args.base or args.build, "power_sources.toml")
     try:
         sources = tomllib.loads(read(path, "supply taps"))["power"]["sources"]
     except (KeyError, TypeError, tomllib.TOMLDecodeError) as error:
@@ -393,7 +393,7 @@ def clocks(args, say):
             raise Missing(f"{sdc}: no -reference_pin for clock {clock}")
         say(f"  {clock}: {', '.join(sorted(references[clock]))}")
 
-    report_path = os.path.join(args.build, "reports", "5_shift_hold_bus_clock.txt")
+    report_path = os.path.join(args.base or args.build, "reports", "5_shift_hold_bus_clock.txt")
     steps = re.findall(r"^\s*(\d+) buffers: \d+ bus registers at ([\d.]+) ns, \d+ core registers at ([\d.]+) ns",
                        read(report_path, "bus clock buffers"), re.M)
     if not steps or int(steps[0][0]) != 0:
@@ -461,12 +461,16 @@ def main():
     parser = argparse.ArgumentParser(description="Figures of one run for doc/integration.rst")
     parser.add_argument("--build", required=True, help="flow folder with 8_final.odb, views/, reports/, logs/")
     parser.add_argument("--signoff", required=True, help="sign-off output folder with report.json")
+    parser.add_argument("--base", help="for an ECO's folder: the flow folder of the database that the ECO started "
+                        "from, which holds the floorplan's power_sources.toml and the tree stage's reports")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     # A section stops at its first missing item and the next one runs, so
     # that one missing source does not hide the figures of the others.
     lines = [f"build {os.path.abspath(args.build)}", f"sign-off {os.path.abspath(args.signoff)}"]
+    if args.base:
+        lines.append(f"base {os.path.abspath(args.base)}")
     failures = []
     for title, section in SECTIONS:
         lines += ["", title, "-" * len(title)]

@@ -9,22 +9,36 @@ through it, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
 ![Routed block](runs/r14_routed_layout.png)
 
-In run r14, `make signoff` from a clean checkout, the sign-off command
-ends with **SIGNOFF PASS** and every one of the project's own checks
-passes, so `make signoff` exits with status 0
-(runs/r14_release_1_2.rst). Over every mode and corner setup slack is
-+0.221 ns and hold slack +0.047 ns, port skew is at most 0.135 ns on
-bus_clk, 0.084 ns on core_clk and 0.227 ns on tck, nothing is over an
-electrical limit, no clock network pin is over the SDC's 0.28 ns (worst
-0.216 ns at slow), and DRC and LVS are clean. In the fitting run the
-clock network draws 15.38 mW and the block 55.40 mW with the macros at
-their Liberty figure. That is release 1.2, which main builds. Run r15
-signs the same database off at its peak draw, all 14 macros in March C-
-with the event bus at full traffic: 108.13 mW, a static drop of 0.513% on
-VDD and 0.525% on VSS, and 24.0% of the current density limit
-(runs/r15_power_windows.rst). That is release 1.2.1.
+The newest release is 1.3, an ECO on release 1.2's routed block that
+adds the fixed-point stop and reads IDCODE 0x25FE0001. In run r19,
+`make signoff RELEASE_1_3=1` (the default since) from a clean checkout
+with an empty build folder rebuilt
+release 1.2, signed it off, built release 1.3 on that database and signed
+it off: both sign-off runs end with **SIGNOFF PASS**, every own check of
+both releases passes, and `make signoff` exits with status 0
+(runs/r19_release_1_3.rst). The ECO added 13 cells and moved, resized and
+removed none. Over every mode and corner the ECO'd block has +0.267 ns of
+setup slack and +0.048 ns of hold slack, port skew at most 0.138 ns on
+bus_clk, 0.091 ns on core_clk and 0.237 ns on tck, nothing over an
+electrical limit, no clock network pin over the SDC's 0.28 ns (worst
+0.217 ns at slow), and DRC and LVS clean. At its peak draw, all 14 macros in
+March C- with the event bus at full traffic, it draws 108.06 mW with a
+static drop of 0.516% on VDD and 0.521% on VSS; in the fitting run the
+clock network draws 15.38 mW and the block 55.38 mW with the macros at their
+Liberty figure. `make final` still builds release 1.2, whose figures
+(runs r14 and r15) are in the tables below.
 
 ## Releases
+
+Release 1.3 is the ECO'd block of run r19: `make signoff RELEASE_1_3=1
+THREADS=11` at commit 6631e2d from an empty build folder, which built
+release 1.2 with the flow of release 1.2 and release 1.3 on that database
+(runs/r19_release_1_3.rst). The setting was then turned on by default
+(commit 68fcc0d). The release run, `signoff run
+signoff/regent_sfe_eco1.toml --release` on that database at commit
+68fcc0d, ended with:
+
+    SIGNOFF PASS regent_sfe_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 Release 1.2 is the routed database of run r14, built by the flow of
 commit 402e1d4 with the settings that commit ea7066e turned on by
@@ -57,9 +71,9 @@ simulation reads, the test register map (doc/test_registers.rst) and the
 integration notes (doc/integration.rst, with the figures of the release's run
 from scripts/integration_figures.py).
 
-Closed in 1.2: every sign-off group and every own check, and the goals
-of the power release in the table below. Open: the items under Open
-below.
+Closed in 1.3: every sign-off group and every own check of both
+releases in one make signoff, and every goal of the ECO's configuration.
+Open: the items under Open below.
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
@@ -67,35 +81,34 @@ below.
 | 1.1 | 6d76259 (flow), c14e9ee (release run) | r12 | core clock tree per side of the Gram rows: no clock pin over 0.28 ns, every own check passes, 1,515 cells and 5.1 mW less than r11 |
 | 1.2 | 402e1d4 (flow), ea7066e (settings on, release run) | r14 | lean clock tree, derived hold and ECO setup margins: clock network 15.38 mW (21.81), fitting run 55.40 mW (62.22), 880 fewer delay cells |
 | 1.2.1 | 9e60628 (power windows), 61222e5 (release run) | r15 (r14's database) | power signed off at the peak, the all-macro BIST window: 108.13 mW, drop 0.525%, current density 24.0% |
+| 1.3 | 6631e2d (run), 68fcc0d (setting on, release run) | r19 | functional ECO on release 1.2's routed block: the fixed-point stop and IDCODE 0x25FE0001, 13 cells added and none moved |
 
-Release 1.3 is an ECO on release 1.2's routed block and is not yet
-signed off. It adds the fixed-point stop (PARAMS beat 8 bit 8,
-specification, Stop rule) and reads IDCODE 0x25FE0001, where release 1.2
-ignores that bit and reads 0x15FE0001. With the bit at 0 its results are
-those of release 1.2. Its RTL, model, testbench and case changes are
-eco/release_1_3.patch, which `make release13-sources` applies to a copy of
-the sources in build/release_1_3/src. rtl/, model/ and tb/ stay those of
-release 1.2, which `make final` builds. The patched testbench has a ninth
-run, `+test=fixed_point`, on the cases fixed_point and fixed_point_pairs,
-and reads its cases from the copy, since eco/relocate_design.py points the
+Release 1.3 is an ECO on release 1.2's routed block. It adds the
+fixed-point stop (PARAMS beat 8 bit 8, specification, Stop rule) and reads
+IDCODE 0x25FE0001, where release 1.2 ignores that bit and reads
+0x15FE0001. With the bit at 0 its results are those of release 1.2. Its
+RTL, model, testbench and case changes are eco/release_1_3.patch, which
+`make release13-sources` applies to a copy of the sources in
+build/release_1_3/src. rtl/, model/ and tb/ stay those of release 1.2,
+which `make final` builds. The patched testbench has a ninth run,
+`+test=fixed_point`, on the cases fixed_point and fixed_point_pairs, and
+reads its cases from the copy, since eco/relocate_design.py points the
 bench's CASE_DIRECTORY define there. flow/eco_functional.tcl adds the
 change to release 1.2's final database (doc/eco_release_1_3.rst), and
 `make eco-signoff` builds the ECO'd block into build/regent_sfe_eco1 and
 signs it off with signoff/regent_sfe_eco1.toml and the own checks on its
-database. `make signoff RELEASE_1_3=1` adds that to release 1.2's sign-off;
-the setting stays off until such a run from a clean checkout has passed.
-Trial run r16 (runs/r16_release_1_3_trial.rst), `make eco-signoff` on
-r14's database, added 13 cells, moved and resized none, and held every
-figure of release 1.2.1; every sign-off group and all 13 own checks passed
-on the ECO'd block, the rtl check only on a rerun after the first was
-killed for memory.
+database. `make signoff` does both releases. Release 1.2's flow is not
+bit-reproducible across thread counts and machines (run r19: the tree
+stage mirrors 21,670 cells at 11 threads and 21,671 at 4), so run r19's
+release 1.2 database is not run r14's, and release 1.3 is the ECO on r19's;
+the trial run r16 had made the same ECO, cell for cell, on r14's.
 
 | Behaviour | Release 1.2 and 1.2.1 | Release 1.3 |
 |---|---|---|
 | PARAMS beat 8 bit 8 | ignored | fixed-point stop enable, 0 after a core reset |
 | IDCODE | 0x15FE0001 | 0x25FE0001 |
-| Built by | `make final`, `make views` | `make eco-final`, `make eco-views` (on release 1.2's database) |
-| Signed off by | `make signoff` (signoff/regent_sfe.toml) | `make eco-signoff` (signoff/regent_sfe_eco1.toml) |
+| Built by | `make final`, `make views` | `make release-1-3` (`make eco-final`, `make eco-views`) on release 1.2's database |
+| Signed off by | `make signoff` (signoff/regent_sfe.toml and the own checks), or `make signoff RELEASE_1_3=0` alone | `make signoff` after release 1.2 (signoff/regent_sfe_eco1.toml and the own checks of `make eco-signoff`) |
 
 ### Release 1.2 against release 1.1
 
@@ -129,43 +142,48 @@ analysed in r13's record and not made.
 
 ## Targets and results
 
-Figures are from run r14's `make signoff` (sign-off groups and own
-checks on its routed database), and the power figures from run r15's on
-the same database. Sign-off's power workload is the all-macro BIST window,
-the peak, with each macro at its datasheet power in place of its Liberty
+Figures are those of release 1.3, the ECO'd block of run r19's `make
+signoff` (sign-off groups of signoff/regent_sfe_eco1.toml and the own
+checks of `make eco-signoff`), with release 1.2.1's (runs r14 and r15) in
+brackets. Sign-off's power workload is the all-macro BIST window, the
+peak, with each macro at its datasheet power in place of its Liberty
 figure (specification, Power); the fitting window is judged by the own
 check `ir_second`, and release 1.2's power goals by `power_goals` on the
 whole fitting run. Power figures are estimates.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, OCV, every mode | 8.333 ns, slack >= 0 (release 1.2: +0.15 ns) | +0.221 ns, res_tready into the packer (r12: +0.252 ns) | r14 sign-off |
-| Hold, every mode and corner | slack >= 0 | +0.047 ns at fast (r12: +0.066 ns) | r14 sign-off |
-| Port register skew, worst mode | 0.5 ns (bus_clk, core_clk; release 1.2: 0.25 ns), 1.2 ns (tck) | 0.135 ns on bus_clk, 0.084 ns on core_clk, 0.227 ns on tck in shift (r12: 0.136, 0.139 and 0.518 ns) | r14 sign-off |
-| Clock network slew, every pin, mode and corner | 0.28 ns (SDC) | 0.216 ns, no pin over (r12: 0.189 ns) | r14 own check |
-| Clock pin slew at typical | 150 ps | 130.7 ps (r12: 63.1 ps) | r14 sign-off |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | all pass; worst slew 0.468 ns of 0.595 at a Gram BIST data input, worst load 51.1 fF of 64 at a Gram DOUT | r14 sign-off |
-| Global route overflow | 0 | 0 | r14 |
-| Router violations | 0 | 0 | r14 |
-| DRC deck | clean | clean, 862 rules | r14 sign-off |
-| LVS, antenna, routing, grid | clean | clean | r14 sign-off |
-| RTL check | pass | pass, 7 of 7 items | r14 sign-off |
-| Clock network power, whole fitting run | 16.0 mW (release 1.2) | 15.38 mW (r12: 21.81 mW) | r15 own check power_goals |
-| Power, whole fitting run | 56.0 mW with the macros at Liberty power (release 1.2) | 55.40 mW; 66.01 mW with their datasheet power (r12: 62.22 and 72.83 mW) | r15 own check power_goals |
-| Peak draw (all-macro BIST window, 4,484 cycles, datasheet macro power) | none | 108.13 mW (whole BIST run in r14: 69.62 mW) | r15 sign-off |
-| Fitting window (four pixels at the 96-iteration cap) | none | 67.59 mW | r15 own check ir_second |
-| Static IR drop per rail at the peak | 1.6% | 0.525% VSS, 0.513% VDD (fitting window 0.316%, 0.315%) | r15 sign-off, ir_second |
-| Supply current density, both windows | 70% of the LEF limit | 24.0% in the BIST window, 15.0% in the fitting window (VSS Metal1) | r15 own check |
-| TopMetal2 spacing (TM2.bR) | 5 um | 8.000 um | r14 own check |
-| Starting utilization | 52% | 52.12% | r14 own check |
-| Scan chain lengths | within one | 879, 8 chains | r14 own check |
-| Netlist scan shift, BIST with injected faults, four-state reset | pass | pass (12,382 TCK cycles for scan, 25,667 cycles for BIST) | r14 own checks |
-| Hand-off views read back | pass | 15 files, three corners and four modes | r14 |
-| Iteration, 8 lanes | 44 cycles | 44 | r14 sign-off (bench) |
-| 96-iteration pixel | 6,000 cycles | 5,313 | r14 sign-off (bench) |
-| Coverage | 90% lines and branches | 99.9% and 99.8% | r14 sign-off |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | r14 sign-off |
-| Standard cells | about 55,000 (specification, Size), first estimate about 32,000 | 54,153 (r12: 55,333) | r14 (scripts/size_breakdown.py) |
+| core_clk setup, slow corner, OCV, every mode | 8.333 ns, slack >= 0 (release 1.2 and 1.3: +0.15 ns) | +0.267 ns (r14: +0.221 ns) | r19 sign-off |
+| Hold, every mode and corner | slack >= 0 | +0.048 ns at fast (r14: +0.047 ns) | r19 sign-off |
+| Port register skew, worst mode | 0.5 ns (bus_clk, core_clk; release 1.2 and 1.3: 0.25 ns), 1.2 ns (tck) | 0.138 ns on bus_clk, 0.091 ns on core_clk, 0.237 ns on tck in shift (r14: 0.135, 0.084 and 0.227 ns) | r19 sign-off |
+| Clock network slew, every pin, mode and corner | 0.28 ns (SDC) | 0.217 ns, no pin over (r14: 0.216 ns) | r19 own check |
+| Clock pin slew at typical | 150 ps | 131.2 ps (r14: 130.7 ps) | r19 sign-off |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | all pass; worst slew 0.469 ns of 0.595 at a Gram data input, worst load 50.5 fF of 64 at a Gram DOUT | r19 sign-off |
+| Global route overflow | 0 | 0 | r19 (release 1.2's stage) |
+| Router violations | 0 | 0 | r19 |
+| DRC deck | clean | clean, 862 rules | r19 sign-off |
+| LVS, antenna, routing, grid | clean | clean | r19 sign-off |
+| RTL check | pass | pass, 7 of 7 items | r19 sign-off |
+| ECO: cells added, moved, resized, removed; nets rerouted | at most 20, 0, 0, 0; at most 80 (doc/eco_release_1_3.rst, Bounds) | 13, 0, 0, 0; 49 | r19 sign-off (goals, frozen) |
+| Outline, ports, pins, pin order, placement of release 1.2 | unchanged | 0 changes | r19 sign-off (frozen) |
+| Equivalence with the resynthesized release 1.3 RTL | pass | 7,058 registers, 109 outputs, 2,028 macro inputs | r19 sign-off |
+| Clock network power, whole fitting run | 15.88 mW (release 1.2's 15.38 + 0.5) | 15.38 mW (r15: 15.38 mW) | r19 own check power_goals |
+| Power, whole fitting run | 55.90 mW with the macros at Liberty power (release 1.2's 55.40 + 0.5) | 55.38 mW (r15: 55.40 mW) | r19 own check power_goals |
+| Peak draw (all-macro BIST window, 4,484 cycles, datasheet macro power) | 108.63 mW (release 1.2.1's 108.13 + 0.5) | 108.06 mW (r15: 108.13 mW) | r19 sign-off |
+| Fitting window (four pixels at the 96-iteration cap) | none | 67.57 mW, drop 0.316% (r15: 67.59 mW) | r19 own check ir_second |
+| Static IR drop per rail at the peak | 1.6% | 0.521% VSS, 0.516% VDD (r15: 0.525%, 0.513%) | r19 sign-off |
+| Supply current density, both windows | 70% of the LEF limit | 23.6% in the BIST window, 15.0% in the fitting window (VSS Metal1) (r15: 24.0%, 15.0%) | r19 own check |
+| TopMetal2 spacing (TM2.bR) | 5 um | 8.000 um | r19 own check |
+| Starting utilization | 52% | 52.12% | r19 own check (release 1.2's floorplan) |
+| Scan chain lengths | within one | 879, and 880 on chain 5 (8 chains) | r19 own check |
+| Netlist scan shift, BIST with injected faults, four-state reset | pass | pass (scan: 8 chains, 7,033 registers shifted, 12,396 TCK cycles; BIST: 17 runs, 25,667 cycles; four-state: 0 unknown of 3,135 output samples) | r19 own checks |
+| IDCODE read on the ECO'd netlist | 0x25FE0001 | 0x25FE0001 read through the TAP | r19 own check xsim |
+| Hand-off views read back | pass | 15 files, three corners and four modes | r19 |
+| Iteration, 8 lanes | 44 cycles | 44 | r19 sign-off (bench) |
+| 96-iteration pixel | 6,000 cycles | 5,313 | r19 sign-off (bench) |
+| Coverage | 90% lines and branches | 99.9% and 99.8% | r19 sign-off |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | r19 sign-off |
+| Standard cells | about 55,000 (specification, Size), first estimate about 32,000 | 54,169 (r14: 54,153) | r19 sign-off (placed cells) |
 
 ## Floorplan
 
@@ -240,11 +258,12 @@ holds every generated file.
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make final` | the whole flow to the routed, filled and streamed block (about 3 hours on 8 threads) |
 | `make views` | the hand-off views: LEF, Liberty at slow, typical and fast, an SDC per mode, netlists, SPEF, scan chain definition, GDS |
-| `make signoff` | the flow and views, the full sign-off run recorded in runs/signoff.csv, then every own check and its bad cases |
+| `make signoff` | release 1.2's flow and views, its full sign-off run recorded in runs/signoff.csv and every own check with its bad cases; beside them release 1.3's ECO, views, sign-off run (recorded too) and own checks (about 3 hours 10 minutes at 11 threads, run r19); `RELEASE_1_3=0` leaves release 1.3 out |
 | `make build/regent_sfe/reports/4_place_units.png` | the placement picture coloured by unit |
 | `make build/regent_sfe/reports/8_final_clock.png` | the clock network picture, coloured by tree (also made by `make final`) |
 | `python3 scripts/power_windows.py --fitting 64839.073 241931.989` | derives both power windows from the testbench's schedule and compares them with the configured ones |
 | `python3 scripts/integration_figures.py --build build/regent_sfe --signoff build/signoff/regent_sfe --out FILE` | every run figure that the integration notes quote, after `make signoff` |
+| `python3 scripts/integration_figures.py --build build/regent_sfe_eco1 --base build/regent_sfe --signoff build/signoff/regent_sfe_eco1 --out FILE` | the same for release 1.3's ECO'd block (runs/r19_integration_figures.txt) |
 | `make ci-place`, `make ci-early`, `make check-floorplan` | the CI steps after the bench |
 | `make release13-sources` | the release 1.3 sources: a copy of rtl/, model/, tb/, tests/cases/ and design.json in build/release_1_3/src with eco/release_1_3.patch applied |
 | `make eco-final`, `make eco-views`, `make eco-signoff` | release 1.3: the functional ECO on release 1.2's final database, its views, and its sign-off with its own checks |
@@ -293,22 +312,36 @@ holds every generated file.
   of its phase; the all-macro BIST window is sign-off's workload, the
   current density check reads both windows, and the second run no longer
   inherits sign-off's window (DR-18, DR-19).
+- Release 1.3 (run r19): the fixed-point stop and IDCODE 0x25FE0001 as
+  a functional ECO on release 1.2's routed block, 13 cells added and none
+  moved; `make signoff` from an empty build folder builds and signs off
+  both releases, with every own check of each (DR-20 to DR-25).
 - Release 1.0 from run r11, release 1.1 from run r12, release 1.2 from
-  run r14, release 1.2.1 from run r15.
+  run r14, release 1.2.1 from run r15, release 1.3 from run r19.
 
 ## Open
 
-- Release 1.3 is not signed off: `make signoff RELEASE_1_3=1` from a clean
-  checkout with an empty build folder has not run, and the trial's sign-off
-  of the ECO'd block passed the rtl check only on a rerun
-  (runs/r16_release_1_3_trial.rst). flow/eco_functional_round.tcl works
-  round a fault of flow/eco_round.tcl (its RSZ-0074 message fails on the
-  setup repair's command), which stays in release 1.2's script. The
-  chain check's comparison with release 1.2's registers off the chains
-  (DR-25) was added after r16 and has run only by hand.
+- Release 1.2's flow is not bit-reproducible: its tree stage's detailed
+  placement mirrors a different number of cells at another thread count
+  (run r19: 21,670 at 11 threads, 21,671 at 4) and on another machine
+  (run r14: 21,671 at 11 threads), so the stamps of release 1.2's stages
+  from the tree stage on could not equal r14's, and release 1.3 is the
+  ECO on run r19's rebuild of release 1.2, not on r14's database, which
+  did not survive the machine's replacement. The cause inside OpenROAD
+  was not traced.
+- In run r19 the two sign-off runs overlapped and the machine ran short of
+  memory; release 1.3's sign-off was stopped by hand for 10 minutes and a
+  swap file added (runs/r19_release_1_3.rst). Commit 3706c59 restores the
+  order in which they do not overlap; it has not run from an empty build.
+- flow/eco_functional_round.tcl works round a fault of flow/eco_round.tcl
+  (its RSZ-0074 message fails on the setup repair's command), which stays
+  in release 1.2's script so that release 1.2's stamps stay as they are.
+- No mutant was drawn on release 1.3's new RTL lines; the bench's runs on
+  purposely wrong RTL stood in. The enable's reset value is not observable
+  at the ports.
 
-See runs/r15_power_windows.rst, runs/r14_release_1_2.rst and
-runs/r13_lean_clock_tree.rst.
+See runs/r19_release_1_3.rst, runs/r15_power_windows.rst,
+runs/r14_release_1_2.rst and runs/r13_lean_clock_tree.rst.
 signoff/pending is empty. These are weaknesses that no sign-off group or
 own check fails on:
 
