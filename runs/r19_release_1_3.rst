@@ -48,16 +48,16 @@ Stage times at 11 threads on this machine: synthesis 43 s, floorplan 9 s,
 global placement 207 s, placement 47 s, tree 173 s, shift hold 90 s,
 global route 1,759 s, detailed route 805 s, ECO 2,570 s, final 127 s,
 views about 4 minutes; about 1 hour 40 minutes in all, against run r14's
-3 hours on the machine of that session.
+3 hours on the machine of that run.
 
 The rebuild is not run r14's database. The tree stage's detailed
 placement mirrors a different number of cells at different thread counts:
 on this run's 4_place.odb, the tree stage run again at 11 threads gave a
 5_cts.odb byte for byte equal to this run's (``Mirrored 21670
 instances``), and at 4 threads ``Mirrored 21671 instances`` and another
-database. Run r14's log, read in an earlier session, had 21671 at 11
+database. Run r14's log, read before the machine was replaced, had 21671 at 11
 threads on its machine, and run r18 (11 threads, empty build folder,
-stopped by the end of its session) had 21670 and a 5_cts.odb that differed
+stopped when its machine was replaced) had 21670 and a 5_cts.odb that differed
 from r14's in one register's orientation. The stage scripts, settings and
 inputs of release 1.2 are those of r14: since commit ea7066e, rtl/,
 flow/ and design.json changed only by four new scripts of the release 1.3
