@@ -38,7 +38,8 @@
     "files": ["tb/regent_sfe_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 20,
+    "defines": {"CASE_DIRECTORY": "\"tests/cases\"", "EXPECTED_IDCODE": "32'h35FE0001"},
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
@@ -48,7 +49,8 @@
       "+test=tap +seed=5",
       "+test=bist +seed=6",
       "+test=resets +seed=7",
-      "+test=bist_power +seed=8"
+      "+test=bist_power +seed=8",
+      "+test=fixed_point +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

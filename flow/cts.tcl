@@ -268,7 +268,7 @@ repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold
 
 # LEGALIZATION
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 

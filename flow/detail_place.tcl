@@ -13,7 +13,7 @@ repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 # LEGALIZATION
 set_placement_padding -global -left $place(pad_detail) -right $place(pad_detail)
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 estimate_parasitics -placement

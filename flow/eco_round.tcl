@@ -33,13 +33,16 @@ proc cell_state {} {
 
 # A repair that stops on a net whose global route misses one of its pins
 # (RSZ-0074) is reported, and the round goes on without it. Any other error
-# stops the round.
+# stops the round. The step is named by its first word, taken as text: a
+# command that holds {*} (the setup repair) is not a well-formed Tcl list,
+# and lindex on it raised an error in place of the report.
 proc round_step {command} {
   if {[catch {uplevel 1 $command} message]} {
     if {![string match *RSZ-0074* $message]} {
       error $message $::errorInfo
     }
-    puts "eco round: [lindex $command 0] stopped on RSZ-0074: $message"
+    regexp {^\s*(\S+)} $command -> step
+    puts "eco round: $step stopped on RSZ-0074: $message"
   }
 }
 

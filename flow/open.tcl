@@ -141,3 +141,16 @@ proc report_stage {stage} {
   report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded
   sta::redirect_file_end
 }
+
+# Mirroring at one thread. optimize_mirroring did not repeat at several
+# threads: from one 4_place.odb on one machine, the tree stage at
+# THREADS=4 mirrored 21,671 cells in one run and 21,670 in another (other
+# CPU sets), and at THREADS=11 21,670; at one thread it mirrored 21,671
+# at THREADS=11 and at THREADS=4 under different CPU sets and wrote the
+# same database each time (runs/r20_baseline_2_0.rst, tree stage).
+proc mirror_cells {} {
+  global common
+  set_thread_count 1
+  optimize_mirroring
+  set_thread_count $common(threads)
+}

@@ -3,6 +3,7 @@ import math
 import os
 import random
 import sys
+from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -427,24 +428,39 @@ def limit_references():
     return references
 
 
-def random_config(rng, case, spectra):
-    references = [[rng.choice((0, 65535, rng.randrange(65536), rng.randrange(4096)))
-                   for _ in range(sfe.BINS)] for _ in range(sfe.COMPONENTS)]
-    gram = [[rng.choice((0, 65535, rng.randrange(65536), rng.randrange(256)))
+def random_references(rng):
+    return [[rng.choice((0, 65535, rng.randrange(65536), rng.randrange(4096)))
+             for _ in range(sfe.BINS)] for _ in range(sfe.COMPONENTS)]
+
+
+def random_gram(rng):
+    return [[rng.choice((0, 65535, rng.randrange(65536), rng.randrange(256)))
              for _ in range(sfe.COMPONENTS)] for _ in range(sfe.COMPONENTS)]
-    params = sfe.Params(steps=[rng.choice((0, 1, 65535, rng.randrange(65536)))
-                               for _ in range(sfe.COMPONENTS)],
-                        cap=rng.choice((0, 1, 2, rng.randrange(3, 24), rng.randrange(3, 24))),
-                        threshold=rng.choice((0, 0, 1, rng.randrange(256))),
-                        b_shift=rng.choice((0, 39, 40, 63, rng.randrange(2, 10), rng.randrange(2, 10))),
-                        step_shift=rng.choice((0, 1, 31, rng.randrange(22, 31), rng.randrange(22, 31))),
-                        m_shift=rng.choice((0, 31, rng.randrange(14, 22), rng.randrange(14, 22))))
+
+
+def random_spectrum(rng):
+    return [rng.choice((0, 65535, rng.randrange(65536), rng.randrange(64))) for _ in range(sfe.BINS)]
+
+
+def random_params(rng):
+    return sfe.Params(steps=[rng.choice((0, 1, 65535, rng.randrange(65536)))
+                             for _ in range(sfe.COMPONENTS)],
+                      cap=rng.choice((0, 1, 2, rng.randrange(3, 24), rng.randrange(3, 24))),
+                      threshold=rng.choice((0, 0, 1, rng.randrange(256))),
+                      b_shift=rng.choice((0, 39, 40, 63, rng.randrange(2, 10), rng.randrange(2, 10))),
+                      step_shift=rng.choice((0, 1, 31, rng.randrange(22, 31), rng.randrange(22, 31))),
+                      m_shift=rng.choice((0, 31, rng.randrange(14, 22), rng.randrange(14, 22))))
+
+
+def random_config(rng, case, spectra):
+    references = random_references(rng)
+    gram = random_gram(rng)
+    params = random_params(rng)
     case.add(sfe.encode_reference(references))
     case.add(sfe.encode_gram(gram))
     case.add(sfe.encode_params(params))
     for _ in range(spectra):
-        case.spectrum([rng.choice((0, 65535, rng.randrange(65536), rng.randrange(64)))
-                       for _ in range(sfe.BINS)])
+        case.spectrum(random_spectrum(rng))
 
 
 def arithmetic_case():
@@ -492,6 +508,99 @@ def arithmetic_case():
     return case
 
 
+def fixed_point_case():
+    rng = random.Random(6006)
+    m_shift = 16
+    references = physical_setup()
+    gram, params = host_setup(references, m_shift, 64, 0)
+    params.fixed_stop = 1
+    pixels = [synthetic_spectrum(rng, references, amounts, m_shift)
+              for amounts in scan_amounts(rng, 4)]
+
+    # Every pixel must reach its fixed point before cap 64, and the first one
+    # sets the cap of the opening PARAMS so that it stops there exactly at the cap.
+    stops = [sfe.fit(references, gram, params, spectrum)[1:3] for spectrum in pixels]
+    assert all(converged and 1 < stop < 64 for stop, converged in stops), stops
+    first_stop = stops[0][0]
+    short = sfe.Params(**{**params.__dict__, "cap": first_stop})
+    assert not sfe.fit(references, gram, sfe.Params(**{**short.__dict__, "cap": first_stop - 1}),
+                       pixels[0])[2]
+
+    case = Case("fixed_point", f"Fixed-point stop at threshold 0, switched by PARAMS between pixels, "
+                f"at caps {first_stop}, 64, 12 and 0")
+    case.add(sfe.encode_params(short))
+    case.add(sfe.encode_reference(references))
+    case.add(sfe.encode_gram(gram))
+    case.spectrum(pixels[0])
+    case.spectrum([0] * sfe.BINS)
+
+    case.add(sfe.encode_params(params))
+    for spectrum in pixels:
+        case.spectrum(spectrum)
+
+    # The same pixels with the stop disabled run to the cap with the same fit
+    disabled = sfe.Params(**{**params.__dict__, "fixed_stop": 0})
+    case.add(sfe.encode_params(disabled))
+    for spectrum in pixels[:2]:
+        case.spectrum(spectrum)
+    case.spectrum([0] * sfe.BINS)
+
+    case.add(sfe.encode_params(params))
+    case.spectrum(pixels[1])
+    case.add(sfe.encode_params(sfe.Params(**{**params.__dict__, "cap": 12})))
+    case.spectrum(pixels[2])
+    case.add(sfe.encode_params(sfe.Params(**{**params.__dict__, "cap": 0})))
+    case.spectrum([0] * sfe.BINS)
+    case.spectrum(pixels[3])
+    return case
+
+
+def fixed_point_pairs_case():
+    rng = random.Random(7007)
+    m_shift = 16
+    references = physical_setup()
+    gram, params = host_setup(references, m_shift, 255, 0)
+    params.fixed_stop = 1
+
+    case = Case("fixed_point_pairs", "Each spectrum fitted with the fixed-point stop on and then off at threshold 0, "
+                "physical pixels at caps around their fixed point, then random configurations")
+    case.add(sfe.encode_reference(references))
+    case.add(sfe.encode_gram(gram))
+    outcomes = Counter()
+
+    def fit_twice(references, gram, params, spectrum):
+        _, stop, converged, _, _ = sfe.fit(references, gram, params, spectrum)
+        outcomes["before the cap" if stop < params.cap else "at the cap" if converged else "no fixed point"] += 1
+        case.add(sfe.encode_params(params))
+        case.spectrum(spectrum)
+        case.add(sfe.encode_params(sfe.Params(**{**params.__dict__, "fixed_stop": 0})))
+        case.spectrum(spectrum)
+
+    # Caps past, at and just short of each pixel's own fixed point
+    for intensity, cap_offset in [(0.05, 7), (0.3, 0), (1.0, -1), (0.3, 19), (1.0, 0), (0.05, -1)]:
+        amounts = scan_amounts(rng, 1, intensity=intensity)[0]
+        spectrum = synthetic_spectrum(rng, references, amounts, m_shift)
+        _, stop, converged, _, _ = sfe.fit(references, gram, params, spectrum)
+        assert converged and stop + cap_offset > 1, stop
+        fit_twice(references, gram, sfe.Params(**{**params.__dict__, "cap": stop + cap_offset}), spectrum)
+
+    # Clamped and rounded fixed points of arbitrary configurations
+    for _ in range(4):
+        references = random_references(rng)
+        gram = random_gram(rng)
+        params = random_params(rng)
+        params.cap = rng.choice((1, 2, rng.randrange(3, 40), rng.randrange(3, 40)))
+        params.threshold = 0
+        params.fixed_stop = 1
+        case.add(sfe.encode_reference(references))
+        case.add(sfe.encode_gram(gram))
+        for _ in range(2):
+            fit_twice(references, gram, params, random_spectrum(rng))
+
+    assert min(outcomes["before the cap"], outcomes["at the cap"], outcomes["no fixed point"]) >= 3, outcomes
+    return case
+
+
 CASES = [
     lambda: workload_case("workload_cap96", 96),
     lambda: workload_case("workload_cap64", 64),
@@ -499,6 +608,8 @@ CASES = [
     gram_swap_case,
     malformed_case,
     arithmetic_case,
+    fixed_point_case,
+    fixed_point_pairs_case,
 ]
 
 

@@ -49,6 +49,7 @@ class Params:
     steps: list = field(default_factory=lambda: [0] * COMPONENTS)
     cap: int = 96
     threshold: int = 0
+    fixed_stop: int = 0
     b_shift: int = 0
     step_shift: int = 0
     m_shift: int = 0
@@ -147,21 +148,28 @@ def fit(references, gram, params, spectrum, events=None):
     note(events, "b_shift of 40 or more", params.b_shift >= 40)
     note(events, "step_shift 0", params.step_shift == 0)
 
+    # With the fixed-point stop enabled, C(n) = 0 stops the fit as the threshold does
     x = [0] * COMPONENTS
     n = 0
-    converged = False
+    on_threshold = False
+    at_fixed_point = False
     while True:
         n += 1
         x, largest = iterate(gram, params.steps, b_prime, x, params.step_shift, events)
-        if largest < params.threshold:
-            converged = True
+        on_threshold = largest < params.threshold
+        at_fixed_point = bool(params.fixed_stop) and largest == 0 and not on_threshold
+        if on_threshold or at_fixed_point:
             break
         if n == cap:
             break
+    converged = on_threshold or at_fixed_point
 
-    note(events, "stopped on the threshold before the cap", converged and n < cap)
-    note(events, "stopped on the threshold at the cap", converged and n == cap and cap > 1)
+    note(events, "stopped on the threshold before the cap", on_threshold and n < cap)
+    note(events, "stopped on the threshold at the cap", on_threshold and n == cap and cap > 1)
+    note(events, "stopped at a fixed point before the cap", at_fixed_point and n < cap)
+    note(events, "stopped at a fixed point at the cap", at_fixed_point and n == cap and cap > 1)
     note(events, "ran to the cap", not converged)
+    note(events, "ran to the cap with the fixed-point stop", not converged and params.fixed_stop)
     ssr, saturated = reconstruct(references, x, spectrum, params.m_shift, events)
     return x, n, converged, ssr, saturated
 
@@ -226,7 +234,7 @@ def encode_gram(gram):
 def encode_params(params):
     """PARAMS packet of 11 beats."""
     words = [_pair(params.steps[2 * m], params.steps[2 * m + 1]) for m in range(8)]
-    words.append((params.cap & 0xFF) | ((params.threshold & 0xFFFF) << 16))
+    words.append((params.cap & 0xFF) | ((params.fixed_stop & 1) << 8) | ((params.threshold & 0xFFFF) << 16))
     words.append((params.b_shift & 0x3F) | ((params.step_shift & 0x1F) << 8)
                  | ((params.m_shift & 0x1F) << 16))
     return _packet(header(TYPE_PARAMS), words)
@@ -239,6 +247,7 @@ def decode_params(words):
         steps += [words[m] & 0xFFFF, words[m] >> 16]
     return Params(steps=steps,
                   cap=words[8] & 0xFF,
+                  fixed_stop=(words[8] >> 8) & 1,
                   threshold=words[8] >> 16,
                   b_shift=words[9] & 0x3F,
                   step_shift=(words[9] >> 8) & 0x1F,

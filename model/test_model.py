@@ -9,6 +9,10 @@ import gen_cases
 import sfe_model as sfe
 
 
+# The cases of release 1.2, whose PARAMS packets write 0 to the fixed-point stop
+RELEASE_1_2_CASES = ["workload_cap96", "workload_cap64", "early_stop", "gram_swap", "malformed", "arithmetic"]
+
+
 def zero_matrix(rows, columns):
     return [[0] * columns for _ in range(rows)]
 
@@ -129,6 +133,117 @@ def test_converged_at_the_cap():
 
     references, gram, params, spectrum = tiny_setup(threshold=1, cap=1)
     assert sfe.fit(references, gram, params, spectrum)[1:3] == (1, False)
+
+
+def test_fixed_point_stop():
+    # Iteration 2 repeats x = 50, so C(2) = 0 stops the fit there at threshold 0
+    references, gram, params, spectrum = tiny_setup(threshold=0, cap=10)
+    params.fixed_stop = 1
+    assert sfe.fit(references, gram, params, spectrum) == ([50] + [0] * 15, 2, True, 9, False)
+
+    params.cap = 2
+    assert sfe.fit(references, gram, params, spectrum)[1:3] == (2, True)
+    params.cap = 1
+    assert sfe.fit(references, gram, params, spectrum)[1:3] == (1, False)
+    params.cap = 0
+    assert sfe.fit(references, gram, params, spectrum)[1:3] == (1, False)
+
+    # A zero spectrum stays at x = 0, so C(1) = 0
+    params.cap = 10
+    assert sfe.fit(references, gram, params, [0] * sfe.BINS)[1:3] == (1, True)
+    params.fixed_stop = 0
+    assert sfe.fit(references, gram, params, [0] * sfe.BINS)[1:3] == (10, False)
+
+
+def test_fixed_stop_bit_in_params():
+    params = sfe.Params(steps=[0] * 16, cap=0x2A, threshold=0x1234, fixed_stop=1)
+    beats = sfe.encode_params(params)
+    assert beats[9][1] == 0x1234012A
+    assert sfe.decode_params([d for _, d in beats[1:]]) == params
+
+    # Only bit 8 of the other ignored bits [15:8] is taken
+    words = [d for _, d in beats[1:]]
+    words[8] |= 0xFE00
+    assert sfe.decode_params(words) == params
+    words[8] &= ~0x0100
+    assert sfe.decode_params(words).fixed_stop == 0
+
+
+def random_pixel(rng, physical):
+    """A physical pixel or one of an arbitrary configuration, with its PARAMS."""
+    if rng.random() < 0.6:
+        references, gram, params = physical
+        params = sfe.Params(**params.__dict__)
+        params.cap = rng.choice((rng.randrange(1, 80), 255))
+        params.threshold = 0
+        amounts = gen_cases.scan_amounts(rng, 1, intensity=rng.choice((0.05, 0.3, 1.0)))[0]
+        spectrum = gen_cases.synthetic_spectrum(rng, references, amounts, params.m_shift)
+        return references, gram, params, spectrum
+
+    case = gen_cases.Case("random", "")
+    gen_cases.random_config(rng, case, 1)
+    engine = sfe.Engine()
+    engine.dropping = False
+    engine.run(case.beats[1:-129])
+    spectrum = []
+    for _, word in case.beats[-128:]:
+        spectrum += [word & 0xFFFF, word >> 16]
+    params = engine.params
+    params.threshold = rng.choice((0, params.threshold))
+    return engine.references, engine.grams[engine.gram_set], params, spectrum
+
+
+def first_stop(references, gram, params, spectrum):
+    """Iteration count and converged bit of the stop rule, from the iterations alone."""
+    b_prime = sfe.correlate(references, spectrum, params.b_shift)
+    cap = params.cap if params.cap else 1
+    x = [0] * sfe.COMPONENTS
+    for n in range(1, cap + 1):
+        x, largest = sfe.iterate(gram, params.steps, b_prime, x, params.step_shift)
+        if largest < params.threshold or (params.fixed_stop and largest == 0):
+            return n, True
+    return cap, False
+
+
+def test_fixed_point_stop_keeps_the_fit():
+    references = gen_cases.physical_setup()
+    physical = (references, *gen_cases.host_setup(references, 16, 96, 0))
+
+    rng = random.Random(1301)
+    outcomes = Counter()
+    for _ in range(300):
+        references, gram, params, spectrum = random_pixel(rng, physical)
+        params.fixed_stop = 0
+        x, n, converged, ssr, saturated = sfe.fit(references, gram, params, spectrum)
+        params.fixed_stop = 1
+        stopped = sfe.fit(references, gram, params, spectrum)
+        assert (stopped[0], stopped[3], stopped[4]) == (x, ssr, saturated)
+        assert stopped[1] <= n and (converged <= stopped[2])
+        assert stopped[1:3] == first_stop(references, gram, params, spectrum)
+        outcomes["earlier" if stopped[1] < n else "same count"] += 1
+    assert outcomes["earlier"] >= 50 and outcomes["same count"] >= 50, outcomes
+
+
+def test_enable_zero_keeps_committed_cases():
+    """Every case of release 1.2 writes 0 to the fixed-point stop and keeps its results."""
+    for name in RELEASE_1_2_CASES:
+        beats = sfe.read_beats(os.path.join(gen_cases.CASE_DIRECTORY, f"{name}.in.hex"))
+        params_words = []
+        words = None
+        for tlast, data in beats:
+            if words is None:
+                words = [] if data >> 24 == sfe.TYPE_PARAMS else False
+            elif words is not False:
+                words.append(data)
+            if tlast:
+                if words and len(words) > 8:
+                    params_words.append(words[8])
+                words = None
+        assert params_words, name
+        assert all(word & 0x100 == 0 for word in params_words), name
+
+        expected = sfe.read_beats(os.path.join(gen_cases.CASE_DIRECTORY, f"{name}.out.hex"))
+        assert sfe.compare_beats(expected, sfe.result_beats(sfe.expected_results(beats))) == [], name
 
 
 def test_cap_zero_runs_one_iteration():
@@ -277,7 +392,8 @@ def test_cases_cover_corners():
         "residual saturated", "residual at -65535 unsaturated", "residual at 65535",
         "cap 0 taken as 1", "b_shift of 40 or more", "step_shift 0",
         "stopped on the threshold before the cap", "stopped on the threshold at the cap",
-        "ran to the cap", "configuration invalid", "spectrum fitted with Gram set B",
+        "stopped at a fixed point before the cap", "stopped at a fixed point at the cap",
+        "ran to the cap", "ran to the cap with the fixed-point stop", "configuration invalid", "spectrum fitted with Gram set B",
         "unknown type dropped", "malformed NULL", "malformed SPECTRUM", "malformed PARAMS",
         "malformed GRAM", "malformed REFERENCE",
     ]

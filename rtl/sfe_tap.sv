@@ -20,7 +20,10 @@ module sfe_tap (
   localparam logic [3:0] IR_BIST_CTRL = 4'b1001;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1010;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
-  localparam logic [31:0] IDCODE = 32'h15FE0001;
+  // IDCODE: version 3 (release 2.0, a new mask set with new scan chains),
+  // part 0x5FE0, manufacturer 0x000, bit 0 set. Release 1.2 reads
+  // 0x15FE0001 and release 1.3, its ECO, 0x25FE0001.
+  localparam logic [31:0] IDCODE = 32'h35FE0001;
   localparam int STATUS_BITS = 141;
 
   // CONTROLLER STATES

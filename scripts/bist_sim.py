@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import os
 import re
 import shutil
@@ -38,6 +39,21 @@ HAND_CELLS = {"sg13g2_slgcp_1", "sg13g2_dllrq_1"}
 
 class CheckError(Exception):
     pass
+
+
+def expected_idcode(source_root, given):
+    """The IDCODE that the bench expects: given, or design.json's bench define."""
+    if given:
+        value = given
+    else:
+        path = source_root / "design.json"
+        try:
+            value = json.loads(path.read_text())["bench"]["defines"]["EXPECTED_IDCODE"]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            raise CheckError(f"no bench define EXPECTED_IDCODE in {path}: {error}")
+    if not re.fullmatch(r"32'h[0-9A-Fa-f_]{8,}", value):
+        raise CheckError(f"EXPECTED_IDCODE {value!r} is not a 32-bit hexadecimal literal")
+    return value
 
 
 def macro_size(name):
@@ -171,7 +187,7 @@ def make_cell_models(work, netlist):
 
 
 # BUILD
-def build(netlist, work, jobs, source_root):
+def build(netlist, work, jobs, source_root, idcode):
     if shutil.which("verilator") is None or shutil.which("yosys") is None:
         raise CheckError("verilator or yosys not found")
     work.mkdir(parents=True, exist_ok=True)
@@ -190,7 +206,7 @@ def build(netlist, work, jobs, source_root):
     command = [
         "verilator", "--binary", "--timing", "-j", str(jobs), "--Mdir", str(work / "obj"), "-o", "bist_sim",
         "--top-module", "bist_sim_tb", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-        "--x-initial", "unique", "--x-assign", "unique",
+        "--x-initial", "unique", "--x-assign", "unique", f"-DEXPECTED_IDCODE={idcode}",
     ] + [str(source) for source in sources]
 
     # Rebuild only when a source or the command changed
@@ -330,6 +346,9 @@ def main():
     parser.add_argument("--source-root", default=os.environ.get("SFE_SOURCE_ROOT", "."),
                         help="folder that holds tb/ and tests/cases/, relative to the repository root "
                              "(default: the repository root, or SFE_SOURCE_ROOT when set)")
+    parser.add_argument("--expected-idcode",
+                        help="IDCODE that the bench expects, as 32'hXXXXXXXX (default: the bench define "
+                             "EXPECTED_IDCODE of design.json in the source root); a bad case gives another")
     arguments = parser.parse_args()
 
     # The netlist and the work folder stay relative to the repository, the testbench and cases to the sources
@@ -340,7 +359,8 @@ def main():
         if not netlist.is_file():
             raise CheckError(f"netlist not found: {netlist}")
         runs = load_cases(source_root / arguments.cases)
-        binary, build_seconds = build(netlist, work, arguments.jobs, source_root)
+        idcode = expected_idcode(source_root, arguments.expected_idcode)
+        binary, build_seconds = build(netlist, work, arguments.jobs, source_root, idcode)
 
         failures = []
         summary = []

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import shutil
@@ -23,6 +24,21 @@ Q_BUFFER = re.compile(r"^(\s*)buf\s*\(\s*(Q|Q_N)\s*,", re.M)
 def fail(message):
     print(f"FAIL xsim {message}")
     sys.exit(1)
+
+
+def expected_idcode(source_root, given):
+    """The IDCODE that the bench expects: given, or design.json's bench define."""
+    if given:
+        value = given
+    else:
+        path = source_root / "design.json"
+        try:
+            value = json.loads(path.read_text())["bench"]["defines"]["EXPECTED_IDCODE"]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            fail(f"no bench define EXPECTED_IDCODE in {path}: {error}")
+    if not re.fullmatch(r"32'h[0-9A-Fa-f_]{8,}", value):
+        fail(f"EXPECTED_IDCODE {value!r} is not a 32-bit hexadecimal literal")
+    return value
 
 
 def kit_paths():
@@ -87,6 +103,9 @@ def main():
     parser.add_argument("--source-root", default=os.environ.get("SFE_SOURCE_ROOT", "."),
                         help="folder that holds tb/, relative to the repository root (default: the repository "
                              "root, or SFE_SOURCE_ROOT when set)")
+    parser.add_argument("--expected-idcode",
+                        help="IDCODE that the bench expects, as 32'hXXXXXXXX (default: the bench define "
+                             "EXPECTED_IDCODE of design.json in the source root); a bad case gives another")
     arguments = parser.parse_args()
 
     # INPUTS
@@ -119,7 +138,8 @@ def main():
     # FUNCTIONAL selects the memories' behavioural branch, because the timed
     # branch takes its clock and inputs from timing-check outputs.
     image = work / "xsim.vvp"
-    compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "xsim_tb", "-o", str(image), str(testbench),
+    idcode = expected_idcode(REPOSITORY / arguments.source_root, arguments.expected_idcode)
+    compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", f"-DEXPECTED_IDCODE={idcode}", "-s", "xsim_tb", "-o", str(image), str(testbench),
                        str(netlist), str(cell_models), str(cell_dir / "sg13g2_udp.v")]
     compile_command += [str(path) for path in macro_files]
     status, seconds = run(compile_command, work / "compile.log", arguments.timeout)

@@ -38,6 +38,25 @@ macro_mw.RM_IHPSG13_1P_256x16_c2_bm_bist = 0.7644
 sources.VDD = [["TopMetal2", 254.160, 1273.640], ["TopMetal2", 1149.840, 1273.640], ["TopMetal2", 2045.520, 1273.640], ["TopMetal2", 702.000, 4.000], ["TopMetal2", 1597.680, 4.000]]
 sources.VSS = [["TopMetal2", 702.000, 1273.640], ["TopMetal2", 1597.680, 1273.640], ["TopMetal2", 254.160, 4.000], ["TopMetal2", 1149.840, 4.000], ["TopMetal2", 2045.520, 4.000]]
 
+# GOALS
+# Release 1.2's timing goals, which release 2.0 keeps (README, targets):
+# setup slack of at least +0.15 ns at the slow corner over every mode, no
+# hold miss, and a port skew of at most 0.25 ns, release 1.2's goal on
+# core_clk and bus_clk and stricter than its 1.2 ns on tck. Release 1.2's
+# power goals on the whole fitting run (clock network 16.0 mW, 56.0 mW at
+# the macros' Liberty power) are judged by the own check power_goals.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.25
+
 # MACROS
 # The testbench's SRAM models serve the bench, gate simulation and mutants.
 # They act as the kit's and can invert a stored word when the testbench asks.

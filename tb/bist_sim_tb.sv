@@ -6,7 +6,12 @@ module bist_sim_tb;
   localparam logic [3:0] IR_IDCODE = 4'b0010;
   localparam logic [3:0] IR_BIST_CTRL = 4'b1001;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1010;
-  localparam logic [31:0] IDCODE = 32'h15FE_0001;
+  // The expected IDCODE is the bench's own value, not the RTL's constant.
+  // EXPECTED_IDCODE is defined once, in design.json's bench defines, which
+  // sign-off passes to this bench and scripts/xsim.py and scripts/bist_sim.py
+  // pass to theirs; a mask revision edits that definition and no bench.
+  // Without it the bench does not compile.
+  localparam logic [31:0] IDCODE = `EXPECTED_IDCODE;
   localparam int STATUS_BITS = 141;
   localparam longint CYCLE_LIMIT = 50000;
 

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// Case folder, relative to the root where the bench runs
+`ifndef CASE_DIRECTORY
+`define CASE_DIRECTORY "tests/cases"
+`endif
+
 module regent_sfe_tb;
 
   localparam real BUS_PERIOD = 10.0;
@@ -21,13 +26,19 @@ module regent_sfe_tb;
 
   localparam logic [7:0] STATUS_INVALID = 8'h02;
   localparam logic [7:0] STATUS_SET_B = 8'h04;
+  localparam logic [7:0] STATUS_PACKET_ERROR = 8'h10;
 
   localparam logic [3:0] IR_IDCODE = 4'b0010;
   localparam logic [3:0] IR_SCAN_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_CTRL = 4'b1001;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1010;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h15FE_0001;
+  // The expected IDCODE is the bench's own value, not the RTL's constant.
+  // EXPECTED_IDCODE is defined once, in design.json's bench defines, which
+  // sign-off passes to this bench and scripts/xsim.py and scripts/bist_sim.py
+  // pass to theirs; a mask revision edits that definition and no bench.
+  // Without it the bench does not compile.
+  localparam logic [31:0] IDCODE = `EXPECTED_IDCODE;
   localparam int STATUS_BITS = 141;
 
   // PORTS
@@ -161,6 +172,7 @@ module regent_sfe_tb;
   longint results_seen = 0;
   bit result_held = 1'b0;
   logic [32:0] result_held_beat;
+  logic [32:0] received_beats[$];
 
   // CASE DATA
   logic [32:0] case_in [0:CASE_BEATS-1];
@@ -173,6 +185,8 @@ module regent_sfe_tb;
   int case_exempt = -1;
   int packet_first[$];
   int packet_result[$];
+  int result_params[$];         // PARAMS packet in effect, -1 for none
+  int result_epoch[$];          // REFERENCE and GRAM packets ahead
 
   task automatic expect_result(input int code, input logic [31:0] header);
     logic [7:0] status;
@@ -206,12 +220,18 @@ module regent_sfe_tb;
   logic [7:0] current_type = TYPE_NULL;
   int current_beats = 0;
   int finished_result = -1;
+  int params_behind_spectra = 0;  // PARAMS headers taken while a result ahead was still due
+  int params_between_pixels = 0;
 
   always @(posedge core_clk)
     if (spec_tvalid && spec_tready) begin
       beats_taken++;
       if (presented_first) begin
         headers_taken++;
+        if (presented_beat[31:24] == TYPE_PARAMS) begin
+          if (expect_queue.size() > 0) params_behind_spectra++;
+          else params_between_pixels++;
+        end
         expect_result(presented_code, presented_beat[31:0]);
         current_code = presented_code;
         current_type = presented_beat[31:24];
@@ -279,9 +299,9 @@ module regent_sfe_tb;
     logic [7:0] kind;
     case_name = name;
     for (int index = 0; index < 5; index++) case_meta[index] = 'x;
-    $readmemh({"tests/cases/", name, ".meta.hex"}, case_meta);
-    $readmemh({"tests/cases/", name, ".in.hex"}, case_in);
-    $readmemh({"tests/cases/", name, ".out.hex"}, case_out);
+    $readmemh({`CASE_DIRECTORY, "/", name, ".meta.hex"}, case_meta);
+    $readmemh({`CASE_DIRECTORY, "/", name, ".in.hex"}, case_in);
+    $readmemh({`CASE_DIRECTORY, "/", name, ".out.hex"}, case_out);
     if ($isunknown(case_meta[0]) || $isunknown(case_meta[4])) fail({"cannot read the case ", name});
     case_beats = int'(case_meta[0]);
     case_results = int'(case_meta[2]);
@@ -307,6 +327,7 @@ module regent_sfe_tb;
       beat++;
     end
     if (results != case_results) fail({"case ", name, ": spectra and results disagree"});
+    find_settings();
   endtask
 
   function automatic int packet_count();
@@ -338,6 +359,33 @@ module regent_sfe_tb;
     for (int packet = 0; packet < packet_result.size(); packet++)
       if (packet_result[packet] == result) return packet;
     return -1;
+  endfunction
+
+  // Configuration of each result, as the packets ahead of its spectrum left it
+  task automatic find_settings();
+    int params;
+    int epoch;
+    logic [7:0] kind;
+    result_params.delete();
+    result_epoch.delete();
+    params = -1;
+    epoch = 0;
+    for (int packet = 1; packet < packet_count(); packet++) begin
+      kind = packet_type(packet);
+      if (packet_result[packet] != NO_RESULT) begin
+        result_params.push_back(params);
+        result_epoch.push_back(epoch);
+      end else if (kind == TYPE_PARAMS) begin
+        params = packet_length(packet) == 11 ? packet : -1;
+      end else if (kind == TYPE_REFERENCE || kind == TYPE_GRAM) begin
+        epoch++;
+      end
+    end
+  endtask
+
+  // PARAMS beat 8: [7:0] cap, [8] fixed-point stop enable, [31:16] threshold
+  function automatic logic [31:0] result_limits(input int result);
+    return case_in[packet_first[result_params[result]] + 9][31:0];
   endfunction
 
   task automatic queue_packet(input int packet);
@@ -399,6 +447,7 @@ module regent_sfe_tb;
           fail($sformatf("result %0d beat %0d: expected %09h, got %09h", results_seen, result_beat,
                          expect_queue[0], {res_tlast, res_tdata}));
         void'(expect_queue.pop_front());
+        received_beats.push_back({res_tlast, res_tdata});
         if (res_tlast) begin
           result_beat = 0;
           results_seen++;
@@ -609,7 +658,7 @@ module regent_sfe_tb;
   task automatic check_idcode(input string when);
     logic [191:0] captured;
     tap_dr(32, '0, captured);
-    if (captured[31:0] !== IDCODE) fail($sformatf("IDCODE %08h %s", captured[31:0], when));
+    if (captured[31:0] !== IDCODE) fail($sformatf("IDCODE %08h, not %08h, %s", captured[31:0], IDCODE, when));
   endtask
 
   // TRST with TMS high, then back to Run-Test/Idle
@@ -813,6 +862,7 @@ module regent_sfe_tb;
       "bist": return 2_500_000;
       "resets": return 5_000_000;
       "bist_power": return 600_000;
+      "fixed_point": return 3_000_000;
       default: return 1_000;
     endcase
   endfunction
@@ -933,6 +983,173 @@ module regent_sfe_tb;
     gap_percent = 10;
     ready_percent = 80;
     run_case("arithmetic", 300000);
+  endtask
+
+  // FIXED-POINT STOP
+  // Every result of the case is checked against the stop rule of the PARAMS
+  // packet ahead of it, and against each result of the same spectrum and
+  // configuration that differs only in the enable.
+  function automatic logic [31:0] received_word(input int result, input int beat);
+    return received_beats[result * RESULT_BEATS + beat][31:0];
+  endfunction
+
+  function automatic bit same_but_enable(input int result, input int other);
+    int first;
+    int other_first;
+    logic [31:0] limits;
+    logic [31:0] other_limits;
+    logic [31:0] mask;
+    if (result_params[other] < 0 || result_epoch[other] != result_epoch[result]) return 1'b0;
+    limits = result_limits(result);
+    other_limits = result_limits(other);
+    if (!limits[8] || other_limits[8]) return 1'b0;
+    if (packet_length(result_packet(result)) != 129 || packet_length(result_packet(other)) != 129) return 1'b0;
+    first = packet_first[result_params[result]];
+    other_first = packet_first[result_params[other]];
+    for (int beat = 1; beat <= 10; beat++) begin
+      mask = beat == 9 ? 32'hFFFF_FEFF : 32'hFFFF_FFFF;
+      if ((case_in[first + beat][31:0] & mask) != (case_in[other_first + beat][31:0] & mask)) return 1'b0;
+    end
+    first = packet_first[result_packet(result)];
+    other_first = packet_first[result_packet(other)];
+    for (int beat = 1; beat < 129; beat++)
+      if (case_in[first + beat] != case_in[other_first + beat]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic check_stop_rule(input int least_pairs);
+    logic [31:0] limits;
+    logic [7:0] status;
+    logic [7:0] other_status;
+    int cap;
+    int count;
+    int other_count;
+    int pairs;
+    int earlier;
+    int shift;
+
+    if (received_beats.size() != case_results * RESULT_BEATS)
+      fail($sformatf("%s: %0d result beats received, not %0d", case_name, received_beats.size(),
+                     case_results * RESULT_BEATS));
+    pairs = 0;
+    earlier = 0;
+    for (int result = 0; result < case_results; result++) begin
+      status = received_word(result, 0)[23:16];
+      if (result_params[result] < 0 || (status & (STATUS_INVALID | STATUS_PACKET_ERROR)) != 0) continue;
+      limits = result_limits(result);
+      cap = limits[7:0] == 8'd0 ? 1 : int'(limits[7:0]);
+      count = int'(received_word(result, 10)[7:0]);
+      if (count < 1 || count > cap)
+        fail($sformatf("%s result %0d: iteration count %0d at cap %0d", case_name, result, count, cap));
+
+      // Threshold 0 stops only at the cap or, with the enable, at a fixed point
+      if (limits[31:16] == 16'd0 && !limits[8] && (count != cap || status[0]))
+        fail($sformatf("%s result %0d: enable 0 and threshold 0, stopped after iteration %0d, converged %b, cap %0d",
+                       case_name, result, count, status[0], cap));
+      if (limits[31:16] == 16'd0 && limits[8] && count < cap && !status[0])
+        fail($sformatf("%s result %0d: stopped after iteration %0d before cap %0d, not converged", case_name,
+                       result, count, cap));
+
+      for (int other = 0; other < case_results; other++)
+        if (same_but_enable(result, other)) begin
+          other_status = received_word(other, 0)[23:16];
+          other_count = int'(received_word(other, 10)[7:0]);
+          for (int beat = 1; beat < RESULT_BEATS; beat++) begin
+            shift = beat == RESULT_BEATS - 1 ? 8 : 0;
+            if (received_word(result, beat) >> shift != received_word(other, beat) >> shift)
+              fail($sformatf("%s result %0d, enable 1, differs from result %0d, enable 0, in beat %0d: %08h, %08h",
+                             case_name, result, other, beat, received_word(result, beat), received_word(other, beat)));
+          end
+          if (status[7:1] != other_status[7:1] || count > other_count || (count < other_count && !status[0]))
+            fail($sformatf("%s result %0d, enable 1, status %02h after %0d iterations, result %0d, enable 0, status %02h after %0d",
+                           case_name, result, status, count, other, other_status, other_count));
+          pairs++;
+          if (count < other_count) earlier++;
+        end
+    end
+    $display("%s: %0d pairs with and without the enable, %0d stopped earlier with it", case_name, pairs, earlier);
+    if (pairs < least_pairs || earlier == 0)
+      fail($sformatf("%s: %0d pairs, %0d stopped earlier, at least %0d pairs and one earlier stop expected", case_name,
+                     pairs, earlier, least_pairs));
+  endtask
+
+  // PARAMS packets of the case, all of them or those that follow a spectrum
+  function automatic int count_params(input bit after_spectrum);
+    int count;
+    count = 0;
+    for (int packet = 1; packet < packet_count(); packet++)
+      if (packet_type(packet) == TYPE_PARAMS && (!after_spectrum || packet_type(packet - 1) == TYPE_SPECTRUM)) count++;
+    return count;
+  endfunction
+
+  task automatic start_pass(input string name);
+    core_reset_idle();
+    load_case(name);
+    received_beats.delete();
+    result_start_cycles.delete();
+    params_behind_spectra = 0;
+    params_between_pixels = 0;
+  endtask
+
+  // Back to back, a pixel that stops early frees the engine by 44 cycles an iteration
+  task automatic check_intervals();
+    longint interval;
+    int count;
+    int checked;
+    checked = 0;
+    for (int result = 1; result < case_results; result++)
+      if (result_packet(result) == result_packet(result - 1) + 1) begin
+        interval = result_start_cycles[result] - result_start_cycles[result - 1];
+        count = int'(received_word(result, RESULT_BEATS - 1)[7:0]);
+        $display("%s result %0d: %0d iterations, interval %0d core cycles", case_name, result, count, interval);
+        if (interval != 1089 + 44 * count)
+          fail($sformatf("%s result %0d: interval %0d after %0d iterations, not 1089 + 44 n", case_name, result,
+                         interval, count));
+        checked++;
+      end
+    if (checked == 0) fail({case_name, ": no two spectra back to back"});
+  endtask
+
+  task automatic test_fixed_point();
+    int first_params;
+
+    // Back to back, so every PARAMS packet after a spectrum arrives behind it
+    gap_percent = 0;
+    ready_percent = 100;
+    start_pass("fixed_point");
+    queue_packets(0, packet_count() - 1);
+    wait_drained(200000, case_name);
+    if (params_behind_spectra != count_params(1'b1))
+      fail($sformatf("%0d PARAMS packets arrived behind spectra, not %0d", params_behind_spectra,
+                     count_params(1'b1)));
+    check_stop_rule(3);
+    check_intervals();
+
+    // Every PARAMS packet held until the results ahead are out, with gaps and stalls
+    gap_percent = 20;
+    ready_percent = 70;
+    start_pass("fixed_point");
+    first_params = find_packet(TYPE_PARAMS, 0);
+    for (int packet = 0; packet < packet_count(); packet++) begin
+      if (packet_type(packet) == TYPE_PARAMS && packet != first_params) wait_drained(200000, "before a PARAMS packet");
+      queue_packet(packet);
+    end
+    wait_drained(200000, case_name);
+    if (params_behind_spectra != 0 || params_between_pixels != count_params(1'b0))
+      fail($sformatf("%0d PARAMS packets arrived behind spectra and %0d between pixels, not 0 and %0d",
+                     params_behind_spectra, params_between_pixels, count_params(1'b0)));
+    check_stop_rule(3);
+
+    // Physical and random configurations, each spectrum with and without the enable
+    gap_percent = 0;
+    ready_percent = 100;
+    start_pass("fixed_point_pairs");
+    queue_packets(0, packet_count() - 1);
+    wait_drained(300000, case_name);
+    if (params_behind_spectra != count_params(1'b1))
+      fail($sformatf("%0d PARAMS packets arrived behind spectra, not %0d", params_behind_spectra,
+                     count_params(1'b1)));
+    check_stop_rule(14);
   endtask
 
   // EVENT BUS
@@ -1605,6 +1822,7 @@ module regent_sfe_tb;
       "bist": test_bist();
       "bist_power": test_bist_power();
       "resets": test_resets();
+      "fixed_point": test_fixed_point();
       default: fail({"unknown test ", name});
     endcase
   endtask

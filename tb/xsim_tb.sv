@@ -17,7 +17,12 @@ module xsim_tb;
   localparam int BUS_WORDS = 8;
   localparam int BUS_HISTORY = 4096;
 
-  localparam logic [31:0] IDCODE = 32'h15FE_0001;
+  // The expected IDCODE is the bench's own value, not the RTL's constant.
+  // EXPECTED_IDCODE is defined once, in design.json's bench defines, which
+  // sign-off passes to this bench and scripts/xsim.py and scripts/bist_sim.py
+  // pass to theirs; a mask revision edits that definition and no bench.
+  // Without it the bench does not compile.
+  localparam logic [31:0] IDCODE = `EXPECTED_IDCODE;
   localparam logic [3:0] IR_IDCODE = 4'b0010;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
 

@@ -16,7 +16,7 @@ python3 tests/cases/bist_sim/bad_netlist.py "$work/netlist.v" "$work/bist_enable
 # not reported, and the quiet window of u_spec0 broken.
 rejected=0
 total=0
-for case in wrong_macro fail_bit bist_enable; do
+for case in wrong_macro fail_bit bist_enable idcode; do
   case $case in
     wrong_macro)
       arguments="$work/netlist.v --work $work/good --cases tests/cases/bist_sim/wrong_macro.toml"
@@ -27,6 +27,10 @@ for case in wrong_macro fail_bit bist_enable; do
     bist_enable)
       arguments="$work/bist_enable.v --work $work/bist_enable"
       reason="RUN clean: u_spec0 made 6400 reads, 6400 writes, 0 functional accesses, 2 A_BIST_EN changes, 2 quiet-window errors" ;;
+    idcode)
+      # The good netlist against another expected IDCODE (release 1.3's), in one clean run
+      arguments="$work/netlist.v --work $work/idcode --cases tests/cases/bist_sim/idcode.toml --expected-idcode 32'h25FE0001"
+      reason="RUN clean: ERROR IDCODE read 35fe0001" ;;
   esac
   total=$((total + 1))
   python3 scripts/bist_sim.py $arguments > "$work/$case.log" 2>&1

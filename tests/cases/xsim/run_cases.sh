@@ -30,9 +30,21 @@ for port in $cases; do
   fi
 done
 
-if [ $rejected -eq $total ]; then
-  echo "PASS xsim-cases $rejected of $total bad netlists rejected on the output that lost its reset"
+# IDCODE: the good netlist against another expected IDCODE (release 1.3's),
+# as a netlist at that value would stand against this bench
+total=$((total + 1))
+python3 "$root/scripts/xsim.py" "$netlist" --work "$work/idcode" --expected-idcode "32'h25FE0001" > "$work/idcode.log" 2>&1
+status=$?
+if [ $status -ne 0 ] && grep -q "^xsim: IDCODE read 35fe0001" "$work/idcode.log"; then
+  echo "idcode: rejected, $(grep -m 1 '^xsim: IDCODE read' "$work/idcode.log")"
+  rejected=$((rejected + 1))
 else
-  echo "FAIL xsim-cases $rejected of $total bad netlists rejected on the output that lost its reset"
+  echo "idcode: not rejected on the IDCODE read (exit $status), $(tail -n 1 "$work/idcode.log")"
+fi
+
+if [ $rejected -eq $total ]; then
+  echo "PASS xsim-cases $rejected of $total bad inputs rejected, each on its own output or the IDCODE read"
+else
+  echo "FAIL xsim-cases $rejected of $total bad inputs rejected, each on its own output or the IDCODE read"
   exit 1
 fi
