@@ -4,13 +4,36 @@ Release 1.3 ECO
 Release 1.3 adds the fixed-point stop and the IDCODE revision
 (specification, Releases) to release 1.2's routed block, the way a block is
 changed once its masks exist. No placed cell of release 1.2 moves or
-changes size. rtl/, model/ and tb/ stay those of release 1.2, and the
-changed sources are eco/release_1_3.patch, which make applies to a copy in
-build/release_1_3/src.
+changes size.
 
-The ECO runs on release 1.2's final database as the same make run rebuilt
-it, in the stages of the Makefile's release 1.3 sections, each
-content-stamped like the main flow's:
+This note keeps the method for the next functional ECO. Main's sources now
+describe release 2.0, which has release 1.3's function in the RTL, so the
+ECO's scripts left main's default path; they are at commit 9a79f66, with
+the files named below:
+
+* eco/release_1_3.patch, the changed RTL, model, testbench and cases, written
+  by eco/make_patch.sh from a patched copy of the sources; make applied it
+  to a copy in build/release_1_3/src (eco/relocate_design.py rewrote that
+  copy's design.json), while rtl/, model/ and tb/ stayed release 1.2's;
+* flow/eco_functional.tcl, the script on the routed database: it finds the
+  nets to change by query and checks each one by its function from Liberty
+  before it edits;
+* flow/eco_functional_rounds.tcl and flow/eco_functional_round.tcl, the
+  repair rounds with release 1.2's cells locked and dont_touch;
+* flow/eco_image.tcl, the pictures of the new cells and rerouted nets;
+* signoff/regent_sfe_eco1.toml, the sign-off configuration with
+  ``[frozen]`` items and the bounds below as goals;
+* the Makefile's release 1.3 sections and RELEASE_1_3.
+
+At that commit, ``make signoff THREADS=11`` rebuilds release 1.2 from its
+sources and then makes and signs off release 1.3 on it (run r19);
+``make signoff RELEASE_1_3=0 THREADS=11`` rebuilds release 1.2 alone. The
+tree stage of that flow ran optimize_mirroring at the flow's thread count,
+which did not always repeat (runs/r20_baseline_2_0.rst, tree stage), so a
+rebuild there need not give run r19's database bit for bit.
+
+The ECO ran on release 1.2's final database as the same make run rebuilt
+it, in these stages, each content-stamped like the main flow's:
 
 .. list-table::
    :header-rows: 1

@@ -13,15 +13,17 @@ specification, and this note gives what is seen at the pins.
 Releases
 --------
 
-Release 1.3 has the pins, timing and behaviour of release 1.2 with two
-changes, seen at the ports as follows.
+Releases 1.3 and 2.0 have the pins and behaviour of release 1.2 with two
+changes, seen at the ports as follows. Release 1.3 is an ECO on release
+1.2's routed block and keeps its timing; release 2.0 is a new layout of the
+same function (main's sources), whose timing views come from its own run.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.2
-     - Release 1.3
+     - Releases 1.3 and 2.0
    * - PARAMS beat 8 bit 8
      - ignored
      - fixed-point stop enable F, 0 after a core reset
@@ -33,13 +35,14 @@ changes, seen at the ports as follows.
      - stopped on the threshold, or at a fixed point with F = 1
    * - IDCODE
      - 0x15FE0001
-     - 0x25FE0001
+     - 0x25FE0001 (release 1.3), 0x35FE0001 (release 2.0)
 
-With F = 0 a release 1.3 block gives the results of release 1.2 for every
-input stream. With F = 1 a pixel that reaches a fixed point before the cap
-gives the coefficients, SSR and residual-saturated bit that it gives with
-F = 0, a smaller iteration count and the converged bit, and the pixel
-takes 44 core cycles less for every iteration saved.
+With F = 0 a release 1.3 or 2.0 block gives the results of release 1.2 for
+every input stream. With F = 1 a pixel that reaches a fixed point before the
+cap gives the coefficients, SSR and residual-saturated bit that it gives
+with F = 0, a smaller iteration count and the converged bit, and the pixel
+takes 44 core cycles less for every iteration saved. The IDCODE version
+field tells release 2.0's new scan chains from release 1.3's ECO'd masks.
 
 Ports
 -----

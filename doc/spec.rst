@@ -18,19 +18,25 @@ design review table.
 Releases
 --------
 
-Release 1.2 is the routed block that main builds. Release 1.3 is the same
-block changed by an ECO on release 1.2's routed database, with two changes
-that this specification marks where they apply:
+Main's sources describe release 2.0, the next full spin of the block.
+Releases 1.2 and 1.3 were made from earlier commits (README, Releases):
+
+* Release 1.2 is the routed block of run r14 (release 1.2.1 signs off its
+  peak draw in its windows).
+* Release 1.3 is release 1.2 changed by an ECO on its routed database, with
+  the fixed-point stop and IDCODE 0x25FE0001.
+* Release 2.0 has release 1.3's function in the RTL, laid out as a new mask
+  set with new scan chains, and IDCODE 0x35FE0001.
+
+This specification marks where the releases differ:
 
 * The fixed-point stop. PARAMS beat 8 bit 8, ignored in release 1.2, enables
-  a stop at an exact fixed point of the iteration (Stop rule). With the bit
-  at 0 every result is the one of release 1.2.
-* The IDCODE version field (bits 31:28) is 2 in place of 1, so the test
-  program can tell the two mask revisions apart (TAP).
-
-The RTL, model, testbench and case changes of release 1.3 are the patch
-eco/release_1_3.patch, which make applies to a copy of the sources in the
-build folder (make release13-sources).
+  a stop at an exact fixed point of the iteration in releases 1.3 and 2.0
+  (Stop rule). With the bit at 0 every result is the one of release 1.2.
+* The IDCODE version field (bits 31:28) is 1 in release 1.2, 2 in release
+  1.3 and 3 in release 2.0, so the test program can tell the mask sets
+  apart, release 2.0's new scan chains from release 1.3's ECO'd masks
+  included (TAP).
 
 Units
 -----
@@ -262,7 +268,7 @@ for bit.
      - stop threshold
      - u16
    * - F
-     - fixed-point stop enable (release 1.3)
+     - fixed-point stop enable (releases 1.3 and 2.0)
      - u1, 0 after a core reset
    * - b_shift
      - right shift of the correlation
@@ -312,12 +318,12 @@ for every k, from the previous coefficients only (Jacobi order):
   C\ :sup:`(n)` is the largest c\ :sub:`k`
 
 Stop rule. In release 1.2 the fit stops after iteration n if
-C\ :sup:`(n)` < T or n = cap. In release 1.3 it stops if C\ :sup:`(n)` < T,
+C\ :sup:`(n)` < T or n = cap. In releases 1.3 and 2.0 it stops if C\ :sup:`(n)` < T,
 or F = 1 and C\ :sup:`(n)` = 0, or n = cap. The reported coefficients are
 x\ :sup:`(n)` and the reported iteration count is n. The comparison with T
 is strict, so T = 0 never stops on the threshold, and with F = 0 every pixel
 then runs to the cap. The converged status bit is set when the fit stopped
-on the threshold or, in release 1.3, at a fixed point, including the case
+on the threshold or, in releases 1.3 and 2.0, at a fixed point, including the case
 where that happens at n = cap.
 
 When C\ :sup:`(n)` = 0, iteration n + 1 starts from
@@ -325,7 +331,7 @@ x\ :sup:`(n)` = x\ :sup:`(n-1)` and so repeats iteration n, and every later
 iteration does the same. A fit that stops at such a fixed point therefore
 reports the coefficients, SSR and residual-saturated bit that it would report
 at the cap, with a smaller or equal iteration count and the converged bit
-set. With F = 0 release 1.3 gives exactly the results of release 1.2.
+set. With F = 0 releases 1.3 and 2.0 give exactly the results of release 1.2.
 
 Reconstruction. For i = 0 to 255:
 
@@ -383,7 +389,7 @@ so that count data is unlikely to look like a header.
      - PARAMS
      - 10
      - m = 0 to 7: [15:0] mu\ :sub:`2m`, [31:16] mu\ :sub:`2m+1`;
-       m = 8: [7:0] cap, [8] F (release 1.3; ignored in release 1.2),
+       m = 8: [7:0] cap, [8] F (releases 1.3 and 2.0; ignored in release 1.2),
        [31:16] T;
        m = 9: [5:0] b_shift, [12:8] step_shift, [20:16] m_shift
 
@@ -414,8 +420,8 @@ changes nothing.
    * - Bit
      - Meaning
    * - 0
-     - converged: the fit stopped on the threshold, or in release 1.3 at a
-       fixed point with F = 1
+     - converged: the fit stopped on the threshold, or in releases 1.3 and
+       2.0 at a fixed point with F = 1
    * - 1
      - configuration invalid: references, parameters or the Gram set of this
        spectrum were not valid, no fit was made
@@ -564,7 +570,7 @@ configuration that the packets ahead of it in the stream left.
   has been reconstructed. A reference reload therefore costs about 2,048
   cycles plus the wait for the pixels ahead, and is made between scan lines.
   The interval after a reload is exempt from the dwell target.
-* The cap, T and, in release 1.3, F are loaded together from beat 8. A
+* The cap, T and, in releases 1.3 and 2.0, F are loaded together from beat 8. A
   PARAMS packet behind spectra that changes any of them, F alone included,
   acts only on the spectra behind it, and every spectrum ahead stops by the
   values that it found.
@@ -768,7 +774,8 @@ select BYPASS.
      - Data register
    * - 0010
      - IDCODE (after reset)
-     - 32 bits, 0x15FE0001 in release 1.2, 0x25FE0001 in release 1.3
+     - 32 bits, 0x35FE0001 in release 2.0; 0x15FE0001 in release 1.2,
+       0x25FE0001 in release 1.3
    * - 1000
      - SCAN_CTRL
      - 1 bit: test mode
@@ -1151,7 +1158,7 @@ unless it is named otherwise.
   packet-error bit and configuration-valid bit; the sequencer returns a
   release pulse per buffer and an idle flag.
 * Ingest to update unit: parameter writes (steps, cap, threshold, shifts,
-  and in release 1.3 the fixed-point stop enable), made only while the
+  and in releases 1.3 and 2.0 the fixed-point stop enable), made only while the
   engine is idle.
 * Sequencer to packer: one parallel load of the result, and a busy flag back.
 * BIST controller to ingest and sequencer: a hold level (finish the packet,

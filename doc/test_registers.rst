@@ -77,7 +77,8 @@ stage.
      - Reset
    * - IDCODE
      - 32
-     - 0x15FE0001 (release 1.2), 0x25FE0001 (release 1.3)
+     - 0x35FE0001 (release 2.0); 0x15FE0001 (release 1.2), 0x25FE0001
+       (release 1.3)
      - nothing
      - selected by Test-Logic-Reset
    * - SCAN_CTRL
@@ -120,7 +121,7 @@ IDCODE
      - Value
    * - 31:28
      - version
-     - 0x1 in release 1.2, 0x2 in release 1.3
+     - 0x3 in release 2.0; 0x1 in release 1.2, 0x2 in release 1.3
    * - 27:12
      - part number
      - 0x5FE0
@@ -131,10 +132,13 @@ IDCODE
      - fixed
      - 1
 
-The version field tells the mask revisions apart. Release 1.3 is an ECO on
-release 1.2's routed block and changes only this field, so a test program
-that reads 0x25FE0001 has a block with the fixed-point stop of the
-specification (Stop rule).
+The version field tells the mask sets apart. Release 1.3 is an ECO on
+release 1.2's routed block, so a test program that reads 0x25FE0001 has
+release 1.2's scan chains and the fixed-point stop of the specification
+(Stop rule). Release 2.0 is a new layout with new scan chains and the same
+function as release 1.3; it reads 0x35FE0001, and its chain definition is
+the one handed over with its views. The test program picks the chain
+definition by this field.
 
 The manufacturer identity is the chip's to set. In the block it is 0, which
 names no manufacturer. The value is the constant ``IDCODE`` of
@@ -142,6 +146,15 @@ rtl/sfe_tap.sv and is fixed in the layout, so a chip that needs its own code
 in this register needs a change of the block (the constant and a new layout
 or an ECO). A chip whose own TAP answers for the chip IDCODE can leave the
 block as it is.
+
+The benches do not take the expected value from that constant: the top-level
+bench, tb/xsim_tb.sv and tb/bist_sim_tb.sv expect EXPECTED_IDCODE, defined
+once as a bench define in design.json, which sign-off passes to the
+top-level bench and scripts/xsim.py and scripts/bist_sim.py pass to theirs.
+A mask revision changes the constant and that definition, and no bench.
+tests/cases/idcode/run.sh shows the top-level bench failing with the RTL at
+0x25FE0001 and not building without the define; the netlist checks' bad
+cases run each netlist bench against another expected value.
 
 BIST_STATUS
 ~~~~~~~~~~~

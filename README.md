@@ -11,22 +11,19 @@ through it, full scan, an IEEE 1149.1 TAP and March C- memory BIST.
 
 The newest release is 1.3, an ECO on release 1.2's routed block that
 adds the fixed-point stop and reads IDCODE 0x25FE0001. In run r19,
-`make signoff RELEASE_1_3=1` (the default since) from a clean checkout
-with an empty build folder rebuilt
-release 1.2, signed it off, built release 1.3 on that database and signed
-it off: both sign-off runs end with **SIGNOFF PASS**, every own check of
-both releases passes, and `make signoff` exits with status 0
-(runs/r19_release_1_3.rst). The ECO added 13 cells and moved, resized and
-removed none. Over every mode and corner the ECO'd block has +0.267 ns of
-setup slack and +0.048 ns of hold slack, port skew at most 0.138 ns on
-bus_clk, 0.091 ns on core_clk and 0.237 ns on tck, nothing over an
-electrical limit, no clock network pin over the SDC's 0.28 ns (worst
-0.217 ns at slow), and DRC and LVS clean. At its peak draw, all 14 macros in
-March C- with the event bus at full traffic, it draws 108.06 mW with a
-static drop of 0.516% on VDD and 0.521% on VSS; in the fitting run the
-clock network draws 15.38 mW and the block 55.38 mW with the macros at their
-Liberty figure. `make final` still builds release 1.2, whose figures
-(runs r14 and r15) are in the tables below.
+`make signoff` at commit 6631e2d (with RELEASE_1_3=1) from a clean
+checkout with an empty build folder rebuilt release 1.2, signed it off,
+built release 1.3 on that database and signed it off: both sign-off runs
+end with **SIGNOFF PASS**, every own check of both releases passes, and
+`make signoff` exits with status 0 (runs/r19_release_1_3.rst). Commit
+9a79f66 rebuilds both releases (Releases, below).
+
+Main holds release 2.0's sources, the next full spin: release 1.3's
+function in the RTL, model and testbench, and IDCODE 0x35FE0001 (version
+3, since release 2.0 is a new mask set with new scan chains). Main's
+sources are not signed off yet: their baseline run, one `make signoff`
+from a clean checkout with an empty build folder, has not ended. Release
+2.0 is not a release.
 
 ## Releases
 
@@ -39,6 +36,17 @@ signoff/regent_sfe_eco1.toml --release` on that database at commit
 68fcc0d, ended with:
 
     SIGNOFF PASS regent_sfe_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Releases 1.2 and 1.3 are rebuilt from commit 9a79f66, the last commit
+whose sources are release 1.2's: in a clean checkout of it with an empty
+build folder, `make signoff THREADS=11` builds and signs off release 1.2
+and then release 1.3's ECO on it, and `make signoff RELEASE_1_3=0
+THREADS=11` release 1.2 alone (run r19, both releases, took 3 hours 11
+minutes at 11 threads). That flow's tree stage
+ran optimize_mirroring at the flow's thread count, which did not always
+repeat (runs/r20_baseline_2_0.rst, tree stage), so a rebuild need not give
+run r19's databases bit for bit; the method of release 1.3's ECO is in
+doc/eco_release_1_3.rst.
 
 Release 1.2 is the routed database of run r14, built by the flow of
 commit 402e1d4 with the settings that commit ea7066e turned on by
@@ -86,29 +94,20 @@ Open: the items under Open below.
 Release 1.3 is an ECO on release 1.2's routed block. It adds the
 fixed-point stop (PARAMS beat 8 bit 8, specification, Stop rule) and reads
 IDCODE 0x25FE0001, where release 1.2 ignores that bit and reads
-0x15FE0001. With the bit at 0 its results are those of release 1.2. Its
-RTL, model, testbench and case changes are eco/release_1_3.patch, which
-`make release13-sources` applies to a copy of the sources in
-build/release_1_3/src. rtl/, model/ and tb/ stay those of release 1.2,
-which `make final` builds. The patched testbench has a ninth run,
-`+test=fixed_point`, on the cases fixed_point and fixed_point_pairs, and
-reads its cases from the copy, since eco/relocate_design.py points the
-bench's CASE_DIRECTORY define there. flow/eco_functional.tcl adds the
-change to release 1.2's final database (doc/eco_release_1_3.rst), and
-`make eco-signoff` builds the ECO'd block into build/regent_sfe_eco1 and
-signs it off with signoff/regent_sfe_eco1.toml and the own checks on its
-database. `make signoff` does both releases. Release 1.2's flow is not
-bit-reproducible across thread counts and machines (run r19: the tree
-stage mirrors 21,670 cells at 11 threads and 21,671 at 4), so run r19's
-release 1.2 database is not run r14's, and release 1.3 is the ECO on r19's;
-the trial run r16 had made the same ECO, cell for cell, on r14's.
+0x15FE0001. With the bit at 0 its results are those of release 1.2.
+Release 2.0, main's sources, has release 1.3's function in the RTL and
+reads 0x35FE0001; its testbench has a ninth run, `+test=fixed_point`, on
+the cases fixed_point and fixed_point_pairs. Every bench that reads
+IDCODE expects the bench define EXPECTED_IDCODE of design.json, the one
+definition that sign-off, scripts/xsim.py and scripts/bist_sim.py pass
+(doc/test_registers.rst, IDCODE).
 
-| Behaviour | Release 1.2 and 1.2.1 | Release 1.3 |
-|---|---|---|
-| PARAMS beat 8 bit 8 | ignored | fixed-point stop enable, 0 after a core reset |
-| IDCODE | 0x15FE0001 | 0x25FE0001 |
-| Built by | `make final`, `make views` | `make release-1-3` (`make eco-final`, `make eco-views`) on release 1.2's database |
-| Signed off by | `make signoff` (signoff/regent_sfe.toml and the own checks), or `make signoff RELEASE_1_3=0` alone | `make signoff` after release 1.2 (signoff/regent_sfe_eco1.toml and the own checks of `make eco-signoff`) |
+| Behaviour | Release 1.2 and 1.2.1 | Release 1.3 | Release 2.0 (main, not released) |
+|---|---|---|---|
+| PARAMS beat 8 bit 8 | ignored | fixed-point stop enable, 0 after a core reset | as release 1.3 |
+| IDCODE | 0x15FE0001 | 0x25FE0001 | 0x35FE0001 |
+| Layout | runs r14 and r19 | release 1.2's with 13 cells added by ECO | its own, from main's flow |
+| Built and signed off by | `make signoff RELEASE_1_3=0` at 9a79f66 | `make signoff` at 9a79f66 | `make signoff` on main |
 
 ### Release 1.2 against release 1.1
 
@@ -142,7 +141,7 @@ analysed in r13's record and not made.
 
 ## Targets and results
 
-Figures are those of release 1.3, the ECO'd block of run r19's `make
+Figures are those of release 1.3, the newest release, the ECO'd block of run r19's `make
 signoff` (sign-off groups of signoff/regent_sfe_eco1.toml and the own
 checks of `make eco-signoff`), with release 1.2.1's (runs r14 and r15) in
 brackets. Sign-off's power workload is the all-macro BIST window, the
@@ -233,8 +232,7 @@ needs a reason from a report, a review or a failing test.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking top-level testbench with its SRAM models, and the benches of the netlist scan, BIST and four-state checks |
 | model/ | bit-exact reference model and the case generator |
-| tests/cases/ | generated test cases and the bad inputs of every own check |
-| eco/ | the release 1.3 source patch, its generator (eco/make_patch.sh) and the design.json relocation of its patched copy |
+| tests/cases/ | generated test cases (with their generator in model/) and the bad inputs of every own check, the IDCODE cases of the benches included |
 | flow/ | Tcl flow library, stage scripts, ECO rounds, hand-off views and constraints by mode |
 | scripts/ | the project's own checks, and the size, unit position, port path and layer capacitance reports |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
@@ -258,16 +256,14 @@ holds every generated file.
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make final` | the whole flow to the routed, filled and streamed block (about 3 hours on 8 threads) |
 | `make views` | the hand-off views: LEF, Liberty at slow, typical and fast, an SDC per mode, netlists, SPEF, scan chain definition, GDS |
-| `make signoff` | release 1.2's flow and views, its full sign-off run recorded in runs/signoff.csv and every own check with its bad cases; beside them release 1.3's ECO, views, sign-off run (recorded too) and own checks (about 3 hours 10 minutes at 11 threads, run r19); `RELEASE_1_3=0` leaves release 1.3 out |
+| `make signoff` | the flow and views of main's sources, the full sign-off run recorded in runs/signoff.csv, and every own check with its bad cases |
 | `make build/regent_sfe/reports/4_place_units.png` | the placement picture coloured by unit |
 | `make build/regent_sfe/reports/8_final_clock.png` | the clock network picture, coloured by tree (also made by `make final`) |
 | `python3 scripts/power_windows.py --fitting 64839.073 241931.989` | derives both power windows from the testbench's schedule and compares them with the configured ones |
 | `python3 scripts/integration_figures.py --build build/regent_sfe --signoff build/signoff/regent_sfe --out FILE` | every run figure that the integration notes quote, after `make signoff` |
-| `python3 scripts/integration_figures.py --build build/regent_sfe_eco1 --base build/regent_sfe --signoff build/signoff/regent_sfe_eco1 --out FILE` | the same for release 1.3's ECO'd block (runs/r19_integration_figures.txt) |
+| `python3 scripts/integration_figures.py --build ECO_BUILD --base build/regent_sfe --signoff ECO_SIGNOFF --out FILE` | the same for an ECO'd block on main's, as for release 1.3 at 9a79f66 (runs/r19_integration_figures.txt) |
+| `tests/cases/idcode/run.sh` | the IDCODE cases of the top-level bench: the sources pass its tap run, the RTL at 0x25FE0001 fails it, and the bench without EXPECTED_IDCODE does not build (also an own check of `make signoff`) |
 | `make ci-place`, `make ci-early`, `make check-floorplan` | the CI steps after the bench |
-| `make release13-sources` | the release 1.3 sources: a copy of rtl/, model/, tb/, tests/cases/ and design.json in build/release_1_3/src with eco/release_1_3.patch applied |
-| `make eco-final`, `make eco-views`, `make eco-signoff` | release 1.3: the functional ECO on release 1.2's final database, its views, and its sign-off with its own checks |
-| `make release13-model`, `make release13-signoff-rtl` | the patched model's checks, and sign-off's design, bench, coverage and mutants on the patched sources (signoff/regent_sfe_eco1.toml) |
 | `bash .ci/run` | all CI steps, as CI runs them |
 
 ## Closed
@@ -318,27 +314,35 @@ holds every generated file.
   both releases, with every own check of each (DR-20 to DR-25).
 - Release 1.0 from run r11, release 1.1 from run r12, release 1.2 from
   run r14, release 1.2.1 from run r15, release 1.3 from run r19.
+- Release 2.0's sources on main: release 1.3's fixed-point stop in the
+  RTL, model, testbench and cases, IDCODE 0x35FE0001, and one definition
+  of the expected IDCODE for every bench (design.json's EXPECTED_IDCODE),
+  with cases in which the RTL at 0x25FE0001, a bench without the define and
+  the netlist benches against another value fail. Release 1.3's patch,
+  ECO scripts and configuration left main; they are at 9a79f66.
+- flow/eco_round.tcl names a repair step that stopped on RSZ-0074 by its
+  first word; lindex on a command holding `{*}` had raised an error there.
+- optimize_mirroring runs at one thread (flow/open.tcl, mirror_cells):
+  at several threads the tree stage's mirroring did not repeat, and at one
+  it wrote the same database under three thread counts and CPU sets.
 
 ## Open
 
-- Release 1.2's flow is not bit-reproducible: its tree stage's detailed
-  placement mirrors a different number of cells at another thread count
-  (run r19: 21,670 at 11 threads, 21,671 at 4) and on another machine
-  (run r14: 21,671 at 11 threads), so the stamps of release 1.2's stages
-  from the tree stage on could not equal r14's, and release 1.3 is the
-  ECO on run r19's rebuild of release 1.2, not on r14's database, which
-  did not survive the machine's replacement. The cause inside OpenROAD
-  was not traced.
+- Main's sources (release 2.0) are not signed off until their baseline
+  run, one `make signoff` from an empty build folder, passes.
+- Releases 1.2 and 1.3 rebuild at 9a79f66 with that commit's flow, whose
+  tree stage mirrors at the flow's thread count and did not always repeat
+  (at 4 threads, 21,671 cells in one run and 21,670 in another from one
+  placed database; run r14's machine, 21,671 at 11 threads). The cause
+  inside OpenROAD's mirroring was not traced further than the step.
 - In run r19 the two sign-off runs overlapped and the machine ran short of
   memory; release 1.3's sign-off was stopped by hand for 10 minutes and a
-  swap file added (runs/r19_release_1_3.rst). Commit 3706c59 restores the
-  order in which they do not overlap; it has not run from an empty build.
-- flow/eco_functional_round.tcl works round a fault of flow/eco_round.tcl
-  (its RSZ-0074 message fails on the setup repair's command), which stays
-  in release 1.2's script so that release 1.2's stamps stay as they are.
-- No mutant was drawn on release 1.3's new RTL lines; the bench's runs on
-  purposely wrong RTL stood in. The enable's reset value is not observable
-  at the ports.
+  swap file added (runs/r19_release_1_3.rst). At 9a79f66 make signoff runs
+  them in the order in which they do not overlap (commit 3706c59); that
+  order has not run from an empty build.
+- No mutant was drawn on the fixed-point stop's RTL lines in run r19; the
+  bench's runs on purposely wrong RTL stood in. The enable's reset value is
+  not observable at the ports.
 
 See runs/r19_release_1_3.rst, runs/r15_power_windows.rst,
 runs/r14_release_1_2.rst and runs/r13_lean_clock_tree.rst.
@@ -367,8 +371,9 @@ own check fails on:
   bus_clk to tck pair at the chain 0 lockup latch that no sign-off mode
   has (r11: -0.006 ns of hold in the flow's report only). It was traced,
   and the SDC was not changed.
-- The ECO's last round stops repair_design twice on RSZ-0074 (a global
-  route of one net that reaches one of its four pins); the round changed
-  nothing, and sign-off finds no electrical violation.
+- The ECO's last round stopped repair_design twice on RSZ-0074 in release
+  1.2's runs (a global route of one net that reaches one of its four
+  pins); the round changed nothing, and sign-off found no electrical
+  violation.
 - Five mutant survivors stand with equivalence arguments (review table,
   M-4 to M-8), which sign-off still counts as survivors.
