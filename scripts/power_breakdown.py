@@ -17,6 +17,13 @@ CLASSES = ["clock buffers and dummy loads", "clock gates", "clock muxes", "gated
            "ungated registers", "macros", "hold delay cells", "repair buffers", "other logic",
            "fill cells"]
 FILL = re.compile(r"sg13g2_(fill|decap)_\d+$")
+# Parts of the unit "bist" by instance name: flow/units.tcl names them by
+# these prefixes, and the March sequencers' output registers take the names
+# of the top-level nets that they drive (ref_op_data and the like). Cells
+# that the map joined to the unit by connection are counted apart.
+BIST_PARTS = [("BIST collars", re.compile(r"^u_collar_")), ("BIST controller", re.compile(r"^u_bist_ctrl\.")),
+              ("March sequencers", re.compile(r"^u_march_|^(ref|gram|spec)_(op|compare)_(data|addr|men|wen|ren|en)\b"))]
+BIST_JOINED = "joined by connection"
 CLOCK_TRANSITION_NS = 0.1  # assumed at every register clock pin, for the estimate only
 
 
@@ -204,6 +211,7 @@ def main():
     # CLASS AND UNIT OF EACH INSTANCE
     by_unit = defaultdict(lambda: [0, 0.0])
     by_class = defaultdict(lambda: [0, 0.0])
+    by_bist_part = defaultdict(lambda: [0, 0.0])
     clock_pin_mw = defaultdict(float)
     liberty_macro_mw = 0.0
     liberty_total_mw = 0.0
@@ -236,6 +244,10 @@ def main():
             clock_pin_mw[kind] += energy_pj * 1e-12 * rate[0] / 2 * 1e3
         by_unit[unit][0] += 1
         by_unit[unit][1] += total_mw
+        if unit == "bist":
+            part = next((label for label, pattern in BIST_PARTS if pattern.match(name.lstrip("\\"))), BIST_JOINED)
+            by_bist_part[part][0] += 1
+            by_bist_part[part][1] += total_mw
         by_class[kind][0] += 1
         by_class[kind][1] += total_mw
 
@@ -262,6 +274,11 @@ def main():
         label = "macros (datasheet)" if unit == "macros" else unit
         print(f"{label:32s} {count:7d} {mw:8.3f} {100 * mw / total:6.2f}")
     print(f"{'total':32s} {sum(count for count, _ in by_unit.values()):7d} {total:8.3f} {100.0:6.2f}")
+    print()
+    print(f"{'unit bist by part':32s} {'cells':>7s} {'mW':>8s} {'%':>6s}")
+    for label in [label for label, _ in BIST_PARTS] + [BIST_JOINED]:
+        count, mw = by_bist_part.get(label, (0, 0.0))
+        print(f"{'  ' + label:32s} {count:7d} {mw:8.3f} {100 * mw / total:6.2f}")
     print()
     print(f"{'class':42s} {'cells':>7s} {'mW':>8s} {'%':>6s}")
     for kind in CLASSES:
