@@ -6,7 +6,8 @@ set_dont_use $common(dont_use)
 # Every switching port gets its own buffer at the pin.
 buffer_ports -buffer_cell $place(port_buffer)
 
-set arguments [list -density $place(density) -pad_left $place(pad_global) -pad_right $place(pad_global)]
+set arguments [list -density $place(density) -pad_left $place(pad_global) -pad_right $place(pad_global) \
+  -max_phi_coef $place(max_phi_coef)]
 if {$place(routability_driven)} {
   lappend arguments -routability_driven
 }

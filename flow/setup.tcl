@@ -131,6 +131,14 @@ set pdn(tap_clearance) 5.0
 set place(density) [setting place(density) 0.60]
 set place(timing_driven) [setting place(timing_driven) 1]
 set place(routability_driven) [setting place(routability_driven) 1]
+# Upper bound of the placer's step coefficient (global_placement
+# -max_phi_coef; the tool's default is 1.05). On release 2.0's netlist the
+# default diverged about 30 iterations after the second timing-driven
+# repair, the same at 4 and 11 threads (overflow 0.15 rising to 0.55, HPWL
+# from 2.6 to 80 m); at 1.04 the density penalty grows more slowly and the
+# placement converged at iteration 1,587 (runs/r20_baseline_2_0.rst,
+# global placement).
+set place(max_phi_coef) [setting place(max_phi_coef) 1.04]
 set place(pad_global) 0
 set place(pad_detail) 0
 set place(slew_margin) 20
