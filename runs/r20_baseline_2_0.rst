@@ -4,6 +4,59 @@ Run r20: release 2.0's baseline
 Run r20 is the baseline of release 2.0, main's sources: release 1.3's
 function in the RTL and IDCODE 0x35FE0001. It is not a release.
 
+Global placement
+----------------
+
+The first start of this run, at commit 1f94c03 (12:54), stopped in global
+placement: the placer diverged about 30 iterations after its second
+timing-driven repair (iteration 1,321, 197 buffers inserted), overflow
+went from 0.154 at iteration 1,340 back up to 0.55 and HPWL from 2.6 m to
+80 m, and the density penalty grew without bound (6.7e21 at iteration
+6,000). The CI run started beside it, at 4 threads, printed the same
+figures at the same iterations, so the divergence is a property of the
+netlist and the settings, not of the thread count. Release 1.2's netlist
+had converged at iteration 1,055 with the same settings (run r19). Both
+runs were stopped (13:10).
+
+Three placements were made from that start's 2_floorplan.odb at 4
+threads, each with one change, and each followed by the detailed
+placement stage:
+
+.. list-table:: Global placement trials (core_clk setup at the slow corner from the stage's own report)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Global placement
+     - After detailed placement
+   * - run r19 (release 1.2)
+     - none
+     - converged at 1,055, overflow 0.099
+     - setup +0.013 ns, HPWL 3.013 m
+   * - e1
+     - one timing-driven pass (``-timing_driven_net_reweight_overflow {64}``)
+     - converged at 1,370, overflow 0.099
+     - setup -0.034 ns, HPWL 3.091 m
+   * - e2
+     - ``-max_phi_coef 1.04`` (tool default 1.05)
+     - converged at 1,587, overflow 0.0996
+     - setup +0.136 ns, HPWL 3.004 m
+   * - e3
+     - repairs kept only below 30% overflow (``-keep_resize_below_overflow 0.3``)
+     - diverged after its kept repair; the placer's own check reverted to
+       iteration 1,364 at overflow 0.152
+     - setup +0.665 ns, HPWL 3.052 m, from an unconverged placement
+
+The step coefficient bounds how fast the placer raises the density
+penalty from one iteration to the next; a lower bound slows it, which is
+the cure that the divergence (HPWL rising with the penalty after a change
+of the netlist) calls for. e2 keeps both timing-driven repairs, converged,
+and gave the best setup and wire length of the converged trials, so the
+flow takes it as the setting place(max_phi_coef) = 1.04 (commit 35e173d).
+The run was started again at that commit (13:15), and its global placement
+repeated e2's figures at 11 threads (finished at iteration 1,587,
+overflow 0.0996, HPWL 2,617,804 um).
+
 Tree stage
 ----------
 
