@@ -100,6 +100,7 @@ proc repair_clock_slew {limit margin buffers cell passes radius {sizes {}}} {
     set others 0
     set worst 0.0
     set over {}
+    set swapped 0
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -127,6 +128,7 @@ proc repair_clock_slew {limit margin buffers cell passes radius {sizes {}}} {
           }
           $inst swapMaster $master
           incr sized
+          set swapped 1
           continue
         }
         lassign [$driver getAvgXY] found x y
@@ -135,6 +137,15 @@ proc repair_clock_slew {limit margin buffers cell passes radius {sizes {}}} {
       } else {
         incr others
         continue
+      }
+      # A master swapped through the database leaves the estimator's
+      # parasitics stale, and the next insert_buffer stopped with EST-0104
+      # (inconsistent parasitics state) on release 2.0's tree stage. Swaps
+      # come only before global routing, so placement parasitics are
+      # estimated again before the next insertion.
+      if {$swapped} {
+        estimate_parasitics -placement
+        set swapped 0
       }
       incr split [split_clock_net $net $x $y $target $cell $radius]
     }
