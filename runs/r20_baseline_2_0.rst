@@ -57,6 +57,27 @@ The run was started again at that commit (13:15), and its global placement
 repeated e2's figures at 11 threads (finished at iteration 1,587,
 overflow 0.0996, HPWL 2,617,804 um).
 
+Clock slew repair in the tree stage
+-----------------------------------
+
+The second start, at commit 35e173d (13:15), placed as trial e2 and stopped
+in the tree stage (13:25) with ``[ERROR EST-0104] inconsistent parasitics
+state``. The macro clock balancing had moved macros this time (run r19's
+had moved none), and 26 tree buffers that drove only dummy loads were
+removed, but neither was the cause: the stage stopped the same with the
+buffer removal turned off, and with the buffers removed through the
+timer's ``delete_instance`` instead of the database. With the step wrapped
+to print its call stack, the stop came from ``insert_buffer`` in
+flow/clock_slew.tcl, on the first insertion (one load pin, net16704)
+after four drivers had been upsized by ``swapMaster`` in the same pass.
+With placement parasitics estimated before that insertion the stage
+completed: three passes, 11 drivers upsized and 9 buffers added, worst
+clock slew 0.714 ns before and 0.224 ns after (target 0.224 ns); inserting
+the buffers through the database instead gave the same passes. The flow now
+estimates placement parasitics after a swap and before the next insertion
+(commit afd1d01); swaps come only in the tree stage, before global
+routing. The run was started a third time at that commit (13:47).
+
 Tree stage
 ----------
 
@@ -133,3 +154,8 @@ the stage wrote the same database under three thread counts and CPU sets.
 The flow now runs optimize_mirroring at one thread in the tree stage and in
 detailed placement (flow/open.tcl, ``mirror_cells``). Which part of
 OpenROAD's mirroring depends on the threads was not traced.
+
+In this run's third start the tree stage at 11 threads on all CPUs and the
+same stage run beside it from the same 4_place.odb at 4 threads (while
+the run's placement used 11) wrote the same 5_cts.odb (SHA-256 beginning
+0ec0b6e71ad22f7f, 23,596 cells mirrored).
