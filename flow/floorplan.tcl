@@ -173,6 +173,33 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $floorplan(macro_halo) -halo_width_y $floorplan(macro_halo)
 
+# EVENT BUS MID STAGE
+# An exclusive fence at the die's x centre on the corridor's centre line,
+# in the centre gap between the Gram columns, holds the mid stage's
+# registers; other cells stay out of it.
+if {[llength $floorplan(bus_mid_fence)] == 2} {
+  lassign $floorplan(bus_mid_fence) fence_width fence_height
+  set fence_x [expr {$die_width / 2.0 - $fence_width / 2.0}]
+  set fence_y [expr {$margin + $corridor_y - $fence_height / 2.0}]
+  set region [odb::dbRegion_create $block bus_mid]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($fence_x * $dbu)}] [expr {round($fence_y * $dbu)}] \
+    [expr {round(($fence_x + $fence_width) * $dbu)}] [expr {round(($fence_y + $fence_height) * $dbu)}]
+  set group [odb::dbGroup_create $region bus_mid]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $floorplan(bus_mid_pattern) [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: no instance matches $floorplan(bus_mid_pattern)"
+  }
+  puts [format "  bus mid stage: %d registers in a fence of %.0f x %.0f um at (%.1f, %.1f)" \
+    $members $fence_width $fence_height $fence_x $fence_y]
+}
+
 # PINS
 proc expand_ports {names} {
   set ports {}

@@ -99,6 +99,14 @@ set floorplan(pin_channel) [setting floorplan(pin_channel) 200.0]
 # there was walled in, and its nets detoured around both rows (runs/r05).
 set floorplan(corridor) [setting floorplan(corridor) 20.0]
 set floorplan(centre_gap) 375.0
+# The event bus's mid stage sits in a fence of this width and height (um)
+# at the die's x centre, on the corridor (the plan's floorplan: entry at the
+# west edge, mid-block at the centre, exit at the east edge). Left to the
+# placer, release 2.0's mid stage went to the west edge beside the entry
+# stage, and the tree builder then cloned the bus clock mux for the exit
+# stage alone (runs/r20_baseline_2_0.rst). 0 leaves the stage unfenced.
+set floorplan(bus_mid_fence) [setting floorplan(bus_mid_fence) {100.0 100.0}]
+set floorplan(bus_mid_pattern) {u_event_bus.mid_q*}
 
 # Pins: edge, layer, pitch in tracks, and the ports in order
 set floorplan(pin_groups) {
@@ -133,12 +141,13 @@ set place(timing_driven) [setting place(timing_driven) 1]
 set place(routability_driven) [setting place(routability_driven) 1]
 # Upper bound of the placer's step coefficient (global_placement
 # -max_phi_coef; the tool's default is 1.05). On release 2.0's netlist the
-# default diverged about 30 iterations after the second timing-driven
-# repair, the same at 4 and 11 threads (overflow 0.15 rising to 0.55, HPWL
-# from 2.6 to 80 m); at 1.04 the density penalty grows more slowly and the
-# placement converged at iteration 1,587 (runs/r20_baseline_2_0.rst,
-# global placement).
-set place(max_phi_coef) [setting place(max_phi_coef) 1.04]
+# default diverged once overflow came near 0.15, the same at 4 and 11
+# threads (overflow rising again to 0.55, HPWL from 2.6 to 80 m); 1.04
+# converged without the bus mid-stage fence and diverged with it (the
+# placer's own check then reverted to overflow 0.138); at 1.03 the density
+# penalty grows more slowly still and placement with the fence converged
+# at iteration 2,330 (runs/r20_baseline_2_0.rst, global placement).
+set place(max_phi_coef) [setting place(max_phi_coef) 1.03]
 set place(pad_global) 0
 set place(pad_detail) 0
 set place(slew_margin) 20
