@@ -242,31 +242,41 @@ FITTING_WINDOW := 64839.073 241931.989
 SECOND_RUN := build/phys_checks/signoff_second
 WHOLE_RUN := build/phys_checks/signoff_whole
 POWER_GOALS := --goal clock_power_mw=16.0 --goal liberty_power_mw=56.0
-OWN_CHECKS := \
+# The own checks in two groups: those that read no output of the sign-off
+# run, which make signoff runs beside it, and those that read its report or
+# its power run, which run once it has ended. The second group writes its
+# logs to the build's logs folder, the first to logs/own_side.
+OWN_CHECKS_SIDE := \
   "utilization|BUILD=$(BUILD) $(OPENROAD) scripts/check_utilization.tcl" \
   "chains|python3 scripts/check_chains.py --chains $(BUILD)/scan_chains.txt --netlist $(BUILD)/8_final.v" \
   "tm2_spacing|$$PYTHON_EXE scripts/check_tm2_spacing.py --gds $(BUILD)/8_final.gds" \
   "power_windows|python3 scripts/power_windows.py --work build/power_windows --fitting $(FITTING_WINDOW)" \
-  "macro_power|python3 scripts/macro_power.py --run $(SIGNOFF_OUT) --phase bist" \
-  "ir_second|python3 scripts/check_ir_second.py --compare $(SIGNOFF_OUT)/report.json --out $(SECOND_RUN) --from-ns $(word 1,$(FITTING_WINDOW)) --to-ns $(word 2,$(FITTING_WINDOW))" \
-  "power_goals|python3 scripts/check_ir_second.py --whole-run --out $(WHOLE_RUN) $(POWER_GOALS)" \
-  "current_density|openroad -python -no_init -exit scripts/check_current_density.py --runs $(SIGNOFF_OUT),$(SECOND_RUN) --odb $(BUILD)/8_final.odb" \
   "clock_slew|python3 scripts/check_clock_slew.py --odb $(BUILD)/8_final.odb --spef-prefix $(BUILD)/8_final_" \
   "scan_sim|$(MAKE) --no-print-directory check-scan" \
   "bist_sim|$(MAKE) --no-print-directory check-bist" \
   "xsim|$(MAKE) --no-print-directory check-xsim" \
   "netlist_cases|$(MAKE) --no-print-directory check-netlist-cases" \
   "idcode_cases|tests/cases/idcode/run.sh build/idcode_cases" \
-  "phys_cases|BUILD=$(BUILD) SIGNOFF_RUN=$(SIGNOFF_OUT) tests/cases/phys/run_cases.sh" \
   "floorplan|$(MAKE) --no-print-directory check-floorplan" \
   "views_cases|$(MAKE) --no-print-directory check-views-cases"
+OWN_CHECKS_AFTER := \
+  "macro_power|python3 scripts/macro_power.py --run $(SIGNOFF_OUT) --phase bist" \
+  "ir_second|python3 scripts/check_ir_second.py --compare $(SIGNOFF_OUT)/report.json --out $(SECOND_RUN) --from-ns $(word 1,$(FITTING_WINDOW)) --to-ns $(word 2,$(FITTING_WINDOW))" \
+  "power_goals|python3 scripts/check_ir_second.py --whole-run --out $(WHOLE_RUN) $(POWER_GOALS)" \
+  "current_density|openroad -python -no_init -exit scripts/check_current_density.py --runs $(SIGNOFF_OUT),$(SECOND_RUN) --odb $(BUILD)/8_final.odb" \
+  "phys_cases|BUILD=$(BUILD) SIGNOFF_RUN=$(SIGNOFF_OUT) tests/cases/phys/run_cases.sh"
+OWN_CHECKS := $(OWN_CHECKS_SIDE) $(OWN_CHECKS_AFTER)
 
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks own-checks-side own-checks-after
 signoff: final views
 	@mkdir -p $(LOGS)
+	@echo "own checks beside the sign-off run: $(LOGS)/own_side.log"; \
+	$(MAKE) --no-print-directory own-checks-side > $(LOGS)/own_side.log 2>&1 & side=$$!; \
 	signoff run signoff/regent_sfe.toml --record 2>&1 | tee $(LOGS)/signoff.log; \
 	  status=$${PIPESTATUS[0]}; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  wait $$side || status=1; \
+	  cat $(LOGS)/own_side.log; \
+	  $(MAKE) --no-print-directory own-checks-after || status=1; \
 	  exit $$status
 
 define run_checks
@@ -283,6 +293,12 @@ endef
 
 own-checks:
 	$(call run_checks,$(OWN_CHECKS),$(LOGS))
+
+own-checks-side:
+	$(call run_checks,$(OWN_CHECKS_SIDE),$(LOGS)/own_side)
+
+own-checks-after:
+	$(call run_checks,$(OWN_CHECKS_AFTER),$(LOGS))
 
 clean-flow:
 	rm -rf $(BUILD)
