@@ -78,6 +78,56 @@ estimates placement parasitics after a swap and before the next insertion
 (commit afd1d01); swaps come only in the tree stage, before global
 routing. The run was started a third time at that commit (13:47).
 
+The bus clock mux cloned by the tree builder
+-------------------------------------------
+
+The third start, at commit afd1d01 (13:47), passed the tree stage but its
+clock tree was wrong, and it was stopped in global routing (14:31), where
+the router needed more than 38 of its 50 extra iterations (run r19: 18).
+TritonCTS had cloned the bus clock mux: 147 of its 219 sinks stayed on
+``bus_clock``, and the 72 exit-stage registers at the east edge went to
+``clonenet_1_bus_clock`` behind ``clone_1_u_bus_clock_mux.u_cell``, placed at
+the east edge and fed from the bus_clk port through five buffers. The two
+trees are not balanced against each other: the exit registers were
+clocked 0.64 ns after the bus reset synchronizer at slow, the hold repair
+of the tree stage met 1,887 hold violations and left -2.04 ns at
+``u_event_bus.entry_q[55]``, it added 188 delay cells (3.5% of the area,
+design area 1,583,353 um2 against run r19's 1,517,075), and setup on
+bus_clk fell to -1.99 ns through eight of them (u_bus_reset_sync to
+evt_out[37]). The cloning is done inside clock_tree_synthesis; nothing
+before it clones (checked step by step on the placed database).
+
+The cause is the placement of the bus's mid stage. The plan puts it at the
+die's x centre, between the entry stage at the west edge and the exit
+stage at the east edge. In run r19 the placer had spread it from x = 1,097
+to 2,186 um, and the tree builder took the 219 sinks as one tree; here it
+put it at the west edge (median x = 120 um) beside the entry stage, which
+left the exit stage alone 2,000 um away. Three trials on the placed
+database of the third start:
+
+- the mux moved to the die's centre before the tree: still cloned;
+- the mux's loads moved behind a root buffer of their own: the tree
+  builder cloned the root buffer instead, and a clock net of 1.33 ns slew
+  was left;
+- ``set_dont_touch`` on the mux: the tree builder stopped (ODB-0370).
+
+With the mid stage's 72 registers in an exclusive fence of 100 x 100 um at
+the die's x centre on the corridor (flow/floorplan.tcl, setting
+floorplan(bus_mid_fence)), the tree builder built one tree of 219 sinks
+and the tree stage ended with core_clk setup +0.233 ns and bus_clk setup
++2.743 ns at slow, hold -0.051 ns on 20 endpoints for the later stages
+to repair, and no clone. Global placement with the fence diverged again
+at the step bound 1.04 (the placer's check reverted it to overflow 0.138)
+and also with one timing-driven pass only (reverted to 0.140); at 1.03 it
+converged at iteration 2,330 (overflow 0.0999, HPWL 2.747 m), and detailed
+placement read core_clk setup +0.338 ns (commit 89de95e).
+
+To finish within the session, make signoff now runs the own checks that
+read no output of the sign-off run beside it and the five that do
+(macro_power, ir_second, power_goals, current_density, phys_cases) after
+it (commit 310606f). The fourth start, at that commit (14:40), is the run
+whose results follow.
+
 Tree stage
 ----------
 
