@@ -29,3 +29,17 @@ if {$::constraints_mode eq "shift"} {
   # SCAN_CTRL holds test mode, so both clock muxes select TCK
   set_case_analysis 1 $test_mode_pin
 }
+
+# FLOW VIEW
+# With scan enable and test mode free, bus_clk and tck both pass the bus
+# clock mux, and the flow times a bus_clk launch at the chain 0 bus
+# registers against a tck capture at the lockup latch behind the same mux.
+# The mux passes one clock in every mode, so no sign-off mode has that
+# pair: in shift both ends are on tck, in the other modes both on bus_clk.
+# In run r20 the pair read -0.024 ns of hold at fast in the flow alone and
+# stopped the ECO stage's final reading. The flow does not time hold from
+# bus_clk to tck; the tck to tck and bus_clk to bus_clk paths at the latch
+# stay timed.
+if {$::constraints_mode eq "flow"} {
+  set_false_path -hold -from [get_clocks bus_clk] -to [get_clocks tck]
+}
