@@ -4,6 +4,44 @@ Run r20: release 2.0's baseline
 Run r20 is the baseline of release 2.0, main's sources: release 1.3's
 function in the RTL and IDCODE 0x35FE0001. It is not a release.
 
+It is ``make signoff THREADS=11`` in a fresh clone of the repository with
+an empty build folder, in one make call. It was started five times; each
+of the first four stopped on a fault of the flow on release 2.0's netlist,
+which was traced, fixed in its own commit and is described below, and the
+next start began again from an empty build folder in a fresh clone.
+
+.. list-table:: Starts
+   :header-rows: 1
+
+   * - Start
+     - Commit, time
+     - Ended
+     - Cause, fix
+   * - 1
+     - 1f94c03, 12:54
+     - stopped by hand in global placement (13:10)
+     - the placer diverged; step bound 1.04 (35e173d)
+   * - 2
+     - 35e173d, 13:15
+     - stopped in the tree stage (13:25, EST-0104)
+     - stale parasitics after a master swap; estimate before the next
+       insertion (afd1d01)
+   * - 3
+     - afd1d01, 13:47
+     - stopped by hand in global routing (14:31)
+     - the tree builder cloned the bus clock mux; mid-stage fence and step
+       bound 1.03 (89de95e); own checks beside sign-off (310606f)
+   * - 4
+     - 310606f, 14:40
+     - stopped in the ECO stage (15:41): its final reading found one hold
+       miss of -0.024 ns
+     - a bus_clk to tck pair that only the flow's SDC has; no hold check
+       for it in the flow's view (54f4e9e)
+   * - 5
+     - 54f4e9e, 15:44
+     - see Results
+     -
+
 Global placement
 ----------------
 
@@ -127,6 +165,26 @@ read no output of the sign-off run beside it and the five that do
 (macro_power, ir_second, power_goals, current_density, phys_cases) after
 it (commit 310606f). The fourth start, at that commit (14:40), is the run
 whose results follow.
+
+The ECO stage's final reading
+-----------------------------
+
+The fourth start ran its flow quickly: global routing took 335 s with 12
+extra iterations (run r19: 1,759 s), and detailed routing 567 s with no
+violation. The ECO stage's three rounds changed 89, 11 and 1 cells, and its
+final reading (reports/7_eco_final_reading.txt) found one hold miss:
+-0.024 ns at fast and -0.002 ns at typical, from
+``u_event_bus.entry_q[2]`` (launched by bus_clk) to the chain 0 lockup latch
+``scan_lockup_0_0`` (captured by tck), both clocked through the bus clock
+mux and its 18 delay buffers. The flow's single SDC leaves scan enable and
+test mode free, so both clocks pass the mux at once; in every sign-off mode
+the mux passes one of them, and the pair does not exist (README, Open, had
+listed it since run r11 at -0.006 ns). The hold repair could not mend it
+(RSZ-0064), since the latch's tck setup borrows time. The flow's view of
+the SDC (flow/constraints/modes.sdc, mode ``flow``) no longer checks hold
+from bus_clk to tck; the modes of sign-off and of the hand-off views are
+unchanged. Setup at the ECO stage's reading was +0.448 ns on core_clk and
++2.722 ns on bus_clk, and every other hold endpoint met.
 
 Tree stage
 ----------
