@@ -52,11 +52,13 @@ def simulate(work):
         design = json.load(handle)
     sources = ["tb/sram_fault_models.sv", "scripts/power_window_probe.sv", *design["files"],
                *design["bench"]["files"]]
+    # The bench's defines, as sign-off passes them (EXPECTED_IDCODE among them)
+    defines = [f"-D{name}={value}" for name, value in design["bench"].get("defines", {}).items()]
     os.makedirs(work, exist_ok=True)
     run(["verilator", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--Mdir", f"{work}/obj",
          "--cc", "--main", "--exe", "--prefix", "Vbench", "--top-module", design["bench"]["top"], "-o", "bench",
-         "--x-initial", "unique", "--x-assign", "unique", "-Itb", "-Irtl", "-I.", *sources],
+         "--x-initial", "unique", "--x-assign", "unique", "-Itb", "-Irtl", "-I.", *defines, *sources],
         f"{work}/verilate.log")
     run(["make", "-s", "-C", f"{work}/obj", "-f", "Vbench.mk", "-j", "4", "OPT_FAST=-O1", "OPT_GLOBAL=-O1"],
         f"{work}/build.log")
