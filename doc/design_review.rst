@@ -6,7 +6,8 @@ cases through it and kept only faults that could be shown with a failing
 case, and a second reading of the plan added DR-13 to DR-16. DR-17 reviews
 the floorplan change that followed the first routed run, DR-18 and
 DR-19 the power windows of release 1.2's peak draw, and DR-20 to DR-25 the
-release 1.3 ECO. Every finding
+release 1.3 ECO, with the tests that cover them on main, whose sources
+carry release 1.3's function since release 2.0. Every finding
 below has been fixed in the plan or in the specification. Each row names
 the testbench run or flow run that covers it, and its status stays open
 until that run has passed. A later change to the architecture is reviewed
@@ -276,9 +277,25 @@ in the same way and its findings are added here.
      - sign-off's bench on the patched copy (signoff/regent_sfe_eco1.toml,
        tap and resets runs); own checks ``xsim`` and ``bist_sim`` of make
        eco-signoff on the ECO'd netlist
+
+       On main (release 2.0): every bench expects design.json's bench
+       define EXPECTED_IDCODE (0x35FE0001); sign-off's bench (tap and
+       resets runs) and gatesim; own checks ``xsim`` and ``bist_sim`` on
+       main's netlist; own check ``idcode_cases``, also a CI step (tests/cases/idcode:
+       the RTL at 0x25FE0001 fails, the bench without the define does not
+       build), and the IDCODE cases of ``netlist_cases`` (each netlist
+       bench against another expected value).
      - passed on the RTL (bench 14 of 14 in CI), in trial run r16 on the
        ECO'd netlist, and in run r19's make signoff from an empty build
        folder (bench 14 of 14; xsim reads 0x25FE0001, bist_sim 17 runs)
+
+       On main, run r20 (not signed off: its sign-off failed on ir,
+       slack and goals, none of them these items): bench 14 of 14 and
+       gatesim 18 of 18 passed; own checks xsim
+       (IDCODE 35fe0001) and bist_sim (17 runs) passed on main's netlist;
+       idcode_cases rejected the RTL at 0x25FE0001 and the bench without
+       the define; netlist_cases rejected both netlist benches run against
+       0x25FE0001.
    * - DR-21
      - The limit gate's 24 registers hang on three leaves of exactly eight,
        and the fanout limit of 8 binds clock nets too, so the new register
@@ -289,9 +306,16 @@ in the same way and its findings are added here.
        that it joins and stops above 8.
      - sign-off's electrical and clocks groups and the own check
        ``clock_slew`` on the ECO'd database
+
+       On main the register is synthesized and the flow builds its clock
+       leaf: sign-off's electrical and clocks groups and the own check
+       ``clock_slew`` on main's database.
      - passed in trial run r16 (four leaves, the new register 0.02 to
        0.06 ns ahead of ``cap_q``, electrical 37 of 37, clock slew 0.216 ns)
        and in run r19 (electrical 37 of 37, clock slew 0.217 ns)
+
+       On main, run r20: electrical 37 of 37 and clocks 38 of 38 passed;
+       own check clock_slew passed (worst 0.198 ns).
    * - DR-22
      - Release 1.2's final database is filled, so an ECO on it finds no
        free site, and taking fill out could read as removed cells in
@@ -302,8 +326,14 @@ in the same way and its findings are added here.
        a copy of the final database with five fill cells removed showed, so
        the ECO starts from the final database.
      - sign-off's frozen and placement groups on the ECO'd database
+
+       On main no ECO runs on a filled database; the finding stands for
+       the next functional ECO, whose method is at 9a79f66
+       (doc/eco_release_1_3.rst). No test on main.
      - passed in trial run r16 and in run r19 (frozen 5 of 5, no cell
        moved or removed, placement 3 of 3)
+
+       Not run on main; stands for the next functional ECO.
    * - DR-23
      - The routed netlist has no net for the threshold comparison alone:
        synthesis folded the test-due condition into it, and the net that
@@ -318,9 +348,16 @@ in the same way and its findings are added here.
      - sign-off's equiv (against the resynthesized patched RTL) and rtl,
        and gatesim of the patched bench's fixed_point run on the ECO'd
        netlist
+
+       On main the stop term is synthesized from the RTL: the bench's
+       fixed_point run, sign-off's gatesim (the fixed_point run on main's
+       netlist) and equiv (main's netlist against its RTL).
      - passed in trial run r16 (rtl on its rerun) and in run r19 in one
        sign-off run: equiv 6 of 6 (7,058 registers), gatesim 18 of 18 with
        the fixed_point run on the ECO'd netlist, rtl 7 of 7
+
+       On main, run r20: bench 14 of 14 (fixed_point run among them),
+       gatesim 18 of 18 and equiv 6 of 6 passed.
    * - DR-24
      - The test register map and the netlist checks note gave IDCODE
        0x15FE0001 only, so a test program written from the map would reject
@@ -328,8 +365,15 @@ in the same way and its findings are added here.
      - medium
      - Both documents give each release's IDCODE.
      - reading of every document that gives the IDCODE
+
+       On main the documents give release 2.0's IDCODE beside releases 1.2
+       and 1.3; tests/cases/idcode/run.sh checks the RTL's constant and
+       design.json's define, not the documents.
      - fixed in the documents; no check compares the register map with the
        RTL's constant
+
+       Documents give release 2.0's IDCODE (0x35FE0001); idcode_cases
+       passed in run r20; no check reads the documents.
    * - DR-25
      - The own checks planned for the ECO'd block left out the chain check,
        so a new register left off every chain with its scan inputs tied would
@@ -341,12 +385,21 @@ in the same way and its findings are added here.
        registers off the chains must be the same (``--reference``).
      - own check ``chains`` of make eco-signoff; bad case
        ``chains_reference`` of tests/cases/phys
+
+       On main the chains are new: own checks ``chains`` (chain file and
+       netlist agree) and ``scan_sim`` on main's netlist; ``--reference``
+       serves the next ECO, with its bad case ``chains_reference`` of
+       tests/cases/phys.
      - chains passed in trial run r16 (879 to 880); the reference
        comparison was run by hand on r16's netlists (25 and 25 registers
        off the chains, the same names), and tests/cases/phys rejected its
        bad case on release 1.2's build; in run r19 make eco-signoff ran it
        with release 1.2's netlist as the reference and it passed (879 to
        880; 25 registers off the chains in both netlists)
+
+       On main, run r20: chains (879 to 880, file and netlist agree) and
+       scan_sim (7,033 registers shifted) passed; the reference comparison
+       was not run on main.
    * - M-1
      - Mutant 7 of the mutants check in run r08 inverts bit 4 of
        ``read_addr_2_q`` in the spectrum March, so a failing spectrum macro

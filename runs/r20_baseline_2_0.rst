@@ -39,8 +39,142 @@ next start began again from an empty build folder in a fresh clone.
        for it in the flow's view (54f4e9e)
    * - 5
      - 54f4e9e, 15:44
-     - see Results
-     -
+     - make signoff failed: sign-off failed on ir, slack and goals, and two
+       own checks failed (Results)
+     - the die grew with the netlist; shift hold at the bus inputs; a script
+       without the bench defines (fixed, 7c15771)
+
+Results of the fifth start
+--------------------------
+
+The fifth start (commit 54f4e9e, 15:44) built the block to GDS and views in
+about an hour at 11 threads (global placement 4 min, tree 3 min, global
+route 371 s, detailed route 593 s with no violation, ECO 1,644 s whose
+final reading found no violation, final and views about 8 min). Its
+sign-off run ended::
+
+   SIGNOFF FAIL regent_sfe (not signed off): 25 passed; failed: ir, slack, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   FAIL  slack   hold/shift/fast_1p32V_m40C: -0.013238 ns, evt_in[44] to u_event_bus.entry_q[44]; 4 of 15558 endpoints miss, by 0.02777 ns in all
+   ERROR ir      drop/VDD: power.sources: ['TopMetal2', 2045.52, 1273.64] lies on no wire of VDD (and VSS likewise)
+   FAIL  goals   die_area_um2: 2.9555e+06 (at most 2.9382e+06); hold_slack_ns: -0.013238 (at least 0)
+
+Every other group passed: design, placement, size, structure, grid,
+antenna, bench 14 of 14, equiv 6 of 6, parasitics, electrical 37 of 37,
+corners, crossings, macros, coverage, clocks 38 of 38, constrained,
+exceptions, sdc, routing, mutants, power, gatesim 18 of 18, lvs 12 of 12,
+rtl 7 of 7 and drc 3 of 3. make signoff therefore failed, and main's
+sources are not signed off.
+
+Three causes, none of them in the function:
+
+- **The outline.** The floorplan stage sizes the core for 52% utilization
+  from the synthesized cell area. Release 2.0's netlist has 44,235 cells
+  and 804,625 um2 (run r19's release 1.2: 43,871 and 797,507 um2), which
+  came to one more row and 14 more sites: a die of 2,306.40 x 1,281.42 um
+  against the specification's 2,299.68 x 1,277.64 um (die_area_um2 at most
+  2,938,200). The RTL freeze made that outline a goal, and the flow still
+  derived it.
+- **The supply taps.** sign-off's power sources are fixed points on the
+  north and south edges of release 1.2's die; on the larger die two of the
+  north ones lie on no strap of their rail, so the drop could not be
+  computed (ir), nor the fitting window's (own check ir_second).
+- **Hold in shift at the input ports of the event bus.** In shift the
+  input budget counts from the mean tck arrival at all registers, and the
+  bus registers are clocked through the bus mux and the delay buffers
+  that bring their mean latency to the core registers' at slow. With the
+  mid stage fenced at the centre the bus tree took 18 delay buffers (run
+  r19: 8). A chain of buffers scales from slow to fast unlike the core
+  tree, which is the likely reason why at fast the entry registers are
+  clocked later than the budget's reference by more than their input
+  paths take; this was reasoned from the reports, not measured per
+  corner. The shift hold stage
+  repairs this before global routing with 0.05 ns of margin; no later
+  stage times shift mode, and four endpoints ended 0.013 ns short.
+
+The own checks that read no sign-off output ran beside it: utilization
+(52.06%), chains (879 to 880), tm2_spacing, clock_slew (worst 0.198 ns),
+scan_sim (7,033 registers), bist_sim (17 runs), xsim (IDCODE 35fe0001),
+netlist_cases (each netlist bench rejected against 0x25FE0001, and the
+earlier cases), idcode_cases, floorplan and views_cases passed;
+power_windows failed, since scripts/power_windows.py built the bench
+without design.json's bench defines (fixed in commit 7c15771, after which
+it passes by hand on main's sources). Of the checks after the sign-off
+run, macro_power passed and ir_second failed on the missing drop (above).
+
+Figures of the fifth start beside release 1.3's (run r19). They are not
+signed off, and the die is not the specification's; they are given for
+the power job and the next run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r19, release 1.3
+     - r20, fifth start
+   * - setup, worst mode and corner
+     - +0.267 ns, res_tready to res_tdata[15] (func, slow)
+     - +0.587 ns (bist, slow)
+   * - hold, worst mode and corner
+     - +0.048 ns, u_collar_ref6.bist_din[7] to u_ref6 (fast)
+     - -0.013 ns, evt_in[44] to u_event_bus.entry_q[44] (shift, fast)
+   * - port skew tck / bus_clk / core_clk, worst mode
+     - 0.237 / 0.138 / 0.091 ns
+     - 0.222 / 0.019 / 0.054 ns
+   * - clock network slew, own check; clock pin slew at typical
+     - 0.217 ns; 131.2 ps
+     - 0.198 ns; 109.5 ps
+   * - BIST window (peak), datasheet macro power; drop
+     - 108.06 mW; 0.516% / 0.521%
+     - 107.50 mW; not computed (ir)
+   * - fitting window, datasheet macro power; drop
+     - 67.57 mW; 0.316%
+     - 67.49 mW; not computed
+   * - clock network, fitting window
+     - 15.26 mW
+     - 15.23 mW
+   * - placed cells, cell area, wire length
+     - 54,169, 911,959 um2, 4.024 m
+     - 54,214, 914,902 um2, 3.999 m
+   * - hold delay cells, clock buffers and dummy loads
+     - 954, 1,681
+     - 911, 1,658
+   * - registers, scan chains
+     - 7,058, 879 and one of 880
+     - 7,058, 879 to 880
+   * - die
+     - 2,299.68 x 1,277.64 um
+     - 2,306.40 x 1,281.42 um
+
+Power by unit and class in both windows is in runs/r20_power_bist.txt and
+runs/r20_power_window.txt (scripts/power_breakdown.py, which now splits
+the unit ``bist`` into its parts). In the fitting window the BIST collars
+draw 3.68 mW, the March sequencers 2.01 mW and the BIST controller
+0.08 mW, 5.77 mW of 67.49 mW (8.5%), with their clock leaves counted under
+the clock network (15.23 mW in all); run r19's release 1.3 read 3.69,
+2.00 and 0.08 mW. In the BIST window they draw 6.17, 4.19 and 0.08 mW of
+107.50 mW. The whole fitting run (own check power_goals) had not ended
+when this record was written.
+
+.. image:: r20_routed_layout.png
+
+The routed block of the fifth start (flow/image.tcl); the grey square at
+the centre is the mid stage's fence. runs/r20_clock_tree.png draws its
+clock network.
+
+Next
+----
+
+- Keep the specification's outline: the floorplan stage takes the
+  outline (322 rows of 4,665 sites) as a setting instead of deriving it,
+  which puts the supply taps back on the straps; the utilization check's
+  target then follows from the cell area (about 52.3%).
+- Shift hold at the bus inputs: balance the bus tree to the nearest count
+  of delay buffers instead of the first one past the core's mean (18
+  buffers read 2.290 ns against 2.225, 17 read 2.191), and give the shift
+  hold stage's input ports a margin derived like the outputs' (0.21 ns),
+  or repair shift hold in the ECO stage's last round.
+- Then one make signoff from an empty build folder.
 
 Global placement
 ----------------
@@ -267,3 +401,28 @@ In this run's third start the tree stage at 11 threads on all CPUs and the
 same stage run beside it from the same 4_place.odb at 4 threads (while
 the run's placement used 11) wrote the same 5_cts.odb (SHA-256 beginning
 0ec0b6e71ad22f7f, 23,596 cells mirrored).
+
+Not done, and weaknesses
+------------------------
+
+- Part 3 of the job, the baseline run, is not done: no make signoff of
+  main's sources has passed. The fixes for the outline, the supply taps
+  and shift hold at the bus inputs (Next) were not made or tried.
+- runs/signoff.csv was not taken from this run, whose sign-off failed; it
+  still holds run r19's figures of releases 1.2 and 1.3.
+- The own check power_windows passed after its fix only when run by hand
+  (2 minutes on main's sources); make signoff has not run it since.
+- The fix of the clock slew repair (an estimate after a master swap) was
+  tried only on the tree stage that stopped; that the stop came from the
+  swap and not from an earlier insertion is reasoned from the order of
+  the calls, not proven.
+- The placer's step bound (1.03) was chosen from three and then two
+  trials on one netlist; the divergence itself was not traced inside
+  OpenROAD, and another netlist may need another bound. The placer's own
+  divergence check reverted two trials to an unconverged placement
+  without stopping; the flow does not yet stop on it.
+- The tree builder's cloning of clock muxes cannot be switched off from
+  the flow (no option of clock_tree_synthesis does it); the fence removes
+  its cause on this floorplan only.
+- The flow's view no longer checks hold from bus_clk to tck; a real such
+  path added later would be timed only by sign-off.

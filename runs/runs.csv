@@ -20,3 +20,4 @@ r14_release,2026-12-26,a0ba48b+flow 402e1d4 with CTS_LEAN=1 CTS_SHIFT_HOLD_MARGI
 r15_release_1_2_1,2026-12-27,a0ba48b+flow 402e1d4 (r14 database) at 9e60628,8_final,0.221,0.000,0.047,0,0,2725465,54153,make signoff THREADS=6 in a fresh clone with r14's stage databases (stamps equal): each power workload in the window of its highest sustained draw; all-macro BIST window 108.13 mW (drop 0.513%/0.525%; current density 24.0%) is sign-off's workload; fitting window 67.59 mW (15.0%); whole fitting run clock 15.38 mW and 55.40 mW at Liberty macro power; SIGNOFF PASS and all 16 own checks; release 1.2.1
 r16_release_1_3_trial,2026-12-27,495b216 on r14's database,eco final,0.221,0.000,0.047,0,0,2725465,54166,make eco-signoff THREADS=6 in a fresh clone with r14's stage databases: functional ECO of release 1.3 (13 cells added; 0 moved or resized; 50 nets rerouted); repair rounds settled in round 1; sign-off of signoff/regent_sfe_eco1.toml 28 passed and rtl killed for memory (passed 7 of 7 when run again alone); goals 12 of 12; all 13 own checks passed; no release
 r19_release_1_3,2026-12-27,6631e2d from an empty build folder,eco final,0.267,0.000,0.048,0,0,2725465,54169,make signoff RELEASE_1_3=1 THREADS=11 in a fresh clone with an empty build folder (190.7 min): release 1.2 rebuilt (tree stage mirrors 21670 cells at 11 threads where r14 had 21671; setup +0.267 ns; 108.06 mW peak) and signed off with all 16 own checks; release 1.3 ECO on it: 13 cells added and none moved; 49 nets rerouted; SIGNOFF PASS regent_sfe_eco1 29 passed; goals 12 of 12; all 12 own checks; release 1.3's sign-off stopped by hand for 10 min for memory; release 1.3
+r20_baseline_2_0,2026-12-27,54f4e9e from an empty build folder,final (sign-off failed),0.587,0.000,-0.013,0,0,2742134,54214,make signoff THREADS=11 in a fresh clone with an empty build folder (fifth start; the first four stopped on flow faults that were fixed: placer divergence; EST-0104 in the clock slew repair; the bus clock mux cloned by the tree builder; the ECO final reading on a flow-only bus_clk to tck pair): SIGNOFF FAIL 25 passed; failed ir (supply taps off the grown die); slack (4 bus input hold endpoints in shift at fast; worst -0.013 ns) and goals (die 2.9555e6 um2 over the outline); own checks power_windows (bench defines; fixed after) and ir_second failed; not signed off

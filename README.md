@@ -20,10 +20,16 @@ end with **SIGNOFF PASS**, every own check of both releases passes, and
 
 Main holds release 2.0's sources, the next full spin: release 1.3's
 function in the RTL, model and testbench, and IDCODE 0x35FE0001 (version
-3, since release 2.0 is a new mask set with new scan chains). Main's
-sources are not signed off yet: their baseline run, one `make signoff`
-from a clean checkout with an empty build folder, has not ended. Release
-2.0 is not a release.
+3, since release 2.0 is a new mask set with new scan chains). **Main's
+sources are not signed off.** Their baseline run r20, one `make signoff`
+from a clean checkout with an empty build folder at commit 54f4e9e, built
+the block to GDS and views, but sign-off ended with SIGNOFF FAIL: four
+input hold endpoints of the event bus in shift mode at the fast corner,
+worst -0.013 ns (evt_in[44] to its entry register), and the own check
+power_windows failed, since its script built the bench without the new
+bench defines (fixed in commit 7c15771). The other sign-off groups and
+own checks are listed in runs/r20_baseline_2_0.rst. Release 2.0 is not a
+release.
 
 ## Releases
 
@@ -184,6 +190,14 @@ whole fitting run. Power figures are estimates.
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | r19 sign-off |
 | Standard cells | about 55,000 (specification, Size), first estimate about 32,000 | 54,169 (r14: 54,153) | r19 sign-off (placed cells) |
 
+Main's sources (release 2.0) have no signed-off figures yet. Run r20's
+fifth start built them to GDS at a die 0.6% larger than the
+specification's outline and did not pass sign-off; its figures, beside
+run r19's, are in runs/r20_baseline_2_0.rst (setup +0.587 ns, hold
+-0.013 ns in shift at fast, 107.50 mW in the BIST window, 67.49 mW in the
+fitting window, of which the BIST collars, controller and March
+sequencers draw 5.77 mW).
+
 ## Floorplan
 
 ![Placement by unit](runs/r09_place_units.png)
@@ -256,7 +270,7 @@ holds every generated file.
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make final` | the whole flow to the routed, filled and streamed block (about 3 hours on 8 threads) |
 | `make views` | the hand-off views: LEF, Liberty at slow, typical and fast, an SDC per mode, netlists, SPEF, scan chain definition, GDS |
-| `make signoff` | the flow and views of main's sources, the full sign-off run recorded in runs/signoff.csv, and every own check with its bad cases |
+| `make signoff` | the flow and views of main's sources, the full sign-off run recorded in runs/signoff.csv, and every own check with its bad cases: those that read no sign-off output beside the sign-off run, the rest after it (about 1 hour 50 minutes at 11 threads, run r20) |
 | `make build/regent_sfe/reports/4_place_units.png` | the placement picture coloured by unit |
 | `make build/regent_sfe/reports/8_final_clock.png` | the clock network picture, coloured by tree (also made by `make final`) |
 | `python3 scripts/power_windows.py --fitting 64839.073 241931.989` | derives both power windows from the testbench's schedule and compares them with the configured ones |
@@ -325,11 +339,34 @@ holds every generated file.
 - optimize_mirroring runs at one thread (flow/open.tcl, mirror_cells):
   at several threads the tree stage's mirroring did not repeat, and at one
   it wrote the same database under three thread counts and CPU sets.
+- Flow faults that release 2.0's netlist showed, each traced and fixed
+  (runs/r20_baseline_2_0.rst): the global placer diverged at the tool's
+  step bound (now place(max_phi_coef) = 1.03); the clock slew repair's
+  insert_buffer stopped with EST-0104 after a master swap (placement
+  parasitics estimated again first); TritonCTS cloned the bus clock mux
+  for the exit stage when the placer had put the bus mid stage beside the
+  entry stage (the mid stage is now fenced at the die's centre, as the
+  plan places it); the ECO stage's final reading stopped on the flow-only
+  bus_clk to tck pair (above).
+- make signoff runs the own checks that read no sign-off output beside the
+  sign-off run, and the five that do after it.
 
 ## Open
 
-- Main's sources (release 2.0) are not signed off until their baseline
-  run, one `make signoff` from an empty build folder, passes.
+- Main's sources (release 2.0) are not signed off. Run r20's sign-off
+  failed on hold in shift mode at the fast corner: four event bus input
+  endpoints, worst -0.013 ns. The bus tree needed 18 delay buffers behind
+  its mux to reach the core tree's mean latency in shift at slow (run r19:
+  8), and a chain of buffers scales differently from the core tree, so at
+  fast the bus registers are clocked later against the input budget's
+  reference, the core tree's mean arrival. The flow's shift hold repair
+  runs before global routing, and no later stage times shift mode. The
+  next run needs a fix here (candidates in the run record) and then one
+  `make signoff` from an empty build folder.
+- Run r20's own check power_windows failed: scripts/power_windows.py built
+  the bench without design.json's bench defines. Commit 7c15771 passes
+  them, and the check passes by hand on main's sources; it has not run
+  inside a make signoff.
 - Releases 1.2 and 1.3 rebuild at 9a79f66 with that commit's flow, whose
   tree stage mirrors at the flow's thread count and did not always repeat
   (at 4 threads, 21,671 cells in one run and 21,670 in another from one
@@ -344,7 +381,7 @@ holds every generated file.
   bench's runs on purposely wrong RTL stood in. The enable's reset value is
   not observable at the ports.
 
-See runs/r19_release_1_3.rst, runs/r15_power_windows.rst,
+See runs/r20_baseline_2_0.rst, runs/r19_release_1_3.rst, runs/r15_power_windows.rst,
 runs/r14_release_1_2.rst and runs/r13_lean_clock_tree.rst.
 signoff/pending is empty. These are weaknesses that no sign-off group or
 own check fails on:
@@ -367,10 +404,12 @@ own check fails on:
 - flow/clock_gated.tcl does not mark the net between a gate and its
   driver as a clock net, and bounds its leaf groups by count, not by
   diameter (r13: 48 far-register buffers under gate leaves).
-- The flow's single SDC, with scan enable and test mode free, times a
+- The flow's single SDC, with scan enable and test mode free, timed a
   bus_clk to tck pair at the chain 0 lockup latch that no sign-off mode
-  has (r11: -0.006 ns of hold in the flow's report only). It was traced,
-  and the SDC was not changed.
+  has (r11: -0.006 ns of hold in the flow's report only; run r20's fourth
+  start: -0.024 ns, which stopped its ECO stage). Since commit 54f4e9e the
+  flow's view does not check hold from bus_clk to tck; the sign-off modes
+  are unchanged.
 - The ECO's last round stopped repair_design twice on RSZ-0074 in release
   1.2's runs (a global route of one net that reaches one of its four
   pins); the round changed nothing, and sign-off found no electrical
