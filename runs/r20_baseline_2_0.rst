@@ -100,7 +100,8 @@ earlier cases), idcode_cases, floorplan and views_cases passed;
 power_windows failed, since scripts/power_windows.py built the bench
 without design.json's bench defines (fixed in commit 7c15771, after which
 it passes by hand on main's sources). Of the checks after the sign-off
-run, macro_power passed and ir_second failed on the missing drop (above).
+run, macro_power passed, and ir_second, power_goals and current_density
+failed on the missing drop and current maps (above).
 
 Figures of the fifth start beside release 1.3's (run r19). They are not
 signed off, and the die is not the specification's; they are given for
@@ -153,8 +154,13 @@ draw 3.68 mW, the March sequencers 2.01 mW and the BIST controller
 0.08 mW, 5.77 mW of 67.49 mW (8.5%), with their clock leaves counted under
 the clock network (15.23 mW in all); run r19's release 1.3 read 3.69,
 2.00 and 0.08 mW. In the BIST window they draw 6.17, 4.19 and 0.08 mW of
-107.50 mW. The whole fitting run (own check power_goals) had not ended
-when this record was written.
+107.50 mW. Over the whole fitting run (runs/r20_power_whole.txt, from the
+power run of the own check power_goals, which then failed on the missing
+drop) they draw 3.68, 2.01 and 0.08 mW of 65.84 mW; sign-off's clock
+network figure of that run is 15.36 mW (release 1.2's goal 16.0; run r19
+15.38) and the block draws 55.23 mW with the macros at their Liberty
+figure (goal 56.0; run r19 55.38). These two were read from the power
+run's report, not judged by the own check.
 
 .. image:: r20_routed_layout.png
 

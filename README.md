@@ -23,13 +23,16 @@ function in the RTL, model and testbench, and IDCODE 0x35FE0001 (version
 3, since release 2.0 is a new mask set with new scan chains). **Main's
 sources are not signed off.** Their baseline run r20, one `make signoff`
 from a clean checkout with an empty build folder at commit 54f4e9e, built
-the block to GDS and views, but sign-off ended with SIGNOFF FAIL: four
-input hold endpoints of the event bus in shift mode at the fast corner,
-worst -0.013 ns (evt_in[44] to its entry register), and the own check
-power_windows failed, since its script built the bench without the new
-bench defines (fixed in commit 7c15771). The other sign-off groups and
-own checks are listed in runs/r20_baseline_2_0.rst. Release 2.0 is not a
-release.
+the block to GDS and views, but sign-off ended with SIGNOFF FAIL. The
+die grew with the netlist by one row and 14 sites past the
+specification's outline (goals), which put two supply taps off the
+straps, so no drop was computed (ir, and the own checks ir_second,
+power_goals and current_density); four input hold endpoints of the event
+bus missed in shift mode at the fast corner, worst -0.013 ns (slack); and
+the own check power_windows failed, since its script built the bench
+without the new bench defines (fixed in commit 7c15771). The other 25
+sign-off groups passed; runs/r20_baseline_2_0.rst gives every group and
+own check and the next steps. Release 2.0 is not a release.
 
 ## Releases
 
@@ -353,9 +356,12 @@ holds every generated file.
 
 ## Open
 
-- Main's sources (release 2.0) are not signed off. Run r20's sign-off
-  failed on hold in shift mode at the fast corner: four event bus input
-  endpoints, worst -0.013 ns. The bus tree needed 18 delay buffers behind
+- Main's sources (release 2.0) are not signed off. The floorplan stage
+  still derives the die from the cell area, and release 2.0's netlist gave
+  a die 0.6% larger than the specification's outline, with two supply
+  taps off the straps (run r20: goals and ir failed). The outline must
+  become a setting. Run r20's sign-off also failed on hold in shift mode
+  at the fast corner: four event bus input endpoints, worst -0.013 ns. The bus tree needed 18 delay buffers behind
   its mux to reach the core tree's mean latency in shift at slow (run r19:
   8), and a chain of buffers scales differently from the core tree, so at
   fast the bus registers are clocked later against the input budget's
