@@ -100,8 +100,10 @@ earlier cases), idcode_cases, floorplan and views_cases passed;
 power_windows failed, since scripts/power_windows.py built the bench
 without design.json's bench defines (fixed in commit 7c15771, after which
 it passes by hand on main's sources). Of the checks after the sign-off
-run, macro_power passed, and ir_second, power_goals and current_density
-failed on the missing drop and current maps (above).
+run, macro_power passed, and ir_second, power_goals, current_density and
+phys_cases failed on the missing drop and current maps (phys_cases could
+not derive its current cases from them). make signoff exited with status
+2 after 96 minutes (15:44 to 17:20).
 
 Figures of the fifth start beside release 1.3's (run r19). They are not
 signed off, and the die is not the specification's; they are given for

@@ -27,7 +27,7 @@ the block to GDS and views, but sign-off ended with SIGNOFF FAIL. The
 die grew with the netlist by one row and 14 sites past the
 specification's outline (goals), which put two supply taps off the
 straps, so no drop was computed (ir, and the own checks ir_second,
-power_goals and current_density); four input hold endpoints of the event
+power_goals, current_density and phys_cases); four input hold endpoints of the event
 bus missed in shift mode at the fast corner, worst -0.013 ns (slack); and
 the own check power_windows failed, since its script built the bench
 without the new bench defines (fixed in commit 7c15771). The other 25
