@@ -348,6 +348,14 @@ between clocks or starts at an asynchronous port.
        so no register changes at the release edge.
    * - case analysis on ``scan_en`` and the test-mode register
      - as in the modes table
+   * - ``set_false_path -hold`` from ``bus_clk`` to ``tck``, in the flow's
+       view only (mode ``flow``, no sign-off mode and no hand-off view)
+     - With scan enable and test mode free, both clocks pass the bus clock
+       mux at once, and a ``bus_clk`` launch at chain 0's bus registers
+       meets a ``tck`` capture at the lockup latch behind the same mux. The
+       mux passes one clock in every mode, so no mode has that pair; in run
+       r20 it read -0.024 ns of hold at fast in the flow alone and stopped
+       the ECO stage's final reading.
 
 Sign-off's crossing entries list the BIST request and done synchronizers,
 the status words as qualified by the synchronized done, test mode as
