@@ -94,11 +94,19 @@ then rounds the core to whole rows and sites. The check reads
 contains ``df`` as sg13g2_sdfrbpq_1 in the same way, adds the macros, and
 divides by the core box.
 
-We allow 0.3 points either side of 52%. One row more or less moves the
+We allow 0.5 points either side of 52%. One row more or less moves the
 utilization by about 0.32 points on this die, because the width follows the
-height through the 1.8 aspect, and the floorplan takes the closer of the two
-row counts, so rounding leaves at most 0.16 points. The tie cells that the
-floorplan adds after sizing add about 0.1 points (302 cells, 2,192 um2).
+height through the 1.8 aspect, and the floorplan took the closer of the two
+row counts when it sized the outline, so rounding leaves at most 0.16
+points. The tie cells that the floorplan adds after sizing add about 0.1
+points (302 cells, 2,192 um2). Since the freeze the floorplan no longer
+sizes the die (floorplan(die) in flow/setup.tcl holds the specification's
+2,299.68 x 1,277.64 um), so a later netlist moves the utilization with its
+area. Release 2.0's netlist has 804,625 um2 of cells against release 1.2's
+797,507 um2, 0.27 points more on the same core, and its floorplan reads
+52.30% before the ties. The 0.5 points cover rounding, ties and that
+growth. The specification's 52% is then missed by about 0.4 points, which
+the README lists.
 
 .. list-table:: Run r08 (the floorplan's log and the check's output)
    :header-rows: 1

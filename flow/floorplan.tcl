@@ -64,6 +64,21 @@ foreach rows [list [expr {int(floor($estimate))}] [expr {int(ceil($estimate))}]]
   }
 }
 lassign $best error rows sites core_height core_width
+
+# FROZEN OUTLINE
+if {[llength $floorplan(die)] == 2} {
+  lassign $floorplan(die) die_width die_height
+  set rows [expr {round(($die_height - 2.0 * $margin) / $row_height)}]
+  set sites [expr {round(($die_width - 2.0 * $margin) / $floorplan(track_pitch_x))}]
+  set core_height [expr {$rows * $row_height}]
+  set core_width [expr {$sites * $floorplan(track_pitch_x)}]
+  if {abs($core_height + 2.0 * $margin - $die_height) > 0.001
+      || abs($core_width + 2.0 * $margin - $die_width) > 0.001} {
+    error "floorplan: die $die_width x $die_height um is not whole rows and sites inside the margin"
+  }
+} elseif {$floorplan(die) ne "cells"} {
+  error "floorplan: floorplan(die) is a width and a height or 'cells', not '$floorplan(die)'"
+}
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set core_area [expr {$core_width * $core_height}]
@@ -72,6 +87,7 @@ set lines [list "CORE SIZE" \
   [format "  cells %d, of which %d flops counted as %s (%.1f um2)" $cells $flops $floorplan(scan_flop) $scan_area] \
   [format "  cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area] \
   [format "  core at %.0f%%: %.0f um2" [expr {100 * $floorplan(utilization)}] $core_needed] \
+  [expr {$floorplan(die) eq "cells" ? "  outline sized from the cell area" : "  outline frozen at $floorplan(die) um"}] \
   [format "  core %.2f x %.2f um (%d rows, %d sites), die %.2f x %.2f um, aspect %.3f" \
     $core_width $core_height $rows $sites $die_width $die_height [expr {$die_width / $die_height}]] \
   [format "  utilization %.2f%%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]]

@@ -81,6 +81,10 @@ set synth(dont_use) [concat $common(dont_use) sg13g2_dlygate4sd1_1 sg13g2_dlygat
 # FLOORPLAN
 set floorplan(utilization) [setting floorplan(utilization) 0.52]
 set floorplan(aspect) 1.8
+# The outline froze with release 1.2's netlist, whose 52% it gave; a new
+# netlist is placed in it rather than sizing a die of its own. The value
+# "cells" sizes the die from the cell area, as before the freeze.
+set floorplan(die) [setting floorplan(die) {2299.68 1277.64}]
 # 30.24 um is the 30 um margin rounded up to both the site width (0.48)
 # and the row height (3.78), so rows and tracks start on the die's grid.
 set floorplan(core_margin) 30.24

@@ -2,14 +2,13 @@ set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/regent_sfe"
 set path [expr {[info exists ::env(UTILIZATION_DB)] ? $::env(UTILIZATION_DB) : "$build/2_floorplan.odb"}]
 
 # TARGET
-# The floorplan sizes the core to 52% and then rounds it to whole rows and
-# sites. A row more or less moves the utilization by about 0.32 points on
-# this die (0.61% of the core area, height and width both change with the
-# aspect), and the floorplan takes the closer row count, so rounding leaves
-# at most 0.16 points. The tie cells that the floorplan adds after sizing
-# add about 0.1 points, so 0.3 points is allowed.
+# The outline froze at 52% on release 1.2's netlist, after rounding to whole
+# rows and sites (at most 0.16 points). The tie cells that the floorplan adds
+# after sizing add about 0.1 points. Release 2.0's netlist is placed in the
+# same outline with 0.9% more cell area, 0.27 points more, so 0.5 points is
+# allowed.
 set target 52.0
-set tolerance 0.3
+set tolerance 0.5
 set scan_flop sg13g2_sdfrbpq_1
 
 proc finish {verdict message} {
