@@ -400,6 +400,10 @@ Use in the flow
   more hold at the outputs, because output hold in shift falls more than
   at the registers after that stage (Hold margins, below). Sign-off never
   sets the variable.
+* Input hold. Every input's external hold is zero. The shift hold stage
+  also sets ``::port_input_hold_margin`` to ``cts(shift_input_hold_margin)``,
+  and ``ports.sdc`` then asks that much more hold at the inputs (Hold
+  margins, below). Sign-off never sets the variable.
 * Macro outputs. The SRAM views give ``A_DOUT`` no capacitance limit and
   their tables end at 0.064 pF, which sign-off takes as the limit, so the
   flow sets ``set_max_capacitance 0.064`` on those pins after reading the
@@ -533,8 +537,9 @@ Hold margins
 
 Hold is repaired with delay cells at the tree stage and on the global
 routes (``cts(hold_margin)``), in the shift hold stage with the shift
-constraints (``cts(shift_hold_margin)``, and ``cts(shift_port_hold_margin)``
-more at the outputs), and in each ECO round on extracted wires
+constraints (``cts(shift_hold_margin)``, ``cts(shift_port_hold_margin)``
+more at the outputs and ``cts(shift_input_hold_margin)`` more at the
+inputs), and in each ECO round on extracted wires
 (``eco(hold_margin)``). A margin has to cover what the later stages do to
 hold: wires, clock buffers, the bus and port clock steps, and the
 difference between the flow's extraction and sign-off's. We derived each
@@ -653,6 +658,17 @@ cell adds 0.59 ns there.
   the registers' 0.05 ns, the outputs ask 0.26 ns. Run r12 used 0.2 ns,
   and every output then had at least +0.093 ns without its cell at the
   final database.
+* Shift repair at inputs: 0.15 ns more than at registers. In run r20
+  four ``evt_in`` paths missed hold in ``shift`` at fast at sign-off
+  (worst -0.013 ns at ``evt_in[44]``, which the shift stage read at
+  +0.131 ns). Read with the flow's constraints on r20's databases, the
+  path's arrival fell by 0.19 ns from the shift stage to the final
+  extraction: the placement estimate gave the 0.14 pF net from the input
+  buffer 0.11 ns of wire delay at fast, which the routed net (0.086 pF)
+  does not have, and the mean ``tck`` arrival that the input budget counts
+  from moved 0.07 ns earlier. The bus register's clock moved 0.01 ns
+  earlier. The inputs therefore ask 0.2 ns in all, about the fall less the
+  difference between the flow's extraction and sign-off's (0.04 ns here).
 * ECO: 0.03 ns. ECO round 1's reading fell at most 0.023 ns to the final
   extraction.
 

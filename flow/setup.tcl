@@ -223,6 +223,13 @@ set cts(shift_hold_margin) [setting cts(shift_hold_margin) 0.05]
 # ECO, so the outputs ask 0.21 ns more than the registers' 0.05. Release
 # 1.1 used 0.2.
 set cts(shift_port_hold_margin) [setting cts(shift_port_hold_margin) 0.21]
+# Input hold in shift fell by 0.14 ns at evt_in[44] from the shift stage
+# (+0.131 ns) to sign-off (-0.013 ns) in run r20: the stage's placement
+# estimate gave the long input net 0.11 ns of wire delay at fast that the
+# routed net does not have, and the mean tck arrival that the budget counts
+# from moved 0.07 ns earlier. The inputs ask 0.15 ns more than the
+# registers' 0.05.
+set cts(shift_input_hold_margin) [setting cts(shift_input_hold_margin) 0.15]
 set cts(hold_buffer_percent) 20
 # Clock loads are held this far inside the SDC's clock transition limit by
 # buffers added on the net (flow/clock_slew.tcl)

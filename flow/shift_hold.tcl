@@ -6,10 +6,12 @@ source flow/open.tcl
 # core tree sets. The bus registers sit earlier on their own tree and miss
 # hold at evt_out, which the flow's own constraints time against bus_clk, so
 # hold is repaired once more with the shift constraints, and the outputs
-# ask for cts(shift_port_hold_margin) more.
+# ask for cts(shift_port_hold_margin) more, the inputs
+# cts(shift_input_hold_margin).
 set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
 set ::port_hold_margin $cts(shift_port_hold_margin)
+set ::port_input_hold_margin $cts(shift_input_hold_margin)
 load_stage $build/5_cts.odb
 set_dont_use $common(dont_use)
 estimate_parasitics -placement
