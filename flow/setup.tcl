@@ -150,8 +150,13 @@ set place(routability_driven) [setting place(routability_driven) 1]
 # converged without the bus mid-stage fence and diverged with it (the
 # placer's own check then reverted to overflow 0.138); at 1.03 the density
 # penalty grows more slowly still and placement with the fence converged
-# at iteration 2,330 (runs/r20_baseline_2_0.rst, global placement).
-set place(max_phi_coef) [setting place(max_phi_coef) 1.03]
+# at iteration 2,330 (runs/r20_baseline_2_0.rst, global placement). On the
+# specification's outline 1.03 diverged too, 90 iterations after the fenced
+# region had finished, and the placer's own check reverted to overflow
+# 0.146; 1.02 converged at iteration 4,816 with 5.6% routability inflation
+# against 13.5%, and its global routes were 2.3% shorter at the same slack
+# (runs/r21_baseline_2_0.rst, trials).
+set place(max_phi_coef) [setting place(max_phi_coef) 1.02]
 set place(pad_global) 0
 set place(pad_detail) 0
 set place(slew_margin) 20
