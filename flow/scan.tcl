@@ -179,6 +179,68 @@ proc with_followers {insts} {
   return $result
 }
 
+# A register behind a clock gate is clocked later than the rest by the gate
+# and its driver, 0.51 ns at slow in run r21, where chain 0 ended on one.
+# In shift sign-off takes each chain's first and last registers as port
+# registers of tck, so no chain starts or ends on one. The nearest register
+# that is ungated and not a synchronizer stage takes that place.
+proc gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      return 1
+    }
+    if {![string match sg13g2_inv* $master] && ![string match sg13g2_buf* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc movable_end {inst} {
+  global follower
+  return [expr {![dict exists $follower $inst] && $inst ni [dict values $follower] && ![gated $inst]}]
+}
+
+proc ungated_ends {insts fix_head} {
+  if {[gated [lindex $insts end]]} {
+    for {set index [expr {[llength $insts] - 1}]} {$index >= 0} {incr index -1} {
+      if {[movable_end [lindex $insts $index]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "scan: no ungated register to end a chain"
+    }
+    set inst [lindex $insts $index]
+    set insts [concat [lreplace $insts $index $index] [list $inst]]
+  }
+  if {$fix_head && [gated [lindex $insts 0]]} {
+    for {set index 0} {$index < [llength $insts]} {incr index} {
+      if {[movable_end [lindex $insts $index]]} {
+        break
+      }
+    }
+    if {$index == [llength $insts]} {
+      error "scan: no ungated register to start a chain"
+    }
+    set inst [lindex $insts $index]
+    set insts [concat [list $inst] [lreplace $insts $index $index]]
+  }
+  return $insts
+}
+
 # Bus registers run from east to west into the westmost chain. TCK
 # registers lead the chain under the TAP; the falling-edge ones come first,
 # right behind scan_in, where each still shifts one bit a cycle.
@@ -223,7 +285,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend share $inst
     incr count [llength [with_followers [list $inst]]]
   }
-  lappend chain_flops [concat $head [with_followers [serpentine $share]]]
+  lappend chain_flops [concat $head [ungated_ends [with_followers [serpentine $share]] \
+    [expr {[llength $head] == 0}]]]
 }
 if {[llength $remaining] > 0} {
   error "scan: [llength $remaining] core flops left over"
@@ -320,6 +383,11 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
 foreach chain_list $chain_flops {
   if {[string match $scan(first_stage) [[lindex $chain_list end] getName]]} {
     error "scan: a chain ends on synchronizer stage [[lindex $chain_list end] getName]"
+  }
+  foreach end [list [lindex $chain_list 0] [lindex $chain_list end]] {
+    if {[gated $end]} {
+      error "scan: a chain starts or ends on [$end getName], behind a clock gate"
+    }
   }
 }
 puts "SCAN\n  chains $chains, lengths $lengths, lockups [llength $lockups], off the chains [llength $unscanned]"
