@@ -303,10 +303,13 @@ set eco(macro_halo) 20.0
 # The buffer that drives a clock split across a macro (flow/eco_clock.tcl)
 set eco(crossing_buffer) sg13g2_buf_16
 # Clocks whose port registers' leaves move to on-time parents, with their
-# port patterns (flow/port_clock.tcl), and the lateness that moves a leaf:
-# half of sign-off's 0.5 ns port skew limit on bus_clk
+# port patterns (flow/port_clock.tcl), and the lateness that moves a leaf.
+# Release 1.2's goal is 0.25 ns at sign-off on bus_clk. In run r21 the
+# step read 0.208 ns at its last round where sign-off read 0.253 ns at
+# u_event_bus.entry_q[15] (0.045 ns more), so the step aims 0.1 ns inside
+# the goal.
 set eco(port_clocks) {bus_clk {evt_*}}
-set eco(port_skew_target) 0.25
+set eco(port_skew_target) 0.15
 
 # FINAL
 set final(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
