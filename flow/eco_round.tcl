@@ -210,4 +210,37 @@ for {set pass 1} {$pass <= $eco(antenna_rounds)} {incr pass} {
   global_route -end_incremental
   detailed_route -output_drc $build/reports/7_eco_drc.rpt -verbose 1
 }
+
+# GATE AREA
+# The ratio is the wire's area over the gate area that it reaches. In run
+# r22 two far-load nets on Metal3 stayed over the limit after diodes in
+# three passes (ratios 258 and 260 of 200, each into an sg13g2_buf_4), so a
+# buffer on a net still over it takes the next size up, whose input has
+# about twice the gate area.
+set violations [check_antennas -report_file $build/reports/7_eco_antenna.rpt]
+if {$violations > 0} {
+  set channel [open $build/reports/7_eco_antenna.rpt]
+  set report [read $channel]
+  close $channel
+  set state [cell_state]
+  set upsized 0
+  global_route -start_incremental
+  foreach {line name master} [regexp -all -inline -line {^\s*Pin:\s+(\S+)/\S+ \((\S+)\)} $report] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $eco(antenna_upsize) $master]} {
+      puts "eco round $round: antenna violation at $name ($master), no larger gate"
+      continue
+    }
+    if {[[$inst getMaster] getName] eq $master} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $eco(antenna_upsize) $master]]
+      incr upsized
+    }
+  }
+  legalize_changed $state
+  destroy_wires [touched_nets $state]
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/7_eco_drc.rpt -verbose 1
+  set violations [check_antennas -report_file $build/reports/7_eco_antenna.rpt]
+  puts "eco round $round: $upsized buffers upsized at antenna violations, $violations violations left"
+}
 write_stage $build/7_eco_round$round.odb
