@@ -21,3 +21,5 @@ r15_release_1_2_1,2026-12-27,a0ba48b+flow 402e1d4 (r14 database) at 9e60628,8_fi
 r16_release_1_3_trial,2026-12-27,495b216 on r14's database,eco final,0.221,0.000,0.047,0,0,2725465,54166,make eco-signoff THREADS=6 in a fresh clone with r14's stage databases: functional ECO of release 1.3 (13 cells added; 0 moved or resized; 50 nets rerouted); repair rounds settled in round 1; sign-off of signoff/regent_sfe_eco1.toml 28 passed and rtl killed for memory (passed 7 of 7 when run again alone); goals 12 of 12; all 13 own checks passed; no release
 r19_release_1_3,2026-12-27,6631e2d from an empty build folder,eco final,0.267,0.000,0.048,0,0,2725465,54169,make signoff RELEASE_1_3=1 THREADS=11 in a fresh clone with an empty build folder (190.7 min): release 1.2 rebuilt (tree stage mirrors 21670 cells at 11 threads where r14 had 21671; setup +0.267 ns; 108.06 mW peak) and signed off with all 16 own checks; release 1.3 ECO on it: 13 cells added and none moved; 49 nets rerouted; SIGNOFF PASS regent_sfe_eco1 29 passed; goals 12 of 12; all 12 own checks; release 1.3's sign-off stopped by hand for 10 min for memory; release 1.3
 r20_baseline_2_0,2026-12-27,54f4e9e from an empty build folder,final (sign-off failed),0.587,0.000,-0.013,0,0,2742134,54214,make signoff THREADS=11 in a fresh clone with an empty build folder (fifth start; the first four stopped on flow faults that were fixed: placer divergence; EST-0104 in the clock slew repair; the bus clock mux cloned by the tree builder; the ECO final reading on a flow-only bus_clk to tck pair): SIGNOFF FAIL 25 passed; failed ir (supply taps off the grown die); slack (4 bus input hold endpoints in shift at fast; worst -0.013 ns) and goals (die 2.9555e6 um2 over the outline); own checks power_windows (bench defines; fixed after) and ir_second failed; not signed off
+r21_baseline_2_0,2026-12-27,773c667 from an empty build folder,final (sign-off failed on a goal),0.333,0.000,0.045,0,0,2725465,54442,make signoff THREADS=11 in a fresh clone with an empty build folder (99 min): outline from the specification; inputs ask 0.15 ns more hold in the shift stage; placer step bound 1.02; SIGNOFF FAIL 27 passed; failed goals (port_skew_ns 0.507 over 0.25: chain 0 ended on a register behind a clock gate in shift; bus_clk 0.253); all own checks passed; not signed off
+r22_baseline_2_0,2026-12-27,0ccfbfd from an empty build folder,final (sign-off failed on antenna),0.468,0.000,0.045,0,0,2725465,54448,make signoff THREADS=11 in a fresh clone with an empty build folder: chains start and end on ungated registers; ECO port clock target 0.15 ns; SIGNOFF FAIL 27 passed; failed antenna (2 far-load nets on Metal3 at ratios 258 and 260 into sg13g2_buf_4 inputs; diodes did not help); every goal passed (port skew 0.233 ns); not signed off
