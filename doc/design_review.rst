@@ -289,13 +289,11 @@ in the same way and its findings are added here.
        ECO'd netlist, and in run r19's make signoff from an empty build
        folder (bench 14 of 14; xsim reads 0x25FE0001, bist_sim 17 runs)
 
-       On main, run r20 (not signed off: its sign-off failed on ir,
-       slack and goals, none of them these items): bench 14 of 14 and
-       gatesim 18 of 18 passed; own checks xsim
-       (IDCODE 35fe0001) and bist_sim (17 runs) passed on main's netlist;
-       idcode_cases rejected the RTL at 0x25FE0001 and the bench without
-       the define; netlist_cases rejected both netlist benches run against
-       0x25FE0001.
+       On main, run r23 (signed off, not released): bench 14 of 14 and
+       gatesim 18 of 18 passed; own checks xsim (IDCODE 35fe0001) and
+       bist_sim (17 runs) passed on main's netlist; idcode_cases rejected
+       the RTL at 0x25FE0001 and the bench without the define;
+       netlist_cases rejected both netlist benches run against 0x25FE0001.
    * - DR-21
      - The limit gate's 24 registers hang on three leaves of exactly eight,
        and the fanout limit of 8 binds clock nets too, so the new register
@@ -314,8 +312,8 @@ in the same way and its findings are added here.
        0.06 ns ahead of ``cap_q``, electrical 37 of 37, clock slew 0.216 ns)
        and in run r19 (electrical 37 of 37, clock slew 0.217 ns)
 
-       On main, run r20: electrical 37 of 37 and clocks 38 of 38 passed;
-       own check clock_slew passed (worst 0.198 ns).
+       On main, run r23: electrical 37 of 37 and clocks 38 of 38 passed;
+       own check clock_slew passed (worst 0.183 ns).
    * - DR-22
      - Release 1.2's final database is filled, so an ECO on it finds no
        free site, and taking fill out could read as removed cells in
@@ -356,7 +354,7 @@ in the same way and its findings are added here.
        sign-off run: equiv 6 of 6 (7,058 registers), gatesim 18 of 18 with
        the fixed_point run on the ECO'd netlist, rtl 7 of 7
 
-       On main, run r20: bench 14 of 14 (fixed_point run among them),
+       On main, run r23: bench 14 of 14 (fixed_point run among them),
        gatesim 18 of 18 and equiv 6 of 6 passed.
    * - DR-24
      - The test register map and the netlist checks note gave IDCODE
@@ -373,7 +371,7 @@ in the same way and its findings are added here.
        RTL's constant
 
        Documents give release 2.0's IDCODE (0x35FE0001); idcode_cases
-       passed in run r20; no check reads the documents.
+       passed in run r23; no check reads the documents.
    * - DR-25
      - The own checks planned for the ECO'd block left out the chain check,
        so a new register left off every chain with its scan inputs tied would
@@ -397,7 +395,7 @@ in the same way and its findings are added here.
        with release 1.2's netlist as the reference and it passed (879 to
        880; 25 registers off the chains in both netlists)
 
-       On main, run r20: chains (879 to 880, file and netlist agree) and
+       On main, run r23: chains (879 to 880, file and netlist agree) and
        scan_sim (7,033 registers shifted) passed; the reference comparison
        was not run on main.
    * - M-1

@@ -23,3 +23,4 @@ r19_release_1_3,2026-12-27,6631e2d from an empty build folder,eco final,0.267,0.
 r20_baseline_2_0,2026-12-27,54f4e9e from an empty build folder,final (sign-off failed),0.587,0.000,-0.013,0,0,2742134,54214,make signoff THREADS=11 in a fresh clone with an empty build folder (fifth start; the first four stopped on flow faults that were fixed: placer divergence; EST-0104 in the clock slew repair; the bus clock mux cloned by the tree builder; the ECO final reading on a flow-only bus_clk to tck pair): SIGNOFF FAIL 25 passed; failed ir (supply taps off the grown die); slack (4 bus input hold endpoints in shift at fast; worst -0.013 ns) and goals (die 2.9555e6 um2 over the outline); own checks power_windows (bench defines; fixed after) and ir_second failed; not signed off
 r21_baseline_2_0,2026-12-27,773c667 from an empty build folder,final (sign-off failed on a goal),0.333,0.000,0.045,0,0,2725465,54442,make signoff THREADS=11 in a fresh clone with an empty build folder (99 min): outline from the specification; inputs ask 0.15 ns more hold in the shift stage; placer step bound 1.02; SIGNOFF FAIL 27 passed; failed goals (port_skew_ns 0.507 over 0.25: chain 0 ended on a register behind a clock gate in shift; bus_clk 0.253); all own checks passed; not signed off
 r22_baseline_2_0,2026-12-27,0ccfbfd from an empty build folder,final (sign-off failed on antenna),0.468,0.000,0.045,0,0,2725465,54448,make signoff THREADS=11 in a fresh clone with an empty build folder: chains start and end on ungated registers; ECO port clock target 0.15 ns; SIGNOFF FAIL 27 passed; failed antenna (2 far-load nets on Metal3 at ratios 258 and 260 into sg13g2_buf_4 inputs; diodes did not help); every goal passed (port skew 0.233 ns); not signed off
+r23_baseline_2_0,2026-12-27,6465570 from an empty build folder,final (signed off),0.468,0.000,0.045,0,0,2725465,54447,make signoff THREADS=11 in a fresh clone with an empty build folder (106 min; exit 0): ECO upsized 4 buffers at antenna violations in round 1; SIGNOFF PASS regent_sfe 28 passed with goals 6 of 6; all 17 own checks passed; 107.82 mW peak; drop 0.521%; release 2.0 baseline (not a release)

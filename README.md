@@ -20,19 +20,16 @@ end with **SIGNOFF PASS**, every own check of both releases passes, and
 
 Main holds release 2.0's sources, the next full spin: release 1.3's
 function in the RTL, model and testbench, and IDCODE 0x35FE0001 (version
-3, since release 2.0 is a new mask set with new scan chains). **Main's
-sources are not signed off.** Their baseline run r20, one `make signoff`
-from a clean checkout with an empty build folder at commit 54f4e9e, built
-the block to GDS and views, but sign-off ended with SIGNOFF FAIL. The
-die grew with the netlist by one row and 14 sites past the
-specification's outline (goals), which put two supply taps off the
-straps, so no drop was computed (ir, and the own checks ir_second,
-power_goals, current_density and phys_cases); four input hold endpoints of the event
-bus missed in shift mode at the fast corner, worst -0.013 ns (slack); and
-the own check power_windows failed, since its script built the bench
-without the new bench defines (fixed in commit 7c15771). The other 25
-sign-off groups passed; runs/r20_baseline_2_0.rst gives every group and
-own check and the next steps. Release 2.0 is not a release.
+3, since release 2.0 is a new mask set with new scan chains). They are
+signed off and not yet released. Their baseline run r23, one `make
+signoff THREADS=11` at commit 6465570 from a clean checkout with an empty
+build folder, ended with **SIGNOFF PASS** and every goal of
+signoff/regent_sfe.toml, every own check passed with its bad cases, and
+`make signoff` exited with status 0 (runs/r23_baseline_2_0.rst). Runs r20
+to r22 on the same sources failed on the outline, shift hold at the event
+bus inputs, port skew at a gated chain end and two antenna nets, each
+fixed in the flow (runs/r20_baseline_2_0.rst and
+runs/r21_baseline_2_0.rst). Release 2.0 is not a release.
 
 ## Releases
 
@@ -193,13 +190,14 @@ whole fitting run. Power figures are estimates.
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | r19 sign-off |
 | Standard cells | about 55,000 (specification, Size), first estimate about 32,000 | 54,169 (r14: 54,153) | r19 sign-off (placed cells) |
 
-Main's sources (release 2.0) have no signed-off figures yet. Run r20's
-fifth start built them to GDS at a die 0.6% larger than the
-specification's outline and did not pass sign-off; its figures, beside
-run r19's, are in runs/r20_baseline_2_0.rst (setup +0.587 ns, hold
--0.013 ns in shift at fast, 107.50 mW in the BIST window, 67.49 mW in the
+Main's sources (release 2.0) are signed off by run r23 (not released):
+setup +0.468 ns, hold +0.045 ns, port skew at most 0.233 ns (tck; bus_clk 0.150, core_clk 0.055 ns),
+107.82 mW in the BIST window with 0.521% of drop, 67.98 mW in the
 fitting window, of which the BIST collars, controller and March
-sequencers draw 5.77 mW).
+sequencers draw 5.77 mW, and 54,447 cells. Its starting
+utilization is 52.38%, since the outline stays the specification's while the
+netlist grew (Open). runs/r23_baseline_2_0.rst gives every figure beside
+run r19's.
 
 ## Floorplan
 
@@ -273,7 +271,7 @@ holds every generated file.
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make final` | the whole flow to the routed, filled and streamed block (about 3 hours on 8 threads) |
 | `make views` | the hand-off views: LEF, Liberty at slow, typical and fast, an SDC per mode, netlists, SPEF, scan chain definition, GDS |
-| `make signoff` | the flow and views of main's sources, the full sign-off run recorded in runs/signoff.csv, and every own check with its bad cases: those that read no sign-off output beside the sign-off run, the rest after it (about 1 hour 50 minutes at 11 threads, run r20) |
+| `make signoff` | the flow and views of main's sources, the full sign-off run recorded in runs/signoff.csv, and every own check with its bad cases: those that read no sign-off output beside the sign-off run, the rest after it (about 105 minutes at 11 threads, run r23) |
 | `make build/regent_sfe/reports/4_place_units.png` | the placement picture coloured by unit |
 | `make build/regent_sfe/reports/8_final_clock.png` | the clock network picture, coloured by tree (also made by `make final`) |
 | `python3 scripts/power_windows.py --fitting 64839.073 241931.989` | derives both power windows from the testbench's schedule and compares them with the configured ones |
@@ -344,7 +342,7 @@ holds every generated file.
   it wrote the same database under three thread counts and CPU sets.
 - Flow faults that release 2.0's netlist showed, each traced and fixed
   (runs/r20_baseline_2_0.rst): the global placer diverged at the tool's
-  step bound (now place(max_phi_coef) = 1.03); the clock slew repair's
+  step bound (now place(max_phi_coef) = 1.02); the clock slew repair's
   insert_buffer stopped with EST-0104 after a master swap (placement
   parasitics estimated again first); TritonCTS cloned the bus clock mux
   for the exit stage when the placer had put the bus mid stage beside the
@@ -353,26 +351,21 @@ holds every generated file.
   bus_clk to tck pair (above).
 - make signoff runs the own checks that read no sign-off output beside the
   sign-off run, and the five that do after it.
+- Release 2.0's baseline (run r23, commit 6465570): the specification's
+  outline as a setting (floorplan(die)), 0.15 ns more hold asked at the
+  inputs in the shift stage, the placer's step bound at 1.02, no scan chain
+  starting or ending behind a clock gate, the ECO's port clock target at
+  0.15 ns, and a larger buffer where diodes leave an antenna net over the
+  limit (runs/r21_baseline_2_0.rst, runs/r23_baseline_2_0.rst).
 
 ## Open
 
-- Main's sources (release 2.0) are not signed off. The floorplan stage
-  still derives the die from the cell area, and release 2.0's netlist gave
-  a die 0.6% larger than the specification's outline, with two supply
-  taps off the straps (run r20: goals and ir failed). The outline must
-  become a setting. Run r20's sign-off also failed on hold in shift mode
-  at the fast corner: four event bus input endpoints, worst -0.013 ns. The bus tree needed 18 delay buffers behind
-  its mux to reach the core tree's mean latency in shift at slow (run r19:
-  8), and a chain of buffers scales differently from the core tree, so at
-  fast the bus registers are clocked later against the input budget's
-  reference, the core tree's mean arrival. The flow's shift hold repair
-  runs before global routing, and no later stage times shift mode. The
-  next run needs a fix here (candidates in the run record) and then one
-  `make signoff` from an empty build folder.
-- Run r20's own check power_windows failed: scripts/power_windows.py built
-  the bench without design.json's bench defines. Commit 7c15771 passes
-  them, and the check passes by hand on main's sources; it has not run
-  inside a make signoff.
+- Release 2.0 starts placement at 52.38% utilization by the own check,
+  against the specification's 52%: the outline is the specification's
+  (a goal since the RTL freeze), and release 2.0's netlist has 0.9% more
+  cell area than release 1.2's, for which the outline was sized. The
+  check allows 0.5 points (doc/physical_checks.rst).
+- The ECO's gate-area step for antenna nets (flow/eco_round.tcl) ran in run r23's first ECO round (four buffers upsized); it handles buffers only, and a round that changes no cell ends before the antenna check (runs/r23_baseline_2_0.rst).
 - Releases 1.2 and 1.3 rebuild at 9a79f66 with that commit's flow, whose
   tree stage mirrors at the flow's thread count and did not always repeat
   (at 4 threads, 21,671 cells in one run and 21,670 in another from one
@@ -387,7 +380,7 @@ holds every generated file.
   bench's runs on purposely wrong RTL stood in. The enable's reset value is
   not observable at the ports.
 
-See runs/r20_baseline_2_0.rst, runs/r19_release_1_3.rst, runs/r15_power_windows.rst,
+See runs/r23_baseline_2_0.rst, runs/r21_baseline_2_0.rst, runs/r20_baseline_2_0.rst, runs/r19_release_1_3.rst, runs/r15_power_windows.rst,
 runs/r14_release_1_2.rst and runs/r13_lean_clock_tree.rst.
 signoff/pending is empty. These are weaknesses that no sign-off group or
 own check fails on:
