@@ -167,13 +167,27 @@ a port, or where it holds ``scan_en`` or the test mode register at another
 value, or counts port delays from other clocks, than the table above gives
 for its mode. It fails as well where the chain definition lacks a protocol
 record, lists a chain out of order or of another length than it gives, or
-names a cell that is not a scan register or lockup latch of the netlist. Its
+names a cell that is not a scan register or lockup latch of the netlist.
+Since each corner's model comes from a session that loads that corner alone
+(with several corners loaded the fast model would take the slow corner's
+clock-to-output delays and hide hold misses at a top), the check also reads
+each model's cell delay tables as text and fails unless every pin's largest
+cell delay (clock-to-output and clock tree path) falls from the slow model
+to the typical one and from that to the fast one; a table that does not
+parse fails the model. On run r23's views that largest delay fell on all
+120 pins with timing, worst 5.72 ns slow, 3.60 ns typical and 2.36 ns fast. Its
 last line is ``PASS views`` or ``FAIL views`` with the failed kinds of view.
 ``make check-views-cases`` damages one view at a time in a linked copy of the
 folder (tests/cases/views/) and requires the check to fail on exactly that
 view. On run r08 every one of the eight cases (truncated GDS, LEF, slow
 model, plain netlist, functional SDC and chain definition, a shift SDC with
 ``scan_en`` held at 0, and a missing fast SPEF) was rejected on its own view.
+A ninth case, the fast model carrying the slow model's tables under its own
+header (tests/cases/views/liberty_fast_slow_delays.tcl), was rejected on
+run r23's views by the corner order alone ("the fast model's largest cell
+delay is not below the typ model's on 120 of 120 pins"), and the other eight
+still on their own view; this was run by hand with scripts/check_views.tcl
+on r23's views folder, not in a make run.
 
 Caveats
 -------

@@ -387,6 +387,104 @@ foreach corner $common(corners) {
   }
 }
 
+# CORNER ORDER
+# Each corner's model is written in a session of its own, since with
+# several corners loaded the faster model takes the slower corner's
+# clock-to-output delays and latencies and hides hold misses at the top.
+# Every pin's largest cell delay (clock-to-output, clock tree path) must
+# therefore fall from the slow model to the typical one and from that to
+# the fast one. The tables are read from the text: a values line that
+# does not parse fails the model.
+proc cell_delays {path} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set delays {}
+  set pin ""
+  set table 0
+  set values ""
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> pin]} {
+      continue
+    }
+    if {[regexp {^\s*cell_(rise|fall)\s*\(} $line]} {
+      set table 1
+      continue
+    }
+    if {!$table} {
+      continue
+    }
+    if {$values eq "" && ![regexp {^\s*values\s*\(} $line]} {
+      continue
+    }
+    append values " " $line
+    if {![regexp {\)\s*;\s*$} $line]} {
+      continue
+    }
+    if {$pin eq "" || ![regexp {^\s*values\s*\((.*)\)\s*;\s*$} $values -> body]} {
+      error "$path line $number: cell delay table not understood"
+    }
+    foreach value [split [string map {\" "" \\ "" " " "" \t ""} $body] ,] {
+      if {![string is double -strict $value]} {
+        error "$path line $number: cell delay value '$value' not understood"
+      }
+      if {![dict exists $delays $pin] || $value > [dict get $delays $pin]} {
+        dict set delays $pin $value
+      }
+    }
+    set table 0
+    set values ""
+  }
+  if {[dict size $delays] == 0} {
+    error "$path has no cell delay table"
+  }
+  return $delays
+}
+
+set order {slow typ fast}
+if {[lsort $order] ne [lsort $common(corners)]} {
+  fail liberty "the corners are {$common(corners)}, the order check knows {$order}"
+} elseif {[llength [lmap corner $order {expr {[dict exists $present liberty_$corner] ? $corner : [continue]}}]] < [llength $order]} {
+  puts "UNCHECKED liberty corner order: a model is missing"
+} else {
+  set tables {}
+  foreach corner $order {
+    if {[catch {cell_delays [dict get $present liberty_$corner]} delays]} {
+      fail liberty $delays
+      break
+    }
+    dict set tables $corner $delays
+  }
+  if {[dict size $tables] == [llength $order]} {
+    set order_failures 0
+    set slow_pins [lsort [dict keys [dict get $tables slow]]]
+    foreach {slower faster} {slow typ typ fast} {
+      set pins [lsort [dict keys [dict get $tables $faster]]]
+      if {$pins ne $slow_pins} {
+        fail liberty "the $faster model has cell delays on [llength $pins] pins, the slow model on [llength $slow_pins]"
+        incr order_failures
+        continue
+      }
+      set late [lmap pin $pins {
+        expr {[dict get $tables $faster $pin] < [dict get $tables $slower $pin] ? [continue] : $pin}
+      }]
+      if {[llength $late] > 0} {
+        set pin [lindex $late 0]
+        fail liberty "the $faster model's largest cell delay is not below the $slower model's on [llength $late] of [llength $pins] pins, first $pin at [dict get $tables $faster $pin] ns against [dict get $tables $slower $pin] ns"
+        incr order_failures
+      }
+    }
+    if {$order_failures == 0} {
+      set worst [lmap corner $order {
+        tcl::mathfunc::max {*}[dict values [dict get $tables $corner]]
+      }]
+      pass liberty "cell delays fall from slow to typ to fast on all [llength $slow_pins] pins, largest [join $worst { / }] ns"
+    }
+  }
+}
+
 if {[llength $failed] > 0} {
   puts "FAIL views: [join $failed {, }] failed in $views"
   exit 1
