@@ -7,11 +7,11 @@ case, and a second reading of the plan added DR-13 to DR-16. DR-17 reviews
 the floorplan change that followed the first routed run, DR-18 and
 DR-19 the power windows of release 1.2's peak draw, and DR-20 to DR-25 the
 release 1.3 ECO, with the tests that cover them on main, whose sources
-carry release 1.3's function since release 2.0. Every finding
-below has been fixed in the plan or in the specification. Each row names
-the testbench run or flow run that covers it, and its status stays open
-until that run has passed. A later change to the architecture is reviewed
-in the same way and its findings are added here.
+carry release 1.3's function since release 2.0. DR-26 reviews release
+2.0's clock gating of the BIST logic. Every finding below has been fixed in the plan or in the specification.
+Each row names the testbench run or flow run that covers it, and its
+status stays open until that run has passed. A later change to the
+architecture is reviewed in the same way and its findings are added here.
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +398,34 @@ in the same way and its findings are added here.
        On main, run r23: chains (879 to 880, file and netlist agree) and
        scan_sim (7,033 registers shifted) passed; the reference comparison
        was not run on main.
+   * - DR-26
+     - The equivalence check of the gated BIST logic cannot fail on the
+       bad case that the plan gave it. ``march_run`` falls at edge F and
+       ``bist_active`` at F + 7, and in the ungated design the last register
+       of the collars and sequencers changes at F + 5, when A_BIST_EN falls.
+       An enable that closes one or two edges early therefore gives the same
+       outputs and leaves the same state for the next run, so a correct
+       proof passes it and the check is never seen to fail. The opening has
+       no such margin, since ``status_clear`` is high only at the first
+       gated edge.
+     - medium
+     - The check proves that the gated logic (controller, three
+       sequencers, 14 collars, the macros' DOUT as free inputs) gives the
+       baseline's fail bits, first-fail addresses, done, A_BIST_EN,
+       A_BIST_MEN, A_BIST_WEN, A_BIST_REN and ``finished`` from reset, and
+       its A_BIST_ADDR and A_BIST_DIN whenever A_BIST_EN is high. It must
+       fail on two bad enables: one that closes with the entry to DRAIN,
+       which leaves A_BIST_EN high (within a short proof through an abort in
+       ENTER or RUN), and one that opens one edge late, which misses
+       ``status_clear`` (a run with a mismatch is aborted, and the next run
+       keeps its fail bit).
+       The specification gives the closing margin as two gated edges and the
+       opening as none (BIST clock gates).
+     - own check ``bist_equiv`` (scripts/check_bist_equiv.sh, proofs in
+       formal/bist_equiv/), which rejects both bad cases of
+       tests/cases/bist_equiv/ in its own run
+     - open until a make signoff run of release 2.0 passes ``bist_equiv``
+       with both bad cases rejected; not run yet
    * - M-1
      - Mutant 7 of the mutants check in run r08 inverts bit 4 of
        ``read_addr_2_q`` in the spectrum March, so a failing spectrum macro

@@ -26,7 +26,9 @@ Releases 1.2 and 1.3 were made from earlier commits (README, Releases):
 * Release 1.3 is release 1.2 changed by an ECO on its routed database, with
   the fixed-point stop and IDCODE 0x25FE0001.
 * Release 2.0 has release 1.3's function in the RTL, laid out as a new mask
-  set with new scan chains, and IDCODE 0x35FE0001.
+  set with new scan chains, and IDCODE 0x35FE0001. It also gates the clocks
+  of the BIST collars and March sequencers, which are clocked only during a
+  BIST run.
 
 This specification marks where the releases differ:
 
@@ -37,6 +39,8 @@ This specification marks where the releases differ:
   1.3 and 3 in release 2.0, so the test program can tell the mask sets
   apart, release 2.0's new scan chains from release 1.3's ECO'd masks
   included (TAP).
+* The clock gates of the BIST logic, in release 2.0 only (BIST clock
+  gates). They change no port, test step or BIST_STATUS read.
 
 Units
 -----
@@ -102,6 +106,11 @@ registers, 76 clock gates and the two clock muxes. The other 11,294 cells
 the clock trees, scan, ties, antenna diodes and port buffers. A lane takes
 about 3,170 cells and 47,900 um2, and the update unit 7,990 cells and
 158,300 um2.
+
+Release 2.0 adds 17 clock gates to the RTL, one in each BIST collar and
+March sequencer (BIST clock gates), which gives 93 in all with the same
+registers. The cell counts in this section are run r08's and do not
+include them.
 
 .. list-table::
    :header-rows: 1
@@ -647,8 +656,10 @@ The three clocks are mutually asynchronous. The core and bus clocks each pass
 a ``sfe_clock_mux`` (``u_core_clock_mux``, ``u_bus_clock_mux``) that selects
 ``tck`` when test mode and ``scan_en`` are both 1. Register groups with a
 common enable sit behind ``sfe_clock_gate`` (sg13g2_slgcp_1), whose test
-enable is ``scan_en``. The tester holds every clock low while ``scan_en``
-changes, so the muxes cannot glitch. TDO changes on the falling edge of TCK.
+enable is ``scan_en``. There are 93 of them: 76 in the lanes, the update
+unit and the reconstruction unit, and from release 2.0 one in each BIST
+collar and March sequencer (BIST clock gates). The tester holds every clock
+low while ``scan_en`` changes, so the muxes cannot glitch. TDO changes on the falling edge of TCK.
 In shift both muxes pass ``tck`` and every port budget counts from the mean
 ``tck`` arrival, so the flow brings the bus tree's latency below its mux to
 the core tree's (flow/bus_clock.tcl), and the event bus registers stand at
@@ -841,6 +852,140 @@ The first mismatch of a macro sets its fail bit and stores its address.
 Loading BIST_CTRL, the run and reading BIST_STATUS fit within 50,000 core
 cycles (about 2,000 core cycles of TAP traffic at 25 MHz).
 
+BIST clock gates
+----------------
+
+The BIST collars and March sequencers change state only in a BIST run, so
+from release 2.0 their clocks are stopped outside one. Each collar and each
+sequencer contains one ``sfe_clock_gate`` that clocks all of its registers.
+The enable of every gate is the controller's registered ``bist_active``,
+taken to the gate with no register between, and the test enable is
+``scan_en`` as for the other gates. The controller stays on the core clock,
+because it must see the request while the rest is stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Gates
+     - Clock
+   * - BIST collars (``sfe_bist_collar``), 8 of 39, 4 of 81 and 2 of 37
+       registers
+     - 710
+     - 14, one per collar
+     - gated by ``bist_active``
+   * - March sequencers (``sfe_bist_march``), 104, 185 and 99 registers
+     - 388
+     - 3, one per sequencer
+     - gated by ``bist_active``
+   * - BIST controller (``sfe_bist_ctrl``), besides its request
+       synchronizer
+     - 15
+     - none
+     - core clock
+
+Open cycles. ``bist_active`` rises at the edge that enters ACTIVE, together
+with ``status_clear``, and falls at the edge that leaves CLEAR, for a
+completed run and for an abort alike. The gate is latch-based and passes an
+edge only when its enable was high before that edge. The first gated edge
+(G) is therefore the one after ``bist_active`` rises, which ends the first
+of ACTIVE's two cycles, and the last is the edge at which ``bist_active``
+falls. With the controller's windows (ACTIVE 2 cycles, ENTER 2, DRAIN 4,
+LEAVE 2, CLEAR 1) and F the edge that enters DRAIN, at which ``march_run``
+falls, the gated logic works as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated edge
+     - Controller state
+     - Collars and sequencers
+   * - G
+     - ACTIVE, second cycle
+     - ``status_clear`` is high, so the fail bits and first-fail addresses
+       clear. The sequencers' operation registers load.
+   * - G + 1
+     - ENTER, ``bist_enable`` rises
+     - The collars' address and data registers load from the operation
+       registers.
+   * - G + 2
+     - ENTER
+     - A_BIST_EN rises.
+   * - G + 3
+     - RUN, ``march_run`` rises
+     - none
+   * - G + 6
+     - RUN
+     - First BIST access (A_BIST_MEN).
+   * - F
+     - DRAIN, ``march_run`` falls
+     - none
+   * - F + 1
+     - DRAIN
+     - The sequencers stop and ``finished`` falls. The operation registers
+       take their last values.
+   * - F + 2
+     - DRAIN
+     - A_BIST_MEN, A_BIST_WEN and A_BIST_REN are low from here on.
+   * - F + 4
+     - LEAVE, ``bist_enable`` falls
+     - Last compare. The compare pipeline is empty.
+   * - F + 5
+     - LEAVE
+     - A_BIST_EN falls.
+   * - F + 6
+     - CLEAR
+     - none
+   * - F + 7
+     - IDLE or DONE, ``bist_active`` falls
+     - none, last gated edge
+
+An abort in ACTIVE or ENTER enters DRAIN with ``march_run`` still low, and
+the rows from F on hold for it too. In the ungated design no register of
+the collars and sequencers changes after F + 5, so the gates close with a
+margin of two gated edges. The opening has no margin. ``status_clear`` is
+high only at G, and a gate opened one edge later would keep the previous
+run's fail bits. The own check ``bist_equiv`` compares the gated logic
+with the ungated modules and has a bad enable for each end (design review,
+DR-26).
+
+Between runs the gates are closed (IDLE, HOLD and DONE). The collars hold
+the last run's fail bits and first-fail addresses with the clock stopped,
+and the TAP captures them as before, qualified by the synchronized done.
+Scan shift opens every gate through ``scan_en``. In capture the gates
+follow the ``bist_active`` value shifted into the controller.
+
+Resets in a run. A core reset clears ``bist_active``, which closes the
+gates, and it clears without a clock every collar and sequencer register
+that has a reset: A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, the fail
+bits and first-fail addresses, the sequence registers, the operation
+enables and the compare valid pipeline. TRST in functional mode clears the
+request in BIST_CTRL. The controller sees the request fall through its
+synchronizer and aborts through DRAIN, LEAVE and CLEAR as for any fall of
+the request, so the gated logic gets the same seven edges after F. The
+collars then hold the aborted run's fail bits, which BIST_STATUS reads as 0
+because done stays 0.
+
+Stale values. The registers without a reset keep their values while the
+clock is stopped, values from before a core reset included:
+
+* in each collar, ``bist_addr_q`` and ``bist_din_q``;
+* in each sequencer, ``op_addr_q``, ``op_data_q``, ``op_background_q``,
+  ``op_invert_q``, ``read_addr_1_q`` to ``read_addr_3_q``,
+  ``read_background_1_q``, ``read_background_2_q``, ``read_invert_q`` and
+  ``compare_data_q``.
+
+The collar registers drive only A_BIST_ADDR and A_BIST_DIN, which the macro
+ignores while A_BIST_EN is low. The sequencer registers feed the collar
+registers and the compare data, which is not used while ``compare_en`` is
+low. A run loads the operation registers at G and the collar registers at
+G + 1, before A_BIST_EN rises at G + 2, and the compare registers are loaded
+long before the first read reaches the compare. After a run or an abort
+these registers hold what they would hold ungated, because none changes
+after F + 5. Only a core reset leaves them different from the ungated
+design, and only until the next run.
+
 Scan
 ----
 
@@ -939,6 +1084,9 @@ script derives the size from the synthesized netlist. For the frozen RTL
 * The centre gap (375 um) and the two strips between the Gram rows and the
   core edges (about 150 um each) carry every north-south signal, since the
   macros block Metal1 to Metal4.
+* Pins by edge: spectrum stream, core clock and core reset on the north;
+  result stream and evt_out on the east; evt_in, bus clock and bus reset on
+  the west; TAP and scan on the south.
 
 The first plan had a 120 um corridor between the Gram rows for the bus,
 the reconstruction and the packer. In the first routed run the placer put
@@ -946,9 +1094,6 @@ the reconstruction and the packer. In the first routed run the placer put
 and the global route overflowed by 333 units around them (runs/r05). With
 the rows back to back nothing is walled in, and the global route ends with
 no overflow (runs/r06).
-* Pins by edge: spectrum stream, core clock and core reset on the north;
-  result stream and evt_out on the east; evt_in, bus clock and bus reset on
-  the west; TAP and scan on the south.
 
 RTL freeze
 ----------
@@ -1129,6 +1274,16 @@ Release 1.2 was first signed off with the BIST run averaged over its whole
 test (32,953 core cycles), at 69.62 mW with a drop of 0.309% and 0.351%
 and a current density of 16.2% (run r14). The all-macro window draws
 38.5 mW more.
+
+BIST clock gating. The figures above are from release 1.2's database, on
+which the BIST collars and March sequencers were clocked throughout. In
+release 2.0 their clock is stopped outside a BIST run, together with their
+clock leaves, so that in the fitting workload the controller is the only
+BIST logic that is clocked. In run r23, release 2.0 before the gating,
+the collars, controller and sequencers drew 5.77 mW of the 67.98 mW fitting
+window and 10.50 mW of the 107.82 mW BIST window, with their clock leaves
+counted under the clock network. Every gate is open through the BIST
+window, so the gating saves nothing at the peak.
 
 Throughput figures
 ------------------

@@ -587,6 +587,8 @@ module regent_sfe (
   ) u_march_ref (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .run(march_run),
     .finished(march_finished[0]),
     .op_men(ref_op_men),
@@ -606,6 +608,8 @@ module regent_sfe (
   ) u_march_gram (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .run(march_run),
     .finished(march_finished[1]),
     .op_men(gram_op_men),
@@ -625,6 +629,8 @@ module regent_sfe (
   ) u_march_spec (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .run(march_run),
     .finished(march_finished[2]),
     .op_men(spec_op_men),
@@ -651,6 +657,8 @@ module regent_sfe (
   ) u_collar_ref0 (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .bist_enable(bist_enable),
     .status_clear(status_clear),
     .op_men(ref_op_men),
@@ -678,6 +686,8 @@ module regent_sfe (
   ) u_collar_ref1 (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .bist_enable(bist_enable),
     .status_clear(status_clear),
     .op_men(ref_op_men),
@@ -705,6 +715,8 @@ module regent_sfe (
   ) u_collar_ref2 (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .bist_enable(bist_enable),
     .status_clear(status_clear),
     .op_men(ref_op_men),
@@ -732,6 +744,8 @@ module regent_sfe (
   ) u_collar_ref3 (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .bist_enable(bist_enable),
     .status_clear(status_clear),
     .op_men(ref_op_men),
@@ -759,6 +773,8 @@ module regent_sfe (
   ) u_collar_ref4 (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .bist_enable(bist_enable),
     .status_clear(status_clear),
     .op_men(ref_op_men),
@@ -786,6 +802,8 @@ module regent_sfe (
   ) u_collar_ref5 (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .bist_enable(bist_enable),
     .status_clear(status_clear),
     .op_men(ref_op_men),
@@ -813,6 +831,8 @@ module regent_sfe (
   ) u_collar_ref6 (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .bist_enable(bist_enable),
     .status_clear(status_clear),
     .op_men(ref_op_men),
@@ -840,6 +860,8 @@ module regent_sfe (
   ) u_collar_ref7 (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .bist_enable(bist_enable),
     .status_clear(status_clear),
     .op_men(ref_op_men),
@@ -867,6 +889,8 @@ module regent_sfe (
   ) u_collar_gram_a0 (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .bist_enable(bist_enable),
     .status_clear(status_clear),
     .op_men(gram_op_men),
@@ -894,6 +918,8 @@ module regent_sfe (
   ) u_collar_gram_a1 (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .bist_enable(bist_enable),
     .status_clear(status_clear),
     .op_men(gram_op_men),
@@ -921,6 +947,8 @@ module regent_sfe (
   ) u_collar_gram_b0 (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .bist_enable(bist_enable),
     .status_clear(status_clear),
     .op_men(gram_op_men),
@@ -948,6 +976,8 @@ module regent_sfe (
   ) u_collar_gram_b1 (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .bist_enable(bist_enable),
     .status_clear(status_clear),
     .op_men(gram_op_men),
@@ -975,6 +1005,8 @@ module regent_sfe (
   ) u_collar_spec0 (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .bist_enable(bist_enable),
     .status_clear(status_clear),
     .op_men(spec_op_men),
@@ -1002,6 +1034,8 @@ module regent_sfe (
   ) u_collar_spec1 (
     .clk(core_clock),
     .rst_n(core_logic_rst_n),
+    .gate_enable(bist_active),
+    .test_enable(scan_en),
     .bist_enable(bist_enable),
     .status_clear(status_clear),
     .op_men(spec_op_men),

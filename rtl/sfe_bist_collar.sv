@@ -5,6 +5,8 @@ module sfe_bist_collar #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  gate_enable,    // the controller's bist_active: the clock runs only in a BIST run
+  input  logic                  test_enable,    // scan_en, opens the clock gate in scan shift
   input  logic                  bist_enable,
   input  logic                  status_clear,   // pulse at the start of a run
   // operation from the march sequencer
@@ -39,9 +41,24 @@ module sfe_bist_collar #(
   logic                  mismatch;
   logic                  fail_q;
   logic [ADDR_WIDTH-1:0] fail_address_q;
+  logic                  gated_clk;
+
+  // CLOCK GATE
+  // Every register of the collar is behind this gate. It is open from the
+  // edge after bist_active rises (the end of ACTIVE's first cycle, with
+  // status_clear high) to the edge at which bist_active falls (the one that
+  // leaves CLEAR). With the gate closed the registers hold: the fail bit and
+  // first failing address keep the last run's result for the TAP, and the pin
+  // registers hold the idle values that the run's last edges gave them.
+  sfe_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk)
+  );
 
   // PIN REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en_q <= 1'b0;
       bist_men_q <= 1'b0;
@@ -55,7 +72,7 @@ module sfe_bist_collar #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     bist_addr_q <= op_addr;
     bist_din_q <= op_data;
   end
@@ -63,7 +80,7 @@ module sfe_bist_collar #(
   // COMPARE
   assign mismatch = compare_en && (dout_q != compare_data);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q <= 1'b0;
       fail_address_q <= '0;

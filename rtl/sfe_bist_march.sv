@@ -7,6 +7,8 @@ module sfe_bist_march #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  gate_enable,    // the controller's bist_active: the clock runs only in a BIST run
+  input  logic                  test_enable,    // scan_en, opens the clock gate in scan shift
   input  logic                  run,            // level, the march stops as soon as it falls
   output logic                  finished,       // every background done, held while run stays 1
   // operation, one cycle ahead of the collar registers
@@ -49,6 +51,21 @@ module sfe_bist_march #(
   logic                  word_done;
   logic                  start;
 
+  // CLOCK GATE
+  // Every register of the sequencer is behind this gate, open from the edge
+  // after bist_active rises to the edge at which it falls. run rises three
+  // gated edges after the first and falls seven before the last, so the
+  // sequence registers, the operation registers and the compare pipeline
+  // reach their idle values while the clock still runs.
+  logic                  gated_clk;
+
+  sfe_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk)
+  );
+
   // ELEMENT DECODE
   // Elements: up (w D), up (r D, w ~D), up (r ~D, w D), down (r D, w ~D), down (r ~D, w D), up (r D).
   assign two_ops = (element_q != 3'd0) && (element_q != 3'd5);
@@ -61,7 +78,7 @@ module sfe_bist_march #(
   assign start = run && !running_q && !finished_q;
 
   // SEQUENCE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       running_q <= 1'b0;
       finished_q <= 1'b0;
@@ -109,7 +126,7 @@ module sfe_bist_march #(
   logic [2:0]            op_background_q;
   logic                  op_invert_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       op_men_q <= 1'b0;
       op_wen_q <= 1'b0;
@@ -121,7 +138,7 @@ module sfe_bist_march #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     op_addr_q <= address_q;
     op_data_q <= background_word(background_q) ^ {WIDTH{invert}};
     op_background_q <= background_q;
@@ -142,7 +159,7 @@ module sfe_bist_march #(
   logic [1:0]            read_invert_q;
   logic [WIDTH-1:0]      compare_data_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q <= '0;
     end else begin
@@ -150,7 +167,7 @@ module sfe_bist_march #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     read_addr_1_q <= op_addr_q;
     read_addr_2_q <= read_addr_1_q;
     read_addr_3_q <= read_addr_2_q;
