@@ -237,11 +237,15 @@ SIGNOFF_OUT := build/signoff/regent_sfe
 # 96-iteration cap before the reference reload), and over its whole length
 # for release 1.2's power goals: clock network and total power with the
 # macros at their Liberty figure, the basis of release 1.1's figures. The
-# goals were set on the whole run, so they are judged there.
+# goals were set on the whole run, so they are judged there. Release 2.0's
+# goals (README, targets) add the fitting window at the datasheet macro
+# power and the BIST logic's share of that window.
 FITTING_WINDOW := 64839.073 241931.989
 SECOND_RUN := build/phys_checks/signoff_second
 WHOLE_RUN := build/phys_checks/signoff_whole
-POWER_GOALS := --goal clock_power_mw=16.0 --goal liberty_power_mw=56.0
+POWER_GOALS := --goal clock_power_mw=15.0 --goal liberty_power_mw=51.0
+FITTING_GOAL := --goal datasheet_power_mw=63.0
+BIST_GOAL_MW := 0.5
 # The own checks in two groups: those that read no output of the sign-off
 # run, which make signoff runs beside it, and those that read its report or
 # its power run, which run once it has ended. The second group writes its
@@ -261,8 +265,9 @@ OWN_CHECKS_SIDE := \
   "views_cases|$(MAKE) --no-print-directory check-views-cases"
 OWN_CHECKS_AFTER := \
   "macro_power|python3 scripts/macro_power.py --run $(SIGNOFF_OUT) --phase bist" \
-  "ir_second|python3 scripts/check_ir_second.py --compare $(SIGNOFF_OUT)/report.json --out $(SECOND_RUN) --from-ns $(word 1,$(FITTING_WINDOW)) --to-ns $(word 2,$(FITTING_WINDOW))" \
+  "ir_second|python3 scripts/check_ir_second.py --compare $(SIGNOFF_OUT)/report.json --out $(SECOND_RUN) --from-ns $(word 1,$(FITTING_WINDOW)) --to-ns $(word 2,$(FITTING_WINDOW)) $(FITTING_GOAL)" \
   "power_goals|python3 scripts/check_ir_second.py --whole-run --out $(WHOLE_RUN) $(POWER_GOALS)" \
+  "power_breakdown|BUILD=$(BUILD) scripts/check_power_breakdown.sh $(SIGNOFF_OUT) $(SECOND_RUN) $(WHOLE_RUN) $(BIST_GOAL_MW)" \
   "current_density|openroad -python -no_init -exit scripts/check_current_density.py --runs $(SIGNOFF_OUT),$(SECOND_RUN) --odb $(BUILD)/8_final.odb" \
   "phys_cases|BUILD=$(BUILD) SIGNOFF_RUN=$(SIGNOFF_OUT) tests/cases/phys/run_cases.sh"
 OWN_CHECKS := $(OWN_CHECKS_SIDE) $(OWN_CHECKS_AFTER)

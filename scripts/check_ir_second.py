@@ -164,8 +164,9 @@ def main():
     parser.add_argument("--reuse", action="store_true", help="read the run in --out without running it again")
     parser.add_argument("--compare", default="build/signoff/regent_sfe/report.json")
     parser.add_argument("--goal", action="append", default=[], metavar="FIGURE=MAX",
-                        help="a ceiling on this run's clock_power_mw, or on liberty_power_mw, its power with "
-                             "the macros at their Liberty figure")
+                        help="a ceiling on this run's clock_power_mw, on liberty_power_mw, its power with "
+                             "the macros at their Liberty figure, or on datasheet_power_mw, its power with "
+                             "the macros at their datasheet figure")
     args = parser.parse_args()
     goals = {}
     for entry in args.goal:
@@ -174,7 +175,7 @@ def main():
             goals[figure] = float(value)
         except ValueError:
             finish("FAIL", f"--goal {entry} is not FIGURE=MAX")
-        if figure not in ("clock_power_mw", "liberty_power_mw"):
+        if figure not in ("clock_power_mw", "liberty_power_mw", "datasheet_power_mw"):
             finish("FAIL", f"--goal {entry}: no figure {figure}")
     if args.whole_run and (args.from_ns is not None or args.to_ns is not None):
         finish("FAIL", "--whole-run with a window")
@@ -255,7 +256,8 @@ def main():
         finish("FAIL", f"the run in {args.out} counts activity {stated}, not over the whole run")
     try:
         liberty_mw, offset = check_adders(args.out, adders, power_mw, None if args.whole_run else args.phase)
-        figures = {"clock_power_mw": float(report["figures"]["clock_power_mw"]), "liberty_power_mw": liberty_mw}
+        figures = {"clock_power_mw": float(report["figures"]["clock_power_mw"]), "liberty_power_mw": liberty_mw,
+                   "datasheet_power_mw": power_mw - offset}
     except (OSError, KeyError, TypeError, ValueError) as error:
         finish("FAIL", str(error))
 

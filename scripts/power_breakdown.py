@@ -183,6 +183,8 @@ def main():
     parser.add_argument("--activity", help="default: activity/activity.tcl beside the power folder")
     parser.add_argument("--report", help="default: report.json beside the power folder")
     parser.add_argument("--map", required=True, help="instance to unit map written by flow/unit_map.tcl")
+    parser.add_argument("--bist-goal", type=float, metavar="MW",
+                        help="a ceiling on the BIST collars, controller and March sequencers together")
     parser.add_argument("--liberty", default=os.path.join(
         os.environ.get("PDK_ROOT", "/opt/pdk"),
         "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"))
@@ -294,7 +296,19 @@ def main():
     print(f"{'total':42s} {len(instances):7d} {total:8.3f} {100.0:6.2f}")
     print(f"note: clock pin internal power from {os.path.basename(args.liberty)} at a "
           f"{CLOCK_TRANSITION_NS:g} ns clock transition, every when condition weighted equally")
-    finish("PASS", f"{len(instances)} instances, {total:.3f} mW with the datasheet macro figures")
+    message = f"{len(instances)} instances, {total:.3f} mW with the datasheet macro figures"
+
+    # GOAL
+    # The cells that the map joined to unit bist by connection are not
+    # counted, since they are top-level logic that the gates do not cover.
+    if args.bist_goal is not None:
+        bist_mw = sum(by_bist_part.get(label, (0, 0.0))[1] for label, _ in BIST_PARTS)
+        print(f"goal BIST collars, controller and March sequencers: {bist_mw:.3f} mW, at most {args.bist_goal:g} mW")
+        if bist_mw > args.bist_goal:
+            finish("FAIL", f"BIST collars, controller and March sequencers {bist_mw:.3f} mW, over their goal of "
+                           f"{args.bist_goal:g} mW")
+        message += f", BIST collars, controller and March sequencers {bist_mw:.3f} mW"
+    finish("PASS", message)
 
 
 if __name__ == "__main__":

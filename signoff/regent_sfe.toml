@@ -42,9 +42,11 @@ sources.VSS = [["TopMetal2", 702.000, 1273.640], ["TopMetal2", 1597.680, 1273.64
 # Release 1.2's timing goals, which release 2.0 keeps (README, targets):
 # setup slack of at least +0.15 ns at the slow corner over every mode, no
 # hold miss, and a port skew of at most 0.25 ns, release 1.2's goal on
-# core_clk and bus_clk and stricter than its 1.2 ns on tck. Release 1.2's
-# power goals on the whole fitting run (clock network 16.0 mW, 56.0 mW at
-# the macros' Liberty power) are judged by the own check power_goals.
+# core_clk and bus_clk and stricter than its 1.2 ns on tck. Release 2.0's
+# power goals outside the BIST window are judged by own checks: the whole
+# fitting run (clock network 15.0 mW, 51.0 mW at the macros' Liberty power)
+# by power_goals, the fitting window (63.0 mW) by ir_second, and the BIST
+# logic's 0.5 mW of that window by power_breakdown.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.15
@@ -56,6 +58,14 @@ min = 0.0
 [[goal]]
 figure = "port_skew_ns"
 max = 0.25
+
+# Release 2.0 adds a clock gate to every BIST collar and March sequencer,
+# which stays open through a BIST run, so the BIST window keeps release
+# 1.3's ceiling. The gates and the split buffers of their driver nets may
+# add a little there.
+[[goal]]
+figure = "power_mw"
+max = 108.6
 
 # MACROS
 # The testbench's SRAM models serve the bench, gate simulation and mutants.

@@ -1,6 +1,7 @@
 #!/bin/bash
 # scripts/power_breakdown.py must stop on a missing file, an unparsed line
-# and an instance without a class. The inputs are derived from a sign-off
+# and an instance without a class, and its BIST goal must reject the BIST
+# window, in which every BIST clock gate is open. The inputs are derived from a sign-off
 # run and the unit map of its database into build/power_breakdown/cases.
 set -o pipefail
 BUILD=${BUILD:-build/regent_sfe}
@@ -53,6 +54,10 @@ awk -F'\t' -v name="$register" '$1 != name' $CASES/unit_map.tsv > $CASES/unit_ma
 case_folder no_class
 expect_fail no_class 'power_breakdown instance [^ ]+ \([^ ]+\) has no class' python3 scripts/power_breakdown.py \
   --power $CASES/no_class/power --map $CASES/unit_map_no_register.tsv
+
+# The goal of the fitting window on the BIST window's run
+expect_fail bist_window 'power_breakdown BIST collars, controller and March sequencers .* over their goal' \
+  python3 scripts/power_breakdown.py --power $SIGNOFF_RUN/power --map $CASES/unit_map.tsv --bist-goal 0.5
 
 if [[ $failures -ne 0 ]]; then
   echo "FAIL power_breakdown_cases $failures bad inputs not rejected"
