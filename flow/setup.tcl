@@ -159,6 +159,12 @@ set place(routability_driven) [setting place(routability_driven) 1]
 set place(max_phi_coef) [setting place(max_phi_coef) 1.02]
 set place(pad_global) 0
 set place(pad_detail) 0
+# With place(gate_centroid), the clock gates of the BIST collars and March
+# sequencers are moved to the centroid of their registers before
+# legalization. The placer left them up to 800 um away, pulled by the
+# enable, which reaches every collar (run r24's record, trials).
+set place(gate_centroid) [setting place(gate_centroid) 0]
+set place(centroid_gates) {u_collar_*.u_clock_gate.u_cell u_march_*.u_clock_gate.u_cell}
 set place(slew_margin) 20
 set place(cap_margin) 20
 set place(port_buffer) sg13g2_buf_4
