@@ -261,6 +261,7 @@ OWN_CHECKS_SIDE := \
   "xsim|$(MAKE) --no-print-directory check-xsim" \
   "netlist_cases|$(MAKE) --no-print-directory check-netlist-cases" \
   "idcode_cases|tests/cases/idcode/run.sh build/idcode_cases" \
+  "bist_equiv|scripts/check_bist_equiv.sh --output build/bist_equiv --jobs 3" \
   "floorplan|$(MAKE) --no-print-directory check-floorplan" \
   "views_cases|$(MAKE) --no-print-directory check-views-cases"
 OWN_CHECKS_AFTER := \
