@@ -541,10 +541,41 @@ architecture is reviewed in the same way and its findings are added here.
        test pin.
      - argument in this row
      - equivalent with ``scan_en`` at 0, survives in the mutants check
+   * - M-9
+     - Release 2.0's draw, mutant 0: ``active_q`` of the BIST controller
+       is never reset. It is the enable of every BIST clock gate, so the
+       gates stay as they were while a core reset is held, open if the
+       reset came in a run, until the first edge after the reset ends.
+     - low
+     - None, the mutant is equivalent at the BIST outputs. While the reset
+       is held, the collar and sequencer registers that have a reset stay
+       cleared, and the others drive only A_BIST_ADDR, A_BIST_DIN and the
+       compare data, which are not used while A_BIST_EN and ``compare_en``
+       are low. The first edge after the reset loads 0, since the state is
+       IDLE. The engine's functional enables, which ``bist_active`` blocks,
+       are cleared by the same reset.
+     - own check ``bist_equiv``, run by hand on the mutant: the proofs of
+       the three geometries passed
+     - equivalent at the BIST outputs, survives in the mutants check
+   * - M-10
+     - Release 2.0's draw, mutant 4: A_BIST_REN of collar ref3 is held
+       at 1.
+     - low
+     - None in the design. The testbench cannot see it: its SRAM model
+       writes when A_BIST_WEN and A_BIST_REN are both high, the collar
+       compares only in read cycles, and the macro ignores the BIST pins
+       while A_BIST_EN is low. The testbench is held by the specification's
+       lock, so the better test is the proof, which compares A_BIST_REN in
+       every cycle.
+     - own check ``bist_equiv``, bad case ``read_enable`` (the collar's
+       A_BIST_REN register loading 1), rejected on A_BIST_REN
+     - caught by the proof, survives in the mutants check
 
 Rows M-1 to M-8 take the survivors of the mutants check of run r08 (3 of
 30 over all modules and 5 of 20 in control logic). With the testbench's SRAM
 models and the runs with inverted words, the same draw catches 28 of 30 and
 17 of 20 (sign-off's bench, mutants and coverage groups, run with
 ``--only`` on the testbench of this change). The five survivors left are M-4 to M-8, which the check did not
-prove equivalent, so they stay counted as survivors.
+prove equivalent, so they stay counted as survivors. Release 2.0's gated RTL gives the mutants check another draw,
+with 26 of 30 and 17 of 20 caught. Two survivors are new, M-9 on a gate
+line and M-10 on a collar pin register.
