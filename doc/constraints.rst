@@ -175,7 +175,11 @@ is 0.16 fF/um at slow (the platform's 0.145 fF/um times 1.12).
   (flow/clock_gated.tcl). The tree builder gave a gate of 40 registers an
   H-tree of 15 buffers, since it halves such a net down to five sinks
   and buffers every level (run r12: 777 buffers on the 76 gated nets, by
-  the tree builder's log).
+  the tree builder's log). Release 2.0 adds 17 gated nets, one per BIST
+  collar and March sequencer, of 37 to 185 registers. With
+  place(gate_centroid) their gates are moved to the centroid of their
+  registers before legalization, since the enable, which reaches every
+  collar, had pulled them up to 800 um away.
 * Dummy loads. The tree builder adds them where a branch has fewer
   leaves than its sibling, to balance the pair. They stay: they draw
   about 0.2 mW at the tree stage and hold the skew between siblings.

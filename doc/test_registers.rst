@@ -172,6 +172,10 @@ BIST_STATUS
      - first failing address of macro m, address bit a in bit 15 + 9m + a,
        unused upper bits 0
 
+In release 2.0 the collars' clocks stop outside a BIST run, and the fail
+bits and addresses are held with the clock stopped, so BIST_STATUS reads as
+in the earlier releases (specification, BIST clock gates).
+
 Done is 1 from the end of a completed run for as long as BIST_CTRL stays 1.
 It is 0 during a run, after an abort and after any reset. The fail bits and
 addresses are cleared when a run is granted and by a core reset, and are
