@@ -422,10 +422,12 @@ architecture is reviewed in the same way and its findings are added here.
        The specification gives the closing margin as two gated edges and the
        opening as none (BIST clock gates).
      - own check ``bist_equiv`` (scripts/check_bist_equiv.sh, proofs in
-       formal/bist_equiv/), which rejects both bad cases of
+       formal/bist_equiv/), which rejects the bad cases of
        tests/cases/bist_equiv/ in its own run
-     - open until a make signoff run of release 2.0 passes ``bist_equiv``
-       with both bad cases rejected; not run yet
+     - On main, run r24: ``bist_equiv`` passed in the run's make signoff
+       (three proofs, and the bad cases ``drain``, ``late`` and
+       ``read_enable`` rejected). Run r24 failed two goals of sign-off
+       (tb/pending), so release 2.0 has not run it as a release.
    * - M-1
      - Mutant 7 of the mutants check in run r08 inverts bit 4 of
        ``read_addr_2_q`` in the spectrum March, so a failing spectrum macro

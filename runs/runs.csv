@@ -24,3 +24,4 @@ r20_baseline_2_0,2026-12-27,54f4e9e from an empty build folder,final (sign-off f
 r21_baseline_2_0,2026-12-27,773c667 from an empty build folder,final (sign-off failed on a goal),0.333,0.000,0.045,0,0,2725465,54442,make signoff THREADS=11 in a fresh clone with an empty build folder (99 min): outline from the specification; inputs ask 0.15 ns more hold in the shift stage; placer step bound 1.02; SIGNOFF FAIL 27 passed; failed goals (port_skew_ns 0.507 over 0.25: chain 0 ended on a register behind a clock gate in shift; bus_clk 0.253); all own checks passed; not signed off
 r22_baseline_2_0,2026-12-27,0ccfbfd from an empty build folder,final (sign-off failed on antenna),0.468,0.000,0.045,0,0,2725465,54448,make signoff THREADS=11 in a fresh clone with an empty build folder: chains start and end on ungated registers; ECO port clock target 0.15 ns; SIGNOFF FAIL 27 passed; failed antenna (2 far-load nets on Metal3 at ratios 258 and 260 into sg13g2_buf_4 inputs; diodes did not help); every goal passed (port skew 0.233 ns); not signed off
 r23_baseline_2_0,2026-12-27,6465570 from an empty build folder,final (signed off),0.468,0.000,0.045,0,0,2725465,54447,make signoff THREADS=11 in a fresh clone with an empty build folder (106 min; exit 0): ECO upsized 4 buffers at antenna violations in round 1; SIGNOFF PASS regent_sfe 28 passed with goals 6 of 6; all 17 own checks passed; 107.82 mW peak; drop 0.521%; release 2.0 baseline (not a release)
+r24_gated_bist,2026-12-28,bdaf1ed (synthesis to global route from trial t31 at the same content),final (sign-off failed on two goals),0.534,0.000,0.046,0,0,2725465,54592,make signoff ECO_ROUNDS=4 PLACE_GATE_CENTROID=1 THREADS=8 on trial t31's global route (not from an empty build folder): BIST collars and March sequencers clock-gated; gates at their registers' centroid; four ECO rounds; SIGNOFF FAIL 27 passed; failed goals power_mw 110.98 over 108.6 (clock buffers of the new gated nets 4.96 mW) and port_skew_ns 0.400 over 0.25 (tck in shift; tdo late); all 19 own checks passed; fitting window 60.34 mW; whole fitting run 13.73 mW clock and 48.15 mW Liberty; not signed off

@@ -20,8 +20,9 @@ end with **SIGNOFF PASS**, every own check of both releases passes, and
 
 Main holds release 2.0's sources, the next full spin: release 1.3's
 function in the RTL, model and testbench, and IDCODE 0x35FE0001 (version
-3, since release 2.0 is a new mask set with new scan chains). They are
-signed off and not yet released. Their baseline run r23, one `make
+3, since release 2.0 is a new mask set with new scan chains). Those
+sources, before the clock gating below, were signed off and not
+released. Their baseline run r23, one `make
 signoff THREADS=11` at commit 6465570 from a clean checkout with an empty
 build folder, ended with **SIGNOFF PASS** and every goal of
 signoff/regent_sfe.toml, every own check passed with its bad cases, and
@@ -30,6 +31,20 @@ to r22 on the same sources failed on the outline, shift hold at the event
 bus inputs, port skew at a gated chain end and two antenna nets, each
 fixed in the flow (runs/r20_baseline_2_0.rst and
 runs/r21_baseline_2_0.rst). Release 2.0 is not a release.
+
+Since commit 1512505 main's RTL also gates the clocks of the BIST collars
+and March sequencers outside a BIST run, the last part of release 2.0
+(specification, BIST clock gates). A proof (own check `bist_equiv`) shows
+the gated logic equal to the ungated baseline at every BIST output. Its
+first layout, run r24 (runs/r24_gated_bist.rst), met every power goal of
+the change outside the BIST window (fitting window 60.34 mW against
+67.98 mW in run r23, BIST logic 0.18 mW of it) and every own check, and
+failed two goals of sign-off: the BIST window drew 110.98 mW (goal
+108.6 mW), and `tck` port skew in shift was 0.400 ns (goal 0.25 ns). Both
+stand in tb/pending, the project's list of open items while the
+specification's lock holds the testbench, so `make signoff` on main ends
+with SIGNOFF OPEN, not PASS. Main's sources are not signed off until they
+are repaired.
 
 ## Releases
 
@@ -190,7 +205,7 @@ whole fitting run. Power figures are estimates.
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | r19 sign-off |
 | Standard cells | about 55,000 (specification, Size), first estimate about 32,000 | 54,169 (r14: 54,153) | r19 sign-off (placed cells) |
 
-Main's sources (release 2.0) are signed off by run r23 (not released):
+Release 2.0's sources before the clock gating were signed off by run r23 (not released):
 setup +0.468 ns, hold +0.045 ns, port skew at most 0.233 ns (tck; bus_clk 0.150, core_clk 0.055 ns),
 107.82 mW in the BIST window with 0.521% of drop, 67.98 mW in the
 fitting window, of which the BIST collars, controller and March
@@ -249,8 +264,9 @@ needs a reason from a report, a review or a failing test.
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | generated test cases (with their generator in model/) and the bad inputs of every own check, the IDCODE cases of the benches included |
 | flow/ | Tcl flow library, stage scripts, ECO rounds, hand-off views and constraints by mode |
+| formal/ | the equivalence proof of the gated BIST logic, with the baseline modules it compares against and their generator |
 | scripts/ | the project's own checks, and the size, unit position, port path and layer capacitance reports |
-| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| signoff/ | sign-off configuration and the specification's limits (the pending list is tb/pending while the lock holds the testbench) |
 | runs/ | run table, run records with layout pictures, and the recorded sign-off figures |
 
 ## Tools
@@ -277,6 +293,7 @@ holds every generated file.
 | `python3 scripts/power_windows.py --fitting 64839.073 241931.989` | derives both power windows from the testbench's schedule and compares them with the configured ones |
 | `python3 scripts/integration_figures.py --build build/regent_sfe --signoff build/signoff/regent_sfe --out FILE` | every run figure that the integration notes quote, after `make signoff` |
 | `python3 scripts/integration_figures.py --build ECO_BUILD --base build/regent_sfe --signoff ECO_SIGNOFF --out FILE` | the same for an ECO'd block on main's, as for release 1.3 at 9a79f66 (runs/r19_integration_figures.txt) |
+| `scripts/check_bist_equiv.sh` | the proofs that the gated BIST logic gives the ungated baseline's outputs (formal/bist_equiv, SBY with abc pdr), with three bad cases that must fail (tests/cases/bist_equiv); about 70 s, also in CI and `make signoff` (`--full` adds the proof of all three geometries on one controller, about 4 minutes) |
 | `tests/cases/idcode/run.sh` | the IDCODE cases of the top-level bench: the sources pass its tap run, the RTL at 0x25FE0001 fails it, and the bench without EXPECTED_IDCODE does not build (also an own check of `make signoff`) |
 | `make ci-place`, `make ci-early`, `make check-floorplan` | the CI steps after the bench |
 | `bash .ci/run` | all CI steps, as CI runs them |
@@ -360,6 +377,15 @@ holds every generated file.
 
 ## Open
 
+- Release 2.0's clock gating of the BIST logic (run r24, tb/pending):
+  the BIST window drew 110.98 mW against the goal of 108.6 mW, since the
+  gated nets of the collars cost 4.96 mW of clock buffers there where the
+  trees they left saved 1.61 mW. A Gram collar's registers lie on both
+  sides of the Gram rows, and flow/clock_gated.tcl gives them leaves that
+  span the rows, which the slew repair then chains with edge buffers.
+  `tck` port skew in shift was 0.400 ns against 0.25 ns, from a later
+  `tdo` register on a deeper TAP register tree. Trials of the gated nets
+  are in the run record.
 - Release 2.0 starts placement at 52.38% utilization by the own check,
   against the specification's 52%: the outline is the specification's
   (a goal since the RTL freeze), and release 2.0's netlist has 0.9% more
@@ -380,19 +406,24 @@ holds every generated file.
   bench's runs on purposely wrong RTL stood in. The enable's reset value is
   not observable at the ports.
 
-See runs/r23_baseline_2_0.rst, runs/r21_baseline_2_0.rst, runs/r20_baseline_2_0.rst, runs/r19_release_1_3.rst, runs/r15_power_windows.rst,
+See runs/r24_gated_bist.rst, runs/r23_baseline_2_0.rst, runs/r21_baseline_2_0.rst, runs/r20_baseline_2_0.rst, runs/r19_release_1_3.rst, runs/r15_power_windows.rst,
 runs/r14_release_1_2.rst and runs/r13_lean_clock_tree.rst.
-signoff/pending is empty. These are weaknesses that no sign-off group or
-own check fails on:
+tb/pending holds the two misses of run r24 above. These are weaknesses that
+no sign-off group or own check fails on:
+
+- Two survivors of the mutants check on the gated RTL stand in the review
+  table (M-9, M-10): the controller's `active_q` never reset, which the
+  proofs show equivalent at the BIST outputs, and A_BIST_REN held at 1,
+  which the testbench's SRAM model cannot see and the proof's bad case
+  `read_enable` catches.
 
 - The res_tready input path is still the worst setup path (+0.221 ns in
   r14): an sg13g2_a21oi_1 drives 96 fF behind a 0.60 ns input hold delay
   cell on a round trip through the packer's select logic. The ECO's setup
   margin sizes it when routing leaves it under 0.20 ns (a trial on r13's
   database), and a placement region at the east edge was not tried.
-- The BIST collars and March sequencers are clocked through the whole
-  fitting run; gating them would save an estimated 8 to 10 mW (r13's
-  record). It is an RTL change and was not made.
+- The BIST collars and March sequencers are gated on main's RTL since
+  1512505; in run r24 the fitting window fell by 7.64 mW to 60.34 mW.
 - The global route stage goes on with setup misses and electrical
   violations that its repair left, for the ECO to repair (r14: -0.613 ns
   behind one overloaded register output).
