@@ -51,8 +51,23 @@ proc clock_gated_buffer {net iterms master prefix} {
   return $buffer
 }
 
+# The y that parts the rows of the given macros, at the mean of their
+# centres, or "" with no such macro
+proc clock_gated_split {macro_pattern} {
+  set sum 0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $macro_pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      incr sum [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
 # Returns the gated nets, which the tree builder is then not given
-proc clock_gated_leaves {gate_pattern leaf driver size direct} {
+proc clock_gated_leaves {gate_pattern leaf driver size direct {side_macros {}}} {
   set block [ord::get_db_block]
   set leaf_master [[ord::get_db] findMaster $leaf]
   set driver_master [[ord::get_db] findMaster $driver]
@@ -62,6 +77,7 @@ proc clock_gated_leaves {gate_pattern leaf driver size direct} {
   set nets {}
   set leaves 0
   set drivers 0
+  set split [expr {[llength $side_macros] ? [clock_gated_split $side_macros] : ""}]
   foreach inst [$block getInsts] {
     if {![string match $gate_pattern [[$inst getMaster] getName]]} {
       continue
@@ -81,20 +97,43 @@ proc clock_gated_leaves {gate_pattern leaf driver size direct} {
       error "clock gated: [$net getName] has no sinks"
     }
     lappend nets $net
-    set groups [clock_gated_groups $sinks $size]
 
-    # More leaves than the gate drives get a driver buffer beside the gate,
-    # since the gate can stand far from its registers
-    set feed $net
-    if {[llength $groups] > $direct} {
-      set buffer [clock_gated_buffer $net [lmap sink $sinks {lindex $sink 2}] $driver_master clkbuf_gate_driver]
-      $buffer setLocation {*}[$inst getLocation]
-      set feed [[$buffer findITerm X] getNet]
-      incr drivers
+    # Registers on both sides of the Gram rows get a driver on each side, at
+    # the mean of that side's registers, so that no leaf spans the rows
+    set sides [list $sinks]
+    if {$split ne ""} {
+      set below {}
+      set above {}
+      foreach sink $sinks {
+        if {[lindex $sink 1] < $split} {
+          lappend below $sink
+        } else {
+          lappend above $sink
+        }
+      }
+      if {[llength $below] > 0 && [llength $above] > 0} {
+        set sides [list $below $above]
+      }
     }
-    foreach group $groups {
-      clock_gated_buffer $feed [lmap sink $group {lindex $sink 2}] $leaf_master clkbuf_gate_leaf
-      incr leaves
+    foreach side $sides {
+      set groups [clock_gated_groups $side $size]
+
+      # More leaves than the gate drives get a driver buffer beside the gate,
+      # since the gate can stand far from its registers, or with two sides
+      # one at the mean of each side's registers
+      set feed $net
+      if {[llength $groups] > $direct} {
+        set buffer [clock_gated_buffer $net [lmap sink $side {lindex $sink 2}] $driver_master clkbuf_gate_driver]
+        if {[llength $sides] == 1} {
+          $buffer setLocation {*}[$inst getLocation]
+        }
+        set feed [[$buffer findITerm X] getNet]
+        incr drivers
+      }
+      foreach group $groups {
+        clock_gated_buffer $feed [lmap sink $group {lindex $sink 2}] $leaf_master clkbuf_gate_leaf
+        incr leaves
+      }
     }
   }
   puts "clock gated: [llength $nets] gated nets, $leaves leaf buffers, $drivers driver buffers"

@@ -26,7 +26,7 @@ set buffer_options [list -buf_list $cts(buffers)]
 if {$cts(lean)} {
   source flow/clock_gated.tcl
   set gated [clock_gated_leaves $cts(gate_pattern) $cts(leaf_buffer) $cts(gate_driver) \
-    $cts(cluster_size) $cts(gate_direct)]
+    $cts(cluster_size) $cts(gate_direct) [expr {$cts(gated_sides) ? $cts(side_macros) : ""}]]
   set compact [list $cts(cluster_size) $cts(cluster_diameter)]
   set buffer_options [list -buf_list [list $cts(leaf_buffer) $cts(tree_buffer)] \
     -sink_clustering_buffer $cts(leaf_buffer) -tree_buf $cts(tree_buffer)]
