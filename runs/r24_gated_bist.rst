@@ -219,6 +219,36 @@ Flow changes and their trials
   the sequencers, 72 more in the engine, and 60 fewer at the macros' BIST
   inputs, which the collars now launch late.
 
+Trials on the gated nets
+------------------------
+
+Both trials start from run r24's placement (the same 4_place.odb) at 8
+threads, with ``PLACE_GATE_CENTROID=1 ECO_ROUNDS=4``.
+
+- Trial ty gave the 17 new gated nets to the tree builder in place of
+  flow/clock_gated.tcl. At global routing 560 buffers stood behind the new
+  gates (395 tree buffers, 126 far-register buffers, 39 edge buffers), and
+  the tree builder had cloned a collar gate. It was stopped after global
+  routing and its setting was not kept.
+- Trial tx gave a gated net with registers on both sides of the Gram rows a
+  driver and leaves on each side (cts(gated_sides), 597f67f). At global
+  routing 213 buffers stood behind the new gates against 316 in r24, 12 of
+  them edge buffers against 97. Its ECO ended after four rounds (282, 46,
+  10 and 0 cells) with setup +0.506 ns and hold +0.032 ns, but two gate
+  outputs were over their slew and capacitance limits (u_collar_ref2's gate
+  drove 0.42 pF at 2.62 ns), since the gate itself drove both side drivers
+  across the rows. Its last round's database, taken through the final stage
+  by hand, drew 109.72 mW in the BIST window (sign-off's power group alone):
+  the new gates' buffers 223 and 3.29 mW, the trees 937 and 11.64 mW, and
+  1,784 hold delay cells. ``tck`` port skew in shift read 0.742 ns, with
+  ``tdo`` at 3.681 ns on the TAP register tree.
+
+Trial tx takes 1.3 mW off the BIST window, not the 2.4 mW that the goal
+needs, and its gates' outputs need a driver of their own. The tree stage
+places the TAP register tree differently in each trial, and ``tdo``'s
+clock is late in all three, so port skew in shift needs a step of its
+own.
+
 Not checked, and weaknesses
 ---------------------------
 
