@@ -115,15 +115,26 @@ proc clock_gated_leaves {gate_pattern leaf driver size direct {side_macros {}}} 
         set sides [list $below $above]
       }
     }
+
+    # The gate drives the two sides through a driver beside it, since its
+    # own output cannot reach across the rows (run r24, trial tx: 0.42 pF
+    # and 2.6 ns of slew on a collar gate's output)
+    set top $net
+    if {[llength $sides] == 2} {
+      set buffer [clock_gated_buffer $net [lmap sink $sinks {lindex $sink 2}] $driver_master clkbuf_gate_driver]
+      $buffer setLocation {*}[$inst getLocation]
+      set top [[$buffer findITerm X] getNet]
+      incr drivers
+    }
     foreach side $sides {
       set groups [clock_gated_groups $side $size]
 
       # More leaves than the gate drives get a driver buffer beside the gate,
       # since the gate can stand far from its registers, or with two sides
       # one at the mean of each side's registers
-      set feed $net
+      set feed $top
       if {[llength $groups] > $direct} {
-        set buffer [clock_gated_buffer $net [lmap sink $side {lindex $sink 2}] $driver_master clkbuf_gate_driver]
+        set buffer [clock_gated_buffer $top [lmap sink $side {lindex $sink 2}] $driver_master clkbuf_gate_driver]
         if {[llength $sides] == 1} {
           $buffer setLocation {*}[$inst getLocation]
         }

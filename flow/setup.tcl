@@ -218,7 +218,8 @@ set cts(gate_pattern) sg13g2_*lgcp*
 set cts(gate_driver) sg13g2_buf_8
 set cts(gate_direct) 0
 # With cts(gated_sides), off by default, a gated net with registers on
-# both sides of the Gram rows gets a driver and leaves on each side. A Gram
+# both sides of the Gram rows gets a driver and leaves on each side, behind
+# a driver beside the gate. A Gram
 # collar's registers lie on both sides, and in run r24 its leaves spanned
 # the rows and the slew repair chained edge buffers along the detours
 # (runs/r24_gated_bist.rst, trials).
