@@ -243,6 +243,12 @@ threads, with ``PLACE_GATE_CENTROID=1 ECO_ROUNDS=4``.
   1,784 hold delay cells. ``tck`` port skew in shift read 0.742 ns, with
   ``tdo`` at 3.681 ns on the TAP register tree.
 
+- Trial tx2 is tx with the two side drivers behind a driver beside the
+  gate (8c47869). At global routing 242 buffers stood behind the new gates,
+  34 of them edge buffers, now on the driver's nets across the rows, and
+  core_clk setup was -2.49 ns at 95 endpoints after the stage's repair
+  (tx: -0.602 ns at 51). It was stopped after global routing.
+
 Trial tx takes 1.3 mW off the BIST window, not the 2.4 mW that the goal
 needs, and its gates' outputs need a driver of their own. The tree stage
 places the TAP register tree differently in each trial, and ``tdo``'s

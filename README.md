@@ -384,8 +384,9 @@ holds every generated file.
   sides of the Gram rows, and flow/clock_gated.tcl gives them leaves that
   span the rows, which the slew repair then chains with edge buffers.
   `tck` port skew in shift was 0.400 ns against 0.25 ns, from a later
-  `tdo` register on a deeper TAP register tree. Trials of the gated nets
-  are in the run record.
+  `tdo` register on a deeper TAP register tree. Three trials of the gated
+  nets are in the run record; the best, a driver and leaves on each side
+  of the rows (cts(gated_sides), off by default), drew 109.72 mW.
 - Release 2.0 starts placement at 52.38% utilization by the own check,
   against the specification's 52%: the outline is the specification's
   (a goal since the RTL freeze), and release 2.0's netlist has 0.9% more
