@@ -42,9 +42,11 @@ the change outside the BIST window (fitting window 60.34 mW against
 failed two goals of sign-off: the BIST window drew 110.98 mW (goal
 108.6 mW), and `tck` port skew in shift was 0.400 ns (goal 0.25 ns). Both
 stand in tb/pending, the project's list of open items while the
-specification's lock holds the testbench, so `make signoff` on main ends
-with SIGNOFF OPEN, not PASS. Main's sources are not signed off until they
-are repaired.
+specification's lock holds the testbench, so a run that fails on them
+alone ends with SIGNOFF OPEN, not PASS. Run r24 set PLACE_GATE_CENTROID=1
+and ECO_ROUNDS=4 on the command line; with main's defaults (both off) the
+gated RTL has not been run past placement. Main's sources are not signed
+off until the misses are repaired.
 
 ## Releases
 
