@@ -270,7 +270,9 @@ The ``bist`` mode has the same constraints as ``func``. BIST access is a
 state of the collars and of A_BIST_EN, not of a pin that can be held, and
 the functional and BIST pins of every macro are timed in both modes. The
 mode exists for the power workload. In ``capture`` the reset synchronizers
-are bypassed, so the reset ports reach the registers' reset pins directly.
+are bypassed, so the reset ports reach the registers' asynchronous reset
+pins directly and the port-facing registers' synchronous resets through
+their data inputs.
 
 Port budgets
 ------------
@@ -345,8 +347,10 @@ between clocks or starts at an asynchronous port.
    * - ``set_max_delay 8.333`` from ``core_rst_n`` and ``10.0`` from
        ``bus_rst_n``, with ``set_false_path -hold``
      - In ``func`` and ``bist`` each port reaches only the first stage of
-       its reset synchronizer. In test mode it reaches the reset pins
-       directly, and the tester changes it only with the clocks stopped.
+       its reset synchronizer. In test mode it reaches the asynchronous
+       reset pins directly and the port-facing registers' synchronous
+       resets through their data inputs, and the tester changes it only
+       with the clocks stopped.
    * - ``set_max_delay 40`` from ``trst_n``, with ``set_false_path -hold``
      - TRST clears the TAP asynchronously and is released with TMS high,
        so no register changes at the release edge.

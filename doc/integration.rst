@@ -282,8 +282,13 @@ which the ports close and open.
   ``tck``. A chip that does not use the block's TAP ties ``trst_n`` low.
 * ``scan_en`` is 0 in every use but scan shift, and ``scan_in`` is then
   unused.
-* In test mode the core and bus resets bypass their synchronizers and act
-  asynchronously, which the scan protocol uses (doc/scan.rst).
+* In test mode the core and bus resets bypass their synchronizers. They
+  reach the registers with an asynchronous reset at once, also with the
+  clocks low, and those with a synchronous reset (``spec_tready``, the
+  result stream's output registers and the event bus stages) at a capture
+  pulse of their own clock; registers without a reset keep their value.
+  The interface description gives this (Scan, row "Reset test"), and the
+  scan protocol uses it (doc/scan.rst).
 
 Streams and event bus
 ---------------------
@@ -295,7 +300,9 @@ modes ``func`` and ``bist``. Both neighbours count on exactly that latency,
 so both must run on the same ``bus_clk`` as the block, with 5.0 ns each side
 of the 10 ns period counted from the bus registers' mean arrival. The bus
 never looks at the data, and the core clock, the core reset and ``trst_n``
-do not reach it. While ``bus_rst_n`` is applied ``evt_out`` is 0. In the
+do not reach it. A bus reset makes ``evt_out`` 0 from edge a3 of the reset
+through edge r5 of its release, as the interface description counts them
+(Resets at the ports). In the
 test modes the bus registers are part of scan chain 0, and the latency holds
 only in ``func`` and ``bist``.
 

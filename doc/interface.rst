@@ -191,9 +191,11 @@ Ports
      - last register of the chain
      - 16
 
-The reset value is the one held while the domain's own reset is applied
+The reset value is the one that the domain's own reset gives the output
 (``core_rst_n`` for the streams, ``bus_rst_n`` for ``evt_out`` and ``trst_n``
-for ``tdo`` and ``tdo_en``). The budget is the largest delay outside the
+for ``tdo`` and ``tdo_en``): for the streams and ``evt_out`` from edge a3 of
+the reset through the release given in Resets at the ports, and for ``tdo``
+and ``tdo_en`` at once while ``trst_n`` is low. The budget is the largest delay outside the
 block, for inputs and outputs alike, counted from the mean clock arrival at
 the port registers, and the smallest is 0 ns. These budgets hold in modes
 ``func``, ``capture`` and ``bist``. In ``shift`` every port except the three
@@ -247,7 +249,8 @@ registers, clocked by ``bus_clk`` and reset by ``bus_rst_n`` alone. It never
 looks at the data. A word at ``evt_in`` at ``bus_clk`` edge n is driven on
 ``evt_out`` after edge n + 2, so the east neighbour takes it at edge n + 3.
 Both neighbours count on this latency, which holds in modes ``func`` and
-``bist``. While the bus reset is applied ``evt_out`` is 0. The core's
+``bist``. A bus reset makes ``evt_out`` 0 from edge a3 of the reset
+through edge r5 of its release, as Resets at the ports gives. The core's
 traffic, ``core_rst_n`` and ``trst_n`` have no effect on the bus, and in
 test mode its registers are part of the scan chains.
 
@@ -289,9 +292,17 @@ used.
      - One pulse of the domain's own clock (``core_clk``, ``bus_clk`` or
        ``tck``) at that clock's frequency.
    * - Reset test
-     - In a capture, ``core_rst_n`` at 0 resets every scanned register of
-       the core and TCK domains and ``bus_rst_n`` those of the bus, at once.
-       ``trst_n`` stays at 1 because it would clear test mode.
+     - In test mode ``core_rst_n`` and ``bus_rst_n`` bypass their reset
+       synchronizers. ``core_rst_n`` at 0 resets at once, also with the
+       clocks low, every core register with an asynchronous reset and the
+       TCK registers that take it in test mode (test register map, Data
+       registers), so ``tdo`` and ``tdo_en`` fall at once. The registers
+       with a synchronous reset take it at a capture pulse of their own
+       clock while the reset is low: the ``spec_tready`` register and the
+       result stream's output registers on ``core_clk`` with ``core_rst_n``,
+       and the three event bus stages, which are all the bus's registers, on
+       ``bus_clk`` with ``bus_rst_n``. Registers without a reset keep their
+       value. ``trst_n`` stays at 1 because it would clear test mode.
    * - Leave test mode
      - Pulse ``trst_n`` or load SCAN_CTRL with 0, then reset the core and
        the bus before functional use.
@@ -422,7 +433,8 @@ follows.
    * - Cut packet after a reset
      - As in Resets at the ports. A core reset cuts the packet on each
        stream and ingest drops beats through the first tlast after release.
-       A bus reset drops the words in flight.
+       A bus reset drops the words in flight. A BIST grant does not wait
+       for that tlast, and the drop goes on after the run.
    * - NULL packet
      - Taken at any packet boundary outside a BIST hold. It gives no result
        and changes nothing, and it ends the drop after a core reset. A NULL

@@ -82,9 +82,12 @@ Protocol
 5. With every clock low, lower ``scan_en``.
 6. Capture with one pulse of each domain's own clock (``core_clk``,
    ``bus_clk``, ``tck``), high for half its period. In test mode the reset
-   synchronizers are bypassed, so ``core_rst_n`` and ``bus_rst_n`` reset the
-   scanned registers directly, the TCK registers included, and may be
-   pulsed with the clocks low.
+   synchronizers are bypassed. ``core_rst_n`` and ``bus_rst_n`` act at once
+   on the registers with an asynchronous reset, also with the clocks low,
+   and at a capture pulse on those with a synchronous reset (the
+   ``spec_tready`` register, the result stream's output registers and the
+   three event bus stages), as the interface description gives (Scan, row
+   "Reset test").
 7. Repeat from step 3 to unload and load the next pattern.
 
 Chain definition

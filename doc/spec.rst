@@ -400,7 +400,8 @@ so that count data is unlikely to look like a header.
      - m = 0 to 7: [15:0] mu\ :sub:`2m`, [31:16] mu\ :sub:`2m+1`;
        m = 8: [7:0] cap, [8] F (releases 1.3 and 2.0; ignored in release 1.2),
        [31:16] T;
-       m = 9: [5:0] b_shift, [12:8] step_shift, [20:16] m_shift
+       m = 9: [5:0] b_shift, [12:8] step_shift, [20:16] m_shift;
+       other bits ignored
 
 A packet whose tlast comes on any other beat than the last one of its type is
 malformed. Ingest then drops the rest through tlast. A malformed spectrum
@@ -453,8 +454,8 @@ Pixel processing
 
 Spectrum buffers. Two 256x16 macros form a ping-pong. Each buffer is empty,
 filling, full or busy. Ingest fills the buffers alternately, starting with
-buffer 0 after reset or BIST. After a SPECTRUM header it holds tready low
-until the next buffer is empty. It writes one bin a cycle, so a spectrum takes 256 cycles
+buffer 0 after reset or BIST. It takes a SPECTRUM header only when the
+next buffer is empty. It writes one bin a cycle, so a spectrum takes 256 cycles
 and tready is high on every other cycle. At the spectrum's tlast the buffer
 becomes full and keeps the tag, the Gram set in effect, the packet-error bit
 and the configuration-valid bit. The sequencer takes full buffers in the same
@@ -715,7 +716,8 @@ high at that point). In functional mode the other TCK-domain registers take
    * - ``bus_rst_n``
      - 4 bus_clk cycles
      - The three bus stages clear and evt_out is 0 from the clock edge after
-       the synchronizer's second stage falls until after release.
+       the synchronizer's second stage falls through edge r5 of the release
+       (interface description, Resets at the ports).
    * - ``trst_n``
      - 40 ns
      - The TAP goes to Test-Logic-Reset with IDCODE selected, test mode
@@ -737,8 +739,9 @@ is the first beat offered at or after the cycle in which spec_tready rises.
 A result packet cut by a core reset has no tlast. Its receiver is reset
 with the block by the system and drops the partial packet, and the next
 result packet starts with its header.
-After a bus reset, the first word passed is the one at evt_in at the first
-bus edge after release.
+After a bus reset, the first word passed is the one at evt_in at edge r3
+of the release, taken by the east neighbour at r6, with the edges counted
+as in the interface description (Resets at the ports).
 
 Modes
 -----
@@ -767,9 +770,12 @@ Modes
      - 0
      - all three at speed, macros in BIST access, bus at full traffic
 
-In test mode the reset synchronizers are bypassed so that the reset ports
-control every scanned register. The scanned TCK-domain registers then take
-``core_rst_n``, because ``trst_n`` would also clear test mode.
+In test mode the reset synchronizers are bypassed, so that a reset port
+acts in a capture as the interface description gives (Scan, row "Reset
+test"): at once on the registers with an asynchronous reset, and at a
+capture pulse of their own clock on the port-facing registers, whose reset
+is synchronous. The scanned TCK-domain registers then take ``core_rst_n``,
+because ``trst_n`` would also clear test mode.
 
 TAP
 ---

@@ -28,7 +28,8 @@ From Run-Test/Idle and back, an instruction scan takes 10 ``tck`` cycles
 (TMS 1, 1, 0, 0, four shifts with TMS 1 on the last, then 1, 0) and a data
 scan of n bits takes n + 5 (TMS 1, 0, 0, n shifts with TMS 1 on the last,
 then 1, 0). The instruction and the 1-bit registers are loaded at the rising
-edge that leaves Update-IR or Update-DR.
+edge that leaves Update-IR or Update-DR, half a period after IEEE 1149.1's
+falling edge in those states, which is not visible at the pins.
 
 Instructions
 ------------
@@ -306,7 +307,7 @@ From Run-Test/Idle, with both streams idle, a run goes as follows.
      - 146
    * - 6
      - Instruction scan of BIST_CTRL and a data scan of 1 bit with value 0.
-       Ingest opens again.
+       Done falls. Ingest is open from the end of the run.
      - 16
    * - 7
      - Load references, parameters and a Gram set through the spectrum
