@@ -189,8 +189,10 @@ the chain definition that the flow writes beside the netlist
 (``scan_chains.txt``). The session follows the protocol of the scan chains
 document (Protocol) and checks that every chain shifts in the number of cycles
 that its cells give, that every cell sits at its listed position, and that a
-capture which pulses the resets with the clocks low leaves every reset register
-at its reset value and test mode set (design-review finding DR-5).
+capture which pulses the resets with the clocks low leaves every register with
+an asynchronous reset at its reset value, every other register as it was, and
+test mode set (steps 3 and 4 of the Session below; design-review finding
+DR-5).
 
 Session
 ~~~~~~~
