@@ -1378,8 +1378,8 @@ module regent_sfe_tb;
     queue_packets(0, result_packet(2));
     wait_drained(40000, "traffic in test mode");
 
-    // In test mode core_rst_n reaches every scanned register at once, the
-    // engine's valid bits and the BIST request among them
+    // In test mode core_rst_n reaches every register with an asynchronous
+    // reset at once, the engine's valid bits and the BIST request among them
     test_mode_core_reset();
     queue_null();
     queue_spectrum_no_fit(16'hE000, STATUS_INVALID);

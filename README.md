@@ -449,10 +449,3 @@ no sign-off group or own check fails on:
   violation.
 - Five mutant survivors stand with equivalence arguments (review table,
   M-4 to M-8), which sign-off still counts as survivors.
-- The top-level testbench's comment above its first core reset in test
-  mode says that `core_rst_n` reaches every scanned register at once. Only
-  the registers with an asynchronous reset take it at once; the registers
-  with a synchronous reset (`spec_tready`, the result stream's output
-  registers, the event bus stages) take it at the next edge of their own
-  clock (interface description, Scan, row "Reset test"). The testbench is
-  a locked file (`signoff lock`), so the comment stays as it is.
