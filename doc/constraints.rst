@@ -402,6 +402,16 @@ Use in the flow
   On run r12's ECO database the reading passes, and with its threshold
   raised to +0.05 ns (``ECO_FINAL_SLACK=0.05``) it fails on one setup and
   seven hold endpoints.
+* Stage clock reports. Each stage writes reports/STAGE_clocks.txt, one
+  line a clock and check: the worst slack to three decimals, the total
+  and the count of endpoints with negative slack (``failing``), and the
+  count of endpoints at exactly zero (``at zero``), which are not misses.
+  Under the flow's merged view the chain 0 lockup latch
+  ``scan_lockup_0_0`` (on ``tck``) borrows time from the bus register
+  before it and reads zero setup slack, so ``tck`` setup shows
+  ``wns 0.000 ns`` and ``at zero 1`` at every stage after the tree. No
+  sign-off mode has that pair of clocks at the latch (Exceptions, the
+  hold exception from ``bus_clk`` to ``tck``).
 * Output hold. Every output's external hold is zero. The flow's shift hold
   stage (flow/shift_hold.tcl) sets ``::port_hold_margin`` to
   ``cts(shift_port_hold_margin)``, and ``ports.sdc`` then asks that much

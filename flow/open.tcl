@@ -104,7 +104,10 @@ proc write_stage {odb} {
   file rename -force $odb.tmp $odb
 }
 
-# Worst and total negative slack per clock: setup at slow, hold at fast
+# Worst and total negative slack per clock: setup at slow, hold at fast.
+# An endpoint fails on a negative slack. One at exactly zero is counted
+# apart: a latch that borrows time reads zero setup slack (the chain 0
+# lockup latch on tck, in the flow's merged view), and that is not a miss.
 proc report_clocks {stage} {
   global build
   set lines {}
@@ -113,14 +116,26 @@ proc report_clocks {stage} {
       set paths [find_timing_paths -path_group $clock -path_delay $check -corner $corner \
         -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
       set tns 0.0
+      set failing 0
+      set zero 0
       foreach path $paths {
-        set tns [expr {$tns + [get_property $path slack]}]
+        set slack [get_property $path slack]
+        if {$slack < 0.0} {
+          set tns [expr {$tns + $slack}]
+          incr failing
+        } else {
+          incr zero
+        }
       }
       set worst [find_timing_paths -path_group $clock -path_delay $check -corner $corner]
-      set wns [expr {[llength $worst] ? [format %.3f [get_property [lindex $worst 0] slack]] : "none"}]
+      if {[llength $worst]} {
+        set wns [format %.3f [get_property [lindex $worst 0] slack]]
+      } else {
+        set wns none
+      }
       set name [expr {$check eq "max" ? "setup" : "hold"}]
-      lappend lines [format "%-10s %-6s %-5s wns %8s ns  tns %10.3f ns  failing %d" \
-        $clock $name $corner $wns $tns [llength $paths]]
+      lappend lines [format "%-10s %-6s %-5s wns %8s ns  tns %10.3f ns  failing %d  at zero %d" \
+        $clock $name $corner $wns $tns $failing $zero]
     }
   }
   set channel [open $build/reports/${stage}_clocks.txt w]
