@@ -243,4 +243,62 @@ if {$violations > 0} {
   set violations [check_antennas -report_file $build/reports/7_eco_antenna.rpt]
   puts "eco round $round: $upsized buffers upsized at antenna violations, $violations violations left"
 }
+
+# LOADS AFTER THE DIODES
+# A diode is a load, and the fanout limit of 8 counts it. The repairs
+# above run before the round's diodes, so a diode on a net with eight
+# loads leaves it over the limit, and in the last round nothing after
+# would repair it. Nets over the limit are repaired here, routed, and
+# their antennas checked and repaired again, up to eco(fanout_passes)
+# times; the stage's final reading judges what is left.
+proc fanout_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9]+\s+[0-9]+\s} $line -> pin]} {
+      error "eco: unparsed line in the fanout report: $line"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+for {set pass 1} {$pass <= $eco(fanout_passes)} {incr pass} {
+  set violators [fanout_violators]
+  puts "eco round $round: fanout pass $pass, [llength $violators] pins over the fanout limit: [lrange $violators 0 9]"
+  if {[llength $violators] == 0} {
+    break
+  }
+  set state [cell_state]
+  global_route -start_incremental
+  round_step {repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)}
+  legalize_changed $state
+  destroy_wires [touched_nets $state]
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/7_eco_drc.rpt -verbose 1
+  set violations [check_antennas -report_file $build/reports/7_eco_antenna.rpt]
+  puts "eco round $round: fanout pass $pass, [llength [changed_cells $state]] new or resized cells, $violations antenna violations"
+  if {$violations > 0} {
+    global_route -start_incremental
+    repair_antennas -iterations 1 -ratio_margin $global_route(antenna_margin)
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/7_eco_drc.rpt -verbose 1
+  }
+}
+set violators [fanout_violators]
+puts "eco round $round: [llength $violators] pins over the fanout limit at the round's end"
+
+# The count includes the cells of the passes above, so that a round that
+# only added them is followed by another
+set channel [open $build/reports/7_eco_round${round}_changes.txt w]
+puts $channel [expr {[llength [changed_cells $before]] + $port_moves}]
+close $channel
 write_stage $build/7_eco_round$round.odb

@@ -315,6 +315,9 @@ set eco(dont_use) {sg13g2_buf_1}
 set eco(setup_margin) [setting eco(setup_margin) 0.2]
 set eco(hold_margin) 0.03
 set eco(antenna_rounds) 2
+# Passes that repair the nets that the round's diodes took over the fanout
+# limit (flow/eco_round.tcl, loads after the diodes)
+set eco(fanout_passes) [setting eco(fanout_passes) 2]
 # Buffers at a pin still over the antenna limit after the diodes, and the
 # size that replaces each (flow/eco_round.tcl, gate area)
 set eco(antenna_upsize) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
