@@ -248,9 +248,14 @@ if {$violations > 0} {
 # A diode is a load, and the fanout limit of 8 counts it. The repairs
 # above run before the round's diodes, so a diode on a net with eight
 # loads leaves it over the limit, and in the last round nothing after
-# would repair it. Nets over the limit are repaired here, routed, and
-# their antennas checked and repaired again, up to eco(fanout_passes)
-# times; the stage's final reading judges what is left.
+# would repair it. repair_design, run at this point, reported no fanout
+# violation on such a net and left it (run r25, first round:
+# far_load18556/X with 21 loads, diodes among them). So each driver over
+# the limit hands its loads farthest from it, enough to bring it within
+# the limit, to buffers at the centres of groups of at most the limit;
+# the nets are routed, and their
+# antennas checked and repaired again, up to eco(fanout_passes) times.
+# The stage's final reading judges what is left.
 proc fanout_violators {} {
   sta::redirect_string_begin
   report_check_types -max_fanout -violators
@@ -260,12 +265,44 @@ proc fanout_violators {} {
     if {![string match *VIOLATED* $line]} {
       continue
     }
-    if {![regexp {^(\S+)\s+[0-9]+\s+[0-9]+\s} $line -> pin]} {
+    if {![regexp {^(\S+)\s+([0-9]+)\s+([0-9]+)\s} $line -> pin limit fanout]} {
       error "eco: unparsed line in the fanout report: $line"
     }
-    lappend pins $pin
+    lappend pins [list $pin $limit $fanout]
   }
   return $pins
+}
+
+proc split_fanout {pin limit cell} {
+  set driver [report_iterm $pin]
+  if {$driver eq "NULL"} {
+    puts "eco: fanout over the limit at port $pin, not split"
+    return 0
+  }
+  lassign [pin_location $driver] driver_x driver_y
+  set loads {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [pin_location $iterm] x y
+    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+  }
+  set count [llength $loads]
+  # The fewest loads to move such that the driver keeps at most the limit,
+  # counting one buffer for every limit's worth moved
+  for {set move 2} {$move < $count} {incr move} {
+    if {$count - $move + int(ceil($move / double($limit))) <= $limit} {
+      break
+    }
+  }
+  set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {$move - 1}]]
+  # Groups of at most the limit, in order of x, each behind a buffer at its centre
+  set groups [load_groups [lmap load $far {lindex $load 1}] 1e9 $limit]
+  foreach group $groups {
+    buffer_group $group $cell
+  }
+  return [list $move [llength $groups]]
 }
 
 for {set pass 1} {$pass <= $eco(fanout_passes)} {incr pass} {
@@ -276,7 +313,15 @@ for {set pass 1} {$pass <= $eco(fanout_passes)} {incr pass} {
   }
   set state [cell_state]
   global_route -start_incremental
-  round_step {repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)}
+  foreach violator $violators {
+    lassign $violator pin limit fanout
+    if {[catch {split_fanout $pin $limit $place(far_buffer)} result]} {
+      puts "eco round $round: fanout pass $pass, $pin not split: $result"
+    } else {
+      lassign $result moved buffers
+      puts "eco round $round: fanout pass $pass, $pin drove $fanout loads, $moved moved behind $buffers buffers"
+    }
+  }
   legalize_changed $state
   destroy_wires [touched_nets $state]
   global_route -end_incremental
