@@ -44,9 +44,16 @@ failed two goals of sign-off: the BIST window drew 110.98 mW (goal
 stand in tb/pending, the project's list of open items while the
 specification's lock holds the testbench, so a run that fails on them
 alone ends with SIGNOFF OPEN, not PASS. Run r24 set PLACE_GATE_CENTROID=1
-and ECO_ROUNDS=4 on the command line; with main's defaults (both off) the
-gated RTL has not been run past placement. Main's sources are not signed
-off until the misses are repaired.
+and ECO_ROUNDS=4 on the command line. Run r25 (runs/r25_main_defaults.rst)
+is main's defaults (both off) through sign-off, with the ECO's fanout
+passes after the antenna diodes: SIGNOFF OPEN (28 passed; goals open on
+the two listed misses, port skew 0.665 ns and the BIST window 111.34 mW),
+setup +0.529 ns, hold +0.044 ns, and the own check clock_slew failed
+(0.311 ns against 0.280 ns at one ECO edge buffer). It was not one
+`make signoff` from an empty build folder (the record says how it ran),
+so `make signoff` from a clean checkout of main has not been run end to
+end since that fix. Main's sources are not signed off until the misses
+are repaired.
 
 ## Releases
 
@@ -379,6 +386,15 @@ holds every generated file.
 
 ## Open
 
+- Run r25 with main's defaults (runs/r25_main_defaults.rst): port skew
+  0.665 ns and the BIST window 111.34 mW against 0.25 ns and 108.6 mW
+  (tb/pending), neither traced in r25; the own check clock_slew failed
+  at 0.311 ns against 0.280 ns, at clkbuf_edge18208/A (func, slow) behind
+  the ECO edge buffer clkbuf_edge18649 (sg13g2_buf_16, 0.244 pF of wire),
+  which the last ECO round, having no clock step, does not repair. The
+  ECO's split of a driver that diodes took over the fanout limit (flow/eco_round.tcl,
+  loads after the diodes) has run only on a placed database, not in a
+  routed round: in r25 no fanout pass found a pin to split.
 - Release 2.0's clock gating of the BIST logic (run r24, tb/pending):
   the BIST window drew 110.98 mW against the goal of 108.6 mW, since the
   gated nets of the collars cost 4.96 mW of clock buffers there where the
@@ -409,9 +425,9 @@ holds every generated file.
   bench's runs on purposely wrong RTL stood in. The enable's reset value is
   not observable at the ports.
 
-See runs/r24_gated_bist.rst, runs/r23_baseline_2_0.rst, runs/r21_baseline_2_0.rst, runs/r20_baseline_2_0.rst, runs/r19_release_1_3.rst, runs/r15_power_windows.rst,
+See runs/r25_main_defaults.rst, runs/r24_gated_bist.rst, runs/r23_baseline_2_0.rst, runs/r21_baseline_2_0.rst, runs/r20_baseline_2_0.rst, runs/r19_release_1_3.rst, runs/r15_power_windows.rst,
 runs/r14_release_1_2.rst and runs/r13_lean_clock_tree.rst.
-tb/pending holds the two misses of run r24 above. These are weaknesses that
+tb/pending holds the two misses above, with run r25's figures. These are weaknesses that
 no sign-off group or own check fails on:
 
 - Two survivors of the mutants check on the gated RTL stand in the review
