@@ -57,7 +57,16 @@ macro_power, ir_second (fitting window 60.42 mW, drop 0.299%),
 power_goals (whole fitting run 13.80 mW clock, 48.22 mW Liberty),
 power_breakdown (BIST logic 0.178 mW in the fitting window),
 current_density (30.2% in the BIST window, 13.4% in the fitting window)
-passed; phys_cases had not ended when this record was committed. The side group, run again by hand on the same final
+passed. phys_cases failed::
+
+   ir_second_peak: NOT rejected for its reason (exit 0): PASS ir_second worst rail 0.299% ...
+   FAIL phys_cases 1 bad inputs not rejected
+
+Its bad input, a sign-off run derived with every cell but the macros at
+a tenth of its power (tests/cases/phys/low_power_cases.py), drew
+62.22 mW, no longer below the fitting window's 60.41 mW since the gating
+lowered the fitting window, so it is not a bad input for the peak draw
+rule. The case was not changed. The side group, run again by hand on the same final
 database: utilization (52.17%), chains (879 to 880), tm2_spacing,
 power_windows, scan_sim (7,033 registers), bist_sim (17 runs), xsim,
 netlist_cases, idcode_cases, bist_equiv (3 proofs, 3 bad cases),

@@ -48,8 +48,9 @@ and ECO_ROUNDS=4 on the command line. Run r25 (runs/r25_main_defaults.rst)
 is main's defaults (both off) through sign-off, with the ECO's fanout
 passes after the antenna diodes: SIGNOFF OPEN (28 passed; goals open on
 the two listed misses, port skew 0.665 ns and the BIST window 111.34 mW),
-setup +0.529 ns, hold +0.044 ns, and the own check clock_slew failed
-(0.311 ns against 0.280 ns at one ECO edge buffer). It was not one
+setup +0.529 ns, hold +0.044 ns; the own check clock_slew failed
+(0.311 ns against 0.280 ns at one ECO edge buffer), and phys_cases failed
+on one bad case that the gated fitting window no longer makes bad. It was not one
 `make signoff` from an empty build folder (the record says how it ran),
 so `make signoff` from a clean checkout of main has not been run end to
 end since that fix. Main's sources are not signed off until the misses
@@ -395,6 +396,11 @@ holds every generated file.
   ECO's split of a driver that diodes took over the fanout limit (flow/eco_round.tcl,
   loads after the diodes) has run only on a placed database, not in a
   routed round: in r25 no fanout pass found a pin to split.
+- Own check phys_cases failed in run r25: its case ir_second_peak derives
+  a sign-off run with every cell but the macros at a tenth of its power,
+  which drew 62.22 mW, above the gated fitting window's 60.41 mW, so the
+  peak draw rule rightly passed it and the case was not rejected. The
+  case is not yet changed.
 - Release 2.0's clock gating of the BIST logic (run r24, tb/pending):
   the BIST window drew 110.98 mW against the goal of 108.6 mW, since the
   gated nets of the collars cost 4.96 mW of clock buffers there where the
