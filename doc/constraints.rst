@@ -87,9 +87,14 @@ clock drivers until their loads are 20% inside the limit after the tree,
 and splits their loads behind new buffers after the tree, on the global
 routes and in every ECO round but the last (flow/clock_slew.tcl). In the
 ECO a split whose halfway point falls on a macro gets an sg13g2_buf_16
-beside the driver, which drives the way round the macro
-(flow/eco_clock.tcl). The last ECO round adds no clock buffer, so that
-its hold repair reads every clock net extracted. Runs r09 to r11 still
+on the way round the macros: just past the end of the block of macros
+that the point falls on, on the side that gives the shorter way, so that
+each half of the detour has a driver of its own (flow/eco_clock.tcl).
+The last ECO round adds no clock buffer, so that its hold repair reads
+every clock net extracted. A round from ``eco(rounds)`` on is the last
+only when no clock pin on its input's extraction is over the limit;
+otherwise it runs the clock step, and up to ``eco(clock_rounds)``, two,
+rounds follow ``eco(rounds)`` (flow/eco_round.tcl). Runs r09 to r11 still
 left 8, 3 and 1 pins over the limit, each on a branch whose driver stood on
 one side of the Gram rows and whose loads stood on the other, so that its
 wire went round the rows. Since run r12 the core clock's tree is built per
@@ -391,8 +396,15 @@ Use in the flow
   to ``core_clk`` by 8.333 ns, with no hold check.
 
 * ECO rounds. The ECO repairs on extracted wires in rounds, one session
-  a round, until a round changes no cell or ``eco(rounds)``, three, have
-  run. The stage then passes only if the extraction of its final database
+  a round, until a round changes no cell or the last round has run: round
+  ``eco(rounds)``, three, or a later one, up to ``eco(clock_rounds)``,
+  two, more, while the extraction that a round reads has a clock pin over
+  the clock transition limit. Each round ends with up to
+  ``eco(fanout_passes)``, two, passes that split a driver that the
+  round's antenna diodes put over the fanout limit: its farthest loads,
+  as few as bring it within the limit, go behind buffers in groups of at
+  most the limit, and the nets are routed and their antennas checked
+  again. The stage then passes only if the extraction of its final database
   has no negative setup or hold slack at any corner and no pin over its
   slew, capacitance or fanout limit under the flow's constraints
   (reports/7_eco_final_reading.txt); otherwise it stops with the list.

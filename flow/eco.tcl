@@ -3,31 +3,49 @@ source flow/eco_extract.tcl
 
 # REPAIR ROUNDS
 # Each round repairs on the extracted wires, routes what changed and
-# extracts again, until a round changes no cell (flow/eco_round.tcl, one
-# session a round). The resizer times the nets that it makes by wire-load
-# models, of which the kit has none (EST-0027), so it sees no wire on them,
-# and in run r08 it drove 0.19 pF of wire with a sg13g2_buf_1. The next round
-# sees those nets extracted, and the smallest buffers are left out. The
-# last round adds no clock buffer (flow/eco_round.tcl), so that the clock
-# nets that its hold repair reads are all extracted.
+# extracts again (flow/eco_round.tcl, one session a round), until a round
+# changes no cell or the last round has run. The resizer times the nets
+# that it makes by wire-load models, of which the kit has none (EST-0027),
+# so it sees no wire on them, and the smallest buffers are left out; the
+# next round sees those nets extracted. The last round adds no clock
+# buffer, so that the clock nets that its hold repair reads are all
+# extracted: it is round eco(rounds), or a later one, up to
+# eco(clock_rounds) more, where the clock pins of the round before were
+# over the transition limit (flow/eco_round.tcl, clock edges first).
 # Placement estimates are not an option here: with them loaded,
 # repair_timing stopped with GRT-0703 under incremental routing.
+proc read_report {path} {
+  set channel [open $path]
+  set text [string trim [read $channel]]
+  close $channel
+  if {![string is integer -strict $text]} {
+    error "eco: no count in $path: '$text'"
+  }
+  return $text
+}
 set odb $build/7_route.odb
-for {set round 1} {$round <= $eco(rounds)} {incr round} {
+set settled 0
+set last 0
+for {set round 1} {$round <= $eco(rounds) + $eco(clock_rounds)} {incr round} {
   exec env ECO_ROUND=$round ECO_INPUT=$odb openroad -no_init -exit flow/eco_round.tcl \
     > $build/logs/7_eco_round$round.log 2>@1
-  set channel [open $build/reports/7_eco_round${round}_changes.txt]
-  set changes [string trim [read $channel]]
-  close $channel
-  puts "eco round $round: $changes new or resized cells"
+  set changes [read_report $build/reports/7_eco_round${round}_changes.txt]
+  set last [read_report $build/reports/7_eco_round${round}_last.txt]
+  puts "eco round $round: $changes new or resized cells[expr {$last ? ", the last round" : ""}]"
   if {$changes == 0} {
+    set settled 1
     break
   }
   set odb $build/7_eco_round$round.odb
+  if {$last} {
+    break
+  }
 }
-set settled [expr {$round <= $eco(rounds)}]
+if {!$settled && !$last} {
+  error "eco: round [expr {$round - 1}] was not a last round, and none is left"
+}
 if {!$settled} {
-  puts "eco: the last of $eco(rounds) rounds still changed cells, so the final reading decides"
+  puts "eco: the last round still changed cells, so the final reading decides"
 }
 
 set ::clock_tree_built 1

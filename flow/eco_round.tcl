@@ -109,24 +109,56 @@ proc destroy_wires {nets} {
 }
 
 set before [cell_state]
-set last_round [expr {$round == $eco(rounds)}]
 set port_nets [dict create]
 set port_moves 0
 
 # CLOCK EDGES FIRST
-# In run r09 the clock buffers came last in a round, after the hold repair,
-# and the last round's 13 were never timed: hold -0.258 ns and 1.3 ns of
-# bus_clk port skew. They now go in first, in an incremental routing of
-# their own, and the timing repair below times them. Only new buffers: a
-# master swapped under incremental routing stopped the next repair with
-# GRT-0703.
-# The timing repair of a round times the round's new nets without wire
-# (EST-0027). In run r10 the second and last round added five clock
-# buffers, and its hold repair, which read -0.231 ns and left +0.014 ns,
-# left -0.105 ns once they were extracted (clkbuf_edge20330 alone took
-# 0.222 ns at fast). The last round adds no clock buffer, so that its hold
-# repair reads every clock net extracted; the clock edges that it would
-# have repaired are reported by the own clock slew check.
+# The clock step goes first, in an incremental routing of its own, so that
+# the timing repair below times its buffers: new buffers and leaves moved to
+# on-time parents (flow/port_clock.tcl). Only new buffers: a master swapped
+# under incremental routing stops the next repair with GRT-0703.
+# The timing repair times the round's new nets without wire (EST-0027), so
+# the round that ends the ECO adds no clock buffer, and its hold repair
+# reads every clock net extracted. From round eco(rounds) on, a round is
+# that last round only when no clock pin on its input's extraction is over
+# the clock transition limit. Otherwise it runs the clock step, and the
+# next round reads the new buffers' wires extracted, up to eco(clock_rounds)
+# rounds past eco(rounds). The round's kind is written to
+# reports/7_eco_roundN_last.txt for flow/eco.tcl.
+proc worst_clock_pin {} {
+  set worst 0.0
+  set name ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach load [clock_load_slews $net] {
+      if {[lindex $load 0] > $worst} {
+        set worst [lindex $load 0]
+        set name [get_full_name [lindex $load 2]]
+      }
+    }
+  }
+  return [list $worst $name]
+}
+set last_round 0
+if {$round >= $eco(rounds)} {
+  lassign [worst_clock_pin] worst_clock worst_pin
+  if {$worst_clock <= $clock_transition} {
+    set last_round 1
+    puts [format "eco round %d: worst clock pin %.3f ns at %s, within the limit of %.3f ns" $round $worst_clock $worst_pin $clock_transition]
+  } elseif {$round >= $eco(rounds) + $eco(clock_rounds)} {
+    set last_round 1
+    puts [format "eco round %d: worst clock pin %.3f ns at %s, over the limit of %.3f ns, and no round is left for a clock step" \
+      $round $worst_clock $worst_pin $clock_transition]
+  } else {
+    puts [format "eco round %d: worst clock pin %.3f ns at %s, over the limit of %.3f ns, so a clock step and another round follow" \
+      $round $worst_clock $worst_pin $clock_transition]
+  }
+}
+set channel [open $build/reports/7_eco_round${round}_last.txt w]
+puts $channel $last_round
+close $channel
 if {$last_round} {
   puts "eco round $round: last round, no clock step"
 } else {
@@ -247,15 +279,12 @@ if {$violations > 0} {
 # LOADS AFTER THE DIODES
 # A diode is a load, and the fanout limit of 8 counts it. The repairs
 # above run before the round's diodes, so a diode on a net with eight
-# loads leaves it over the limit, and in the last round nothing after
-# would repair it. repair_design, run at this point, reported no fanout
-# violation on such a net and left it (run r25, first round:
-# far_load18556/X with 21 loads, diodes among them). So each driver over
-# the limit hands its loads farthest from it, enough to bring it within
-# the limit, to buffers at the centres of groups of at most the limit;
-# the nets are routed, and their
-# antennas checked and repaired again, up to eco(fanout_passes) times.
-# The stage's final reading judges what is left.
+# loads leaves it over the limit, and repair_design does not report such a
+# net. So each driver over the limit hands its loads farthest from it,
+# as few as bring it within the limit, to buffers at the centres of groups
+# of at most the limit; the nets are routed, and their antennas checked
+# and repaired again, up to eco(fanout_passes) times. The stage's final
+# reading judges what is left.
 proc fanout_violators {} {
   sta::redirect_string_begin
   report_check_types -max_fanout -violators

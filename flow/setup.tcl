@@ -296,12 +296,16 @@ set detail_route(end_iteration) [setting detail_route(end_iteration) 20]
 # round changes no cell. The last round adds no clock buffer, so that its
 # hold repair times every clock net on extracted wire (flow/eco.tcl). The
 # stage fails on any violation in the extraction of its final database.
+# Up to eco(clock_rounds) rounds follow round eco(rounds) while a clock pin
+# on a round's input extraction is over the clock transition limit: such
+# a round runs the clock step, and the next one reads its buffers' wires.
 # With eco(rounds) at 4, a fourth round follows when the third still
 # changed cells. Release 2.0's gated RTL, trial of run r24: the third and
 # last round repaired two hold endpoints, and the final extraction read
 # -0.029 ns on a scan path into a collar register behind its gate's long
 # leaf net (u_collar_gram_a0.bist_din[14]), which no round read again.
 set eco(rounds) [setting eco(rounds) 3]
+set eco(clock_rounds) [setting eco(clock_rounds) 2]
 # Slack below this on the final extraction fails the stage (ns); a small
 # negative value so that a latch's zero of borrowed time passes
 set eco(final_slack) [setting eco(final_slack) -1e-5]
