@@ -375,9 +375,9 @@ Bad inputs
      - sign-off's own run given as the second run
      - FAIL, the run is not the second workload
    * - ``ir_second_peak``
-     - sign-off's run with every cell but the macros at half its power
-     - FAIL, the fitting run draws more than sign-off's (72.82 against
-       50.12 mW on r12)
+     - sign-off's run with every cell but the macros at no power
+     - FAIL, the fitting run draws more than sign-off's (60.41 against
+       56.76 mW on run r25's sign-off run, derived by hand)
    * - ``ir_second_adder``
      - the BIST run's 64x64 adder given for the fitting run
      - FAIL, the macros 2.84 mW off their datasheet total (r12)

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 # Derives a sign-off run that draws less than the second run, for the peak
-# draw rule of scripts/check_ir_second.py: every cell but the macros at a
-# tenth of its power, the report's power lowered to match, the activity
-# unchanged. The macros of the all-macro BIST window alone draw 56.8 mW, so
-# a half was no longer below the fitting window.
+# draw rule of scripts/check_ir_second.py: every cell but the macros at no
+# power (--scale, 0), the report's power lowered to match, the activity
+# unchanged. The macros of the all-macro BIST window alone draw about
+# 57 mW, a few mW under the fitting window, so the cells draw nothing.
 import argparse
 import json
 import os
@@ -11,7 +11,7 @@ import os
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", default="build/signoff/regent_sfe")
 parser.add_argument("--out", default="build/phys_checks/cases/ir_second_low")
-parser.add_argument("--scale", type=float, default=0.1)
+parser.add_argument("--scale", type=float, default=0.0)
 args = parser.parse_args()
 os.makedirs(os.path.join(args.out, "power"), exist_ok=True)
 
