@@ -107,7 +107,7 @@ and the stage's clock report (reports/7_eco_clocks.txt)::
    * - port skew (goal 0.25 ns)
      - 0.233 ns
      - 0.400 ns (tck in shift)
-     - 0.665 ns (clock and mode not read)
+     - 0.665 ns (tck in shift, slow: the tdo register at 3.595 ns against sign-off's tck reference arrival of 2.930 ns in its shift timing records at slow, read after the run)
    * - BIST window power (goal 108.6 mW)
      - 107.82 mW
      - 110.98 mW

@@ -26,3 +26,4 @@ r22_baseline_2_0,2026-12-27,0ccfbfd from an empty build folder,final (sign-off f
 r23_baseline_2_0,2026-12-27,6465570 from an empty build folder,final (signed off),0.468,0.000,0.045,0,0,2725465,54447,make signoff THREADS=11 in a fresh clone with an empty build folder (106 min; exit 0): ECO upsized 4 buffers at antenna violations in round 1; SIGNOFF PASS regent_sfe 28 passed with goals 6 of 6; all 17 own checks passed; 107.82 mW peak; drop 0.521%; release 2.0 baseline (not a release)
 r24_gated_bist,2026-12-28,bdaf1ed (synthesis to global route from trial t31 at the same content),final (sign-off failed on two goals),0.534,0.000,0.046,0,0,2725465,54592,make signoff ECO_ROUNDS=4 PLACE_GATE_CENTROID=1 THREADS=8 on trial t31's global route (not from an empty build folder): BIST collars and March sequencers clock-gated; gates at their registers' centroid; four ECO rounds; SIGNOFF FAIL 27 passed; failed goals power_mw 110.98 over 108.6 (clock buffers of the new gated nets 4.96 mW) and port_skew_ns 0.400 over 0.25 (tck in shift; tdo late); all 19 own checks passed; fitting window 60.34 mW; whole fitting run 13.73 mW clock and 48.15 mW Liberty; not signed off
 r25_main_defaults,2026-12-29,bbc23b9 + d60bae1 report to detailed route; ECO rounds 1-2 at 83aee9e and round 3 at f8b73e5,final (sign-off open on two listed goals),0.529,0.000,0.044,0,0,2725465,54542,main's defaults (gate centroid off; three ECO rounds) at THREADS=7 (not from an empty build folder in one make: stamps renamed; ECO restarted by own checks and stopped by hand; side own checks rerun by hand): ECO final reading clean; SIGNOFF OPEN 28 passed; goals open port_skew_ns 0.665 and power_mw 111.34 (tb/pending); own checks clock_slew (0.311 ns over 0.280) and phys_cases (case ir_second_peak not rejected) failed; not signed off
+r26_clean_signoff,2026-12-29,4e7f8cf from an empty build folder,final (sign-off open on two listed goals),0.393,0.000,0.050,0,0,2725465,54502,make signoff THREADS=11 in a fresh clone with an empty build folder and main's defaults (261 min; exit 0; no stage run by hand and no file changed): ECO in three rounds (253/25/2 changes; round 3 the last with worst clock pin 0.223 ns); one fanout split in round 1; ECO final reading clean; SIGNOFF OPEN 27 passed (lock N/A outside the project folder); goals open port_skew_ns 0.697 (tck in shift; tdo) and power_mw 111.38 (tb/pending); all 19 own checks passed; not signed off

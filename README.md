@@ -38,22 +38,18 @@ and March sequencers outside a BIST run, the last part of release 2.0
 the gated logic equal to the ungated baseline at every BIST output. Its
 first layout, run r24 (runs/r24_gated_bist.rst), met every power goal of
 the change outside the BIST window (fitting window 60.34 mW against
-67.98 mW in run r23, BIST logic 0.18 mW of it) and every own check, and
-failed two goals of sign-off: the BIST window drew 110.98 mW (goal
-108.6 mW), and `tck` port skew in shift was 0.400 ns (goal 0.25 ns). Both
-stand in tb/pending, the project's list of open items while the
-specification's lock holds the testbench, so a run that fails on them
-alone ends with SIGNOFF OPEN, not PASS. Run r24 set PLACE_GATE_CENTROID=1
-and ECO_ROUNDS=4 on the command line. Run r25 (runs/r25_main_defaults.rst)
-is main's defaults (both off) through sign-off, with the ECO's fanout
-passes after the antenna diodes: SIGNOFF OPEN (28 passed; goals open on
-the two listed misses, port skew 0.665 ns and the BIST window 111.34 mW),
-setup +0.529 ns, hold +0.044 ns; the own check clock_slew failed
-(0.311 ns against 0.280 ns at one ECO edge buffer), and phys_cases failed
-on one bad case that the gated fitting window no longer makes bad. It was not one
-`make signoff` from an empty build folder (the record says how it ran),
-so `make signoff` from a clean checkout of main has not been run end to
-end since that fix. Main's sources are not signed off until the misses
+67.98 mW in run r23, BIST logic 0.18 mW of it).
+
+Main's state is run r26 (runs/r26_clean_signoff.rst): `make signoff
+THREADS=11` at commit 4e7f8cf, in a fresh clone with an empty build
+folder and main's defaults, exited with status 0 after 261 minutes with
+**SIGNOFF OPEN** regent_sfe (27 passed; open: goals) and every own check
+passed. Setup +0.393 ns, hold +0.050 ns; clock network slew 0.223 ns
+(limit 0.280 ns); fitting window 60.51 mW; 54,502 cells. Two goals fail,
+both listed in tb/pending, the project's list of open items while the
+specification's lock holds the testbench: port skew 0.697 ns (goal
+0.25 ns; `tck` in shift at slow, the `tdo` register) and the BIST window
+111.38 mW (goal 108.6 mW). Main's sources are not signed off until they
 are repaired.
 
 ## Releases
@@ -297,7 +293,7 @@ holds every generated file.
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make final` | the whole flow to the routed, filled and streamed block (about 3 hours on 8 threads) |
 | `make views` | the hand-off views: LEF, Liberty at slow, typical and fast, an SDC per mode, netlists, SPEF, scan chain definition, GDS |
-| `make signoff` | the flow and views of main's sources, the full sign-off run recorded in runs/signoff.csv, and every own check with its bad cases: those that read no sign-off output beside the sign-off run, the rest after it (about 105 minutes at 11 threads, run r23) |
+| `make signoff` | the flow and views of main's sources, the full sign-off run recorded in runs/signoff.csv, and every own check with its bad cases: those that read no sign-off output beside the sign-off run, the rest after it (261 minutes at 11 threads alone on this machine, run r26) |
 | `make build/regent_sfe/reports/4_place_units.png` | the placement picture coloured by unit |
 | `make build/regent_sfe/reports/8_final_clock.png` | the clock network picture, coloured by tree (also made by `make final`) |
 | `python3 scripts/power_windows.py --fitting 64839.073 241931.989` | derives both power windows from the testbench's schedule and compares them with the configured ones |
@@ -323,9 +319,17 @@ holds every generated file.
   step had looked register pins up by a name that the database escapes, so
   it never buffered one; it now maps them through the timer.
 - Hold and port skew (run r11): the ECO's last round adds no clock buffer,
-  so its hold repair reads every clock net extracted; a clock split across
-  a macro gets an sg13g2_buf_16 beside its driver; late ``evt_*`` port
+  so its hold repair reads every clock net extracted; late ``evt_*`` port
   register leaves move to on-time parents.
+- ECO limits after the last round (run r26): a clock split whose halfway
+  point is on a macro puts an sg13g2_buf_16 past the end of the macro
+  block on the shorter way round; a round from ``eco(rounds)`` on is the
+  last only when no clock pin on its input's extraction is over the
+  transition limit (up to ``eco(clock_rounds)`` more rounds); after each
+  round's antenna diodes, a driver over the fanout limit has its farthest
+  loads split behind buffers. `make signoff` from a clean checkout gets
+  through the ECO, and the own checks clock_slew (0.223 ns) and
+  phys_cases pass.
 - Clock transition limit derived and set in the SDC, with an own check of
   every clock network pin at each corner and mode.
 - VSS hot spot of r08 traced to a follow-pin without via stacks beside the
@@ -387,31 +391,19 @@ holds every generated file.
 
 ## Open
 
-- Run r25 with main's defaults (runs/r25_main_defaults.rst): port skew
-  0.665 ns and the BIST window 111.34 mW against 0.25 ns and 108.6 mW
-  (tb/pending), neither traced in r25; the own check clock_slew failed
-  at 0.311 ns against 0.280 ns, at clkbuf_edge18208/A (func, slow) behind
-  the ECO edge buffer clkbuf_edge18649 (sg13g2_buf_16, 0.244 pF of wire),
-  which the last ECO round, having no clock step, does not repair. The
-  ECO's split of a driver that diodes took over the fanout limit (flow/eco_round.tcl,
-  loads after the diodes) has run only on a placed database, not in a
-  routed round: in r25 no fanout pass found a pin to split.
-- Own check phys_cases failed in run r25: its case ir_second_peak derives
-  a sign-off run with every cell but the macros at a tenth of its power,
-  which drew 62.22 mW, above the gated fitting window's 60.41 mW, so the
-  peak draw rule rightly passed it and the case was not rejected. The
-  case is not yet changed.
-- Release 2.0's clock gating of the BIST logic (run r24, tb/pending):
-  the BIST window drew 110.98 mW against the goal of 108.6 mW, since the
-  gated nets of the collars cost 4.96 mW of clock buffers there where the
-  trees they left saved 1.61 mW. A Gram collar's registers lie on both
-  sides of the Gram rows, and flow/clock_gated.tcl gives them leaves that
-  span the rows, which the slew repair then chains with edge buffers.
-  `tck` port skew in shift was 0.400 ns against 0.25 ns, from a later
-  `tdo` register on a deeper TAP register tree. Three trials of the gated
-  nets are in the run record; the best, a driver and leaves on each side
-  of the rows (cts(gated_sides), off by default), drew 109.72 mW.
-- Release 2.0 starts placement at 52.38% utilization by the own check,
+- Release 2.0's clock gating of the BIST logic (tb/pending, run r26's
+  figures): the BIST window drew 111.38 mW against the goal of
+  108.6 mW. In run r24, where this was traced, the gated nets of the
+  collars cost 4.96 mW of clock buffers there where the trees they left
+  saved 1.61 mW: a Gram collar's registers lie on both sides of the Gram
+  rows, and flow/clock_gated.tcl gives them leaves that span the rows,
+  which the slew repair then chains with edge buffers. Three trials of
+  the gated nets are in run r24's record; the best, a driver and leaves
+  on each side of the rows (cts(gated_sides), off by default), drew
+  109.72 mW. `tck` port skew in shift was 0.697 ns against 0.25 ns: the
+  `tdo` register's clock passes two edge buffers that the global route
+  stage's clock slew step added (runs/r26_clean_signoff.rst).
+- Release 2.0 starts placement at 52.17% utilization by the own check (run r26),
   against the specification's 52%: the outline is the specification's
   (a goal since the RTL freeze), and release 2.0's netlist has 0.9% more
   cell area than release 1.2's, for which the outline was sized. The
@@ -431,9 +423,9 @@ holds every generated file.
   bench's runs on purposely wrong RTL stood in. The enable's reset value is
   not observable at the ports.
 
-See runs/r25_main_defaults.rst, runs/r24_gated_bist.rst, runs/r23_baseline_2_0.rst, runs/r21_baseline_2_0.rst, runs/r20_baseline_2_0.rst, runs/r19_release_1_3.rst, runs/r15_power_windows.rst,
+See runs/r26_clean_signoff.rst, runs/r25_main_defaults.rst, runs/r24_gated_bist.rst, runs/r23_baseline_2_0.rst, runs/r21_baseline_2_0.rst, runs/r20_baseline_2_0.rst, runs/r19_release_1_3.rst, runs/r15_power_windows.rst,
 runs/r14_release_1_2.rst and runs/r13_lean_clock_tree.rst.
-tb/pending holds the two misses above, with run r25's figures. These are weaknesses that
+tb/pending holds the two misses above, with run r26's figures. These are weaknesses that
 no sign-off group or own check fails on:
 
 - Two survivors of the mutants check on the gated RTL stand in the review
